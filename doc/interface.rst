@@ -1,0 +1,463 @@
+Plumbago-PSA interface
+======================
+
+Plumbago-PSA sums centroided peaks from the two gain channels of the digitizer into a
+4096-bin spectrum and streams the spectrum out after a programmed number of shots. This
+note gives what is seen at the ports and in the registers, in enough detail to build a
+bit-exact model and a testbench from it. The internal structure and its budgets are in
+the block specification.
+
+Ports
+-----
+
+Every port is synchronous to the clock named in the table, except the two resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 120 MHz.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Held for at least three ``apb_pclk`` cycles.
+   * - ``adc_hg_sample``
+     - in
+     - 96
+     - ``core_clk``
+     - Eight high-gain samples, 12-bit offset binary. Sample k is bits 12k+11 to 12k, and
+       sample 0 is the earliest.
+   * - ``adc_lg_sample``
+     - in
+     - 96
+     - ``core_clk``
+     - Eight low-gain samples, same layout.
+   * - ``adc_shot_start``
+     - in
+     - 1
+     - ``core_clk``
+     - Sample 0 of this cycle is time zero of a new shot.
+   * - ``spec_data``
+     - out
+     - 32
+     - ``core_clk``
+     - Bin value during a readout pass.
+   * - ``spec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``spec_data`` and ``spec_last`` are valid.
+   * - ``spec_last``
+     - out
+     - 1
+     - ``core_clk``
+     - Marks bin 4095, the last word of a pass.
+   * - ``spec_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - The receiver takes the word in this cycle.
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``core_clk``.
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_pclk``
+     - APB controls.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     - Byte address. Bits 1 and 0 are ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - Read data. It is zero whenever ``apb_pready`` is low.
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - Transfer complete, and error response.
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - Scan shift enable and scan mode. Both are low in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     -
+     - Scan chains, eight on ``core_clk`` and chain 8 on ``apb_pclk``.
+
+The link on ``spec_*`` follows the usual valid and ready rules. A word is transferred in a
+cycle in which ``spec_valid`` and ``spec_ready`` are both high. Once ``spec_valid`` is high,
+it stays high and ``spec_data`` and ``spec_last`` hold their values until the transfer.
+
+Signal processing
+-----------------
+
+The front end runs once per ``core_clk`` cycle on the eight samples of each channel. All
+arithmetic below is exact integer arithmetic. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity.
+
+Baseline
+~~~~~~~~
+
+Each channel (high gain ``hg``, low gain ``lg``) has a baseline ``B``, an unsigned 16-bit
+value in 12.4 fixed point. For the samples ``x[0]`` to ``x[7]`` of one cycle:
+
+- the corrected sample is ``d[k] = 16 x[k] - B``, a signed 17-bit value in 12.4, where
+  ``B`` is the value held before this cycle's update;
+- when every ``x[k]`` is below the channel's ``BL_THRESH`` (raw codes, unsigned), the
+  baseline becomes ``B + ((2 (x[0] + ... + x[7]) - B) >>> BL_SHIFT)`` for the next cycle.
+  ``2 sum`` is the mean of the eight samples in 12.4, and the result always stays within
+  0 to 65535.
+
+Because the shift rounds toward minus infinity, a steady input ``v`` leaves the baseline
+settled between ``16 v - 2^BL_SHIFT + 1`` and ``16 v``, up to ``2^(BL_SHIFT-4)`` codes
+below the input and never above it. The baseline runs in every state, from the end of the
+core reset on, so that it tracks while the block is idle. A write to ``BASELINE_HG`` or
+``BASELINE_LG`` sets the baseline, and the update of that cycle is lost.
+
+Dual-gain merge
+~~~~~~~~~~~~~~~
+
+For each sample position k:
+
+- when ``x_hg[k] < SAT_CODE``, ``m[k] = (d_hg[k] + 8) >>> 4``;
+- otherwise ``m[k] = sat16((d_lg[k] * GAIN_RATIO + 2^15) >>> 16)``, where ``GAIN_RATIO`` is
+  unsigned 4.12 and ``sat16`` clamps to -32768 and 32767.
+
+The high-gain result always lies within -4096 and 4095. The merged samples form one
+continuous stream ``m[p]``, p counting samples across cycles.
+
+Peak detection
+~~~~~~~~~~~~~~
+
+Sample ``p`` is a peak when ``m[p] > PEAK_THRESH`` (signed), ``m[p] > m[p-1]`` and
+``m[p] >= m[p+1]``. Neighbours are taken across cycle boundaries, also across shots. Two
+peaks are never adjacent, so one cycle holds at most four. For each peak:
+
+- ``S = m[p-1] + m[p] + m[p+1]``, and the intensity ``I`` is ``S``, or 0 when ``S`` is negative;
+- ``D = m[p+1] - m[p-1]``, and the centroid offset ``f`` is 0 when ``S <= 0`` or
+  ``4 |D| < S``, ``sign(D)`` when ``2 |D| < S <= 4 |D|``, and ``2 sign(D)`` when
+  ``S <= 2 |D|``. This equals ``trunc(4 D / S)`` clamped to -2 and 2;
+- the position in quarter samples is ``P = 32 c + 4 k + f``, where ``c`` is the time base of
+  the cycle that holds ``p`` and k is the sample's index in that cycle;
+- the bin is ``(P - WINDOW_START) >>> BIN_SHIFT``. A peak is in the window when
+  ``0 <= P - WINDOW_START < 4096 * 2^BIN_SHIFT``. Its bank is bits 2 to 0 of the bin and
+  its bank address bits 11 to 3.
+
+The peaks of a cycle go to lanes 0 to ``PEAK_LANES`` - 1 in order of k. Peaks beyond the
+last lane are dropped. With ``PEAK_LANES`` = 4 none are.
+
+Shots and acquisitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+A shot starts in a cycle with ``adc_shot_start`` high, and the time base ``c`` of that
+cycle is 0. It counts up by one each cycle and stops at 2^20 - 1. An acquisition is
+``SHOT_COUNT`` shots (0 acts as 1). The states, as ``STATUS`` shows them, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Peaks of a cycle in this state
+   * - Clear
+     - At the end of the core reset. It lasts 512 cycles.
+     - Ignored and not counted.
+   * - Idle
+     - After the clear, or at the end of a pass with ``ACQ_EN`` low.
+     - Ignored and not counted.
+   * - Armed
+     - Within 16 cycles after ``ACQ_EN`` is set in Idle, and at the end of an acquisition's
+       readout with ``ACQ_EN`` high.
+     - Ignored and not counted.
+   * - Acquiring
+     - At the first shot start in Armed. That cycle is time zero of shot 1.
+     - Lane drops count in ``LANE_DROPS``. Peaks outside the window count in
+       ``WINDOW_DROPS``. The rest go to the banks.
+   * - Readout
+     - At the end of the last shot, or at ``READ_START``.
+     - Counted in ``DEAD_DROPS`` after an acquisition, ignored in a pass started from APB.
+
+In Acquiring, a shot start begins the next shot while fewer than ``SHOT_COUNT`` shots have
+started. The last shot ends with the first cycle that is not part of it. That is the
+cycle of the next shot start, or the first cycle whose time base satisfies
+``32 c >= WINDOW_START + 4096 * 2^BIN_SHIFT + 2``, whichever comes first. From that cycle
+on, no peak can fall into the window. The shot start that ends the last shot starts
+nothing, and neither does one in Readout.
+
+Clearing ``ACQ_EN`` takes Armed to Idle at once. In Acquiring it lets the running
+acquisition finish with its readout, after which the block is Idle. Configuration
+registers other than ``CTRL`` may be written only in Idle. Written in another state, the
+effect on the current acquisition is undefined, although the next acquisition uses the
+new values.
+
+Bins, banks and queues
+~~~~~~~~~~~~~~~~~~~~~~
+
+The peaks of one cycle that are in the window and have the same bin are merged into one
+update. Its intensity is the sum of theirs (20 bits) and it counts as many peaks as it
+merges. It keeps the lane of its first peak. Each bank has a queue of eight updates. In
+each cycle:
+
+#. the queue's head, if any, is issued to the bank;
+#. the updates of the cycle for that bank are offered in lane order. With ``Q`` updates
+   held at the start of the cycle, the first ``8 - Q`` are accepted. The slot freed by the
+   issue in step 1 is not reused in the same cycle;
+#. each update that is not accepted is dropped, and its peaks are added to that bank's
+   ``QUEUE_DROPS``. Accepted peaks are added to ``PEAKS_ACCEPTED``.
+
+The bank adds an issued update to its bin as an unsigned sum that saturates at
+0xFFFFFFFF. Every issued update lands, whatever the spacing of updates to one bin. Updates
+to one bin in consecutive cycles, from one or several cycles of peaks, give the same sum
+as if they had been spaced out. Two peaks in one bin and one cycle are merged before the
+queue, so they need one slot. With bins spread evenly over the eight banks, the block
+sustains ``PEAK_LANES``/2 peaks per cycle without a drop.
+
+Readout and clear
+~~~~~~~~~~~~~~~~~
+
+At the end of the last shot, the peaks that are still in the front end, the queues and the
+bank pipelines are summed first, so every peak of the last shot's window is in the
+spectrum. The block then sends bins 0 to 4095 in order on ``spec_data``, with
+``spec_last`` on bin 4095. As each bin is read it is set to the clear value, which is
+``CLEAR_VALUE``, or ``CLEAR_VALUE ^ bin`` when ``CTRL.TEST_PATTERN`` is set. With
+``spec_ready`` held high the pass gives 4096 words on 4096 consecutive cycles. With
+``spec_ready`` low the pass waits without a loss, and a word is never repeated or skipped.
+
+After the transfer of bin 4095, ``ACQ_DONE`` counts one for an acquisition, and the block
+enters Armed or Idle within 16 cycles. A shot start from the 17th cycle after that
+transfer on can start the next acquisition. Peaks in the cycles from the end of the last
+shot to that point are dead time.
+
+``CTRL.READ_START`` starts the same pass from Idle without an acquisition. Written in any
+other state, or together with ``ACQ_EN`` set, it is ignored. A pass started this way does
+not count in ``ACQ_DONE``. Three such passes test every bit of every bank at both values:
+a pass with ``CLEAR_VALUE`` = P and ``TEST_PATTERN`` set, a second with ``CLEAR_VALUE`` = ~P,
+which reads back ``P ^ bin`` in every bin, and a third with ``CLEAR_VALUE`` = 0 and
+``TEST_PATTERN`` clear, which reads back ``~P ^ bin`` and leaves the banks at zero.
+
+The clear after the core reset writes zero to all 4096 bins. Acquisition and readout wait
+for it, and ``STATUS.CLEARING`` is set while it runs.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. Bits not listed read as zero and are
+ignored on write. Unmapped addresses read as zero, ignore writes, and answer OKAY. The
+counters are 32 bits, stop at 0xFFFFFFFF, and are cleared by the core reset and by
+``CTRL.CLEAR_COUNTERS``. A counter that a write to ``CTRL.CLEAR_COUNTERS`` clears in a
+cycle does not count that cycle's events.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x000
+     - CTRL
+     - RW
+     - 0 ``ACQ_EN``, 1 ``TEST_PATTERN``, 8 ``READ_START``, 9 ``CLEAR_COUNTERS``
+     - 0
+     - Bits 8 and 9 act when written as 1 and read as 0.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0 ``CLEARING``, 1 ``ARMED``, 2 ``ACQUIRING``, 3 ``READOUT``, 31:16 ``SHOTS``
+     - 1
+     - State as in the table above, and the shots started in the current acquisition.
+   * - 0x008
+     - SHOT_COUNT
+     - RW
+     - 15:0
+     - 1
+     - Shots per acquisition.
+   * - 0x00C
+     - WINDOW_START
+     - RW
+     - 23:0
+     - 0
+     - Start of the window in quarter samples.
+   * - 0x010
+     - BIN_SHIFT
+     - RW
+     - 2:0
+     - 0
+     - Bin width is 2^BIN_SHIFT quarter samples.
+   * - 0x014
+     - PEAK_THRESH
+     - RW
+     - 15:0
+     - 0x0040
+     - Signed peak threshold on merged samples.
+   * - 0x018
+     - SAT_CODE
+     - RW
+     - 11:0
+     - 0xFC0
+     - High-gain raw code from which the low-gain sample is used.
+   * - 0x01C
+     - GAIN_RATIO
+     - RW
+     - 15:0
+     - 0x4CCD
+     - Low-to-high gain ratio, unsigned 4.12 (4.8 nominal).
+   * - 0x020
+     - BL_SHIFT
+     - RW
+     - 3:0
+     - 6
+     - Baseline shift. A value below 4 is stored as 4, and above 10 as 10.
+   * - 0x024
+     - BL_THRESH_HG
+     - RW
+     - 11:0
+     - 0
+     - High-gain baseline gate, raw code. 0 stops the update.
+   * - 0x028
+     - BL_THRESH_LG
+     - RW
+     - 11:0
+     - 0
+     - Low-gain baseline gate, raw code.
+   * - 0x02C
+     - BASELINE_HG
+     - RW
+     - 15:0
+     - 0
+     - High-gain baseline, 12.4. A read gives the current value, a write seeds it.
+   * - 0x030
+     - BASELINE_LG
+     - RW
+     - 15:0
+     - 0
+     - Low-gain baseline, 12.4.
+   * - 0x034
+     - CLEAR_VALUE
+     - RW
+     - 31:0
+     - 0
+     - Value written into each bin as it is read out.
+   * - 0x038
+     - INFO
+     - RO
+     - 2:0
+     - ``PEAK_LANES``
+     - Number of peak lanes.
+   * - 0x040
+     - PEAKS_ACCEPTED
+     - RO
+     - 31:0
+     - 0
+     - Peaks accepted into the bank queues.
+   * - 0x044
+     - LANE_DROPS
+     - RO
+     - 31:0
+     - 0
+     - Peaks beyond the last lane in Acquiring.
+   * - 0x048
+     - WINDOW_DROPS
+     - RO
+     - 31:0
+     - 0
+     - Peaks outside the window in Acquiring.
+   * - 0x04C
+     - DEAD_DROPS
+     - RO
+     - 31:0
+     - 0
+     - Peaks in the dead time after an acquisition.
+   * - 0x050
+     - ACQ_DONE
+     - RO
+     - 31:0
+     - 0
+     - Completed acquisitions.
+   * - 0x060 + 4 n
+     - QUEUE_DROPS n
+     - RO
+     - 31:0
+     - 0
+     - Peaks dropped at the full queue of bank n, n = 0 to 7.
+
+APB transfers
+-------------
+
+The APB slave follows the AMBA APB protocol with wait states. Each register lives in the
+core domain, so every transfer crosses to ``core_clk`` and back, and ``apb_pready`` stays
+low until the core has done the access. A transfer takes about 4 ``apb_pclk`` cycles and
+10 ``core_clk`` cycles. One transfer is outstanding at a time, and transfers take effect in
+the order of the bus. A read returns the register as it was in one core cycle, so a
+counter is never torn. ``apb_pslverr`` is high only in the cases below.
+
+Resets
+------
+
+Both resets are asynchronous on assertion, and each is released through a two-flop
+synchronizer in its own domain. In ``scan_mode`` the reset ports reach the flops
+directly.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` resets the configuration, counters, baselines, front end, queues, bank
+pipelines and readout, and starts the clear. ``spec_valid`` is low from the assertion
+until the clear has ended, and samples and shot starts are ignored over the same time.
+The bank contents are not kept. The APB side sees the core reset through its own
+synchronizer:
+
+- a transfer in progress when the core reset is asserted, or started while the APB side
+  sees it, ends with ``apb_pslverr`` high and changes nothing in the core;
+- a transfer that starts once the APB side sees the release is done normally. Around the
+  release, within 3 ``apb_pclk`` cycles of it, a transfer ends either with an error and no
+  effect, or normally;
+- after its reset the core ignores a request that is already high until it has been seen
+  low, so no access is done twice.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+``apb_presetn`` resets the APB side only. ``apb_pready`` and ``apb_pslverr`` are low during
+the reset, and acquisition, readout and the registers are unaffected. A transfer cut by
+the reset is done in the core exactly once or not at all, with its own address and data.
+After the release the slave starts no new access until the core's acknowledge of the cut
+one is low, so the first transfer after the release may take a few cycles longer. No
+transfer completes while ``apb_presetn`` is low.
+
+Scan
+----
+
+In functional operation ``scan_en`` and ``scan_mode`` are low, and ``scan_out`` is zero until
+the chains are stitched in the layout. The layout's chains are described in the block
+specification.
