@@ -1,0 +1,691 @@
+Plumbago-PSA block specification
+================================
+
+Plumbago-PSA is the peak-detecting spectrum averager of the time-of-flight digitizer. It
+takes eight samples per cycle from each of the two gain channels, removes a baseline,
+merges the channels, finds and centroids peaks, and sums their intensities into a
+4096-bin spectrum held in eight two-port SRAM banks. After a programmed number of shots
+the spectrum is streamed out on a 32-bit link and cleared. The block is hardened flat in
+IHP SG13G2 at 120 MHz. There is one level, ``plumbago``, which is the top module, the
+layout and the sign-off name.
+
+The ports, the arithmetic, the queue rules, the states, the registers and the reset
+behaviour are defined in *Plumbago-PSA interface* and are not repeated here. This note
+gives the structure behind them and the floorplan, clocking, power and timing budgets
+that follow from it.
+
+Figures marked *(est.)* rest on an estimate, on the typical-only SRAM power data or on
+the SRAM's abstract view, and will be replaced by measured figures from the runs.
+
+
+Data flow
+---------
+
+The core runs on ``core_clk`` and never stalls its input. Data moves from the south pins
+through the front end, which ends in the peak lanes, into the back end, which holds the
+crossbar, the bank queues, the eight bank pipelines and the readout sequencer. The
+register file and the APB slave sit beside both.
+
+.. list-table:: Planned register stages
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+     - Clock
+   * - 1
+     - capture
+     - 192 sample bits and ``adc_shot_start`` registered at the pins
+     - free
+   * - 2
+     - baseline
+     - corrected samples ``16 x - B`` for both channels, baseline gate and update
+     - free
+   * - 3
+     - merge, first stage
+     - eight low-gain products, high-gain rounding
+     - front-end gate
+   * - 4
+     - merge, second stage
+     - rounding, saturation and channel select into ``m[k]``
+     - front-end gate
+   * - 5
+     - peak detection
+     - neighbour compares, waiting for the next cycle's sample 0
+     - front-end gate
+   * - 6
+     - peak figures
+     - three-sample sum, centroid compares, lane assignment
+     - front-end gate
+   * - 7
+     - binning
+     - position, window test and bin, registered lane outputs
+     - front-end gate (data), free (valid and events)
+   * - 8
+     - crossbar and queues
+     - same-bin merge, insertion in lane order, queue head
+     - free
+   * - 9
+     - bank, fetch
+     - read in the macro, address compare against older writes
+     - bank gate
+   * - 10
+     - bank, add
+     - ``rd_q``, forwarding select and saturating add into ``wr_q``
+     - bank gate
+   * - 11
+     - bank, write
+     - ``wr_q`` on port B, then kept one more cycle as the landed copy
+     - bank gate
+
+The RTL may add registers where timing asks for them. The latency from the pins to the
+queues is not visible at the ports, because the end of the last shot travels through the
+same stages as the peaks.
+
+Capture and baseline
+~~~~~~~~~~~~~~~~~~~~
+
+- The capture flops sit at the south pins, one per pin, with no logic in front of them.
+- Capture, both baselines and the acquisition state machine run on the free clock, so a
+  baseline tracks and a shot start is seen in every state.
+- Each baseline is an unsigned 16-bit value in 12.4. The mean of the eight raw samples is
+  exact in 12.4 (the 15-bit sum shifted left by one), so the update needs no divider.
+- The gate is an absolute raw code per channel (``BL_THRESH_HG``, ``BL_THRESH_LG``),
+  compared against every raw sample. A gate taken relative to the baseline never opens
+  from a baseline of 0 after reset, which is why it is absolute.
+- The update is an arithmetic shift by ``BL_SHIFT`` (4 to 10). The settling bias of up to
+  2^(shift-4) codes below a steady input (64 codes at shift 10) is part of the interface.
+  Software seeds the baseline by writing it.
+
+Merge
+~~~~~
+
+- Eight multipliers, one per sample position, form ``d_lg * GAIN_RATIO``. Each is 18 by
+  16 bits, which covers the 17-bit signed corrected sample and the unsigned 4.12 ratio.
+  The product is 33 bits signed. It is pipelined over two stages, rounding and
+  saturation to 16 bits signed in the second.
+- The high-gain path rounds ``(d_hg + 8) >>> 4`` into -4096 to 4095 and waits one stage
+  beside the multiplier. The select uses the raw high-gain code against ``SAT_CODE``.
+- The merge multipliers are expected to be one of the largest parts of the block.
+
+Peak detection and peak figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A merged sample is a peak when it is above ``PEAK_THRESH``, above its left neighbour
+  and not below its right one. Sample 7 needs the next cycle's sample 0, so detection
+  runs one cycle behind the merge. Sample 0 takes its left neighbour from the previous
+  cycle's sample 7.
+- Two peaks are never adjacent, so a cycle holds at most four (samples 0, 2, 4, 6 at
+  most). Peaks go to lanes 0 to ``PEAK_LANES`` - 1 in position order.
+- The intensity is the three-sample sum clamped at zero. The centroid offset uses two
+  comparisons (``4|D|`` and ``2|D|`` against ``S``) and no divider.
+
+Binning
+~~~~~~~
+
+- The time base is 20 bits. It restarts at a shot start and stops at 2^20 - 1.
+- The position is ``32 c + 4 k + f`` in quarter samples. It is 25 bits for ``c`` below
+  2^20, and two values below zero exist (``c = 0``, ``k = 0``, ``f`` = -1 or -2), so the
+  subtraction of ``WINDOW_START`` is done signed. Those two positions are never in a
+  window.
+- A peak outside the window is counted and dropped here. The bin is the difference
+  shifted right by ``BIN_SHIFT``. The bank is ``bin[2:0]`` and the bank address
+  ``bin[11:3]``, so neighbouring bins fall in different banks.
+- The end of the last shot is taken here, registered with the lanes (``acq_end``), and
+  travels through the crossbar with the data. The drain starts when it leaves the
+  crossbar, so no peak of the last shot's window is lost in the front end.
+
+Crossbar and queues
+~~~~~~~~~~~~~~~~~~~
+
+- The lanes of one cycle are compared pairwise on the 12-bit bin (six compares at four
+  lanes). Lanes with the same bin are merged into the first of them. The merged entry
+  carries the 20-bit sum and its count of peaks.
+- Each bank has a queue of eight entries of 9-bit address and 20-bit intensity. It takes
+  up to ``PEAK_LANES`` entries per cycle in lane order and issues one per cycle from its
+  head. The peak counts are used at insertion, for ``PEAKS_ACCEPTED`` and
+  ``QUEUE_DROPS``, and are not stored.
+- Insertion in lane order, with the highest lanes dropped, is part of the interface.
+  Saturating sums are order free, but drops are not, and the model must drop the same
+  bins as the RTL.
+- The queues, their insertion steering and the head selects sit in the centre of the
+  floorplan beside each channel mouth, and the queue head drives the SRAM read address.
+  At 29 bits by 8 entries by 8 banks, the queues hold 1856 data flops, which is why they
+  do not fit in the channels.
+
+Bank read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank is one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind its wrapper. Port A reads
+and port B writes. The SRAM clock is the free ``core_clk``, and the macro's own enables
+stop it. The pipeline of an update issued on edge E0 is:
+
+- E0: the queue head's address is sampled by port A. In the cycle that follows, the
+  fetch stage compares this address with the three older updates still in flight.
+- E1: the read data is registered as it leaves the macro (``rd_q``), with no logic in
+  between. The forwarding select and the 32-bit saturating add settle in this cycle.
+- E2: the sum is in ``wr_q``, which drives port B and feeds back into the adder.
+- E3: port B writes the sum. ``wr_q`` is kept one more cycle as the landed copy.
+
+The write lands three edges after the read. At the read on E0, the updates issued on
+E-1, E-2 and E-3 have not reached the memory reliably. The first two are still in the
+pipeline, and the third is written on E0 itself, the same edge as the read. A read and a
+write of one address on one edge give undefined read data in this macro, although the
+kit's simulation model does not show it. The forwarding depth is therefore three sums,
+youngest first: ``wr_q``, the write stage and the landed copy. Without the same-edge case
+two would do. The three older addresses are compared in the fetch stage, while the read
+is still in the macro, so the add stage only sees one-hot selects and a premuxed older
+sum. The update loop is then ``wr_q`` through one AND-OR select and the 32-bit saturating
+add back into ``wr_q``.
+
+Every write to port B passes through ``wr_q`` (updates, the clear after reset and the
+readout clear), so a forwarded copy always equals what the memory holds at its address.
+This keeps forwarding correct across a stop of the bank clock.
+
+Readout and clear
+~~~~~~~~~~~~~~~~~
+
+- After the end marker leaves the crossbar, the sequencer waits until the queues and
+  bank pipelines are empty, then reads bins 0 to 4095 in order. Consecutive bins are in
+  consecutive banks, so each bank is read once every eight cycles and writes the clear
+  value through its own pipeline three edges later.
+- The words leave through a small output buffer behind the ``spec_*`` link. A credit
+  counter lets a read be issued only when a buffer slot is free for it, counting the
+  reads in flight. A pass therefore loses or repeats no word, and ``spec_ready`` has only
+  a short path into the credit counter and the sequencer's registers. With ``spec_ready`` high the pass gives 4096 words in 4096 cycles.
+- After ``core_rst_n``, all eight banks write zero to their 512 addresses in parallel
+  (512 cycles). Acquisition and readout wait for it.
+
+Memory test
+~~~~~~~~~~~
+
+The SRAM BIST ports are tied inactive and the ``DLY`` pins are tied to 1. The memories
+are tested through the readout path with three passes started from APB, as the interface
+describes. Because the test pass writes ``CLEAR_VALUE`` XOR the bin index, every bin
+holds a different value, so an address that aliases onto another shows. Pattern and
+inverse read every bit back at both values, and the third pass leaves the banks at zero.
+
+Registers and the APB crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Configuration, counters and status live in the core domain (``u_regs``). The counters
+  take per-cycle event counts from the front end and back end and saturate at
+  0xFFFFFFFF.
+- The APB slave (``u_apb``) reaches them through a four-phase request and acknowledge
+  handshake, with a two-flop synchronizer on each side. ``apb_pready`` stays low until
+  the access completes (about 4 ``apb_pclk`` and 10 ``core_clk`` cycles).
+- The held address, write flag, write data and read data cross as buses qualified by
+  the handshake. They have no reset, so a reset on one side never changes what the
+  other side is about to take.
+
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - ``PEAK_LANES``
+     - 4 planned, 2 to 4 accepted
+     - set at the first synthesis to come nearest the planned size
+   * - Sustained rate
+     - ``PEAK_LANES``/2 peaks per cycle
+     - see below
+   * - Bank queue
+     - 8 entries of 9 + 20 bits
+     - two cycles of four updates
+   * - Forwarding depth
+     - 3 sums
+     - write three edges after the read, same-edge read undefined
+   * - Baseline
+     - 16 bits unsigned, 12.4
+     - 12-bit code with four fraction bits
+   * - Corrected sample
+     - 17 bits signed, 12.4
+     - ``16 x - B`` spans -65535 to 65520
+   * - Merge multiplier
+     - 18 by 16 bits
+     - 17-bit signed sample, unsigned 16-bit ratio
+   * - Merged sample
+     - 16 bits signed
+     - saturated
+   * - Peak intensity
+     - 18-bit signed sum, 17 bits after the clamp
+     - three samples of at most 32767 give 98,301
+   * - Merged intensity
+     - 20 bits
+     - four peaks in one bin give at most 393,204 (19 bits)
+   * - Bin sum
+     - 32 bits unsigned, saturating
+     -
+   * - Time base
+     - 20 bits
+     - 2^20 cycles of 32 quarter samples exceed the furthest window end
+   * - Position
+     - 25 bits, plus sign
+     - ``32 (2^20 - 1) + 30`` is below 2^25
+   * - Shot count
+     - 16 bits
+     -
+
+The time base is wide enough for every window. The furthest window end is
+``WINDOW_START`` + 4096 x 2^7 = 16,777,215 + 524,288 = 17,301,503 quarter samples, which
+is cycle 540,672. That is about half of 2^20, so a stopped time base can never fall into a
+window.
+
+The size is planned at about 31,000 cells *(est.)*, with the merge multipliers, the bank
+queues and the accumulators the largest parts. Cells are counted at the first synthesis.
+If the design is still off the estimate with ``PEAK_LANES`` set, the planned size is
+corrected here, and no logic is added or removed to reach it.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+Each bank completes one update per cycle, so the eight banks can take eight per cycle in
+all. The front end gives at most four peaks per cycle, and the sustained rate is
+``PEAK_LANES``/2 peaks per cycle (two at four lanes) with bins spread evenly, which loads
+each bank to a quarter of its rate. The queue of eight absorbs the bursts of such a
+stream. A stream aimed at one bank cannot be sustained. With four peaks per cycle to four
+addresses of one bank, the queue holds 4, then 7, and drops three peaks in the third
+cycle. That case is a directed test, and the drops it gives are part of the interface.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - ``func``
+     - 8.333 ns (120 MHz)
+     - 0.25 ns
+     - 0.05 ns
+   * - ``apb_pclk``
+     - ``func``
+     - 20 ns (50 MHz), asynchronous to ``core_clk``
+     - 0.60 ns
+     - 0.05 ns
+   * - both
+     - ``shift``
+     - 40 ns (25 MHz)
+     - 0.25 ns core, 0.60 ns APB
+     - 0.05 ns
+
+Modes
+~~~~~
+
+- There are two modes, ``func`` and ``shift``. ``shift`` holds ``scan_en`` and
+  ``scan_mode`` at 1 by case analysis, and ``func`` holds both at 0. There is no
+  at-speed capture mode.
+
+Clock tree
+~~~~~~~~~~
+
+- ``core_clk`` enters at the middle of the north edge and feeds the centre, the two
+  columns' channels and the front end at the south.
+- The front end after the baseline has one clock gate (``u_fe_gate``). It is open
+  whenever the acquisition state is not Idle, so it is open while waiting for a shot
+  start. Its enable is registered on the free clock.
+- Each bank has one clock gate (``u_gate``) for its pipeline, open while its queue,
+  pipeline, clear or readout has work.
+- The gates are the latch-based scan gate ``sg13g2_slgcp_1`` behind the clock gate
+  wrapper, with the scan enable on ``scan_en``, so the chains shift through them.
+- The SRAM clock pins are taken about 0.3 ns earlier in the tree than the bank flops,
+  and each gets its own buffer for a sharp edge. Both measures serve the read path (see
+  Timing budgets).
+- ``apb_pclk`` has a small tree of its own at the north.
+
+Resets
+~~~~~~
+
+- ``core_rst_n`` and ``apb_presetn`` are asynchronous and active low. Each is asserted
+  asynchronously and released through a two-flop synchronizer in its own domain
+  (``u_core_rst_sync``, ``u_apb_rst_sync``).
+- The APB side also passes ``core_rst_n`` through a synchronizer on ``apb_pclk``, to see
+  the core in reset and end a pending access with ``apb_pslverr``.
+- In ``scan_mode`` the synchronizer output is bypassed by the reset port, so the tester
+  controls every reset.
+- What a reset of one domain alone does is given in *Plumbago-PSA interface*, section
+  Resets. ``core_rst_n`` must be held for at least three ``apb_pclk`` cycles.
+
+Crossings
+~~~~~~~~~
+
+- The crossings are the request and acknowledge (two-flop synchronizers), the held
+  address, write flag, write data and read data (qualified by the handshake), and the
+  reset synchronizers.
+- Each is bounded with ``set_max_delay -ignore_clock_latency`` and
+  ``set_false_path -hold``. The bound on a qualified bus is at most one period of the
+  receiving clock, which is below the two-flop latency of its qualifier. No clock group
+  or full false path is used.
+
+Scan
+~~~~
+
+- Full scan uses nine chains, eight on ``core_clk`` (``scan_in[7:0]``) and chain 8 on
+  ``apb_pclk``. No chain mixes domains, and no chain ends on the first stage of a
+  synchronizer.
+- The scan ports are declared in the RTL with ``scan_out`` tied low. The flops are
+  swapped for scan flops and stitched in the flow, and the chains are balanced within
+  each domain.
+
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+- The SRAM is 685.49 by 219.77 um (150,650 um2). Eight come to 1,205,201 um2, about
+  1.21 mm2.
+- The cells are about 0.8 mm2 *(est.)*, about 31,000 cells with scan flops in.
+- At 53% utilization (cell area plus macro area over core area), the core is
+  (0.80 + 1.21) / 0.53 = 3.79 mm2. At 2.2 to 1 that gives a height of
+  sqrt(3.79 / 2.2) = 1.31 mm and a width of 2.88 mm.
+- The core is therefore about 2.88 by 1.31 mm. Utilization is sized on the placed design
+  with scan flops in, before the clock tree, and the routed figure is reported beside
+  it. The outline is fixed at RTL freeze.
+
+Macro columns
+~~~~~~~~~~~~~
+
+The SRAMs stand in two columns of four, flush with the west and east core edges. All
+their signal pins lie on one long edge (the south edge in R0), with the data pins spread
+along it and the clock, enable and address pins near the middle (about 310 to 380 um
+from the macro's west end). Metal1 to Metal4 are blocked over the macro.
+
+.. list-table:: One column, south to north
+   :header-rows: 1
+
+   * - Item
+     - Height (um)
+     - Orientation
+   * - SRAM, pins up
+     - 219.77
+     - MX
+   * - channel
+     - about 200
+     -
+   * - SRAM, pins down
+     - 219.77
+     - R0
+   * - gap
+     - about 31
+     -
+   * - SRAM, pins up
+     - 219.77
+     - MX
+   * - channel
+     - about 200
+     -
+   * - SRAM, pins down, at the north core edge
+     - 219.77
+     - R0
+
+- Four macros take 879.1 um of the 1310 um height. Two channels of about 200 um leave a
+  gap of about 31 um, which holds no pins and is kept free of cells.
+- Each channel serves the two banks whose pins face it, so every macro pin is reached
+  without crossing a macro.
+- No macro is rotated. The SRAMs' Metal4 supply stripes stay upright and cross the
+  horizontal Metal5 straps.
+
+Channels
+~~~~~~~~
+
+- A channel is 685.49 by 200 um, 137,100 um2, or about 110,000 um2 after the keep-outs
+  along the two macro edges.
+- Each bank's read-modify-write pipeline runs along its macro's pin edge, with the
+  ``rd_q`` flops at the ``DOUT`` pins and ``wr_q`` at the port B data pins. A pipeline is
+  about 210 flops (about 13,000 um2 as scan flops) plus the adder and selects, so two
+  pipelines fill about a third of the channel *(est.)*.
+- The queues stay out. Two banks' queues and pipelines together would be about
+  96,000 um2 in 110,000 um2, about 85 to 100% after the tree *(est.)*.
+- The queue head reaches the address pins near the middle of the macro edge over about
+  400 um, which the address path's slack covers.
+
+Centre
+~~~~~~
+
+- The centre is 2880 - 2 x 685.49 = 1509 um wide, about 1.5 mm, and the full core
+  height.
+- The front end sits at the south pins, with the capture flops at the pins. The crossbar
+  sits above it and fans west and east into the four channel mouths. The bank queues sit
+  at the channel mouths, the readout buffer beside the spectrum pins, and the APB slave
+  and registers at the north.
+
+Pins
+~~~~
+
+- South: 228 pins (192 sample bits, ``adc_shot_start``, 32 ``spec_data`` bits,
+  ``spec_valid``, ``spec_last``, ``spec_ready``). Over the 1.5 mm centre span the average
+  pitch is about 6.6 um, far above the 0.48 um track pitch.
+- North: 105 pins (the clocks and resets, APB, ``scan_en``, ``scan_mode`` and the 18 scan
+  pins), at about 14 um average pitch.
+- South and north pins stay within the centre span. The east and west edges have no
+  pins.
+- South order, west to east: ``adc_shot_start``, then the sample bus in the capture
+  strip's order, then the spectrum link. The sub-ADC lanes (sample index k) come in the
+  order 0, 4, 1, 5, 2, 6, 3, 7, and within each lane the 12 high-gain bits come first,
+  then the 12 low-gain bits. The front end's first stage takes the crossings this order
+  builds in.
+- North order: ``core_clk`` and ``core_rst_n`` at the middle, above the tree's root, with
+  the APB pins and ``apb_pclk`` on one side and the scan pins on the other.
+
+
+Power grid
+----------
+
+- Metal1 rails run horizontally with the rows and connect to vertical TopMetal1 straps
+  through via stacks.
+- Metal5 straps run horizontally and form a mesh with TopMetal1. Over the SRAMs they
+  cross the macros' upright Metal4 supply stripes and connect to them.
+- Metal1 and Metal5 run in parallel and are not joined to each other.
+- A ring on Metal5 and TopMetal1 surrounds the core.
+- Signals use Metal1 to Metal5. TopMetal2 is left to the chip.
+- The block's supply pins (``VDD``, ``VSS``) are its TopMetal1 straps. The chip's
+  TopMetal2 straps are assumed at a pitch of 150 um for each net, and their crossings
+  with the TopMetal1 straps are the feed points for the IR-drop analysis.
+
+IR budget
+~~~~~~~~~
+
+Static drop must stay within 3% on each rail. The sign-off check takes the power of the
+workload run at the typical corner, so the budget is 3% of 1.20 V, 36 mV, for ``VDD`` and
+for ``VSS`` each. This is the block's share of the chip's budget. The chip's own drop in
+TopMetal2 and above adds to it.
+
+The estimate below *(est.)* assumes 100 mW for the whole block, well above what we expect
+from the SRAM data (36.0 pJ per read and 42.3 pJ per write at typical, 18.8 mW for the
+eight banks at two updates per cycle) and an allowance for the cells. Spread over the
+core that is 83 mA in 3.77 mm2, 22 nA/um2. With TopMetal1 straps of 2.2 um at a pitch of
+75 um per net:
+
+- TopMetal1 between two feeds 150 um apart, worst at the middle:
+  0.021 / 2.2 ohm/um x (22 nA/um2 x 75 um) x 150^2 / 8 = 0.04 mV.
+- A Metal1 rail (0.44 um wide, one per net every 7.56 um) between two straps 75 um apart:
+  0.135 / 0.44 ohm/um x (22 nA/um2 x 7.56 um) x 75^2 / 8 = 0.04 mV.
+- One via stack from Metal1 to TopMetal1 carries 22 nA/um2 x 7.56 um x 75 um = 12.5 uA.
+  At 84 ohm with a single cut per level that is about 1 mV.
+- An SRAM at its full rate (a read and a write every cycle, 9.4 mW) draws 7.8 mA through
+  about 40 Metal4 stripes per net, about 0.2 mA per stripe crossing.
+
+The distributed drops are far below the budget at a 150 um feed pitch. The via stacks and
+the SRAM feeds are the larger terms, so the grid should give both several cuts. The
+figure that counts is the sign-off drop on the routed grid.
+
+
+Timing budgets
+--------------
+
+Read path
+~~~~~~~~~
+
+At the slow corner (1.08 V, 125 C) the SRAM's clock-to-``DOUT`` is 6.56 ns at a sharp
+clock and 6.62 to 6.65 ns at a clock slew of 0.2 to 0.35 ns. Each 0.1 ns of clock slew
+costs about 0.04 ns.
+
+.. list-table:: Read path into ``rd_q``, slow corner
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 8.333
+   * - setup uncertainty
+     - -0.25
+   * - clock-to-``DOUT`` with 5% late derate (6.62 x 1.05)
+     - -6.95
+   * - scan flop setup
+     - about -0.3
+   * - left for wire and clock skew
+     - about 0.8
+   * - SRAM clock taken early
+     - +0.3
+   * - left with the early SRAM clock
+     - about 1.1
+
+The read path and the update loop set the frequency, so:
+
+- the ``rd_q`` flops sit at the ``DOUT`` pins with no logic in between;
+- the SRAM clock pins are taken about 0.3 ns early against the bank flops. The SRAM
+  input pins have several nanoseconds of setup slack to give for it;
+- the SRAM clock pins get a sharp edge from their own buffers.
+
+Update loop
+~~~~~~~~~~~
+
+The loop from ``wr_q`` through the forwarding select and the 32-bit saturating add back
+to ``wr_q`` is planned at about 4 ns of the 8.333 ns period. It is the same in all eight
+banks, and its slack at the slow corner with OCV is reported per bank. Every bank must be
+positive.
+
+Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in,
+must be within about 5% of the period (about 0.42 ns of negative slack) before routing
+starts.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM's data and address hold times are about 1.0 ns at the slow corner and 0.4 ns
+  at the fast one.
+- Launched from the bank flops, with the SRAM clock 0.3 ns early working for hold, the
+  hold slack at the slow corner is about -0.3 to -0.4 ns. Each SRAM input therefore needs
+  about 0.35 to 0.45 ns of added delay at the slow corner.
+- That concerns up to 54 signal pins per bank (32 data, 9 read and 9 write address
+  bits, 4 enables), 432 in all, and is paid from their setup slack.
+- Hold is repaired with the slow and fast corners loaded together, and checked at both.
+- The SRAM's fast Liberty is characterized at -55 C, not at the kit's fast corner of
+  -40 C, so the fast-corner SRAM figures are estimates.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. Minimum delays are 0 ns,
+every input is driven by ``sg13g2_buf_4``, and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay
+     - Left inside (after uncertainty)
+     - Inside path
+   * - ``adc_*`` in
+     - 2.9 ns
+     - 5.18 ns
+     - pin to capture flop, no logic
+   * - ``spec_data``, ``spec_valid``, ``spec_last`` out
+     - 3.8 ns
+     - 4.28 ns
+     - output register to pin
+   * - ``spec_ready`` in
+     - 3.8 ns
+     - 4.28 ns
+     - pin to the credit and buffer registers
+   * - ``apb_*`` in and out
+     - 9 ns
+     - 10.4 ns
+     - pin to flop, flop to pin
+   * - ``scan_*``
+     - 40% of the period
+     -
+     - shift mode at 40 ns
+
+The port registers of each clock are kept within the skew that sign-off allows at port
+registers, so the south capture flops share one balanced branch of the tree.
+
+
+Verification and sign-off
+-------------------------
+
+The interface note and the reference model come first. The testbench is written from the
+interface note by an engineer other than the RTL's author, and checks the RTL bit for bit
+against the model, counters included.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - sustained rate with bins spread evenly, activity for power
+   * - ``+test=same_bin_burst``
+     - same-bin bursts on every lane into every bank
+   * - ``+test=bank_conflict``
+     - four peaks per cycle to four addresses of one bank, drops by lane order
+   * - ``+test=baseline``
+     - baseline at shifts 4 and 10 from reset and across an offset step
+   * - ``+test=rounds``
+     - several acquisitions and readouts back to back, clock gate enable
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic, access in the first cycle after it
+   * - ``+test=apb_reset``
+     - APB reset alone in mid-traffic, access in the first cycle after it
+   * - ``+test=memtest``
+     - the three memory-test passes, both values in every bin
+   * - ``+test=last_shot``
+     - peaks in the last cycles of the last shot's window reach the spectrum
+   * - ``+test=backpressure``
+     - readout under ``spec_ready`` low, no word lost or repeated
+   * - ``+test=readout_rate``
+     - 4096 words in 4096 cycles with ``spec_ready`` high
+
+The workload run prints ``FIGURE peak_lanes``, ``FIGURE sustained_updates_per_kcycle``
+and ``FIGURE workload_dropped_peaks``. The specification's goal is at least 500 updates
+per thousand cycles per lane and no dropped peak.
+
+Sign-off is ``signoff run signoff/plumbago.toml``, with modes ``func`` and ``shift`` at the
+kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``). The
+chip's TopMetal2 feed points are given to its IR-drop check. The project's own scripts
+cover what the command does not measure:
+
+- the per-bank report of update loop and read path slack at the slow corner with OCV;
+- a scan shift simulation through every chain;
+- a short four-state simulation in which no control output is unknown after reset;
+- a check in CI that holds the placed design and the flow's settings to the floorplan
+  and scan targets (utilization, keep-outs, pin sides, macro orientation, chains,
+  routing layers).
+
+CI runs the lock, design and bench checks of the command, the flow through global
+placement with an equivalence proof of its last netlist, the command's early check on the
+placed database, and the floorplan and scan script. ``make signoff`` rebuilds from a clean
+checkout to GDS and runs the command and the scripts, outside CI. Misses stand in
+``signoff/pending`` with their figures until they are closed.
+
+
+Status
+------
+
+The RTL is not frozen yet, and the outline joins the specification's limits at RTL freeze.
+Nothing in this note has been measured on a run yet. The cell count, the area split
+between channels and centre, and the grid figures are planned values and will be
+replaced by the figures of the first synthesis and the first placed and routed runs.
