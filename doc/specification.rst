@@ -330,7 +330,7 @@ Modes
 Clock tree
 ~~~~~~~~~~
 
-- ``core_clk`` enters at the middle of the north edge and feeds the centre, the two
+- ``core_clk`` enters near the middle of the north edge and feeds the centre, the two
   columns' channels and the front end at the south.
 - The front end after the baseline has one clock gate (``u_fe_gate``). It is open
   whenever the acquisition state is not Idle, so it is open while waiting for a shot
@@ -364,9 +364,10 @@ Crossings
   address, write flag, write data and read data (qualified by the handshake), and the
   reset synchronizers.
 - Each is bounded with ``set_max_delay -ignore_clock_latency`` and
-  ``set_false_path -hold``. The bound on a qualified bus is at most one period of the
-  receiving clock, which is below the two-flop latency of its qualifier. No clock group
-  or full false path is used.
+  ``set_false_path -hold``. The bound is one core period (8.333 ns), the shorter of the
+  two. The receiving side reads a held word no earlier than two of its own edges after
+  its first synchronizer stage has seen the request or acknowledge, so the word has
+  settled by then. No clock group or full false path is used.
 
 Scan
 ~~~~
@@ -394,6 +395,11 @@ Sizes
 - The core is therefore about 2.88 by 1.31 mm. Utilization is sized on the placed design
   with scan flops in, before the clock tree, and the routed figure is reported beside
   it. The outline is fixed at RTL freeze.
+- The floorplan script builds the same outline from the other end. The height is the
+  macro column below (1308.4 um, with every macro on a row boundary), and the width is
+  the one that gives 53% for the synthesized cell area with scan flops, plus 3% for the
+  buffers of placement repair. At 0.8 mm2 of cells that is about 2.93 mm, or 2.24 to 1
+  *(est.)*. The first synthesis gives the real cell area and so the aspect ratio.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -407,32 +413,45 @@ from the macro's west end). Metal1 to Metal4 are blocked over the macro.
    :header-rows: 1
 
    * - Item
+     - Bottom (um)
      - Height (um)
      - Orientation
    * - SRAM, pins up
+     - 0
      - 219.77
      - MX
    * - channel
-     - about 200
+     - 219.77
+     - 203.59
      -
    * - SRAM, pins down
+     - 423.36 (112 rows)
      - 219.77
      - R0
    * - gap
-     - about 31
+     - 643.13
+     - 22.15
      -
    * - SRAM, pins up
+     - 665.28 (176 rows)
      - 219.77
      - MX
    * - channel
-     - about 200
+     - 885.05
+     - 203.59
      -
    * - SRAM, pins down, at the north core edge
+     - 1088.64 (288 rows)
      - 219.77
      - R0
 
-- Four macros take 879.1 um of the 1310 um height. Two channels of about 200 um leave a
-  gap of about 31 um, which holds no pins and is kept free of cells.
+- The channel is 200 um rounded up so that the next macro starts on a 3.78 um row, and
+  the gap is 20 um rounded up in the same way. Four macros take 879.1 um of the
+  1308.4 um height.
+- The gap between macro backs holds no pins and is blocked for cells.
+- Bank n stands in the west column for even n and in the east column for odd n, in slot
+  n/2 from the south. Each bank has a mirror twin across the centre, so both fans of the
+  crossbar are alike.
 - Each channel serves the two banks whose pins face it, so every macro pin is reached
   without crossing a macro.
 - No macro is rotated. The SRAMs' Metal4 supply stripes stay upright and cross the
@@ -441,22 +460,26 @@ from the macro's west end). Metal1 to Metal4 are blocked over the macro.
 Channels
 ~~~~~~~~
 
-- A channel is 685.49 by 200 um, 137,100 um2, or about 110,000 um2 after the keep-outs
-  along the two macro edges.
+- A channel is 685.49 by 203.59 um, 139,600 um2. Rows stop 4 um short of the macros
+  above and below it and 12 um short of the macro end at the centre, which leaves about
+  132,000 um2 for cells. The plan was checked with wider keep-outs and about
+  110,000 um2.
 - Each bank's read-modify-write pipeline runs along its macro's pin edge, with the
   ``rd_q`` flops at the ``DOUT`` pins and ``wr_q`` at the port B data pins. A pipeline is
   about 210 flops (about 13,000 um2 as scan flops) plus the adder and selects, so two
   pipelines fill about a third of the channel *(est.)*.
 - The queues stay out. Two banks' queues and pipelines together would be about
   96,000 um2 in 110,000 um2, about 85 to 100% after the tree *(est.)*.
+- A density cap of 55% on each channel keeps the placer from filling the rest of it with
+  centre logic, whose wires would crowd the channel mouths.
 - The queue head reaches the address pins near the middle of the macro edge over about
   400 um, which the address path's slack covers.
 
 Centre
 ~~~~~~
 
-- The centre is 2880 - 2 x 685.49 = 1509 um wide, about 1.5 mm, and the full core
-  height.
+- The centre is 2880 - 2 x 685.49 = 1509 um wide at the planned width, about 1.5 mm,
+  and the full core height.
 - The front end sits at the south pins, with the capture flops at the pins. The crossbar
   sits above it and fans west and east into the four channel mouths. The bank queues sit
   at the channel mouths, the readout buffer beside the spectrum pins, and the APB slave
@@ -470,15 +493,20 @@ Pins
   pitch is about 6.6 um, far above the 0.48 um track pitch.
 - North: 105 pins (the clocks and resets, APB, ``scan_en``, ``scan_mode`` and the 18 scan
   pins), at about 14 um average pitch.
-- South and north pins stay within the centre span. The east and west edges have no
-  pins.
+- South and north pins stay within the centre span, between the column keep-outs, on
+  Metal2 at an even pitch with a wider step between groups. The east and west edges
+  have no pins.
 - South order, west to east: ``adc_shot_start``, then the sample bus in the capture
   strip's order, then the spectrum link. The sub-ADC lanes (sample index k) come in the
-  order 0, 4, 1, 5, 2, 6, 3, 7, and within each lane the 12 high-gain bits come first,
-  then the 12 low-gain bits. The front end's first stage takes the crossings this order
-  builds in.
-- North order: ``core_clk`` and ``core_rst_n`` at the middle, above the tree's root, with
-  the APB pins and ``apb_pclk`` on one side and the scan pins on the other.
+  order 0, 4, 1, 5, 2, 6, 3, 7. Within each lane the 12 high-gain bits come first, then
+  the 12 low-gain bits, each most significant bit first. The spectrum link follows as
+  ``spec_data[31]`` to ``spec_data[0]``, ``spec_valid``, ``spec_last`` and ``spec_ready``.
+  The front end's first stage takes the crossings this order builds in.
+- North order, west to east: the scan pairs (``scan_in[n]``, ``scan_out[n]``) of chains
+  0 to 3, then ``core_rst_n``, ``core_clk``, ``scan_en``, ``scan_mode``, ``apb_pclk`` and
+  ``apb_presetn`` in the middle, then the APB controls, ``apb_paddr[11]`` to
+  ``apb_paddr[0]``, the data bits as pairs of ``apb_pwdata[n]`` and ``apb_prdata[n]`` from
+  bit 31 down, and at the east end the scan pairs of chains 8, 4, 5, 6 and 7.
 
 
 Power grid
