@@ -512,11 +512,13 @@ Pins
 Power grid
 ----------
 
-- Metal1 rails run horizontally with the rows and connect to vertical TopMetal1 straps
-  through via stacks.
-- Metal5 straps run horizontally and form a mesh with TopMetal1. Over the SRAMs they
-  cross the macros' upright Metal4 supply stripes and connect to them.
-- Metal1 and Metal5 run in parallel and are not joined to each other.
+- Metal1 rails (0.44 um) run horizontally with the rows and connect to vertical
+  TopMetal1 straps (2.2 um, a ``VDD`` and ``VSS`` pair every 72 um) through via stacks of
+  two cuts a level. The narrow stacks block only a few Metal2 and Metal4 tracks.
+- Over each SRAM, horizontal Metal5 straps (3 um at a 20 um pitch) cross the macro's
+  upright Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``), connect to them, and
+  join the TopMetal1 straps above. This is why no macro is rotated.
+- Metal1 and Metal5 run in parallel and are never joined to each other.
 - A ring on Metal5 and TopMetal1 surrounds the core.
 - Signals use Metal1 to Metal5. TopMetal2 is left to the chip.
 - The block's supply pins (``VDD``, ``VSS``) are its TopMetal1 straps. The chip's
@@ -534,21 +536,22 @@ TopMetal2 and above adds to it.
 The estimate below *(est.)* assumes 100 mW for the whole block, well above what we expect
 from the SRAM data (36.0 pJ per read and 42.3 pJ per write at typical, 18.8 mW for the
 eight banks at two updates per cycle) and an allowance for the cells. Spread over the
-core that is 83 mA in 3.77 mm2, 22 nA/um2. With TopMetal1 straps of 2.2 um at a pitch of
-75 um per net:
+core that is 83 mA in 3.77 mm2, 22 nA/um2. With the TopMetal1 straps at 72 um per net:
 
 - TopMetal1 between two feeds 150 um apart, worst at the middle:
-  0.021 / 2.2 ohm/um x (22 nA/um2 x 75 um) x 150^2 / 8 = 0.04 mV.
-- A Metal1 rail (0.44 um wide, one per net every 7.56 um) between two straps 75 um apart:
-  0.135 / 0.44 ohm/um x (22 nA/um2 x 7.56 um) x 75^2 / 8 = 0.04 mV.
-- One via stack from Metal1 to TopMetal1 carries 22 nA/um2 x 7.56 um x 75 um = 12.5 uA.
-  At 84 ohm with a single cut per level that is about 1 mV.
+  0.021 / 2.2 ohm/um x (22 nA/um2 x 72 um) x 150^2 / 8 = 0.04 mV.
+- A Metal1 rail (one per net every 7.56 um) between two straps 72 um apart:
+  0.135 / 0.44 ohm/um x (22 nA/um2 x 7.56 um) x 72^2 / 8 = 0.03 mV.
+- One via stack from Metal1 to TopMetal1 carries 22 nA/um2 x 7.56 um x 72 um = 12 uA.
+  Four levels of two 20 ohm cuts and one level of two 4 ohm cuts make 42 ohm, so about
+  0.5 mV.
 - An SRAM at its full rate (a read and a write every cycle, 9.4 mW) draws 7.8 mA through
   about 40 Metal4 stripes per net, about 0.2 mA per stripe crossing.
 
 The distributed drops are far below the budget at a 150 um feed pitch. The via stacks and
-the SRAM feeds are the larger terms, so the grid should give both several cuts. The
-figure that counts is the sign-off drop on the routed grid.
+the SRAM feeds are the larger terms. Cells packed above the average density raise the
+local terms in proportion, and even ten times the average stays within a fifth of the
+budget. The figure that counts is the sign-off drop on the routed grid.
 
 
 Timing budgets
