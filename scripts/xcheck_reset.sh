@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+seed=${XCHECK_SEED:-1}
+out=${XCHECK_OUT:-$root/build/xcheck}
+limit_s=${XCHECK_TIMEOUT_S:-1200}
+sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+fail() {
+  echo "xcheck: FAIL: $*"
+  exit 1
+}
+
+cd "$root" || fail "no project root"
+mkdir -p "$out" || fail "cannot make $out"
+
+# simulator command
+sim=$(make -s -f tools/sim.mk sim-command) || fail "no simulator command from tools/sim.mk"
+[ -n "$sim" ] || fail "empty simulator command"
+
+# file list
+rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+  || fail "cannot read the RTL files from design.json"
+for model in RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
+  [ -f "$sram_models/$model" ] || fail "missing SRAM model $sram_models/$model"
+done
+{
+  echo "+define+FUNCTIONAL"
+  echo "--timescale 1ns/1ps"
+  echo "$sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  echo "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "$root/tb/cells/sg13g2_slgcp_1.v"
+  for file in $rtl; do
+    echo "$root/$file"
+  done
+  echo "$root/tests/xcheck/plumbago_xcheck_tb.sv"
+} > "$out/files.f"
+
+# run
+log=$out/sim_seed$seed.log
+timeout "$limit_s" $sim -f "$out/files.f" --top plumbago_xcheck_tb --seed "$seed" > "$log" 2>&1
+status=$?
+grep '^XCHECK' "$log"
+[ "$status" -eq 124 ] && fail "simulation timed out after $limit_s s (log $log)"
+[ "$status" -eq 0 ] || fail "simulator exit status $status (log $log)"
+grep -q 'XCHECK FAIL' "$log" && fail "see $log"
+[ "$(grep '^XCHECK' "$log" | tail -n 1)" = "XCHECK PASS" ] || fail "no pass line in $log"
+echo "xcheck: PASS (seed $seed)"
