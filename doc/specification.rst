@@ -115,8 +115,8 @@ Peak detection and peak figures
   and not below its right one. Sample 7 needs the next cycle's sample 0, so detection
   runs one cycle behind the merge. Sample 0 takes its left neighbour from the previous
   cycle's sample 7.
-- Two peaks are never adjacent, so a cycle holds at most four (samples 0, 2, 4, 6 at
-  most). Peaks go to lanes 0 to ``PEAK_LANES`` - 1 in position order.
+- Two peaks are never adjacent, so a cycle holds at most four (for example samples 0, 2,
+  4 and 6). Peaks go to lanes 0 to ``PEAK_LANES`` - 1 in position order.
 - The intensity is the three-sample sum clamped at zero. The centroid offset uses two
   comparisons (``4|D|`` and ``2|D|`` against ``S``) and no divider.
 
@@ -192,7 +192,8 @@ Readout and clear
 - The words leave through a small output buffer behind the ``spec_*`` link. A credit
   counter lets a read be issued only when a buffer slot is free for it, counting the
   reads in flight. A pass therefore loses or repeats no word, and ``spec_ready`` has only
-  a short path into the credit counter and the sequencer's registers. With ``spec_ready`` high the pass gives 4096 words in 4096 cycles.
+  a short path into the credit counter and the sequencer's registers. With
+  ``spec_ready`` high the pass gives 4096 words in 4096 cycles.
 - After ``core_rst_n``, all eight banks write zero to their 512 addresses in parallel
   (512 cycles). Acquisition and readout wait for it.
 
