@@ -416,8 +416,9 @@ APB transfers
 
 The APB slave follows the AMBA APB protocol with wait states. Each register lives in the
 core domain, so every transfer crosses to ``core_clk`` and back, and ``apb_pready`` stays
-low until the core has done the access. A transfer takes about 4 ``apb_pclk`` cycles and
-10 ``core_clk`` cycles. One transfer is outstanding at a time, and transfers take effect in
+low until the core has done the access. The slave takes each access from its setup phase.
+A transfer takes 5 or 6 ``apb_pclk`` cycles from the setup phase to the cycle with
+``apb_pready`` high, which is 12 to 15 ``core_clk`` cycles. One transfer is outstanding at a time, and transfers take effect in
 the order of the bus. A read returns the register as it was in one core cycle, so a
 counter is never torn. ``apb_pslverr`` is high only in the cases below.
 
@@ -437,8 +438,12 @@ until the clear has ended, and samples and shot starts are ignored over the same
 The bank contents are not kept. The APB side sees the core reset through its own
 synchronizer:
 
-- a transfer in progress when the core reset is asserted, or started while the APB side
-  sees it, ends with ``apb_pslverr`` high and changes nothing in the core;
+- a transfer started while the APB side sees the core reset ends with ``apb_pslverr`` high
+  and changes nothing in the core;
+- a transfer in progress when the core reset is asserted ends with ``apb_pslverr`` high,
+  unless the core had already done the access. Such a transfer can end OKAY if its
+  ``apb_pready`` comes within 2 ``apb_pclk`` cycles of the assertion, and the reset then
+  clears what it wrote;
 - a transfer that starts once the APB side sees the release is done normally. Around the
   release, within 3 ``apb_pclk`` cycles of it, a transfer ends either with an error and no
   effect, or normally;
