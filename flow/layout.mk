@@ -1,0 +1,80 @@
+# LAYOUT
+# Each stage goes on from the database of the stage before and writes its own .odb, .def and
+# log under $(BUILD). A stage is redone when its scripts, its input or the command change.
+LAYOUT_THREADS := 8
+LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(FLOW_SDC) \
+             LAYOUT_THREADS=$(LAYOUT_THREADS)
+LAYOUT_SETUP := flow/setup.tcl $(SDC)
+PLACED_DEF := $(BUILD)/2_place.def
+PLACED_NETLIST := $(BUILD)/2_place.v
+FINAL_DEF := $(BUILD)/5_final.def
+
+# A constraint that matches nothing is only a warning to the router's timer, so its log is
+# searched for them, and the stage fails on any.
+define layout_run
+@echo "layout: $(1)"
+@$(LAYOUT_ENV) $(PNR) flow/$(2).tcl > $(BUILD)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1).log; exit 1; }
+@if grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(BUILD)/$(1).log; then \
+  echo "layout: $(1) has constraints that match nothing"; exit 1; fi
+endef
+
+.PHONY: floorplan place cts route finish layout-picture check-floorplan
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/4_route.odb
+finish: $(BUILD)/5_final.odb
+
+# FLOORPLAN, SCAN SWAP AND POWER GRID
+$(BUILD)/1_floorplan.inputs: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
+	$(call layout_run,1_floorplan,floorplan)
+
+# PLACEMENT AND SCAN STITCHING
+$(BUILD)/2_place.inputs: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl,$(PNR) $(LAYOUT_THREADS))
+
+$(BUILD)/2_place.odb: $(BUILD)/2_place.inputs
+	$(call layout_run,2_place,place)
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(BUILD)/2_place.odb
+
+# CLOCK TREE
+$(BUILD)/3_cts.inputs: $(BUILD)/2_place.odb FORCE
+	$(call stamp,$(BUILD)/2_place.odb $(LAYOUT_SETUP) flow/cts.tcl,$(PNR) $(LAYOUT_THREADS))
+
+$(BUILD)/3_cts.odb: $(BUILD)/3_cts.inputs
+	$(call layout_run,3_cts,cts)
+
+# ROUTING
+$(BUILD)/4_route.inputs: $(BUILD)/3_cts.odb FORCE
+	$(call stamp,$(BUILD)/3_cts.odb $(LAYOUT_SETUP) flow/route.tcl,$(PNR) $(LAYOUT_THREADS))
+
+$(BUILD)/4_route.odb: $(BUILD)/4_route.inputs
+	$(call layout_run,4_route,route)
+
+# FILL, FINAL VIEWS AND GDS
+$(BUILD)/5_final.inputs: $(BUILD)/4_route.odb FORCE
+	$(call stamp,$(BUILD)/4_route.odb $(LAYOUT_SETUP) flow/finish.tcl scripts/merge_gds.py,$(PNR) $(LAYOUT_THREADS))
+
+$(BUILD)/5_final.odb: $(BUILD)/5_final.inputs
+	$(call layout_run,5_final,finish)
+
+$(FINAL_DEF): $(BUILD)/5_final.odb
+
+# PICTURES AND FLOORPLAN CHECK
+# The picture and the check read the DEF in the open-source OpenROAD, which cannot read the
+# router's database.
+OPENROAD := openroad -no_init -no_splash -exit
+PICTURE_DEF ?= $(PLACED_DEF)
+PICTURE_VIEW ?= cells
+layout-picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime \
+	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_VIEW=$(PICTURE_VIEW) \
+	PICTURE_PNG=$(abspath $(BUILD))/$(basename $(notdir $(PICTURE_DEF)))_$(PICTURE_VIEW).png \
+	$(OPENROAD) scripts/layout_picture.tcl
+
+check-floorplan: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,45 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "cells"}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+
+# VIEWS
+# cells: macros, cells and pins without wires; grid: the supply grid alone; routed: every wire;
+# density: the placement density map
+set options {}
+foreach control {Instances/StdCells/* Instances/Macro Misc/Instances/Pins} {
+  lappend options [list $control true]
+}
+switch $view {
+  cells {
+    foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
+      lappend options [list $control false]
+    }
+  }
+  grid {
+    foreach control {Instances/StdCells/* Nets/Signal Nets/Clock} {
+      lappend options [list $control false]
+    }
+  }
+  routed {
+    foreach control {Nets/Power Nets/Ground} {
+      lappend options [list $control false]
+    }
+  }
+  density {
+    lappend options [list "Heat Maps/Placement Density" true]
+  }
+  default {
+    error "picture: unknown view $view"
+  }
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -width $width {*}$arguments $::env(PICTURE_PNG)
