@@ -1,0 +1,132 @@
+set previous_stage 2_place
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+
+# CLOCK TREE
+# The kit's Liberty allows a fanout of 8, clock nets included, so leaf clusters stay at eight.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15
+
+# EARLY SRAM CLOCKS
+# Each SRAM takes its clock about 0.3 ns ahead of its bank's flops, from a buffer of its own at
+# its clock pins. The read's clock-to-output sets the loop, each 0.1 ns of clock slew costs about
+# 0.04 ns of it, and the SRAM inputs have setup slack to give. The buffer hangs on the nearest
+# net up the tree whose arrival leaves that lead.
+set sram_lead 0.3
+set buffer_delay 0.12
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] != $sram_master} {
+    continue
+  }
+  set bank_prefix [string map {.u_sram.u_macro .} [$sram getName]]
+  set latencies {}
+  foreach inst [$block getInsts] {
+    if {[string first $bank_prefix [$inst getName]] == 0 && [$inst findITerm SCD] != "NULL"} {
+      lappend latencies [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  set bank_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  dict set bank_latencies $sram $bank_latency
+  set target [expr {$bank_latency - $sram_lead - $buffer_delay}]
+
+  set clock_pins [list [$sram findITerm A_CLK] [$sram findITerm B_CLK]]
+  set net [[lindex $clock_pins 0] getNet]
+  while {true} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || [$driver findITerm A] == "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+    if {$arrival <= $target} {
+      break
+    }
+  }
+
+  set name [string map {.u_sram.u_macro {} \\ {} [ _ ] _ . _} [$sram getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${name}_clock_buffer"]
+  set local [odb::dbNet_create $block "${name}_clock"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $local
+  foreach pin $clock_pins {
+    $pin disconnect
+    $pin connect $local
+  }
+  lassign [[lindex $clock_pins 0] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set sram_buffers $sram $buffer
+}
+
+# The wire from that net comes on top, so a buffer whose SRAM still lies short of the lead moves
+# one level further up, for at most three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {sram buffer} $sram_buffers {
+    set lead [expr {[dict get $bank_latencies $sram] - [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]}]
+    if {$lead >= $sram_lead - 0.05} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] != "NULL"} {
+        set net [[[$iterm getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $net
+        incr moved
+      }
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+dict for {sram buffer} $sram_buffers {
+  puts [format "cts: %s clock %.3f ns ahead of its bank's flops, from %s" [$sram getName] \
+    [expr {[dict get $bank_latencies $sram] - [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]}] \
+    [[[$buffer findITerm A] getNet] getName]]
+}
+detailed_placement
+
+# Port delays count from the mean arrival at the registers once the tree stands, so the
+# constraints are read again; their clocks are then ideal until propagated.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -clocks core_clk -digits 3
+report_clock_latency -clocks apb_pclk -digits 3
+
+# TIMING REPAIR
+# Hold is repaired with both corners loaded. The SRAMs' data and address hold times are about
+# 1 ns at the slow corner, so their inputs need delay there too, which their setup slack pays.
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 3 > $results_dir/3_cts_setup.rpt
+report_checks -path_delay min -corner slow -group_path_count 20 -digits 3 > $results_dir/3_cts_hold_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $results_dir/3_cts_hold_fast.rpt
+foreach corner {slow fast} {
+  puts [format "cts: %s corner, worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_design_area
+
+# SAVE
+write_db $results_dir/3_cts.odb
+write_def $results_dir/3_cts.def
