@@ -42,26 +42,28 @@ synthesize -stages $arg(stages)
 report_results > $arg(reports)/synth_results.txt
 report_checks -path_count 20 > $arg(reports)/synth_paths.txt
 report_cell_usage -flat > $arg(reports)/synth_cells.txt
+report_estimate -path_count 4 > $arg(reports)/synth_estimate.txt
 
-set count [dict create all 0 buffers 0 ties 0 macros 0 registers 0]
+# Standard cells only, as sign-off counts them: logic cells leave out buffers and ties.
+set count [dict create cells 0 buffers 0 ties 0 registers 0 macros 0]
 foreach cell [get_cells *] {
-  dict incr count all
   set master [get_property $cell ref_name]
+  if {[get_property $cell is_macro]} {
+    dict incr count macros
+    continue
+  }
+  dict incr count cells
   if {[get_property $cell is_buffer]} {
     dict incr count buffers
   } elseif {[string match sg13g2_tie* $master]} {
     dict incr count ties
-  } elseif {[get_property $cell is_macro]} {
-    dict incr count macros
-  }
-  if {[string match sg13g2_df* $master]} {
+  } elseif {[string match sg13g2_df* $master]} {
     dict incr count registers
   }
 }
-set logic [expr {[dict get $count all] - [dict get $count buffers] - [dict get $count ties]}]
 set summary [open $arg(reports)/synth_count.txt w]
-puts $summary "all_cells [dict get $count all]"
-puts $summary "logic_cells $logic"
+puts $summary "cells [dict get $count cells]"
+puts $summary "logic_cells [expr {[dict get $count cells] - [dict get $count buffers] - [dict get $count ties]}]"
 puts $summary "buffers [dict get $count buffers]"
 puts $summary "ties [dict get $count ties]"
 puts $summary "registers [dict get $count registers]"
