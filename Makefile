@@ -1,0 +1,121 @@
+DESIGN := plumbago
+BUILD := build/$(DESIGN)
+CONFIG := signoff/$(DESIGN).toml
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+FLOW_SDC := constraints/$(DESIGN)_func.sdc
+
+.PHONY: all synth equiv bench signoff early ci handoff clean FORCE
+all: synth
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stage depends on a stamp that is rewritten only when the content of its inputs or its
+# command changes, so stages redo on content and not on file dates.
+# $(call stamp,FILES,WORDS) in the recipe of a target STAGE.inputs that depends on FORCE.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.inputs: FORCE
+	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_RUN) $(SYNTH_VERSION))
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	@echo "synthesis: $@"
+	@$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -n 20 $(BUILD)/synth.log; exit 1; }
+	@cat $(BUILD)/reports/synth_count.txt
+
+# LAYOUT
+include flow/layout.mk
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL; CI names the placed one.
+EQUIV_NETLIST ?= $(BUILD)/5_final.v
+equiv: $(BUILD)/equiv/passed
+
+$(BUILD)/equiv.inputs: FORCE
+	$(call stamp,$(RTL) $(EQUIV_NETLIST) $(EQUIV_JOB) $(EQUIV_PREPARE_SCRIPT),$(EQUIV_NETLIST) $(EQUIV_REFERENCE) $(EQUIV) $(EQUIV_WALL_S) $(EQUIV_THREADS))
+
+$(BUILD)/equiv/passed: $(BUILD)/equiv.inputs $(BUILD)/synth.v
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
+	$(EQUIV_RUN)
+
+$(BUILD)/5_final.v: $(BUILD)/5_final.odb
+
+# BENCH
+bench:
+	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
+
+# SIGN-OFF
+# Every stage from the RTL to the GDS, the sign-off run, then the checks that the sign-off
+# command does not make. Each runs, and the target fails at the end if any failed.
+SIGNOFF_STEPS := signoff-run signoff-xcheck signoff-floorplan
+signoff: finish
+	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
+
+.PHONY: $(SIGNOFF_STEPS)
+signoff-run:
+	signoff run $(CONFIG)
+
+signoff-xcheck:
+	scripts/xcheck_reset.sh
+
+signoff-floorplan: check-floorplan
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# CI
+# Lock, design and bench checks, the flow through global placement with its own checks, the
+# placed netlist proved equal to the RTL, the early sign-off on the placed layout, and the
+# floorplan check.
+CI_STEPS := ci-signoff ci-place ci-equiv ci-early ci-floorplan
+ci:
+	@$(MAKE) --no-print-directory steps STEPS="$(CI_STEPS)"
+
+.PHONY: $(CI_STEPS)
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci
+
+ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+ci-equiv: $(PLACED_NETLIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+
+ci-early: early
+
+ci-floorplan: check-floorplan
+
+# Runs each of STEPS whatever the others give, and closes with the count.
+.PHONY: steps
+steps:
+	@passed=0; failed=0; failures=; \
+	for step in $(STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# HAND-OFF
+HANDOFF := build/handoff
+handoff:
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/sdc $(HANDOFF)/spef
+	cp $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBERTY) $(FINAL_NETLIST) $(HANDOFF)/
+	cp build/signoff/$(DESIGN)/parasitics/*.spef $(HANDOFF)/spef/
+	cp $(SDC) $(HANDOFF)/sdc/
+
+clean:
+	rm -rf $(BUILD) build/signoff $(HANDOFF)
+
+FORCE:
