@@ -1,0 +1,60 @@
+include = "signoff/plumbago.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/plumbago/synth.v"
+def = "build/plumbago/5_final.def"
+gds = "build/plumbago/5_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/plumbago_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plumbago_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in scan mode the reset ports bypass their synchronizers, so the tester drives every register's reset directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through a two-flop synchronizer in the domain it resets; the core reset also has one on apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "four-phase APB request, two flops on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "four-phase core acknowledge, two flops on apb_pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address", "u_apb.write", "u_apb.write_data"]
+reason = "held from the request until the acknowledge; the core reads them only behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "loaded with the acknowledge and held until the request falls; the APB side copies it only behind its synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan; scan_en low is functional operation"
