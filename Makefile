@@ -49,6 +49,19 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv.inputs $(BUILD)/synth.v
 
 $(BUILD)/5_final.v: $(BUILD)/5_final.odb
 
+# IR-DROP FEED POINTS
+# The sign-off configuration includes the committed list, and its rebuilt check compares it with
+# the one from this floorplan; make power-sources renews the committed one.
+POWER_SOURCES := signoff/$(DESIGN)_sources.toml
+.PHONY: power-sources
+power-sources: $(BUILD)/power_sources.toml
+	cp $< $(POWER_SOURCES)
+
+$(BUILD)/power_sources.toml: $(BUILD)/1_floorplan.odb scripts/power_sources.tcl
+	@SOURCES_DEF=$(BUILD)/1_floorplan.def SOURCES_TOML=$@ $(OPENROAD) scripts/power_sources.tcl \
+	  > $(BUILD)/power_sources.log 2>&1 || { tail -n 20 $(BUILD)/power_sources.log; exit 1; }
+	@grep '^power_sources:' $(BUILD)/power_sources.log
+
 # BENCH
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
@@ -61,7 +74,7 @@ signoff: finish
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
 
 .PHONY: $(SIGNOFF_STEPS)
-signoff-run:
+signoff-run: $(BUILD)/power_sources.toml
 	signoff run $(CONFIG)
 
 signoff-xcheck:

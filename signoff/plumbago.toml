@@ -1,4 +1,4 @@
-include = "signoff/plumbago.limits.toml"
+include = ["signoff/plumbago.limits.toml", "signoff/plumbago_sources.toml"]
 design = "design.json"
 
 [files]
@@ -51,6 +51,13 @@ reason = "held from the request until the acknowledge; the core reads them only 
 scheme = "qualified"
 from = ["u_regs.read_data"]
 reason = "loaded with the acknowledge and held until the request falls; the APB side copies it only behind its synchronized acknowledge"
+
+# IR-DROP FEED POINTS
+# The chip's TopMetal2 straps are assumed at a pitch of 150 um for each net; they cross the
+# TopMetal1 straps at the points listed in the included file, which the floorplan gives.
+[[rebuilt]]
+committed = "signoff/plumbago_sources.toml"
+built = "build/plumbago/power_sources.toml"
 
 # SCAN
 [[inserted]]
