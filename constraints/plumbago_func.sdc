@@ -26,7 +26,11 @@ if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
 }
 
 # BOUNDARY
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing models are written without input drivers, since a driver here would be
+# counted into every arc of the model and the chip's own drivers take its place.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers once the tree is built.
