@@ -13,6 +13,10 @@ global_placement -density $place_density
 # SCAN CHAINS
 stitch_scan_chains
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own at its pin, scan ports included.
+buffer_ports -inputs -outputs
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
 

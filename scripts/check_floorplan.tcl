@@ -1,0 +1,468 @@
+# Holds a placed or routed DEF and the flow's routing settings to the floorplan and scan targets
+# of the specification. Prints one line for each fault and exits 1 on any, also when an input is
+# missing or cannot be read.
+
+set faults 0
+proc fault {message} {
+  global faults
+  puts "check_floorplan: FAIL $message"
+  incr faults
+}
+proc passed {message} {
+  puts "check_floorplan: ok   $message"
+}
+proc finish {} {
+  global faults
+  if {$faults > 0} {
+    puts "check_floorplan: $faults faults"
+    exit 1
+  }
+  puts "check_floorplan: all checks passed"
+  exit 0
+}
+
+# INPUTS
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
+set route_script [expr {[info exists ::env(CHECK_ROUTE_SCRIPT)] ? $::env(CHECK_ROUTE_SCRIPT) : "flow/route.tcl"}]
+set inputs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
+  $sram_dir/lef/$sram_master.lef $def_file $route_script]
+foreach input $inputs {
+  if {$input == "" || ![file readable $input]} {
+    fault "input '$input' is missing"
+  }
+}
+if {$faults > 0} {
+  finish
+}
+if {[catch {
+  read_lef [lindex $inputs 0]
+  read_lef [lindex $inputs 1]
+  read_lef [lindex $inputs 2]
+  read_def $def_file
+} message]} {
+  fault "cannot read the layout: $message"
+  finish
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# TARGETS
+# Utilization is cell area plus macro area over core area, 53% on the placed design.
+set target_utilization 53.0
+set utilization_tolerance 2.0
+# Keep-outs: rows stop this far from each macro, across its long edges and at its inner end.
+set halo_x 12.0
+set halo_y 4.0
+set row_height 3.78
+set grid 0.005
+set highest_signal_layer Metal5
+
+# MACROS
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == $sram_master} {
+    if {![regexp {g_bank[^0-9]*([0-9]+)} [$inst getName] -> bank]} {
+      fault "macro [$inst getName] has no bank number"
+      continue
+    }
+    dict set srams $bank $inst
+  }
+}
+if {[dict size $srams] != 8} {
+  fault "[dict size $srams] instances of $sram_master, 8 expected"
+}
+
+# Bank n stands in the west column for even n and the east column for odd n, in slot n/2 from
+# the south, and the slots alternate MX (pins up) and R0 (pins down).
+set slot_orient {MX R0 MX R0}
+set column_y {}
+dict for {bank inst} $srams {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  set orient [$inst getOrient]
+  set slot [expr {$bank / 2}]
+  set expected [lindex $slot_orient $slot]
+  if {$orient != $expected} {
+    fault "$name is $orient, its slot $slot wants $expected"
+  }
+  if {$orient ni {R0 MX}} {
+    fault "$name is rotated or mirrored across its length ($orient)"
+  }
+  if {$bank % 2 == 0 && abs($x0 - $core_x0) > 1e-6} {
+    fault "$name is not flush with the west core edge"
+  }
+  if {$bank % 2 == 1 && abs($x1 - $core_x1) > 1e-6} {
+    fault "$name is not flush with the east core edge"
+  }
+  foreach value [list $x0 $y0] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+      fault "$name is off the manufacturing grid"
+    }
+  }
+  set rows [expr {($y0 - $core_y0) / $row_height}]
+  if {abs($rows - round($rows)) > 1e-6} {
+    fault "$name does not start on a row boundary"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fault "$name is [$inst getPlacementStatus], not fixed"
+  }
+  dict set column_y [expr {$bank % 2}] $slot $y0
+}
+dict for {column slots} $column_y {
+  set previous -1
+  foreach slot {0 1 2 3} {
+    if {![dict exists $slots $slot]} {
+      fault "column $column has no macro in slot $slot"
+      continue
+    }
+    if {[dict get $slots $slot] <= $previous} {
+      fault "column $column: slot $slot is not above slot [expr {$slot - 1}]"
+    }
+    set previous [dict get $slots $slot]
+  }
+}
+if {$faults == 0} {
+  passed "8 SRAMs in two columns, MX R0 MX R0 from the south, flush, on grid and fixed"
+}
+
+# UTILIZATION AND KEEP-OUTS
+set cell_area 0.0
+set macro_area 0.0
+set keepout_faults 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master isFiller] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  dict for {bank sram} $srams {
+    set mbox [$sram getBBox]
+    if {$x1 > [um [$mbox xMin]] - $halo_x && $x0 < [um [$mbox xMax]] + $halo_x
+        && $y1 > [um [$mbox yMin]] - $halo_y && $y0 < [um [$mbox yMax]] + $halo_y} {
+      if {$keepout_faults < 10} {
+        fault "[$inst getName] lies within the keep-out of [$sram getName]"
+      }
+      incr keepout_faults
+    }
+  }
+}
+if {$keepout_faults == 0} {
+  passed "no cell within $halo_x um of a macro's end or $halo_y um of its long edges"
+} elseif {$keepout_faults > 10} {
+  fault "$keepout_faults cells in all lie within macro keep-outs"
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  fault [format "utilization %.1f%%, target %.0f%% +- %.0f" $utilization $target_utilization $utilization_tolerance]
+} else {
+  passed [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um)" \
+    $utilization $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+}
+
+# PINS
+# The south edge takes adc_shot_start, the sample bus in the capture strip's order (sub-ADC
+# lanes 0 4 1 5 2 6 3 7, each lane's high-gain bits then its low-gain bits, most significant
+# first) and then the spectrum link. Everything else but no pin goes north.
+set south_order {adc_shot_start}
+foreach lane {0 4 1 5 2 6 3 7} {
+  foreach channel {adc_hg_sample adc_lg_sample} {
+    for {set bit [expr {12 * $lane + 11}]} {$bit >= 12 * $lane} {incr bit -1} {
+      lappend south_order "$channel\[$bit\]"
+    }
+  }
+}
+for {set bit 31} {$bit >= 0} {incr bit -1} {
+  lappend south_order "spec_data\[$bit\]"
+}
+lappend south_order spec_valid spec_last spec_ready
+
+set west_inner [expr {$core_x0 + 685.49 + $halo_x}]
+set east_inner [expr {$core_x1 - 685.49 - $halo_x}]
+set south {}
+set pin_faults 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] == "NONE"} {
+    fault "pin $name is not placed"
+    incr pin_faults
+    continue
+  }
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+    fault "pin $name is on $layer"
+    incr pin_faults
+  }
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  if {abs([um [$box yMin]] - [um [$die yMin]]) < 1e-6} {
+    set side south
+    lappend south [list $name $x]
+  } elseif {abs([um [$box yMax]] - [um [$die yMax]]) < 1e-6} {
+    set side north
+  } else {
+    set side "east or west"
+  }
+  set wanted [expr {$name in $south_order ? "south" : "north"}]
+  if {$side != $wanted} {
+    fault "pin $name is on the $side edge, $wanted expected"
+    incr pin_faults
+  }
+  if {$x < $west_inner || $x > $east_inner} {
+    fault [format "pin %s at x %.2f lies outside the centre span %.2f to %.2f" $name $x $west_inner $east_inner]
+    incr pin_faults
+  }
+}
+set south_seen [lmap pin [lsort -real -index 1 $south] {lindex $pin 0}]
+if {$south_seen != $south_order} {
+  for {set index 0} {$index < [llength $south_order]} {incr index} {
+    if {[lindex $south_seen $index] != [lindex $south_order $index]} {
+      fault "south pin $index from the west is '[lindex $south_seen $index]', '[lindex $south_order $index]' expected"
+      incr pin_faults
+      break
+    }
+  }
+}
+if {$pin_faults == 0} {
+  passed "[llength $south_seen] south pins in the capture strip's order, the rest north, all within the centre span"
+}
+
+# SCAN CHAINS
+# Each chain is traced back from scan_out[k] to scan_in[k], from SCD to the Q that drives it,
+# through any buffers or inverters that repair put on the way. A net has one driver, so the
+# trace back is unambiguous.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set next [$gate findITerm CLK]
+    if {$next == "NULL"} {
+      set next [$gate findITerm A]
+    }
+    if {$next == "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] != "NULL"} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+if {$plain_flops > 0} {
+  fault "$plain_flops flops were not swapped for scan flops"
+}
+
+set core_lengths {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port == "NULL" || [$port getNet] == "NULL"} {
+    fault "no port scan_out\[$chain\]"
+    continue
+  }
+  set net [$port getNet]
+  set order {}
+  set domains {}
+  set reached 0
+  for {set step 0} {$step < 100000} {incr step} {
+    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+    if {"scan_in\[$chain\]" in $ports} {
+      set reached 1
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SCD] != "NULL"} {
+      set order [linsert $order 0 $inst]
+      dict incr domains [clock_source [$inst findITerm CLK]]
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+    if {$net == "NULL"} {
+      break
+    }
+  }
+  if {!$reached} {
+    fault "chain $chain: scan_out\[$chain\] leads back through [llength $order] flops without reaching scan_in\[$chain\]"
+    continue
+  }
+  foreach inst $order {
+    set name [$inst getName]
+    if {![dict exists $scan_flops $name]} {
+      fault "chain $chain passes $name, which is no scan flop"
+    } elseif {[dict get $scan_flops $name] > 0} {
+      fault "$name lies on two chains"
+    }
+    dict incr scan_flops $name
+  }
+  set wanted [expr {$chain == 8 ? "apb_pclk" : "core_clk"}]
+  if {[dict keys $domains] != [list $wanted]} {
+    fault "chain $chain mixes or misses its domain: $domains, only $wanted expected"
+  }
+  set last [[lindex $order end] getName]
+  if {[regexp {sync[^.]*\.stage1} $last]} {
+    fault "chain $chain ends on the synchronizer stage $last"
+  }
+  if {$chain < 8} {
+    lappend core_lengths [llength $order]
+  }
+  puts "check_floorplan:      chain $chain on $wanted: [llength $order] flops"
+}
+set unchained 0
+dict for {name count} $scan_flops {
+  if {$count == 0} {
+    incr unchained
+  }
+}
+if {$unchained > 0} {
+  fault "$unchained scan flops are on no chain"
+}
+if {[llength $core_lengths] == 8} {
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  if {$longest - $shortest > 1} {
+    fault "core chains range from $shortest to $longest flops"
+  } else {
+    passed "nine chains, eight on core_clk of $shortest to $longest flops and one on apb_pclk; every scan flop on one"
+  }
+}
+
+# ROUTING LAYERS
+# The flow routes signals and clocks no higher than Metal5, and no signal wire or pin in the
+# layout lies above it.
+set settings [read [open $route_script]]
+set layer_settings [regexp -all -inline {set_routing_layers[^\n]*} $settings]
+if {[llength $layer_settings] == 0} {
+  fault "$route_script sets no routing layers"
+}
+foreach line $layer_settings {
+  foreach {option range} [lrange $line 1 end] {
+    set top [lindex [split $range -] end]
+    if {[[$tech findLayer $top] getRoutingLevel] > [[$tech findLayer $highest_signal_layer] getRoutingLevel]} {
+      fault "$route_script routes $option up to $top"
+    }
+  }
+}
+set top_level [[$tech findLayer $highest_signal_layer] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {[$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      incr high_wires
+      break
+    }
+  }
+}
+if {$high_wires > 0} {
+  fault "$high_wires signal nets have wires above $highest_signal_layer"
+}
+set chip_layer_shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [expr {[$wire getTechVia] != "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$wire getTechLayer]
+      }
+      if {[$layer getName] == "TopMetal2"} {
+        incr chip_layer_shapes
+      }
+    }
+  }
+}
+if {$chip_layer_shapes > 0} {
+  fault "$chip_layer_shapes supply shapes on TopMetal2, which is left to the chip"
+}
+if {$high_wires == 0 && $chip_layer_shapes == 0 && [llength $layer_settings] > 0} {
+  passed "signals routed on Metal5 and below, TopMetal2 left free"
+}
+
+finish
