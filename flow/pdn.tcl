@@ -34,32 +34,3 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -failed_via_report $results_dir/pdn_failed_vias.rpt
 
-# FEED POINTS
-# The chip's TopMetal2 straps are taken at a 150 um pitch for each net, VDD and VSS interleaved
-# from the core's south edge. Where they cross this block's TopMetal1 straps the chip feeds the
-# block, and these points are the sources of the IR-drop analysis.
-set feed_pitch 150.0
-set feed_offset {VDD 37.5 VSS 112.5}
-set feeds [open $results_dir/power_sources.toml w]
-puts $feeds "\[power\]"
-foreach net {VDD VSS} {
-  set points {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] != "TopMetal1" || [$wire getDY] < [$wire getDX]} {
-        continue
-      }
-      set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      set bottom [expr {double([$wire yMin]) / $dbu}]
-      set top [expr {double([$wire yMax]) / $dbu}]
-      for {set y [expr {$core_y0 + [dict get $feed_offset $net]}]} {$y < $core_y1} {set y [expr {$y + $feed_pitch}]} {
-        if {$y > $bottom && $y < $top} {
-          lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
-        }
-      }
-    }
-  }
-  puts $feeds "sources.$net = \[\n  [join $points ",\n  "],\n\]"
-  puts "pdn: [llength $points] feed points on $net"
-}
-close $feeds
