@@ -76,8 +76,8 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # SCAN CONTROLS (both clocks)
 set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside -max $core_scan_delay $scan_controls
-set_input_delay {*}$core_outside -min 0.0 $scan_controls
+set_input_delay {*}$core_outside -max $core_scan_delay -add_delay $scan_controls
+set_input_delay {*}$core_outside -min 0.0 -add_delay $scan_controls
 set_input_delay {*}$apb_outside -max $apb_scan_delay -add_delay $scan_controls
 set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_controls
 if {[info exists ::scan_controls_free] && $::scan_controls_free} {

@@ -52,8 +52,8 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # SCAN CONTROLS (both clocks)
 set scan_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside -max $core_delay $scan_controls
-set_input_delay {*}$core_outside -min 0.0 $scan_controls
+set_input_delay {*}$core_outside -max $core_delay -add_delay $scan_controls
+set_input_delay {*}$core_outside -min 0.0 -add_delay $scan_controls
 set_input_delay {*}$apb_outside -max $apb_delay -add_delay $scan_controls
 set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_controls
 
