@@ -40,10 +40,10 @@ include flow/layout.mk
 EQUIV_NETLIST ?= $(BUILD)/5_final.v
 equiv: $(BUILD)/equiv/passed
 
-$(BUILD)/equiv.inputs: FORCE
+$(BUILD)/equiv.inputs: $(EQUIV_NETLIST) $(BUILD)/synth.v FORCE
 	$(call stamp,$(RTL) $(EQUIV_NETLIST) $(EQUIV_JOB) $(EQUIV_PREPARE_SCRIPT),$(EQUIV_NETLIST) $(EQUIV_REFERENCE) $(EQUIV) $(EQUIV_WALL_S) $(EQUIV_THREADS))
 
-$(BUILD)/equiv/passed: $(BUILD)/equiv.inputs $(BUILD)/synth.v
+$(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
 	$(EQUIV_RUN)
 
