@@ -102,6 +102,11 @@ dict for {bank inst} $srams {
   set slot [expr {$bank / 2}]
   set x [expr {$bank % 2 ? $east_x : $west_x}]
   set y [expr {$core_y0 + [lindex $slot_y $slot]}]
+  foreach value [list $x $y] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+      error "floorplan: [$inst getName] would lie off the manufacturing grid at $value"
+    }
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $slot_orient $slot] -exact
   $inst setPlacementStatus FIRM
 }

@@ -10,7 +10,8 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 16
 
 # VIEWS
 # cells: macros, cells and pins without wires; grid: the supply grid alone; routed: every wire;
-# density: the placement density map
+# density: the placement density map; congestion: the global router's congestion map, routed
+# here with the layout flow's layers and adjustments
 set options {}
 foreach control {Instances/StdCells/* Instances/Macro Misc/Instances/Pins} {
   lappend options [list $control true]
@@ -33,6 +34,18 @@ switch $view {
   }
   density {
     lappend options [list "Heat Maps/Placement Density" true]
+  }
+  congestion {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -allow_congestion
+    foreach control {Instances/StdCells/* Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
+      lappend options [list $control false]
+    }
+    lappend options [list "Heat Maps/Routing Congestion" true]
   }
   default {
     error "picture: unknown view $view"
