@@ -108,10 +108,11 @@ report_clock_latency -clocks core_clk -digits 3
 report_clock_latency -clocks apb_pclk -digits 3
 
 # TIMING REPAIR
-# Hold is repaired with both corners loaded. The SRAMs' data and address hold times are about
+# Hold is repaired with both corners loaded, with 0.15 ns in hand for what extraction takes back
+# (about 0.05 ns at the fast corner). The SRAMs' data and address hold times are about
 # 1 ns at the slow corner, so their inputs need delay there too, which their setup slack pays.
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,7 @@ global_route -congestion_report_file $results_dir/4_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
