@@ -431,9 +431,17 @@ foreach net [$block getNets] {
   if {$wire == "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      set layer [$decoder getLayer]
+    }
+    if {$layer != "NULL" && [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $top_level} {
       incr high_wires
       break
     }
