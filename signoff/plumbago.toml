@@ -52,6 +52,12 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 reason = "loaded with the acknowledge and held until the request falls; the APB side copies it only behind its synchronized acknowledge"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are words, so the byte address bits are ignored, and the slave takes each access from its setup phase without the enable"
+
 # IR-DROP FEED POINTS
 # The chip's TopMetal2 straps are assumed at a pitch of 150 um for each net; they cross the
 # TopMetal1 straps at the points listed in the included file, which the floorplan gives.
