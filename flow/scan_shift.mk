@@ -1,0 +1,9 @@
+# SCAN SHIFT SIMULATION
+# Every chain of the final netlist shifted at 40 ns in scan mode, against the chain lengths traced
+# in the same netlist. SCAN_NETLIST picks another netlist, such as the placed one.
+SCAN_NETLIST ?= $(BUILD)/5_final.v
+SIGNOFF_STEPS += scan-shift
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_OUT=build/scan scripts/scan_shift.sh
