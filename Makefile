@@ -82,6 +82,9 @@ signoff-xcheck:
 
 signoff-floorplan: check-floorplan
 
+# Adds its target to the sign-off steps, so it comes after their list.
+include flow/scan_shift.mk
+
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
