@@ -36,3 +36,16 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 report_design_area
+
+# RESET AND SCAN ENABLE TREES
+# The reset from its bypass mux, scan_en from its port, so that the port buffer and any hold
+# delay ahead of the tree count in its depth.
+source flow/fanout_trees.tcl
+set block [ord::get_db_block]
+set tree_report [concat \
+  [report_fanout_tree core_reset [core_reset_root] [get_cells u_core_rst_sync.stage2*]] \
+  [report_fanout_tree scan_enable [[$block findBTerm scan_en] getNet] [get_ports scan_en]]]
+puts [join $tree_report \n]
+set channel [open $results_dir/5_final_trees.rpt w]
+puts $channel [join $tree_report \n]
+close $channel

@@ -34,7 +34,7 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
 
 # PLACEMENT AND SCAN STITCHING
 $(BUILD)/2_place.inputs: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl,$(PNR) $(LAYOUT_THREADS))
+	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl,$(PNR) $(LAYOUT_THREADS))
 
 $(BUILD)/2_place.odb: $(BUILD)/2_place.inputs
 	$(call layout_run,2_place,place)
@@ -57,7 +57,7 @@ $(BUILD)/4_route.odb: $(BUILD)/4_route.inputs
 
 # FILL, FINAL VIEWS AND GDS
 $(BUILD)/5_final.inputs: $(BUILD)/4_route.odb FORCE
-	$(call stamp,$(BUILD)/4_route.odb $(LAYOUT_SETUP) flow/finish.tcl scripts/merge_gds.py,$(PNR) $(LAYOUT_THREADS))
+	$(call stamp,$(BUILD)/4_route.odb $(LAYOUT_SETUP) flow/finish.tcl flow/fanout_trees.tcl scripts/merge_gds.py,$(PNR) $(LAYOUT_THREADS))
 
 $(BUILD)/5_final.odb: $(BUILD)/5_final.inputs
 	$(call layout_run,5_final,finish)

@@ -20,6 +20,11 @@ buffer_ports -inputs -outputs
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# RESET AND SCAN ENABLE TREES
+source flow/fanout_trees.tcl
+build_fanout_tree core_reset [core_reset_root]
+build_fanout_tree scan_enable [scan_enable_root]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
