@@ -96,6 +96,27 @@ dict for {sram buffer} $sram_buffers {
     [expr {[dict get $bank_latencies $sram] - [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]}] \
     [[[$buffer findITerm A] getNet] getName]]
 }
+
+# The tree's leaves that drove the SRAM clock pins are left without loads. They go, and so does
+# each buffer above them that is left without loads in turn.
+set removed 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]] || [$output getNet] == "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "cts: $removed buffers without loads removed"
 detailed_placement
 
 # Port delays count from the mean arrival at the registers once the tree stands, so the
