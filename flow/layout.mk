@@ -3,7 +3,7 @@
 # log under $(BUILD). A stage is redone when its scripts, its input or the command change.
 LAYOUT_THREADS := 8
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(FLOW_SDC) \
-             LAYOUT_THREADS=$(LAYOUT_THREADS)
+             LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_PARASITICS)
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
 PLACED_DEF := $(BUILD)/2_place.def
 PLACED_NETLIST := $(BUILD)/2_place.v
@@ -18,7 +18,7 @@ define layout_run
   echo "layout: $(1) has constraints that match nothing"; exit 1; fi
 endef
 
-.PHONY: floorplan place cts route finish layout-picture check-floorplan
+.PHONY: floorplan place cts route finish eco layout-picture check-floorplan
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
 cts: $(BUILD)/3_cts.odb
@@ -63,6 +63,25 @@ $(BUILD)/5_final.odb: $(BUILD)/5_final.inputs
 	$(call layout_run,5_final,finish)
 
 $(FINAL_DEF): $(BUILD)/5_final.odb
+
+# ECO
+# Repairs on the routed layout what still fails there (setup, hold, slew, load, fanout,
+# antennas), routes the touched nets again and writes 6_eco.odb, .def, .v, .spef and .gds; with
+# nothing to repair they are the final views again. It times with the final stage's extraction,
+# or with the sign-off run's when ECO_PARASITICS names its parasitics folder, which must then be
+# that of this very 5_final layout. Sign-off reads 5_final until its configuration's [files]
+# name 6_eco.def and 6_eco.gds, and the netlist for equivalence and hand-off is then 6_eco.v.
+ECO_PARASITICS ?=
+eco: $(BUILD)/6_eco.odb
+
+$(BUILD)/6_eco.inputs: $(BUILD)/5_final.odb FORCE
+	$(call stamp,$(BUILD)/5_final.odb $(LAYOUT_SETUP) flow/eco.tcl scripts/merge_gds.py,$(PNR) $(LAYOUT_THREADS) $(ECO_PARASITICS))
+
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.inputs
+	$(call layout_run,6_eco,eco)
+	@grep '^eco:' $(BUILD)/6_eco.log
+
+$(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds: $(BUILD)/6_eco.odb
 
 # PICTURES AND FLOORPLAN CHECK
 # The picture and the check read the DEF in the open-source OpenROAD, which cannot read the
