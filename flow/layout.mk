@@ -97,3 +97,21 @@ layout-picture: $(PICTURE_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+
+# REPORTS ON THE ROUTED LAYOUT
+# Per-bank slack, timed in the open-source OpenROAD from the routed DEF with the extraction that
+# the stage wrote beside it, or with the sign-off run's when REPORT_PARASITICS names its
+# parasitics folder, which must then be that of REPORT_DEF.
+# make bank-slack REPORT_DEF=build/plumbago/6_eco.def reads the ECO's layout.
+REPORT_DEF ?= $(FINAL_DEF)
+REPORT_PARASITICS ?=
+REPORT_SPEF = $(if $(REPORT_PARASITICS),$(REPORT_PARASITICS)/slow_1p08V_125C.spef,$(basename $(REPORT_DEF)).spef)
+REPORTS := $(BUILD)/reports
+.PHONY: bank-slack
+bank-slack: $(REPORT_DEF)
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/bank_slack.txt
+	@BANK_DEF=$(REPORT_DEF) BANK_SPEF=$(REPORT_SPEF) BANK_REPORT=$(REPORTS)/bank_slack.txt \
+	  $(OPENROAD) scripts/bank_slack.tcl > $(REPORTS)/bank_slack.log 2>&1; status=$$?; \
+	  cat $(REPORTS)/bank_slack.txt 2>/dev/null || grep '^bank_slack:' $(REPORTS)/bank_slack.log; \
+	  exit $$status
