@@ -99,19 +99,29 @@ check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 # REPORTS ON THE ROUTED LAYOUT
-# Per-bank slack, timed in the open-source OpenROAD from the routed DEF with the extraction that
-# the stage wrote beside it, or with the sign-off run's when REPORT_PARASITICS names its
-# parasitics folder, which must then be that of REPORT_DEF.
+# Per-bank slack and the layout metrics, timed in the open-source OpenROAD from the routed DEF
+# with the extraction that the stage wrote beside it, or with the sign-off run's when
+# REPORT_PARASITICS names its parasitics folder, which must then be that of REPORT_DEF. The
+# metrics also read the placed DEF for the utilization before the clock tree.
 # make bank-slack REPORT_DEF=build/plumbago/6_eco.def reads the ECO's layout.
 REPORT_DEF ?= $(FINAL_DEF)
 REPORT_PARASITICS ?=
 REPORT_SPEF = $(if $(REPORT_PARASITICS),$(REPORT_PARASITICS)/slow_1p08V_125C.spef,$(basename $(REPORT_DEF)).spef)
 REPORTS := $(BUILD)/reports
-.PHONY: bank-slack
+.PHONY: bank-slack layout-metrics
 bank-slack: $(REPORT_DEF)
 	@mkdir -p $(REPORTS)
 	@rm -f $(REPORTS)/bank_slack.txt
 	@BANK_DEF=$(REPORT_DEF) BANK_SPEF=$(REPORT_SPEF) BANK_REPORT=$(REPORTS)/bank_slack.txt \
 	  $(OPENROAD) scripts/bank_slack.tcl > $(REPORTS)/bank_slack.log 2>&1; status=$$?; \
 	  cat $(REPORTS)/bank_slack.txt 2>/dev/null || grep '^bank_slack:' $(REPORTS)/bank_slack.log; \
+	  exit $$status
+
+layout-metrics: $(PLACED_DEF) $(REPORT_DEF)
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/layout_metrics.txt
+	@METRICS_PLACED_DEF=$(PLACED_DEF) METRICS_DEF=$(REPORT_DEF) METRICS_SPEF=$(basename $(REPORT_DEF)).spef \
+	  METRICS_PARASITICS=$(REPORT_PARASITICS) METRICS_REPORT=$(REPORTS)/layout_metrics.txt \
+	  $(OPENROAD) scripts/layout_metrics.tcl > $(REPORTS)/layout_metrics.log 2>&1; status=$$?; \
+	  cat $(REPORTS)/layout_metrics.txt 2>/dev/null || grep '^layout_metrics:' $(REPORTS)/layout_metrics.log; \
 	  exit $$status
