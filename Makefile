@@ -1,6 +1,7 @@
 DESIGN := plumbago
 BUILD := build/$(DESIGN)
 CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -69,7 +70,7 @@ bench:
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the sign-off run, then the checks that the sign-off
 # command does not make. Each runs, and the target fails at the end if any failed.
-SIGNOFF_STEPS := signoff-run signoff-xcheck signoff-floorplan
+SIGNOFF_STEPS := signoff-run signoff-xcheck signoff-floorplan signoff-bank-slack signoff-metrics
 signoff: finish
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
 
@@ -81,6 +82,13 @@ signoff-xcheck:
 	scripts/xcheck_reset.sh
 
 signoff-floorplan: check-floorplan
+
+# Per-bank slack and the layout metrics on the sign-off run's own extraction.
+signoff-bank-slack:
+	@$(MAKE) --no-print-directory bank-slack REPORT_PARASITICS=$(SIGNOFF_OUT)/parasitics
+
+signoff-metrics:
+	@$(MAKE) --no-print-directory layout-metrics REPORT_PARASITICS=$(SIGNOFF_OUT)/parasitics
 
 # Adds its target to the sign-off steps, so it comes after their list.
 include flow/scan_shift.mk
@@ -127,7 +135,6 @@ steps:
 # are the ones the block was signed off with.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SIGNOFF_OUT := build/signoff/$(DESIGN)
 handoff: $(BUILD)/5_final.odb scripts/handoff_views.tcl
 	@test -f $(SIGNOFF_OUT)/report.json || { echo "handoff: no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
 	@rm -rf $(HANDOFF)
