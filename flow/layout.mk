@@ -90,10 +90,19 @@ OPENROAD := openroad -no_init -no_splash -exit
 PICTURE_DEF ?= $(PLACED_DEF)
 PICTURE_VIEW ?= cells
 layout-picture: $(PICTURE_DEF)
+	@mkdir -p -m 700 $(BUILD)/runtime
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime \
 	PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_VIEW=$(PICTURE_VIEW) \
 	PICTURE_PNG=$(abspath $(BUILD))/$(basename $(notdir $(PICTURE_DEF)))_$(PICTURE_VIEW).png \
 	$(OPENROAD) scripts/layout_picture.tcl
+
+# The README's picture, the routed layout at 800 pixels, is written into doc/ and committed.
+.PHONY: readme-picture
+readme-picture: $(FINAL_DEF)
+	@mkdir -p -m 700 $(BUILD)/runtime
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime \
+	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_VIEW=summary PICTURE_WIDTH=800 \
+	PICTURE_PNG=$(abspath doc/layout.png) $(OPENROAD) scripts/layout_picture.tcl
 
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl

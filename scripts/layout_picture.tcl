@@ -10,8 +10,9 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 16
 
 # VIEWS
 # cells: macros, cells and pins without wires; grid: the supply grid alone; routed: every wire;
-# density: the placement density map; congestion: the global router's congestion map, routed
-# here with the layout flow's layers and adjustments
+# summary: every wire without instance names, for a small picture; density: the placement
+# density map; congestion: the global router's congestion map, routed here with the layout
+# flow's layers and adjustments
 set options {}
 foreach control {Instances/StdCells/* Instances/Macro Misc/Instances/Pins} {
   lappend options [list $control true]
@@ -29,6 +30,11 @@ switch $view {
   }
   routed {
     foreach control {Nets/Power Nets/Ground} {
+      lappend options [list $control false]
+    }
+  }
+  summary {
+    foreach control {Nets/Power Nets/Ground Misc/Instances/Names} {
       lappend options [list $control false]
     }
   }
