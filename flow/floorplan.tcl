@@ -42,7 +42,7 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 # utilization with scan flops in and an allowance for the buffers of placement repair.
 set target_utilization 0.53
 set placement_growth 1.03
-set channel_height 200.0
+set channel_height 180.0
 set back_gap 20.0
 set ring_space 20.0
 

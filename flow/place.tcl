@@ -17,6 +17,14 @@ stitch_scan_chains
 # Every switching port gets a buffer of its own at its pin, scan ports included.
 buffer_ports -inputs -outputs
 
+# The scan_en port buffer is the root of its tree below. Held, it is not replaced by the
+# inverter pairs of timing-driven placement, which would leave the tree's root inverted.
+set scan_enable_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $scan_enable_loads] != 1} {
+  error "place: scan_en has [llength $scan_enable_loads] loads after buffer_ports, its port buffer alone expected"
+}
+set_dont_touch [get_cells [[[lindex $scan_enable_loads 0] getInst] getName]]
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
 
