@@ -64,8 +64,9 @@ $(BUILD)/power_sources.toml: $(BUILD)/1_floorplan.odb scripts/power_sources.tcl
 	@grep '^power_sources:' $(BUILD)/power_sources.log
 
 # BENCH
+# Every run of the testbench on the RTL, in Verilator as sign-off runs it and in the simulator.
 bench:
-	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
+	scripts/bench.sh
 
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the sign-off run, then the checks that the sign-off
