@@ -36,8 +36,21 @@
     "files": ["tb/plumbago_model.sv", "tb/plumbago_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=same_bin_burst",
+      "+test=bank_conflict",
+      "+test=baseline",
+      "+test=rounds",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=memtest",
+      "+test=last_shot",
+      "+test=backpressure",
+      "+test=readout_rate"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/plumbago_model.sv",
