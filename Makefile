@@ -98,7 +98,7 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # CI
-# Lock, design and bench checks, the flow through global placement with its own checks, the
+# Lock, design, bench and mutant checks, the flow through global placement with its own checks, the
 # placed netlist proved equal to the RTL, the early sign-off on the placed layout, and the
 # floorplan check.
 CI_STEPS := ci-signoff ci-place ci-equiv ci-early ci-floorplan
@@ -107,7 +107,7 @@ ci:
 
 .PHONY: $(CI_STEPS)
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
