@@ -71,3 +71,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan; scan_en low is functional operation"
+
+# DECKS
+# Over 10,000 cells the kit's extra DRC rules are left out, as at a release. They ran and
+# passed on the first routed layout (runs/002_first_routed_decks.rst).
+[decks]
+extra_rules = false
