@@ -22,7 +22,6 @@ rules included (``signoff run signoff/plumbago.toml --only drc,lvs``).
 Both checks failed only on their pending rows, under which nothing failed, and the rows
 were removed. The extra rules took most of the 69 minutes, on one core each. Over 10,000
 cells the sign-off command leaves them out at a release, so the configuration now sets
-``[decks] extra_rules = false`` and later runs check the main deck only. Nothing in the
-flow has changed since that touches the kinds of shapes the extra rules check (fill, pad
-and density rules aside, which were not run). The layout has changed since (two lanes,
-180 um channels), so the extra rules are not re-run on the current GDS.
+``[decks] extra_rules = false`` and later runs check the main deck only. The layout has
+changed since (two lanes, 180 um channels), and the extra rules have not been run on the
+current GDS. Density rules were not run.
