@@ -172,7 +172,8 @@ peaks are never adjacent, so one cycle holds at most four. For each peak:
   its bank address bits 11 to 3.
 
 The peaks of a cycle go to lanes 0 to ``PEAK_LANES`` - 1 in order of k. Peaks beyond the
-last lane are dropped. With ``PEAK_LANES`` = 4 none are.
+last lane are dropped. With ``PEAK_LANES`` = 4 none are. A peak beyond the last lane is
+counted once, as a lane drop, whether or not it is in the window.
 
 Shots and acquisitions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -253,11 +254,15 @@ spectrum. The block then sends bins 0 to 4095 in order on ``spec_data``, with
 
 After the transfer of bin 4095, ``ACQ_DONE`` counts one for an acquisition, and the block
 enters Armed or Idle within 16 cycles. A shot start from the 17th cycle after that
-transfer on can start the next acquisition. Peaks in the cycles from the end of the last
-shot to that point are dead time.
+transfer on can start the next acquisition. The peaks of every cycle from the end of the
+last shot until the block enters Armed or Idle are dead time, those beyond the last lane
+included. In the 16 cycles after the transfer a peak is therefore either a dead-time drop
+or ignored, and a shot start either starts an acquisition or is ignored.
 
 ``CTRL.READ_START`` starts the same pass from Idle without an acquisition. Written in any
-other state, or together with ``ACQ_EN`` set, it is ignored. A pass started this way does
+other state, or together with ``ACQ_EN`` set, it is ignored. The pass uses the
+``TEST_PATTERN`` of the same write and the ``CLEAR_VALUE`` held then. Both are read as each
+bin is written, so they must not change during a pass. A pass started this way does
 not count in ``ACQ_DONE``. Three such passes test every bit of every bank at both values:
 a pass with ``CLEAR_VALUE`` = P and ``TEST_PATTERN`` set, a second with ``CLEAR_VALUE`` = ~P,
 which reads back ``P ^ bin`` in every bin, and a third with ``CLEAR_VALUE`` = 0 and
@@ -295,7 +300,8 @@ cycle does not count that cycle's events.
      - RO
      - 0 ``CLEARING``, 1 ``ARMED``, 2 ``ACQUIRING``, 3 ``READOUT``, 31:16 ``SHOTS``
      - 1
-     - State as in the table above, and the shots started in the current acquisition.
+     - State as in the table above. ``SHOTS`` counts the shots started in Acquiring, holds
+       its count through the readout, and reads 0 in Clear, Idle and Armed.
    * - 0x008
      - SHOT_COUNT
      - RW
