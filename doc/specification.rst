@@ -15,7 +15,8 @@ gives the structure behind them and the floorplan, clocking, power and timing bu
 that follow from it.
 
 Figures marked *(est.)* rest on an estimate, on the typical-only SRAM power data or on
-the SRAM's abstract view, and will be replaced by measured figures from the runs.
+the SRAM's abstract view, and will be replaced by measured figures from the runs. A
+measured figure names the run record in ``runs/`` that gave it.
 
 
 Data flow
@@ -26,7 +27,7 @@ through the front end, which ends in the peak lanes, into the back end, which ho
 crossbar, the bank queues, the eight bank pipelines and the readout sequencer. The
 register file and the APB slave sit beside both.
 
-.. list-table:: Planned register stages
+.. list-table:: Register stages
    :header-rows: 1
 
    * - Stage
@@ -62,18 +63,26 @@ register file and the APB slave sit beside both.
      - position, window test and bin, registered lane outputs
      - front-end gate (data), free (valid and events)
    * - 8
-     - crossbar and queues
-     - same-bin merge, insertion in lane order, queue head
+     - crossbar, compare
+     - pairwise bin compare, first lane of each bin
      - free
    * - 9
+     - crossbar, merge
+     - same-bin sums into the first lane of each bin
+     - free
+   * - 10
+     - queue insert
+     - insertion in lane order, queue head
+     - free
+   * - 11
      - bank, fetch
      - read in the macro, address compare against older writes
      - bank gate
-   * - 10
+   * - 12
      - bank, add
      - ``rd_q``, forwarding select and saturating add into ``wr_q``
      - bank gate
-   * - 11
+   * - 13
      - bank, write
      - ``wr_q`` on port B, then kept one more cycle as the landed copy
      - bank gate
@@ -116,7 +125,9 @@ Peak detection and peak figures
   runs one cycle behind the merge. Sample 0 takes its left neighbour from the previous
   cycle's sample 7.
 - Two peaks are never adjacent, so a cycle holds at most four (for example samples 0, 2,
-  4 and 6). Peaks go to lanes 0 to ``PEAK_LANES`` - 1 in position order.
+  4 and 6). Peaks go to lanes 0 to ``PEAK_LANES`` - 1 in position order. With two lanes,
+  a cycle of four peaks fills both lanes with the first two, and the other two are lane
+  drops.
 - The intensity is the three-sample sum clamped at zero. The centroid offset uses two
   comparisons (``4|D|`` and ``2|D|`` against ``S``) and no divider.
 
@@ -138,20 +149,27 @@ Binning
 Crossbar and queues
 ~~~~~~~~~~~~~~~~~~~
 
-- The lanes of one cycle are compared pairwise on the 12-bit bin (six compares at four
-  lanes). Lanes with the same bin are merged into the first of them. The merged entry
-  carries the 20-bit sum and its count of peaks.
-- Each bank has a queue of eight entries of 9-bit address and 20-bit intensity. It takes
+- The crossbar has three register stages. The first compares the lanes of one cycle
+  pairwise on the 12-bit bin (one compare at two lanes, six at four) and marks the first
+  lane of each bin. The compare has a stage of its own, because the masked sum behind it
+  does not fit the same cycle at the slow corner. The second adds the lanes of each bin
+  into the first of them. The third inserts the merged entries into the bank queues.
+- A merged entry carries its sum and its count of peaks. The sum is
+  17 + log2(``PEAK_LANES``) bits wide, 18 bits at two lanes and 19 at four.
+- Each bank has a queue of eight entries of 9-bit address and merged intensity. It takes
   up to ``PEAK_LANES`` entries per cycle in lane order and issues one per cycle from its
   head. The peak counts are used at insertion, for ``PEAKS_ACCEPTED`` and
   ``QUEUE_DROPS``, and are not stored.
+- A queue that holds an update issues one in the same cycle, so under the 8 - Q rule of
+  the interface it holds at most seven at the start of a cycle. The eighth slot takes the
+  entry that is written while the head leaves.
 - Insertion in lane order, with the highest lanes dropped, is part of the interface.
   Saturating sums are order free, but drops are not, and the model must drop the same
   bins as the RTL.
 - The queues, their insertion steering and the head selects sit in the centre of the
   floorplan beside each channel mouth, and the queue head drives the SRAM read address.
-  At 29 bits by 8 entries by 8 banks, the queues hold 1856 data flops, which is why they
-  do not fit in the channels.
+  At 27 bits by 8 entries by 8 banks, the queues hold 1728 data flops at two lanes (1792
+  at four), which is why they stay out of the channels.
 
 Bank read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -189,11 +207,13 @@ Readout and clear
   bank pipelines are empty, then reads bins 0 to 4095 in order. Consecutive bins are in
   consecutive banks, so each bank is read once every eight cycles and writes the clear
   value through its own pipeline three edges later.
-- The words leave through a small output buffer behind the ``spec_*`` link. A credit
-  counter lets a read be issued only when a buffer slot is free for it, counting the
-  reads in flight. A pass therefore loses or repeats no word, and ``spec_ready`` has only
-  a short path into the credit counter and the sequencer's registers. With
-  ``spec_ready`` high the pass gives 4096 words in 4096 cycles.
+- The ``spec_*`` outputs are registered, and four buffered words stand behind the output
+  register. The sequencer holds five credits, one for the output register and one for
+  each buffered word. A read is issued only against a credit, and a credit comes back
+  the cycle after its word leaves, five cycles after its issue. A pass therefore loses
+  or repeats no word when ``spec_ready`` falls, and ``spec_ready`` has only a short path
+  into the credit counter and the buffer. With ``spec_ready`` high the pass gives 4096
+  words in 4096 cycles.
 - After ``core_rst_n``, all eight banks write zero to their 512 addresses in parallel
   (512 cycles). Acquisition and readout wait for it.
 
@@ -213,8 +233,10 @@ Registers and the APB crossing
   take per-cycle event counts from the front end and back end and saturate at
   0xFFFFFFFF.
 - The APB slave (``u_apb``) reaches them through a four-phase request and acknowledge
-  handshake, with a two-flop synchronizer on each side. ``apb_pready`` stays low until
-  the access completes (about 4 ``apb_pclk`` and 10 ``core_clk`` cycles).
+  handshake, with a two-flop synchronizer on each side. The slave takes each access from
+  its setup phase, so ``apb_penable`` is not read. ``apb_pready`` stays low until the
+  access completes, 5 or 6 ``apb_pclk`` cycles after the setup phase (*Plumbago-PSA
+  interface*, section APB transfers).
 - The held address, write flag, write data and read data cross as buses qualified by
   the handshake. They have no reset, so a reset on one side never changes what the
   other side is about to take.
@@ -230,14 +252,14 @@ Parameters and sizes
      - Value
      - Derivation
    * - ``PEAK_LANES``
-     - 4 planned, 2 to 4 accepted
-     - set at the first synthesis to come nearest the planned size
+     - 2 (2 to 4 accepted)
+     - the lane count nearest the planned size at the first synthesis (run 001)
    * - Sustained rate
-     - ``PEAK_LANES``/2 peaks per cycle
+     - ``PEAK_LANES``/2, one peak per cycle
      - see below
    * - Bank queue
-     - 8 entries of 9 + 20 bits
-     - two cycles of four updates
+     - 8 entries of 9 + 18 bits (9 + 19 at four lanes)
+     - seven held at the start of a cycle and one written while the head leaves
    * - Forwarding depth
      - 3 sums
      - write three edges after the read, same-edge read undefined
@@ -257,8 +279,8 @@ Parameters and sizes
      - 18-bit signed sum, 17 bits after the clamp
      - three samples of at most 32767 give 98,301
    * - Merged intensity
-     - 20 bits
-     - four peaks in one bin give at most 393,204 (19 bits)
+     - 17 + log2(``PEAK_LANES``) bits, 18 at two lanes
+     - two peaks in one bin give at most 196,602 (18 bits), four give 393,204 (19 bits)
    * - Bin sum
      - 32 bits unsigned, saturating
      -
@@ -277,21 +299,57 @@ The time base is wide enough for every window. The furthest window end is
 is cycle 540,672. That is about half of 2^20, so a stopped time base can never fall into a
 window.
 
-The size is planned at about 31,000 cells *(est.)*, with the merge multipliers, the bank
-queues and the accumulators the largest parts. Cells are counted at the first synthesis.
-If the design is still off the estimate with ``PEAK_LANES`` set, the planned size is
-corrected here, and no logic is added or removed to reach it.
+The size was first estimated at about 31,000 cells, with the merge multipliers, the bank
+queues and the accumulators the largest parts. The first synthesis of the full RTL at
+each lane count gave these logic cells, buffers and ties left out (run 001):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PEAK_LANES``
+     - Logic cells
+     - All cells
+     - Registers
+   * - 2
+     - 35,941
+     - 38,840
+     - 6,020
+   * - 3
+     - 39,438
+     - 42,903
+     - 6,267
+   * - 4
+     - 42,489
+     - 46,670
+     - 6,428
+
+Two lanes come nearest the estimate, so ``PEAK_LANES`` is 2. The lane count changes only
+the peak figures, the same-bin compare and the queue insertion, while the merge
+multipliers, the queue storage and the bank pipelines stay, so even two lanes are about
+16% over the estimate. The planned size is therefore corrected to about 36,000 logic cells,
+and no logic was added or removed to reach a size. With scan flops in, the cells take
+about 0.69 mm2 (run 005).
 
 Sustained rate
 ~~~~~~~~~~~~~~
 
 Each bank completes one update per cycle, so the eight banks can take eight per cycle in
-all. The front end gives at most four peaks per cycle, and the sustained rate is
-``PEAK_LANES``/2 peaks per cycle (two at four lanes) with bins spread evenly, which loads
-each bank to a quarter of its rate. The queue of eight absorbs the bursts of such a
-stream. A stream aimed at one bank cannot be sustained. With four peaks per cycle to four
-addresses of one bank, the queue holds 4, then 7, and drops three peaks in the third
-cycle. That case is a directed test, and the drops it gives are part of the interface.
+all. The front end gives at most four peaks per cycle and the lanes take ``PEAK_LANES`` of
+them. The sustained rate is ``PEAK_LANES``/2 peaks per cycle with bins spread evenly, one
+per cycle at two lanes, which loads each bank to an eighth of its rate. The queue of eight
+absorbs the bursts of such a stream.
+
+A stream aimed at one bank cannot be sustained:
+
+- At two lanes, two peaks per cycle to two addresses of one bank leave the queue with 2,
+  3, 4 and so on up to 7 updates at the start of a cycle. From the seventh cycle on, one
+  of the two is dropped in every cycle.
+- As a four-lane illustration, four peaks per cycle to four addresses of one bank leave
+  the queue with 4, then 7, and three peaks are dropped in the third cycle.
+
+At two lanes a cycle with four peaks gives two lane drops before the queues are reached.
+The bank-conflict case is a directed test, and the drops it gives are part of the
+interface.
 
 
 Clocks, resets and modes
@@ -340,10 +398,34 @@ Clock tree
   pipeline, clear or readout has work.
 - The gates are the latch-based scan gate ``sg13g2_slgcp_1`` behind the clock gate
   wrapper, with the scan enable on ``scan_en``, so the chains shift through them.
-- The SRAM clock pins are taken about 0.3 ns earlier in the tree than the bank flops,
-  and each gets its own buffer for a sharp edge. Both measures serve the read path (see
-  Timing budgets).
+- The tree is built with leaf clusters of eight sinks, because the kit's Liberty allows a
+  fanout of eight on clock nets too, and a skew target of 0.15 ns
+  (``flow/cts.tcl``).
+- Each SRAM's two clock pins then get a buffer of their own (``sg13g2_buf_8``), hung on
+  the nearest net up the tree whose arrival puts them about 0.3 ns ahead of the mean
+  arrival at the bank's flops. A buffer whose SRAM still falls short of the lead moves
+  one level further up, for at most three rounds. The leaves that drove the SRAM clock
+  pins before are removed, with any buffer above them left without loads. Both the early
+  clock and the sharp edge serve the read path (see Timing budgets).
+- Once the tree stands, the constraints are read again, so that the port delays count
+  from the mean clock arrival at the registers, and the clocks are propagated.
 - ``apb_pclk`` has a small tree of its own at the north.
+
+Reset and scan-enable trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Left to repair, the synchronized core reset and ``scan_en`` became repeater chains up
+  to 25 levels deep across the core (run 003). Both are now built as balanced buffer
+  trees after timing-driven placement (``flow/fanout_trees.tcl``).
+- Each tree has a fanout of eight and is clustered by location from the sinks up. The
+  core reset takes four levels below the output of its synchronizer's scan bypass mux,
+  and ``scan_en`` five levels below its port buffer (run 004).
+- The ``scan_en`` port buffer is held from port buffering on, so that timing-driven
+  placement cannot replace it by an inverter and leave the tree's root inverted
+  (run 005).
+- The tree buffers and nets are held against later repair. Tree nets longer than 400 um
+  of half perimeter get double width and spacing on Metal2 to Metal5, so that a
+  switching neighbour cannot disturb a reset wire of a millimetre.
 
 Resets
 ~~~~~~
@@ -365,8 +447,8 @@ Crossings
   address, write flag, write data and read data (qualified by the handshake), and the
   reset synchronizers.
 - Each is bounded with ``set_max_delay -ignore_clock_latency`` and
-  ``set_false_path -hold``. The bound is one core period (8.333 ns), the shorter of the
-  two. The receiving side reads a held word no earlier than two of its own edges after
+  ``set_false_path -hold`` (``constraints/plumbago_crossings.sdc``, read by both modes).
+  The bound is one core period, the shorter of the two (8.333 ns in ``func``). The receiving side reads a held word no earlier than two of its own edges after
   its first synchronizer stage has seen the request or acknowledge, so the word has
   settled by then. No clock group or full false path is used.
 
@@ -389,18 +471,25 @@ Sizes
 
 - The SRAM is 685.49 by 219.77 um (150,650 um2). Eight come to 1,205,201 um2, about
   1.21 mm2.
-- The cells are about 0.8 mm2 *(est.)*, about 31,000 cells with scan flops in.
-- At 53% utilization (cell area plus macro area over core area), the core is
-  (0.80 + 1.21) / 0.53 = 3.79 mm2. At 2.2 to 1 that gives a height of
-  sqrt(3.79 / 2.2) = 1.31 mm and a width of 2.88 mm.
-- The core is therefore about 2.88 by 1.31 mm. Utilization is sized on the placed design
-  with scan flops in, before the clock tree, and the routed figure is reported beside
-  it. The outline is fixed at RTL freeze.
-- The floorplan script builds the same outline from the other end. The height is the
-  macro column below (1308.4 um, with every macro on a row boundary), and the width is
-  the one that gives 53% for the synthesized cell area with scan flops, plus 3% for the
-  buffers of placement repair. At 0.8 mm2 of cells that is about 2.93 mm, or 2.24 to 1
-  *(est.)*. The first synthesis gives the real cell area and so the aspect ratio.
+- The cells take about 0.69 mm2 with scan flops in (run 005), about 36,000 logic cells at
+  two lanes.
+- Utilization is cell area plus macro area over core area, with a target of 53% on the
+  placed design with scan flops in, before the clock tree. The floorplan adds 3% to the
+  cell area for the buffers of placement repair, so the core is
+  (0.69 x 1.03 + 1.21) / 0.53 = 3.62 mm2. The routed figure is reported beside the placed
+  one.
+- The core height is the macro column below, 1266.30 um (335 rows of 3.78 um). The width
+  is the one that gives 53% at that height, rounded up to the 0.48 um site:
+  3.62 mm2 / 1266.30 um = 2858.40 um.
+- The core is therefore 2858.40 by 1266.30 um. Around it a margin of 20.16 um in x
+  (42 sites) and 22.68 um in y (6 rows) holds the supply ring, so the die is 2898.72 by
+  1311.66 um, 2.21 to 1 (run 005). Without the repair allowance the placed cells and
+  macros fill 52.4% of the core.
+- The width follows the synthesized cell area, so it moves with the netlist until the
+  outline is fixed at RTL freeze.
+- With the 200 um channels of the plan the column was 1311.66 um high, and the same area
+  gave a core of 2759.52 by 1311.66 um and a die of 2.06 to 1 (run 005). The channels
+  were narrowed to 180 um to bring the outline to about 2.2 to 1.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -410,7 +499,7 @@ their signal pins lie on one long edge (the south edge in R0), with the data pin
 along it and the clock, enable and address pins near the middle (about 310 to 380 um
 from the macro's west end). Metal1 to Metal4 are blocked over the macro.
 
-.. list-table:: One column, south to north
+.. list-table:: One column, south to north, from the core's south edge
    :header-rows: 1
 
    * - Item
@@ -423,64 +512,78 @@ from the macro's west end). Metal1 to Metal4 are blocked over the macro.
      - MX
    * - channel
      - 219.77
-     - 203.59
+     - 180.91
      -
    * - SRAM, pins down
-     - 423.36 (112 rows)
+     - 400.68 (106 rows)
      - 219.77
      - R0
    * - gap
-     - 643.13
+     - 620.45
      - 22.15
      -
    * - SRAM, pins up
-     - 665.28 (176 rows)
+     - 642.60 (170 rows)
      - 219.77
      - MX
    * - channel
-     - 885.05
-     - 203.59
+     - 862.37
+     - 180.91
      -
-   * - SRAM, pins down, at the north core edge
-     - 1088.64 (288 rows)
+   * - SRAM, pins down
+     - 1043.28 (276 rows)
      - 219.77
      - R0
+   * - margin to the north core edge
+     - 1263.05
+     - 3.25
+     -
 
-- The channel is 200 um rounded up so that the next macro starts on a 3.78 um row, and
-  the gap is 20 um rounded up in the same way. Four macros take 879.1 um of the
-  1308.4 um height.
-- The gap between macro backs holds no pins and is blocked for cells.
+- The channel is 180 um rounded up so that the next macro starts on a 3.78 um row, and
+  the gap between macro backs is 20 um rounded up in the same way. The core height is
+  the top of the column rounded up to a whole row. Four macros take 879.08 um of the
+  1266.30 um height.
 - Bank n stands in the west column for even n and in the east column for odd n, in slot
-  n/2 from the south. Each bank has a mirror twin across the centre, so both fans of the
-  crossbar are alike.
+  n/2 from the south, with the orientations MX, R0, MX, R0 from slot 0. Each bank has a
+  mirror twin across the centre, so both fans of the crossbar are alike.
 - Each channel serves the two banks whose pins face it, so every macro pin is reached
   without crossing a macro.
 - No macro is rotated. The SRAMs' Metal4 supply stripes stay upright and cross the
-  horizontal Metal5 straps.
+  horizontal Metal5 straps over the macros.
+- The macros are placed by query on the SRAM master and the bank number in the instance
+  name, on the manufacturing grid, and fixed.
+
+Keep-outs
+~~~~~~~~~
+
+- Rows stop 12 um short of each macro's end that faces the centre, which leaves room for
+  the wires that turn into each channel.
+- Rows stop 4 um short of each macro's long edges, which leaves the pins their access.
+- A hard placement blockage covers each gap between macro backs, from the core edge to
+  the centre-side keep-out. Rows there would be islands without pins.
 
 Channels
 ~~~~~~~~
 
-- A channel is 685.49 by 203.59 um, 139,600 um2. Rows stop 4 um short of the macros
-  above and below it and 12 um short of the macro end at the centre, which leaves about
-  132,000 um2 for cells. The plan was checked with wider keep-outs and about
-  110,000 um2.
+- A channel is 685.49 by 180.91 um, 124,010 um2. With the 4 um keep-outs above and below,
+  685.49 by 172.91 um, about 118,500 um2, is left for cells, and the channel opens into
+  the centre at its mouth.
 - Each bank's read-modify-write pipeline runs along its macro's pin edge, with the
   ``rd_q`` flops at the ``DOUT`` pins and ``wr_q`` at the port B data pins. A pipeline is
   about 210 flops (about 13,000 um2 as scan flops) plus the adder and selects, so two
   pipelines fill about a third of the channel *(est.)*.
-- The queues stay out. Two banks' queues and pipelines together would be about
-  96,000 um2 in 110,000 um2, about 85 to 100% after the tree *(est.)*.
-- A density cap of 55% on each channel keeps the placer from filling the rest of it with
-  centre logic, whose wires would crowd the channel mouths.
+- The queues stay out. Two banks' queues and pipelines together would fill a channel to
+  about 85 to 100% after the tree *(est.)*.
+- No density cap is set on the channels. A cap on a region acted as a hard blockage in
+  this placer and pushed cells far from their nets, so the channels are left to the
+  placer's global density (0.60 in ``flow/place.tcl``).
 - The queue head reaches the address pins near the middle of the macro edge over about
   400 um, which the address path's slack covers.
 
 Centre
 ~~~~~~
 
-- The centre is 2880 - 2 x 685.49 = 1509 um wide at the planned width, about 1.5 mm,
-  and the full core height.
+- The centre is 2858.40 - 2 x 685.49 = 1487.42 um wide and the full core height.
 - The front end sits at the south pins, with the capture flops at the pins. The crossbar
   sits above it and fans west and east into the four channel mouths. The bank queues sit
   at the channel mouths, the readout buffer beside the spectrum pins, and the APB slave
@@ -489,14 +592,16 @@ Centre
 Pins
 ~~~~
 
+- South and north pins stay within the centre span, between the keep-outs of the two
+  columns: 1487.42 - 2 x 12 = 1463.42 um. They are on Metal2 tracks (0.48 um pitch) at an
+  even pitch with a step of eight pitches between groups, centred in at most 90% of the
+  span.
+  The east and west edges have no pins.
 - South: 228 pins (192 sample bits, ``adc_shot_start``, 32 ``spec_data`` bits,
-  ``spec_valid``, ``spec_last``, ``spec_ready``). Over the 1.5 mm centre span the average
-  pitch is about 6.6 um, far above the 0.48 um track pitch.
+  ``spec_valid``, ``spec_last``, ``spec_ready``) in two groups, which gives a pitch of
+  5.28 um.
 - North: 105 pins (the clocks and resets, APB, ``scan_en``, ``scan_mode`` and the 18 scan
-  pins), at about 14 um average pitch.
-- South and north pins stay within the centre span, between the column keep-outs, on
-  Metal2 at an even pitch with a wider step between groups. The east and west edges
-  have no pins.
+  pins) in four groups, which gives a pitch of 10.08 um.
 - South order, west to east: ``adc_shot_start``, then the sample bus in the capture
   strip's order, then the spectrum link. The sub-ADC lanes (sample index k) come in the
   order 0, 4, 1, 5, 2, 6, 3, 7. Within each lane the 12 high-gain bits come first, then
@@ -505,26 +610,38 @@ Pins
   The front end's first stage takes the crossings this order builds in.
 - North order, west to east: the scan pairs (``scan_in[n]``, ``scan_out[n]``) of chains
   0 to 3, then ``core_rst_n``, ``core_clk``, ``scan_en``, ``scan_mode``, ``apb_pclk`` and
-  ``apb_presetn`` in the middle, then the APB controls, ``apb_paddr[11]`` to
-  ``apb_paddr[0]``, the data bits as pairs of ``apb_pwdata[n]`` and ``apb_prdata[n]`` from
-  bit 31 down, and at the east end the scan pairs of chains 8, 4, 5, 6 and 7.
+  ``apb_presetn`` in the middle, then ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+  ``apb_pready``, ``apb_pslverr``, ``apb_paddr[11]`` to ``apb_paddr[0]``, the data bits
+  as pairs of ``apb_pwdata[n]`` and ``apb_prdata[n]`` from bit 31 down, and at the east
+  end the scan pairs of chains 8, 4, 5, 6 and 7.
 
 
 Power grid
 ----------
 
+The grid is built by ``flow/pdn.tcl`` at the end of the floorplan.
+
 - Metal1 rails (0.44 um) run horizontally with the rows and connect to vertical
   TopMetal1 straps (2.2 um, a ``VDD`` and ``VSS`` pair every 72 um) through via stacks of
   two cuts a level. The narrow stacks block only a few Metal2 and Metal4 tracks.
 - Over each SRAM, horizontal Metal5 straps (3 um at a 20 um pitch) cross the macro's
-  upright Metal4 supply stripes (``VDD!``, ``VDDARRAY!``, ``VSS!``), connect to them, and
-  join the TopMetal1 straps above. This is why no macro is rotated.
-- Metal1 and Metal5 run in parallel and are never joined to each other.
-- A ring on Metal5 and TopMetal1 surrounds the core.
+  upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a grid of the macro's
+  own, connect to them, and join the TopMetal1 straps above. This is why no macro is
+  rotated.
+- Over the standard cells Metal5 carries no straps and is left to signals.
+- A ring of 5 um on Metal5 and TopMetal1 surrounds the core.
 - Signals use Metal1 to Metal5. TopMetal2 is left to the chip.
 - The block's supply pins (``VDD``, ``VSS``) are its TopMetal1 straps. The chip's
   TopMetal2 straps are assumed at a pitch of 150 um for each net, and their crossings
-  with the TopMetal1 straps are the feed points for the IR-drop analysis.
+  with the TopMetal1 straps are the feed points for the IR-drop analysis
+  (``scripts/power_sources.tcl`` writes them from the floorplan into
+  ``signoff/plumbago_sources.toml``).
+
+This departs from the plan, which had a Metal5 mesh with TopMetal1 over the whole core.
+Metal5 runs parallel to the Metal1 rails, and a Metal5 strap over the cells cut off the
+via stacks of the rails next to it on their way to TopMetal1. The Metal5 straps were
+therefore kept to the SRAMs, where they are needed to reach the Metal4 supply pins. The
+cells are fed by the rails and the TopMetal1 straps alone.
 
 IR budget
 ~~~~~~~~~
@@ -535,15 +652,16 @@ for ``VSS`` each. This is the block's share of the chip's budget. The chip's own
 TopMetal2 and above adds to it.
 
 The estimate below *(est.)* assumes 100 mW for the whole block, well above what we expect
-from the SRAM data (36.0 pJ per read and 42.3 pJ per write at typical, 18.8 mW for the
-eight banks at two updates per cycle) and an allowance for the cells. Spread over the
-core that is 83 mA in 3.77 mm2, 22 nA/um2. With the TopMetal1 straps at 72 um per net:
+from the SRAM data (36.0 pJ per read and 42.3 pJ per write at typical, 9.4 mW for the
+eight banks at the sustained one update per cycle) and an allowance for the cells. Spread
+over the core that is 83 mA in 3.62 mm2, 23 nA/um2. With the TopMetal1 straps at 72 um per
+net:
 
 - TopMetal1 between two feeds 150 um apart, worst at the middle:
-  0.021 / 2.2 ohm/um x (22 nA/um2 x 72 um) x 150^2 / 8 = 0.04 mV.
+  0.021 / 2.2 ohm/um x (23 nA/um2 x 72 um) x 150^2 / 8 = 0.04 mV.
 - A Metal1 rail (one per net every 7.56 um) between two straps 72 um apart:
-  0.135 / 0.44 ohm/um x (22 nA/um2 x 7.56 um) x 72^2 / 8 = 0.03 mV.
-- One via stack from Metal1 to TopMetal1 carries 22 nA/um2 x 7.56 um x 72 um = 12 uA.
+  0.135 / 0.44 ohm/um x (23 nA/um2 x 7.56 um) x 72^2 / 8 = 0.03 mV.
+- One via stack from Metal1 to TopMetal1 carries 23 nA/um2 x 7.56 um x 72 um = 13 uA.
   Four levels of two 20 ohm cuts and one level of two 4 ohm cuts make 42 ohm, so about
   0.5 mV.
 - An SRAM at its full rate (a read and a write every cycle, 9.4 mW) draws 7.8 mA through
@@ -614,7 +732,10 @@ Hold at the SRAM inputs
   about 0.35 to 0.45 ns of added delay at the slow corner.
 - That concerns up to 54 signal pins per bank (32 data, 9 read and 9 write address
   bits, 4 enables), 432 in all, and is paid from their setup slack.
-- Hold is repaired with the slow and fast corners loaded together, and checked at both.
+- Hold is repaired with the slow and fast corners loaded together, after the clock tree
+  and again on the global routes (``flow/cts.tcl``, ``flow/route.tcl``), and checked at
+  both corners. The repair keeps a margin of 0.15 ns, for what extraction takes back
+  (about 0.05 ns at the fast corner).
 - The SRAM's fast Liberty is characterized at -55 C, not at the kit's fast corner of
   -40 C, so the fast-corner SRAM figures are estimates.
 
@@ -695,17 +816,38 @@ The workload run prints ``FIGURE peak_lanes``, ``FIGURE sustained_updates_per_kc
 and ``FIGURE workload_dropped_peaks``. The specification's goal is at least 500 updates
 per thousand cycles per lane and no dropped peak.
 
+The eleven runs are listed in ``design.json`` and selected by ``+test`` in
+``tb/plumbago_tb.sv``. ``make bench`` runs each of them.
+
 Sign-off is ``signoff run signoff/plumbago.toml``, with modes ``func`` and ``shift`` at the
 kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``). The
-chip's TopMetal2 feed points are given to its IR-drop check. The project's own scripts
-cover what the command does not measure:
+chip's TopMetal2 feed points are given to its IR-drop check. The configuration leaves the
+kit's extra DRC rules out, as the command does at a release over 10,000 cells. They ran
+and passed on the first routed layout (run 002), and have not run on the current one.
 
-- the per-bank report of update loop and read path slack at the slow corner with OCV;
-- a scan shift simulation through every chain;
-- a short four-state simulation in which no control output is unknown after reset;
-- a check in CI that holds the placed design and the flow's settings to the floorplan
-  and scan targets (utilization, keep-outs, pin sides, macro orientation, chains,
-  routing layers).
+The project's own scripts cover what the command does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - ``scripts/bank_slack.tcl``
+     - worst setup slack of each bank's update loop, SRAM read and queue head to read
+       address at the slow corner with 5% OCV on the routed layout. Every update loop
+       must be positive.
+   * - ``scripts/scan_shift.sh``
+     - scan shift simulation of the final netlist through all nine chains, each in its own
+       domain at 40 ns
+   * - ``scripts/xcheck_reset.sh``
+     - short four-state simulation in which no control output is unknown after reset
+   * - ``scripts/layout_metrics.tcl``
+     - utilization placed with scan flops and routed, skew at the port registers per
+       interface, and clock insertion delay per clock and corner
+   * - ``scripts/check_floorplan.tcl``
+     - the placed design and the flow's settings against the floorplan and scan targets
+       (utilization, keep-outs, pin sides and order, macro orientation, chains, routing
+       layers), in CI
 
 CI runs the lock, design and bench checks of the command, the flow through global
 placement with an equivalence proof of its last netlist, the command's early check on the
@@ -717,7 +859,28 @@ checkout to GDS and runs the command and the scripts, outside CI. Misses stand i
 Status
 ------
 
-The RTL is not frozen yet, and the outline joins the specification's limits at RTL freeze.
-Nothing in this note has been measured on a run yet. The cell count, the area split
-between channels and centre, and the grid figures are planned values and will be
-replaced by the figures of the first synthesis and the first placed and routed runs.
+The RTL is not frozen yet. The freeze will be declared in the README and here, with its
+commit, and the outline joins the specification's limits then.
+
+The figures measured so far come from these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it decided
+   * - 001
+     - cell count at two, three and four lanes, ``PEAK_LANES`` set to 2
+   * - 002
+     - the kit's DRC and LVS decks, extra rules included, clean on the first routed
+       layout (four lanes)
+   * - 003
+     - first routed layout, reset and ``scan_en`` left as repeater chains
+   * - 004
+     - reset and ``scan_en`` built as balanced trees
+   * - 005
+     - two lanes on the 180 um channels, core 2858.40 by 1266.30 um, placed setup slack
+       +0.697 ns, and +0.944 ns setup and +0.107 ns hold in a partial sign-off run
+
+The block is not signed off, and no full sign-off run has been recorded yet. The area
+split between channels and centre and the grid figures above are still estimates.
