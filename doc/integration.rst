@@ -1,9 +1,11 @@
 Plumbago-PSA integration notes
 ==============================
 
-Plumbago-PSA is delivered to the chip as one hardened block, ``plumbago``, about
-2.9 by 1.3 mm of core in IHP SG13G2, with its eight SRAMs inside. It sits behind the
-dual-gain ADC pair at the south of the die and is configured over APB from the north.
+Plumbago-PSA is delivered to the chip as one hardened block, ``plumbago``, in IHP SG13G2,
+with its eight SRAMs inside. The current layout is 2898.72 by 1311.66 um (2.21 to 1), a
+core of 2858.40 by 1266.30 um inside a margin for the supply ring (run 005). It sits
+behind the dual-gain ADC pair at the south of the die and is configured over APB from the
+north.
 These notes say what the chip gets, what it must supply, and what is still open. The
 block's behaviour is in *Plumbago-PSA interface*, and its structure and budgets in the
 block specification.
@@ -44,17 +46,32 @@ The chip times the block from its Liberty models. Paths inside the block do not 
 them and are signed off at this level.
 
 
+Throughput
+----------
+
+- The block is built with two peak lanes (``PEAK_LANES`` = 2, read back in ``INFO``).
+- With bins spread evenly it sustains one peak update per cycle without a drop.
+- A cycle can hold up to four peaks. The first two in sample order take the lanes, and
+  the others are counted in ``LANE_DROPS``. Software that needs every peak of dense
+  spectra must set the threshold and window with this in mind.
+- Updates that pile up on one bank are dropped at its full queue and counted in
+  ``QUEUE_DROPS`` of that bank.
+
+
 Supply
 ------
 
 - The supply pins are ``VDD`` and ``VSS``, drawn as the block's TopMetal1 straps (2.2 um
-  wide, one ``VDD`` and one ``VSS`` strap every 72 um, vertical).
+  wide, one ``VDD`` and one ``VSS`` strap every 72 um, vertical). A 5 um ring on Metal5
+  and TopMetal1 surrounds the core inside the margin.
 - The SRAMs' own supply pins are joined to ``VDD`` and ``VSS`` inside the block. There is
   one supply domain.
 - TopMetal2 is left free for the chip. The chip's horizontal TopMetal2 straps must cross
   the block's TopMetal1 straps and connect to them with TopVia2.
 - The block's IR-drop figure assumes chip TopMetal2 straps at a pitch of 150 um or less
-  for each net, with a feed at every crossing. A wider pitch invalidates it.
+  for each net, with a feed at every crossing. A wider pitch invalidates it. The assumed
+  feed points are listed in ``signoff/plumbago_sources.toml``, written from the floorplan
+  by ``scripts/power_sources.tcl``.
 - Signals use Metal1 to Metal5 only, and nothing of the block is drawn on TopMetal2.
 
 
@@ -71,7 +88,8 @@ Pins
 ----
 
 The pins are on Metal2, at an even pitch within the span between the two SRAM columns,
-on the south and north edges only. The block specification (section Floorplan, Pins)
+on the south and north edges only: 5.28 um on the south edge and 10.08 um on the north,
+with a wider step between groups. The block specification (section Floorplan, Pins)
 gives the exact order.
 
 - South: ``adc_shot_start`` at the west end, then the 192 sample bits in the capture
@@ -103,6 +121,8 @@ Clocks and resets
 - ``core_rst_n`` must be held low for at least three ``apb_pclk`` cycles.
 - After ``core_rst_n`` the block clears its banks for 512 ``core_clk`` cycles, and
   ``STATUS.CLEARING`` is set meanwhile.
+- Every APB transfer crosses into the core domain and back. The slave takes it from its
+  setup phase, and it takes 5 or 6 ``apb_pclk`` cycles to ``apb_pready``.
 
 
 Scan
@@ -132,8 +152,15 @@ Open items
 - The block is not signed off. Sign-off misses stand in ``signoff/pending`` with their
   figures.
 - The RTL is not frozen, so the outline, the pin positions and the views can still
-  change. The outline is fixed at RTL freeze.
+  change. The core width follows the synthesized cell area until the outline is fixed at
+  RTL freeze.
 - No hand-off view has been built yet.
+- The kit's extra DRC rules ran clean on the first routed layout (run 002). Sign-off
+  leaves them out, as the command does over 10,000 cells, and they have not run on the
+  current layout.
+- The top net of the core reset tree, about 1.5 mm long, is exposed to coupling from
+  switching neighbours (run 004). The long tree nets have double width and spacing, and
+  the sign-off command does not judge noise.
 - The SRAM's fast-corner Liberty is characterized at -55 C, not at the kit's -40 C, so
   the block's fast-corner figures for the SRAM paths are estimates.
 - A read and a write of one SRAM address on the same edge give undefined data in
