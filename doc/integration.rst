@@ -52,8 +52,7 @@ Throughput
 - The block is built with two peak lanes (``PEAK_LANES`` = 2, read back in ``INFO``).
 - With bins spread evenly it sustains one peak update per cycle without a drop.
 - A cycle can hold up to four peaks. The first two in sample order take the lanes, and
-  the others are counted in ``LANE_DROPS``. Software that needs every peak of dense
-  spectra must set the threshold and window with this in mind.
+  the others are counted in ``LANE_DROPS``.
 - Updates that pile up on one bank are dropped at its full queue and counted in
   ``QUEUE_DROPS`` of that bank.
 
