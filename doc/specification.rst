@@ -210,7 +210,7 @@ Readout and clear
 - The ``spec_*`` outputs are registered, and four buffered words stand behind the output
   register. The sequencer holds five credits, one for the output register and one for
   each buffered word. A read is issued only against a credit, and a credit comes back
-  the cycle after its word leaves, five cycles after its issue. A pass therefore loses
+  the cycle after its word leaves, five cycles after its issue with ``spec_ready`` high. A pass therefore loses
   or repeats no word when ``spec_ready`` falls, and ``spec_ready`` has only a short path
   into the credit counter and the buffer. With ``spec_ready`` high the pass gives 4096
   words in 4096 cycles.
