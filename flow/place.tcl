@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # FIRST PLACEMENT
 # Cells cluster where their nets pull them and leave the rest of the core empty, instead of
-# spreading over all of it; the channels keep their own cap.
+# spreading over all of it.
 set place_density 0.60
 global_placement -density $place_density
 
