@@ -98,16 +98,16 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # CI
-# Lock, design, bench and mutant checks, the flow through global placement with its own checks, the
-# placed netlist proved equal to the RTL, the early sign-off on the placed layout, and the
-# floorplan check.
-CI_STEPS := ci-signoff ci-place ci-equiv ci-early ci-floorplan
+# Lock, design, bench, coverage and mutant checks, the flow through global placement with its own
+# checks, the placed netlist proved equal to the RTL, the early sign-off on the placed layout,
+# the floorplan check, and the scan shift simulation on the placed netlist.
+CI_STEPS := ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-scan
 ci:
 	@$(MAKE) --no-print-directory steps STEPS="$(CI_STEPS)"
 
 .PHONY: $(CI_STEPS)
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
@@ -117,6 +117,9 @@ ci-equiv: $(PLACED_NETLIST)
 ci-early: early
 
 ci-floorplan: check-floorplan
+
+ci-scan: $(PLACED_NETLIST)
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 
 # Runs each of STEPS whatever the others give, and closes with the count.
 .PHONY: steps

@@ -66,10 +66,15 @@ foreach inst [$block getInsts] {
 }
 set macro_area [expr {8 * $sram_width * $sram_height}]
 set placed_area [expr {$cell_area * $placement_growth + $macro_area}]
-set core_width [snap_up [expr {$placed_area / $target_utilization / $core_height}] $site_width]
+set area_core_width [snap_up [expr {$placed_area / $target_utilization / $core_height}] $site_width]
 
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, aspect %.2f" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+# The outline was fixed at the RTL freeze from the width that the frozen netlist gave. The
+# width from the area is still reported, so that a later netlist that drifts from it shows.
+set frozen_core_width 2858.88
+set core_width $frozen_core_width
+
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, aspect %.2f, width from the area %.2f um" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $area_core_width]
 
 # The margin holds the supply ring; the core's corners keep to the site and row grid of the die.
 set core_x0 [snap_up $ring_space $site_width]
