@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, on the full-size design. WNS
+and hold are the worst setup and hold slack at the run's last stage, at the slow corner
+for setup and at the worst corner for hold, from the sign-off command's extraction where
+it ran and from the router's own extraction otherwise. Overflow is the global router's,
+after the clock tree. DRC counts the router's checker and, from run 002 on, the kit's deck.
+Area is the standard-cell area without the SRAMs. A record of each run that decided
+something is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``001_lane_count``
+     - 8be7570
+     - synthesis at 2, 3 and 4 lanes
+     - \+0.13 (estimate, 2 lanes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``002_first_routed_decks``
+     - b9250d3
+     - DRC and LVS of the routed GDS, extra rules in
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 871,350
+   * - ``003_first_layout``
+     - b9250d3
+     - routed, partial sign-off (4 lanes)
+     - \+0.855
+     - 0
+     - \+0.117
+     - 1 gcell
+     - 0
+     - 871,350
+   * - ``004_reset_and_scan_enable_trees``
+     - 473b8a4
+     - routed, partial sign-off (4 lanes)
+     - \+0.935
+     - 0
+     - \+0.123
+     - 1 gcell
+     - 0
+     - 861,370
+   * - ``005_two_lanes_and_outline``
+     - 136bb96
+     - routed, partial sign-off (2 lanes)
+     - \+0.944
+     - 0
+     - \+0.107
+     - not recorded
+     - 0
+     - 761,220
+   * - ``006_first_signoff_run``
+     - d0ad97f
+     - whole sign-off, all checks but record passed
+     - \+0.733
+     - 0
+     - \+0.090
+     - 1 gcell
+     - 0
+     - 762,268
