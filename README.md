@@ -4,27 +4,37 @@ Plumbago-PSA is the peak-detecting spectrum averager of a time-of-flight mass sp
 digitizer. It takes eight samples per cycle from each of two gain channels, finds and
 centroids peaks, and sums them into a 4096-bin spectrum in eight two-port SRAM banks,
 which it streams out and clears after a programmed number of shots. It is hardened flat in
-IHP SG13G2 at 120 MHz.
+IHP SG13G2 at 120 MHz, with two peak lanes (about 36,000 logic cells) and eight
+RM_IHPSG13_2P_512x32 SRAMs.
 
-![Plumbago-PSA layout](doc/layout.png)
+![Plumbago-PSA routed layout](doc/layout.png)
 
 ## Targets and results
 
+Figures come from the whole sign-off run named in each row (records in `runs/`). Run 006
+was made on a clean checkout of commit d0ad97f.
+
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with OCV | 120 MHz (8.333 ns), slack at least 0 | not yet measured | | |
-| Hold, slow and fast corners | slack at least 0 | not yet measured | | |
-| APB clock | 50 MHz (20 ns), slack at least 0 | not yet measured | | |
-| Scan shift | 25 MHz (40 ns) in mode `shift` | not yet measured | | |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | not yet measured | | |
-| Port budgets | samples 2.9 ns in, spectrum link 3.8 ns, APB 9 ns | not yet measured | | |
-| Outline | about 2.2 to 1 at 53% utilization | not yet measured | | |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | not yet measured | | |
-| Static IR drop | at most 3% per rail | not yet measured | | |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | not yet measured | | |
-| Same-bin burst test | matches the model bit for bit | not yet measured | | |
-| Sustained rate | `PEAK_LANES`/2 peaks per cycle, zero drops | not yet measured | | |
-| Sign-off | SIGNOFF PASS | not yet measured | | |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.733 ns | 006 | d0ad97f |
+| Hold, every corner and mode | slack at least 0 | +0.274 ns slow, +0.090 ns fast | 006 | d0ad97f |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 006 | d0ad97f |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.38 ns setup, +0.090 ns hold; 9 chains shift clean | 006 | d0ad97f |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 006 | d0ad97f |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 006 | d0ad97f |
+| Port-register skew | 3% of the period or 500 ps | 0.072 ns | 006 | d0ad97f |
+| Outline | about 2.2:1 at 53% | die 2899.20 x 1311.66 um (2.21:1), 53.6% placed, 54.3% routed | 006 | d0ad97f |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 006 | d0ad97f |
+| Static IR drop | at most 3% per rail | 0.114% (1.37 mV) at 39.9 mW | 006 | d0ad97f |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.267 ns worst (bank 2) | 006 | d0ad97f |
+| SRAM read slack per bank | positive | +0.733 ns worst (bank 4) | 006 | d0ad97f |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 006 | d0ad97f |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 006 | d0ad97f |
+| DRC and LVS | no marker, no fault | 0 and 0 (main deck; extra rules see run 002) | 006 | d0ad97f |
+| Sign-off | SIGNOFF PASS | all checks but `record` passed; see below | 006 | d0ad97f |
+
+The RTL is frozen as of commit bebf72b, and the outline is fixed from the frozen netlist:
+core 2858.88 x 1266.30 um at (20.16, 22.68) um in a die of 2899.20 x 1311.66 um.
 
 ## Documents
 
@@ -32,7 +42,7 @@ IHP SG13G2 at 120 MHz.
 - `doc/interface.rst`: ports and registers, the contract for the model and testbench
 - `doc/design_review.rst`: the plan review and what covers each finding
 - `doc/integration.rst`: notes for chip integration
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/index.rst`: the table of runs, with a record of each run that decided something
 
 ## Build and test
 
@@ -42,15 +52,18 @@ The targets write under `build/`, which is never committed.
 |---|---|
 | `make synth` | synthesis of the RTL |
 | `make floorplan` | outline, macros, pins, scan flops and power grid |
-| `make place` | placement |
-| `make cts` | clock tree |
-| `make route` | routing |
-| `make finish` | GDS and final database |
-| `make signoff` | full rebuild and the sign-off run with the project's own checks |
+| `make place` | placement, scan stitching, reset and scan-enable trees |
+| `make cts` | clock tree and repair at both corners |
+| `make route` | routing, antenna repair and fill |
+| `make finish` | final database, netlist, SPEF and GDS |
+| `make eco` | repair of what still fails on the routed layout |
+| `make signoff` | full rebuild, the sign-off run and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode |
-| `make ci` | the CI run: lock, design and bench checks, flow through global placement, equivalence, early check |
+| `make ci` | the CI run |
 
-CI runs `make ci`.
+CI runs `make ci`: the lock, design, bench, coverage and mutant checks, the flow through
+placement, equivalence of the placed netlist with the RTL, the early sign-off check on the
+placed layout, the floorplan check and the scan shift simulation.
 
 ## Tools
 
@@ -63,7 +76,12 @@ CI runs `make ci`.
 
 ## Open items
 
-- Not signed off.
-- The RTL is not frozen, and the outline is not fixed yet.
-- No run has been made, so every figure above is still to come, and so is the layout
-  picture.
+- Signed off only once a whole run gives SIGNOFF PASS; run 006 failed only on the pending
+  row of its own record, which has been removed since.
+- The kit's extra DRC rules and the density rules have not run on the current layout.
+- The top net of the core reset tree is exposed to coupling from its neighbours (run 004).
+  Noise is not judged by the sign-off command.
+- Mutant survivors of run 006: five of fifty (the bars ask at least 26 of 30 and 14 of 20).
+  Two are out of reach of the bench as the design is sized (a lane that two lanes never
+  offer, and a time base that stops only after a million cycles); better tests for the
+  other three are being added.
