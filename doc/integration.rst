@@ -2,8 +2,8 @@ Plumbago-PSA integration notes
 ==============================
 
 Plumbago-PSA is delivered to the chip as one hardened block, ``plumbago``, in IHP SG13G2,
-with its eight SRAMs inside. The current layout is 2898.72 by 1311.66 um (2.21 to 1), a
-core of 2858.40 by 1266.30 um inside a margin for the supply ring (run 005). It sits
+with its eight SRAMs inside. The outline is fixed: 2899.20 by 1311.66 um (2.21 to 1), a
+core of 2858.88 by 1266.30 um inside a margin for the supply ring (run 006). It sits
 behind the dual-gain ADC pair at the south of the die and is configured over APB from the
 north.
 These notes say what the chip gets, what it must supply, and what is still open. The

@@ -480,13 +480,13 @@ Sizes
   one.
 - The core height is the macro column below, 1266.30 um (335 rows of 3.78 um). The width
   is the one that gives 53% at that height, rounded up to the 0.48 um site:
-  3.62 mm2 / 1266.30 um = 2858.40 um.
-- The core is therefore 2858.40 by 1266.30 um. Around it a margin of 20.16 um in x
-  (42 sites) and 22.68 um in y (6 rows) holds the supply ring, so the die is 2898.72 by
-  1311.66 um, 2.21 to 1 (run 005). Without the repair allowance the placed cells and
-  macros fill 52.4% of the core.
-- The width follows the synthesized cell area, so it moves with the netlist until the
-  outline is fixed at RTL freeze.
+  3.62 mm2 / 1266.30 um = 2858.40 um in run 005, and 2858.88 um for the frozen netlist.
+- The core is therefore 2858.88 by 1266.30 um. Around it a margin of 20.16 um in x
+  (42 sites) and 22.68 um in y (6 rows) holds the supply ring, so the die is 2899.20 by
+  1311.66 um, 2.21 to 1 (run 006). Without the repair allowance the placed cells and
+  macros fill about 52.4% of the core.
+- The width was derived from the synthesized cell area until the RTL freeze. It is now
+  fixed in the floorplan script, which still reports the width that the area would give.
 - With the 200 um channels of the plan the column was 1311.66 um high, and the same area
   gave a core of 2759.52 by 1311.66 um and a die of 2.06 to 1 (run 005). The channels
   were narrowed to 180 um to bring the outline to about 2.2 to 1.
@@ -583,7 +583,7 @@ Channels
 Centre
 ~~~~~~
 
-- The centre is 2858.40 - 2 x 685.49 = 1487.42 um wide and the full core height.
+- The centre is 2858.88 - 2 x 685.49 = 1487.90 um wide and the full core height.
 - The front end sits at the south pins, with the capture flops at the pins. The crossbar
   sits above it and fans west and east into the four channel mouths. The bank queues sit
   at the channel mouths, the readout buffer beside the spectrum pins, and the APB slave
@@ -593,7 +593,7 @@ Pins
 ~~~~
 
 - South and north pins stay within the centre span, between the keep-outs of the two
-  columns: 1487.42 - 2 x 12 = 1463.42 um. They are on Metal2 tracks (0.48 um pitch) at an
+  columns: 1487.90 - 2 x 12 = 1463.90 um. They are on Metal2 tracks (0.48 um pitch) at an
   even pitch with a step of eight pitches between groups, centred in at most 90% of the
   span.
   The east and west edges have no pins.
@@ -859,8 +859,11 @@ checkout to GDS and runs the command and the scripts, outside CI. Misses stand i
 Status
 ------
 
-The RTL is not frozen yet. The freeze will be declared in the README and here, with its
-commit, and the outline joins the specification's limits then.
+The RTL is frozen as of commit bebf72b, its last change. The outline was fixed from the
+frozen netlist and is set in the floorplan script: a die of 2899.20 by 1311.66 um (2.21:1)
+with the core of 2858.88 by 1266.30 um at (20.16, 22.68) um. Utilization is 53.6% placed,
+with scan flops and before the clock tree, and 54.3% routed (run 006). The outline can now
+join the specification's limits.
 
 The figures measured so far come from these runs:
 
@@ -879,8 +882,11 @@ The figures measured so far come from these runs:
    * - 004
      - reset and ``scan_en`` built as balanced trees
    * - 005
-     - two lanes on the 180 um channels, core 2858.40 by 1266.30 um, placed setup slack
-       +0.697 ns, and +0.944 ns setup and +0.107 ns hold in a partial sign-off run
+     - two lanes on the 180 um channels, placed setup slack +0.697 ns, and +0.944 ns
+       setup and +0.107 ns hold in a partial sign-off run
+   * - 006
+     - the first whole sign-off run: every check passed but the record, which failed only
+       on its own pending row; +0.733 ns setup, +0.090 ns hold, 0.114% IR drop
 
-The block is not signed off, and no full sign-off run has been recorded yet. The area
-split between channels and centre and the grid figures above are still estimates.
+The area split between channels and centre and the grid figures above are estimates
+where they are marked so.
