@@ -11,27 +11,28 @@ RM_IHPSG13_2P_512x32 SRAMs.
 
 ## Targets and results
 
-Figures come from the whole sign-off run named in each row (records in `runs/`). Run 006
-was made on a clean checkout of commit d0ad97f.
+The block is signed off: `make signoff` on a clean checkout of commit bdf8654 (run 007)
+gave SIGNOFF PASS and passed the project's own checks. Figures come from that run (records
+in `runs/`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.733 ns | 006 | d0ad97f |
-| Hold, every corner and mode | slack at least 0 | +0.274 ns slow, +0.090 ns fast | 006 | d0ad97f |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 006 | d0ad97f |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.38 ns setup, +0.090 ns hold; 9 chains shift clean | 006 | d0ad97f |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 006 | d0ad97f |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 006 | d0ad97f |
-| Port-register skew | 3% of the period or 500 ps | 0.072 ns | 006 | d0ad97f |
-| Outline | about 2.2:1 at 53% | die 2899.20 x 1311.66 um (2.21:1), 53.6% placed, 54.3% routed | 006 | d0ad97f |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 006 | d0ad97f |
-| Static IR drop | at most 3% per rail | 0.114% (1.37 mV) at 39.9 mW | 006 | d0ad97f |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.267 ns worst (bank 2) | 006 | d0ad97f |
-| SRAM read slack per bank | positive | +0.733 ns worst (bank 4) | 006 | d0ad97f |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 006 | d0ad97f |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 006 | d0ad97f |
-| DRC and LVS | no marker, no fault | 0 and 0 (main deck; extra rules see run 002) | 006 | d0ad97f |
-| Sign-off | SIGNOFF PASS | all checks but `record` passed; see below | 006 | d0ad97f |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.733 ns | 007 | bdf8654 |
+| Hold, every corner and mode | slack at least 0 | +0.274 ns slow, +0.090 ns fast | 007 | bdf8654 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 007 | bdf8654 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.38 ns setup, +0.090 ns hold; 9 chains shift clean | 007 | bdf8654 |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 007 | bdf8654 |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 007 | bdf8654 |
+| Port-register skew | 3% of the period or 500 ps | 0.072 ns | 007 | bdf8654 |
+| Outline | about 2.2:1 at 53% | die 2899.20 x 1311.66 um (2.21:1), 53.6% placed, 54.3% routed | 007 | bdf8654 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 007 | bdf8654 |
+| Static IR drop | at most 3% per rail | 0.114% (1.37 mV) at 39.9 mW | 007 | bdf8654 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.267 ns worst (bank 2) | 007 | bdf8654 |
+| SRAM read slack per bank | positive | +0.733 ns worst (bank 4) | 007 | bdf8654 |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 007 | bdf8654 |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 007 | bdf8654 |
+| DRC and LVS | no marker, no fault | 0 and 0 (main deck; extra rules in runs 002 and 008) | 007 | bdf8654 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable | 007 | bdf8654 |
 
 The RTL is frozen as of commit bebf72b, and the outline is fixed from the frozen netlist:
 core 2858.88 x 1266.30 um at (20.16, 22.68) um in a die of 2899.20 x 1311.66 um.
@@ -76,12 +77,11 @@ placed layout, the floorplan check and the scan shift simulation.
 
 ## Open items
 
-- Signed off only once a whole run gives SIGNOFF PASS; run 006 failed only on the pending
-  row of its own record, which has been removed since.
-- The kit's extra DRC rules and the density rules have not run on the current layout.
+- The kit's extra DRC rules are left out of the sign-off run, as the command does at a
+  release over 10,000 cells; they are run on their own (runs 002 and 008). The density
+  rules and metal fill are not run.
 - The top net of the core reset tree is exposed to coupling from its neighbours (run 004).
   Noise is not judged by the sign-off command.
-- Mutant survivors of run 006: five of fifty (the bars ask at least 26 of 30 and 14 of 20).
-  Two are out of reach of the bench as the design is sized (a lane that two lanes never
-  offer, and a time base that stops only after a million cycles); better tests for the
-  other three are being added.
+- Four mutant survivors stay, each explained in run 007; the bars are met.
+- The outline is fixed and can join the specification's limits: die 2899.20 x 1311.66 um,
+  core 2858.88 x 1266.30 um at (20.16, 22.68) um, 53.6% placed.
