@@ -75,3 +75,12 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 762,268
+   * - ``007_signoff_pass``
+     - bdf8654
+     - whole sign-off, SIGNOFF PASS
+     - \+0.733
+     - 0
+     - \+0.090
+     - 1 gcell
+     - 0
+     - 762,268
