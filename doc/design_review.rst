@@ -43,8 +43,9 @@ sign-off check or one of the project's scripts. Their results are in the run rec
      - serious
      - Capture and baseline run on the free clock. The front-end gate is open whenever
        the state is not Idle, the wait for a shot start included.
-     - ``+test=rounds``, several acquisitions and readouts, with the front-end gate
-       enable checked
+     - ``+test=rounds``, several acquisitions and readouts with ``ACQ_EN`` held. The
+       testbench does not reach the gate's enable; with the gate shut while armed, the
+       second acquisition would never start and the run would fail
    * - R4
      - The SRAM's data and address hold times are about 1.0 ns at the slow corner and
        0.4 ns at fast. ``wr_q`` to ``B_DIN`` has about -0.3 to -0.4 ns of hold slack at slow
@@ -55,7 +56,7 @@ sign-off check or one of the project's scripts. Their results are in the run rec
        input gets about 0.35 to 0.45 ns of delay at slow, paid from its setup slack.
      - hold repaired at slow and fast together in ``flow/cts.tcl`` and
        ``flow/route.tcl`` (margin 0.15 ns), and the sign-off hold slack at both corners
-       (+0.107 ns in the partial sign-off of run 005)
+       (+0.274 ns at slow and +0.090 ns at fast in run 007)
    * - R5
      - An APB reset during a write clears the held address and data after the core has
        seen the request, so the core writes 0 to address 0. A core reset during a read
