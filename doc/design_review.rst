@@ -127,8 +127,9 @@ no finding of this table.
 Changes since the review
 ------------------------
 
-These changes to the plan came after the review and have no findings in the table yet.
-A later change to the architecture gets the same review, and its findings are added here.
+Four changes to the plan came after the first review. They were reviewed in the same way,
+by working cases by hand against the requirements, the block specification and the
+interface note, with nothing run. The findings follow the list of changes.
 
 - ``PEAK_LANES`` is 2, the lane count nearest the planned size (run 001). The sustained
   rate is one peak update per cycle, and a cycle of more than two peaks gives lane drops.
@@ -140,3 +141,62 @@ A later change to the architecture gets the same review, and its findings are ad
   (block specification, section Power grid).
 - The synchronized core reset and ``scan_en`` are balanced buffer trees of fanout 8
   (run 004).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - At two lanes, drops depend on the peaks in each cycle, not on the average rate.
+       Four peaks at samples 0, 2, 4 and 6 every fourth cycle average one peak a cycle
+       with bins spread evenly, yet two of each four are lane drops (50%). A random stream
+       of non-adjacent peaks at one a cycle puts more than two peaks in 3.9% of cycles and
+       loses about 4%. Four lanes lose neither. The requirements' "two peak updates per
+       cycle" holds only at four lanes.
+     - serious
+     - No change to the design. The lane count follows the planned size, as the
+       requirements allow (two to four lanes, half the lane count sustained). The
+       interface now states the condition for no drops (no cycle with more than
+       ``PEAK_LANES`` peaks), and the lane drops are counted. Four lanes would cost about
+       7,000 logic cells and a 3.0 mm wide die; that choice is the customer's.
+     - ``+test=workload`` (exactly one peak a cycle, none dropped) and ``+test=bank_conflict``
+       and ``+test=same_bin_burst`` (four peaks a cycle, lane drops counted against the
+       model)
+   * - R12
+     - The throughput goal at two lanes (1000 updates per 1000 cycles) equals the rate the
+       workload offers, so the goal is met with no margin, and an empty cycle in the
+       measured window would put it below.
+     - minor
+     - None in the design. The measured window holds steady traffic only, and the bench
+       checks that every offered peak is accepted. A higher offered load (up to two peaks
+       in every cycle) is within the lanes and the banks but is not measured.
+     - ``+test=workload``
+   * - R13
+     - The IR budget of 3% was given to the block whole, while the chip's TopMetal2 drop
+       adds to it, so block and chip together could exceed 3%.
+     - minor
+     - The integration notes give the block a share of half the budget (1.5%, 18 mV per
+       rail) and state the 150 um TopMetal2 pitch as the chip's side of the assumption.
+       The block's measured drop is 0.114% (1.37 mV).
+     - sign-off ``ir`` check (run 007)
+   * - R14
+     - Both sign-off modes hold ``scan_en`` by case analysis, so its five-level tree has
+       no timed path there. The tree's cells are held against repair.
+     - minor
+     - The flow leaves ``scan_en`` free with a 40% input delay, so the tree is timed in the
+       flow, and the tree builder reports its depth, insertion delay (2.04 ns at slow) and
+       slack (+1.57 ns at slow, +0.64 ns hold at fast) for every run. A shift-mode budget
+       of about 23 ns leaves it far inside.
+     - ``5_final_trees.rpt`` of each layout, scan shift simulation
+
+The same review found the 180 um channels sound (about 114,000 um2 of rows between the
+keep-outs against about 52,000 um2 for two banks' pipelines), the grid's drop and current
+density sound at the block's power (under 1 mV per net worked by hand), with one caveat on
+the current limit of a two-cut via stack, which depends on the unit the technology LEF's
+limit is read in and is not judged by the sign-off command, and the reset tree sound
+(about +4.3 ns of recovery at slow and +1.1 ns of removal at fast, worked by hand).

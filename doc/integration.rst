@@ -77,10 +77,12 @@ Supply
 IR drop between levels
 ----------------------
 
-The static drop of the block and that of the chip add. The block takes 3% of the supply
-on each rail (36 mV at the typical 1.20 V), measured from its TopMetal1 feed points to the
-cell and SRAM pins. The chip's budget must keep this share for the block and fit its own
-TopMetal2, pad and package drop within the rest.
+The static drop of the block and that of the chip add, and together they must stay within
+3% of the supply on each rail (36 mV at the typical 1.20 V). We give the block half of it,
+1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and leave
+the other half to the chip's TopMetal2, pads and package. The block's measured drop is
+0.114% (1.37 mV) at 39.9 mW on the workload (run 007), well inside its share. The sign-off
+command holds the block to the whole 3%, so the share is the chip's to keep.
 
 
 Pins

@@ -239,7 +239,10 @@ The bank adds an issued update to its bin as an unsigned sum that saturates at
 to one bin in consecutive cycles, from one or several cycles of peaks, give the same sum
 as if they had been spaced out. Two peaks in one bin and one cycle are merged before the
 queue, so they need one slot. With bins spread evenly over the eight banks, the block
-sustains ``PEAK_LANES``/2 peaks per cycle without a drop.
+sustains ``PEAK_LANES``/2 peaks per cycle without a drop, provided that no cycle holds
+more than ``PEAK_LANES`` peaks. The lanes, not the banks, set that condition. At two lanes
+a cycle with peaks at samples 0, 2, 4 and 6 loses the last two as lane drops, even when the
+average rate is one peak per cycle.
 
 Readout and clear
 ~~~~~~~~~~~~~~~~~
