@@ -347,9 +347,11 @@ A stream aimed at one bank cannot be sustained:
 - As a four-lane illustration, four peaks per cycle to four addresses of one bank leave
   the queue with 4, then 7, and three peaks are dropped in the third cycle.
 
-At two lanes a cycle with four peaks gives two lane drops before the queues are reached.
-The bank-conflict case is a directed test, and the drops it gives are part of the
-interface.
+At two lanes a cycle with four peaks gives two lane drops before the queues are reached,
+whatever the average rate (design review, R11). The sustained rate therefore holds for
+streams with no more than ``PEAK_LANES`` peaks in any cycle, which is how the workload run
+drives the block. The bank-conflict case is a directed test, and the drops it gives are
+part of the interface.
 
 
 Clocks, resets and modes
