@@ -84,3 +84,12 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 762,268
+   * - ``009_signoff_pass_final``
+     - 3f755da
+     - whole sign-off, SIGNOFF PASS
+     - \+0.733
+     - 0
+     - \+0.090
+     - 1 gcell
+     - 0
+     - 762,268
