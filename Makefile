@@ -155,6 +155,7 @@ handoff: $(BUILD)/5_final.odb scripts/handoff_views.tcl
 	done
 	mv $(HANDOFF)/liberty/$(DESIGN).lef $(HANDOFF)/liberty/$(DESIGN)_pins.tsv $(HANDOFF)/
 	cp -r $(SIGNOFF_OUT)/timing $(HANDOFF)/reports/
+	cp $(BUILD)/reports/bank_slack.txt $(BUILD)/reports/layout_metrics.txt $(HANDOFF)/reports/
 
 clean:
 	rm -rf $(BUILD) build/signoff $(HANDOFF)
