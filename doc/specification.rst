@@ -889,6 +889,10 @@ The figures measured so far come from these runs:
    * - 006
      - the first whole sign-off run: every check passed but the record, which failed only
        on its own pending row; +0.733 ns setup, +0.090 ns hold, 0.114% IR drop
+   * - 007
+     - SIGNOFF PASS on the frozen RTL with the fixed outline, commit bdf8654
+   * - 009
+     - SIGNOFF PASS again on commit 3f755da, with the testbench's last additions
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.
