@@ -223,8 +223,8 @@ Bins, banks and queues
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The peaks of one cycle that are in the window and have the same bin are merged into one
-update. Its intensity is the sum of theirs (20 bits) and it counts as many peaks as it
-merges. It keeps the lane of its first peak. Each bank has a queue of eight updates. In
+update. Its intensity is the sum of theirs (at most 19 bits) and it counts as many peaks
+as it merges. It keeps the lane of its first peak. Each bank has a queue of eight updates. In
 each cycle:
 
 #. the queue's head, if any, is issued to the bank;
