@@ -84,6 +84,15 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 762,268
+   * - ``008_extra_rules``
+     - bdf8654
+     - the kit's extra DRC rules on the run 007 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 762,268
    * - ``009_signoff_pass_final``
      - 3f755da
      - whole sign-off, SIGNOFF PASS

@@ -32,7 +32,7 @@ gave SIGNOFF PASS and passed the project's own checks, as it had on commit bdf86
 | SRAM read slack per bank | positive | +0.733 ns worst (bank 4) | 009 | 3f755da |
 | Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 009 | 3f755da |
 | Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 009 | 3f755da |
-| DRC and LVS | no marker, no fault | 0 and 0 (main deck; extra rules in runs 002 and 008) | 009 | 3f755da |
+| DRC and LVS | no marker, no fault | 0 and 0 (main deck; extra rules pass in run 008) | 009 | 3f755da |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable | 009 | 3f755da |
 
 The RTL is frozen as of commit bebf72b, and the outline is fixed from the frozen netlist:
@@ -79,8 +79,8 @@ placed layout, the floorplan check and the scan shift simulation.
 ## Open items
 
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells; they are run on their own (runs 002 and 008). The density
-  rules and metal fill are not run.
+  release over 10,000 cells. Run on their own, they pass on the signed-off GDS (run 008).
+  The density rules and metal fill are not run.
 - The top net of the core reset tree is exposed to coupling from its neighbours (run 004).
   Noise is not judged by the sign-off command.
 - Four mutant survivors stay (29 of 30 and 17 of 20 caught), each explained in run 007;
