@@ -150,15 +150,13 @@ Memories
 Open items
 ----------
 
-- The block is not signed off. Sign-off misses stand in ``signoff/pending`` with their
-  figures.
-- The RTL is not frozen, so the outline, the pin positions and the views can still
-  change. The core width follows the synthesized cell area until the outline is fixed at
-  RTL freeze.
-- No hand-off view has been built yet.
-- The kit's extra DRC rules ran clean on the first routed layout (run 002). Sign-off
-  leaves them out, as the command does over 10,000 cells, and they have not run on the
-  current layout.
+- The block is signed off (runs 007 and 009). The RTL is frozen at commit bebf72b and
+  the outline is fixed, so the pin positions and the views change only with a later ECO.
+- The hand-off views were built with ``make handoff`` from the layout of run 009; they are
+  not committed.
+- The kit's extra DRC rules are left out of the sign-off run, as the command does over
+  10,000 cells. Run on their own, they pass on the signed-off GDS (run 008). The density
+  rules were not run, and the block has no metal fill.
 - The top net of the core reset tree, about 1.5 mm long, is exposed to coupling from
   switching neighbours (run 004). The long tree nets have double width and spacing, and
   the sign-off command does not judge noise.

@@ -23,5 +23,5 @@ Both checks failed only on their pending rows, under which nothing failed, and t
 were removed. The extra rules took most of the 69 minutes, on one core each. Over 10,000
 cells the sign-off command leaves them out at a release, so the configuration now sets
 ``[decks] extra_rules = false`` and later runs check the main deck only. The layout has
-changed since (two lanes, 180 um channels), and the extra rules have not been run on the
-current GDS. Density rules were not run.
+changed since (two lanes, 180 um channels); run 008 checks the extra rules on the
+signed-off GDS. Density rules were not run.
