@@ -48,6 +48,7 @@
       "+test=apb_reset",
       "+test=memtest",
       "+test=last_shot",
+      "+test=stop",
       "+test=backpressure",
       "+test=readout_rate"
     ]
