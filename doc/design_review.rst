@@ -200,3 +200,76 @@ density sound at the block's power (under 1 mV per net worked by hand), with one
 the current limit of a two-cut via stack, which depends on the unit the technology LEF's
 limit is read in and is not judged by the sign-off command, and the reset tree sound
 (about +4.3 ns of recovery at slow and +1.1 ns of removal at fast, worked by hand).
+
+Second review of the plan
+-------------------------
+
+A second review worked cases through the plan and the requirements by hand, with nothing
+run. The four cases below held for the plan as written. Each was given a directed test or
+an extension of one (commit 8306223), run on the design as it then stood (commit 29be288),
+where all four passed, and once more on a scratch copy of the RTL with the plan's
+behaviour put back, where each failed. The scratch copies were not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - The plan opens the front-end clock gate only while acquisition is enabled, yet the
+       end-of-last-shot marker travels through that gated pipeline. Clearing ``ACQ_EN``
+       with the marker three stages short of the crossbar stops it there, so the drain
+       and readout never start, and the next acquisition begins with the old samples and
+       the old marker. A clear in mid-acquisition leaves partial sums in the banks.
+     - serious
+     - Already in the design through R3: the gate follows the state, not ``ACQ_EN``, and
+       the state reaches Idle only after the readout. The end marker itself is made by
+       the state machine and carried on the free clock, while the shot starts and the
+       lane data pass the gated stages. A clear in Acquiring lets the acquisition finish
+       with its readout. The interface note now says so, and that an acquisition whose
+       shot starts stop is ended only by the core reset.
+     - ``+test=stop``: clears during the first of two shots, at five points 5 cycles apart
+       around the end of the last shot, and in the readout, each followed by a new
+       acquisition. With the gate following ``ACQ_EN`` the run hangs, and the sweep points
+       alone give frozen peaks summed again and wrong dead-time counts
+   * - R16
+     - A write's request has just reached the core synchronizer when ``apb_presetn`` falls
+       5 ns before an ``apb_pclk`` edge, while the reset master's PSEL is still high and its
+       PADDR and PWDATA are part-way to new values. A load enable of PSEL, no request and
+       no acknowledge opens at that edge, and the core writes the mixture.
+     - serious
+     - The stated timing already passed, because the acknowledge synchronizer resets high.
+       The enable was still a product of terms that the reset both opens and closes, so a
+       reset within the reset tree's skew of an edge could open it for a moment. The held
+       registers now load behind one register that the reset clears (commit 8b3ee36).
+     - ``+test=apb_reset``: 15 cut writes with PSEL held and the bus moving for 9 ns after
+       the reset, which falls 5 ns before the first, second or third edge after the setup
+       phase, at five clock phases. With the acknowledge synchronizer reset low, the write
+       at the first edge lands a mixture in 3 of 5 phases. The skew window cannot be
+       simulated without delays, and rests on the enable being a register output.
+   * - R17
+     - If every test pass writes the clear value XOR the bin index, the third pass with a
+       clear value of zero leaves each bin holding its own index, and the next spectrum
+       adds to that ramp.
+     - serious
+     - Already in the design: ``CTRL.TEST_PATTERN`` selects the XOR for each pass, and the
+       third pass runs with it clear and ``CLEAR_VALUE`` zero (interface note, Readout and
+       clear).
+     - ``+test=memtest``: a fourth pass reads zero in all 4096 bins, and so does the
+       acquisition after it. With the XOR always on, bin 1 reads 1
+   * - R18
+     - At window start 0 and bin shift 5, a peak at sample 0 of cycle 4096 with samples
+       80, 100 and 10 centroids to position 131071, bin 4095. With the last shot ended at
+       cycle 4096, where the window has passed, it is lost as dead time in the last shot
+       only.
+     - minor
+     - Already in the design: the last shot ends at the first cycle with
+       ``32 c >= WINDOW_START + 4096 * 2^BIN_SHIFT + 2``, which allows for the largest
+       negative offset.
+     - ``+test=last_shot``: this exact peak lands 190 in bin 4095, and a peak at cycle
+       4097 with offset -2 counts as dead time. With the end one cycle early the bin
+       reads 0. The run also keeps the same edge at bin shift 0

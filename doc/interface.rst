@@ -213,8 +213,12 @@ cycle of the next shot start, or the first cycle whose time base satisfies
 on, no peak can fall into the window. The shot start that ends the last shot starts
 nothing, and neither does one in Readout.
 
-Clearing ``ACQ_EN`` takes Armed to Idle at once. In Acquiring it lets the running
-acquisition finish with its readout, after which the block is Idle. Configuration
+Clearing ``ACQ_EN`` takes Armed to Idle at once. In Acquiring or Readout it lets the
+running acquisition finish with its readout, after which the block is Idle. The front end
+keeps running until then, so wherever the clear lands, the end of the last shot and every
+peak of its window reach the spectrum, and the next acquisition starts from cleared banks.
+An acquisition whose shot starts stop before ``SHOT_COUNT`` of them have come stays in
+Acquiring whatever ``ACQ_EN`` is, and only the core reset ends it. Configuration
 registers other than ``CTRL`` may be written only in Idle. Written in another state, the
 effect on the current acquisition is undefined, although the next acquisition uses the
 new values.

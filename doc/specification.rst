@@ -222,9 +222,11 @@ Memory test
 
 The SRAM BIST ports are tied inactive and the ``DLY`` pins are tied to 1. The memories
 are tested through the readout path with three passes started from APB, as the interface
-describes. Because the test pass writes ``CLEAR_VALUE`` XOR the bin index, every bin
-holds a different value, so an address that aliases onto another shows. Pattern and
-inverse read every bit back at both values, and the third pass leaves the banks at zero.
+describes. A pass with ``CTRL.TEST_PATTERN`` set writes ``CLEAR_VALUE`` XOR the bin
+index, so every bin holds a different value and an address that aliases onto another
+shows. Pattern and inverse read every bit back at both values. The third pass is an
+ordinary one, with ``TEST_PATTERN`` clear and ``CLEAR_VALUE`` zero, because no clear value
+gives zero in every bin while the XOR is on (design review, R17).
 
 Registers and the APB crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,6 +242,11 @@ Registers and the APB crossing
 - The held address, write flag, write data and read data cross as buses qualified by
   the handshake. They have no reset, so a reset on one side never changes what the
   other side is about to take.
+- On the APB side the held registers follow the bus until the edge that raises the
+  request, and load again only once the core has answered. Their enable is a single
+  register that the APB reset clears. A reset can therefore only close it, also when it
+  lands next to an edge while the master's outputs are still changing (design review,
+  R16).
 
 
 Parameters and sizes
@@ -804,11 +811,18 @@ against the model, counters included.
    * - ``+test=core_reset``
      - core reset alone in mid-traffic, access in the first cycle after it
    * - ``+test=apb_reset``
-     - APB reset alone in mid-traffic, access in the first cycle after it
+     - APB reset alone in mid-traffic, writes cut with PSEL still high and the address
+       and data moving, access in the first cycle after it
    * - ``+test=memtest``
-     - the three memory-test passes, both values in every bin
+     - the three memory-test passes, both values in every bin, and a fourth pass that
+       reads zero in every bin
    * - ``+test=last_shot``
-     - peaks in the last cycles of the last shot's window reach the spectrum
+     - peaks in the last cycles of the last shot's window reach the spectrum, a peak
+       centroided back into bin 4095 at bin shift 5 included
+   * - ``+test=stop``
+     - ``ACQ_EN`` cleared during a shot, around the end of the last shot and during the
+       readout; each acquisition ends with its readout, the block goes Idle, and the next
+       acquisition starts clean
    * - ``+test=backpressure``
      - readout under ``spec_ready`` low, no word lost or repeated
    * - ``+test=readout_rate``
@@ -818,7 +832,7 @@ The workload run prints ``FIGURE peak_lanes``, ``FIGURE sustained_updates_per_kc
 and ``FIGURE workload_dropped_peaks``. The specification's goal is at least 500 updates
 per thousand cycles per lane and no dropped peak.
 
-The eleven runs are listed in ``design.json`` and selected by ``+test`` in
+The twelve runs are listed in ``design.json`` and selected by ``+test`` in
 ``tb/plumbago_tb.sv``. ``make bench`` runs each of them.
 
 Sign-off is ``signoff run signoff/plumbago.toml``, with modes ``func`` and ``shift`` at the
@@ -861,7 +875,10 @@ checkout to GDS and runs the command and the scripts, outside CI. Misses stand i
 Status
 ------
 
-The RTL is frozen as of commit bebf72b, its last change. The outline was fixed from the
+The RTL was frozen at commit bebf72b. One fix came after the freeze, from the second
+review of the plan: the APB slave's held registers load behind one register that the reset
+can only close (design review, R16, commit 8b3ee36). It adds one flop in the APB domain and
+leaves the ports, the outline and the pin positions as they were. The outline was fixed from the
 frozen netlist and is set in the floorplan script: a die of 2899.20 by 1311.66 um (2.21:1)
 with the core of 2858.88 by 1266.30 um at (20.16, 22.68) um. Utilization is 53.6% placed,
 with scan flops and before the clock tree, and 54.3% routed (run 006). The outline can now
