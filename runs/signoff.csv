@@ -6,17 +6,17 @@ plumbago,bench_sustained_updates_per_kcycle,1000
 plumbago,bench_workload_dropped_peaks,0
 plumbago,bench_workload_end_ns,50950
 plumbago,bench_workload_start_ns,16772
-plumbago,cell_area_um2,762268
+plumbago,cell_area_um2,763093
 plumbago,core_area_um2,3.6202e+06
 plumbago,die_area_um2,3.80276e+06
-plumbago,excepted_endpoints,5320
+plumbago,excepted_endpoints,5322
 plumbago,exceptions,14
-plumbago,hold_slack_ns,0.090153
+plumbago,hold_slack_ns,0.066471
 plumbago,max_delays_ns,48.333
 plumbago,period_ns,8.333
-plumbago,power_mw,39.8545
-plumbago,setup_slack_ns,0.733243
-plumbago,synth_cells,38906
-plumbago,timed_endpoints,27775
+plumbago,power_mw,39.6868
+plumbago,setup_slack_ns,0.735576
+plumbago,synth_cells,38880
+plumbago,timed_endpoints,27781
 plumbago,update_rate_margin,0
-plumbago,wire_length_um,3.02863e+06
+plumbago,wire_length_um,2.91006e+06
