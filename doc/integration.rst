@@ -150,10 +150,14 @@ Memories
 Open items
 ----------
 
-- The block is signed off (runs 007 and 009). The RTL is frozen at commit bebf72b and
-  the outline is fixed, so the pin positions and the views change only with a later ECO.
-- The hand-off views were built with ``make handoff`` from the layout of run 009; they are
+- The block is signed off (run 011). The RTL was frozen at commit bebf72b and took one
+  fix after the freeze, to the APB slave's load enable (commit 8b3ee36), which kept the
+  ports, the outline and the pin positions. The views change only with a later ECO.
+- The hand-off views were built with ``make handoff`` from the layout of run 011; they are
   not committed.
+- An acquisition whose shot starts stop before ``SHOT_COUNT`` of them have come stays in
+  Acquiring, and clearing ``ACQ_EN`` does not end it. The chip's software needs the core
+  reset to abandon such an acquisition, so ``core_rst_n`` should be under its control.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does over
   10,000 cells. Run on their own, they pass on the signed-off GDS (run 008). The density
   rules were not run, and the block has no metal fill.

@@ -910,6 +910,12 @@ The figures measured so far come from these runs:
      - SIGNOFF PASS on the frozen RTL with the fixed outline, commit bdf8654
    * - 009
      - SIGNOFF PASS again on commit 3f755da, with the testbench's last additions
+   * - 010
+     - the APB load enable fix and the second review's bench runs, figures recorded
+   * - 011
+     - SIGNOFF PASS on commit 6b73b6f, with the fix; +0.736 ns setup, +0.066 ns hold
+   * - 012
+     - the kit's extra DRC rules on the layout of runs 010 and 011
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

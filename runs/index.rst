@@ -102,3 +102,21 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 762,268
+   * - ``010_apb_load_enable``
+     - b8e122a
+     - whole sign-off with ``--record``, SIGNOFF PASS (record not applicable)
+     - \+0.736
+     - 0
+     - \+0.066
+     - 1 gcell
+     - 0
+     - 763,093
+   * - ``011_signoff_pass_apb_fix``
+     - 6b73b6f
+     - whole sign-off, SIGNOFF PASS
+     - \+0.736
+     - 0
+     - \+0.066
+     - 1 gcell
+     - 0
+     - 763,093

@@ -11,31 +11,33 @@ RM_IHPSG13_2P_512x32 SRAMs.
 
 ## Targets and results
 
-The block is signed off: `make signoff` on a clean checkout of commit 3f755da (run 009)
-gave SIGNOFF PASS and passed the project's own checks, as it had on commit bdf8654 (run
-007). Later commits change documents and run records only. Figures come from run 009
-(records in `runs/`).
+The block is signed off: `make signoff` on a clean checkout of commit 6b73b6f (run 011)
+gave SIGNOFF PASS and passed the project's own checks. That commit holds the one RTL fix
+made after the freeze (the APB load enable, design review R16) and the bench runs for the
+second plan review. Later commits change documents and run records only. Figures come from
+run 011 (records in `runs/`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.733 ns | 009 | 3f755da |
-| Hold, every corner and mode | slack at least 0 | +0.274 ns slow, +0.090 ns fast | 009 | 3f755da |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 009 | 3f755da |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.38 ns setup, +0.090 ns hold; 9 chains shift clean | 009 | 3f755da |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 009 | 3f755da |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 009 | 3f755da |
-| Port-register skew | 3% of the period or 500 ps | 0.072 ns | 009 | 3f755da |
-| Outline | about 2.2:1 at 53% | die 2899.20 x 1311.66 um (2.21:1), 53.6% placed, 54.3% routed | 009 | 3f755da |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 009 | 3f755da |
-| Static IR drop | at most 3% per rail | 0.114% (1.37 mV) at 39.9 mW | 009 | 3f755da |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.267 ns worst (bank 2) | 009 | 3f755da |
-| SRAM read slack per bank | positive | +0.733 ns worst (bank 4) | 009 | 3f755da |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 009 | 3f755da |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 009 | 3f755da |
-| DRC and LVS | no marker, no fault | 0 and 0 (main deck; extra rules pass in run 008) | 009 | 3f755da |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable | 009 | 3f755da |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.736 ns | 011 | 6b73b6f |
+| Hold, every corner and mode | slack at least 0 | +0.258 ns slow, +0.066 ns fast | 011 | 6b73b6f |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 011 | 6b73b6f |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +21.01 ns setup, +0.066 ns hold; 9 chains shift clean | 011 | 6b73b6f |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 011 | 6b73b6f |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 011 | 6b73b6f |
+| Port-register skew | 3% of the period or 500 ps | 0.103 ns | 011 | 6b73b6f |
+| Outline | about 2.2:1 at 53% | die 2899.20 x 1311.66 um (2.21:1), 53.6% placed, 54.4% routed | 011 | 6b73b6f |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 011 | 6b73b6f |
+| Static IR drop | at most 3% per rail | 0.114% (1.36 mV) at 39.7 mW | 011 | 6b73b6f |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.079 ns worst (bank 4) | 011 | 6b73b6f |
+| SRAM read slack per bank | positive | +0.967 ns worst (bank 1) | 011 | 6b73b6f |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 011 | 6b73b6f |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 011 | 6b73b6f |
+| DRC and LVS | no marker, no fault | 0 and 0 (main deck; extra rules in run 012) | 011 | 6b73b6f |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable | 011 | 6b73b6f |
 
-The RTL is frozen as of commit bebf72b, and the outline is fixed from the frozen netlist:
+The RTL was frozen at commit bebf72b and took one fix since (commit 8b3ee36), which left
+the ports and the outline as they were. The outline is fixed from the frozen netlist:
 core 2858.88 x 1266.30 um at (20.16, 22.68) um in a die of 2899.20 x 1311.66 um.
 
 ## Documents
@@ -83,7 +85,10 @@ placed layout, the floorplan check and the scan shift simulation.
   The density rules and metal fill are not run.
 - The top net of the core reset tree is exposed to coupling from its neighbours (run 004).
   Noise is not judged by the sign-off command.
-- Four mutant survivors stay (29 of 30 and 17 of 20 caught), each explained in run 007;
-  the bars are met.
+- Four mutant survivors stay (29 of 30 and 17 of 20 caught), each explained in run 007
+  and renumbered in run 010; the bars are met.
+- An acquisition whose shot starts stop before `SHOT_COUNT` of them have come stays in
+  Acquiring, and clearing `ACQ_EN` does not end it; only the core reset does (interface
+  note, Shots and acquisitions).
 - The outline is fixed and can join the specification's limits: die 2899.20 x 1311.66 um,
   core 2858.88 x 1266.30 um at (20.16, 22.68) um, 53.6% placed.
