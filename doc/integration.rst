@@ -164,6 +164,10 @@ Open items
 - The top net of the core reset tree, about 1.5 mm long, is exposed to coupling from
   switching neighbours (run 004). The long tree nets have double width and spacing, and
   the sign-off command does not judge noise.
+- Current density in the grid is not judged by the sign-off command. Read by hand from
+  run 011's current maps, the worst via cut carries 15 uA against a limit of 0.4 mA
+  read per cut, but about 7% over if the LEF's cut limit is read per square micron
+  (block specification, Power grid). The unit needs confirming against the kit.
 - The SRAM's fast-corner Liberty is characterized at -55 C, not at the kit's -40 C, so
   the block's fast-corner figures for the SRAM paths are estimates.
 - A read and a write of one SRAM address on the same edge give undefined data in

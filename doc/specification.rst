@@ -681,6 +681,17 @@ the SRAM feeds are the larger terms. Cells packed above the average density rais
 local terms in proportion, and even ten times the average stays within a fifth of the
 budget. The figure that counts is the sign-off drop on the routed grid.
 
+The sign-off command writes the current of every grid segment but does not judge current
+density. We read the current maps of run 011 by hand. The worst via stack carries 31 uA
+(15 uA a cut), the worst Metal1 rail segment 47 uA (0.11 mA/um on a 0.44 um rail) and the
+worst TopMetal1 strap segment 0.16 mA (0.07 mA/um). The technology LEF limits Via1 to
+Via4 at 0.4 and TopVia1 at 1.4, which we read as mA a cut, and the routing layers at 1
+(Metal1), 2 (Metal2 to Metal5) and 15 (TopMetal1) mA/um. The worst cut is then under 4%
+of its limit and the worst wire at 11%. Read as mA per square micron of cut instead, a
+Via1 cut would allow only 14 uA and the worst stack would be about 7% over, so the unit
+of the LEF's cut limits is left open for the chip team to confirm against the kit's
+process documents.
+
 
 Timing budgets
 --------------
