@@ -159,8 +159,8 @@ Open items
   Acquiring, and clearing ``ACQ_EN`` does not end it. The chip's software needs the core
   reset to abandon such an acquisition, so ``core_rst_n`` should be under its control.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does over
-  10,000 cells. Run on their own, they pass on the signed-off GDS (run 008). The density
-  rules were not run, and the block has no metal fill.
+  10,000 cells. Run on their own, they pass on the signed-off GDS of run 011 (run 012).
+  The density rules were not run, and the block has no metal fill.
 - The top net of the core reset tree, about 1.5 mm long, is exposed to coupling from
   switching neighbours (run 004). The long tree nets have double width and spacing, and
   the sign-off command does not judge noise.

@@ -850,7 +850,7 @@ Sign-off is ``signoff run signoff/plumbago.toml``, with modes ``func`` and ``shi
 kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``). The
 chip's TopMetal2 feed points are given to its IR-drop check. The configuration leaves the
 kit's extra DRC rules out, as the command does at a release over 10,000 cells. They ran
-and passed on the first routed layout (run 002) and on the signed-off GDS (run 008).
+and passed on the first routed layout (run 002) and on the signed-off GDS (runs 008 and 012).
 
 The project's own scripts cover what the command does not measure:
 

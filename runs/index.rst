@@ -120,3 +120,12 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 763,093
+   * - ``012_extra_rules_apb_fix``
+     - b8e122a
+     - the kit's extra DRC rules on the run 010 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 763,093

@@ -81,8 +81,8 @@ placed layout, the floorplan check and the scan shift simulation.
 ## Open items
 
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells. Run on their own, they pass on the signed-off GDS (run 008).
-  The density rules and metal fill are not run.
+  release over 10,000 cells. Run on their own, they pass on the signed-off layouts of
+  run 007 (run 008) and run 011 (run 012). The density rules and metal fill are not run.
 - The top net of the core reset tree is exposed to coupling from its neighbours (run 004).
   Noise is not judged by the sign-off command.
 - Four mutant survivors stay (29 of 30 and 17 of 20 caught), each explained in run 007
