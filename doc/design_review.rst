@@ -273,3 +273,11 @@ behaviour put back, where each failed. The scratch copies were not committed.
      - ``+test=last_shot``: this exact peak lands 190 in bin 4095, and a peak at cycle
        4097 with offset -2 counts as dead time. With the end one cycle early the bin
        reads 0. The run also keeps the same edge at bin shift 0
+
+The fix of R16 changes the APB slave alone. It was worked through by hand against the
+cases of R5 and R16, with these results. The enable is closed from the edge that raises
+the request until the acknowledge is seen, and from an APB reset until the handshake is
+idle, so a cut request keeps its held values for as long as the core may read them. An
+access failed by the core reset reopens the enable only while the core is in reset and
+reads nothing. The transfer length is unchanged, and the first transfer after an APB
+reset starts one cycle later. The reset runs of the bench pass on it (runs 010 and 011).
