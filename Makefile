@@ -91,8 +91,9 @@ signoff-bank-slack:
 signoff-metrics:
 	@$(MAKE) --no-print-directory layout-metrics REPORT_PARASITICS=$(SIGNOFF_OUT)/parasitics
 
-# Adds its target to the sign-off steps, so it comes after their list.
+# Each adds its targets to the sign-off steps, so these come after their list.
 include flow/scan_shift.mk
+include scripts/own_checks.mk
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
