@@ -139,6 +139,6 @@ steps:
 include scripts/handoff.mk
 
 clean:
-	rm -rf $(BUILD) build/signoff $(HANDOFF)
+	rm -rf $(BUILD) build/signoff $(HANDOFF) $(HANDOFF_WORK)
 
 FORCE:

@@ -1,32 +1,27 @@
-# Writes the hand-off views of one corner from the final database: the Liberty timing model,
-# and at the slow corner also the abstract LEF and the pin table. Each corner runs in a session
-# of its own, since with several corners loaded every model gets the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set stdcell_dir $::env(VIEW_STDCELL_LIB_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # LIBERTY OF THIS CORNER
 # The SRAM has no view at -40 C; its -55 C view stands in at the fast corner.
-set sram_corner [dict get {
-  slow_1p08V_125C slow_1p08V_125C
-  typ_1p20V_25C typ_1p20V_25C
-  fast_1p32V_m40C fast_1p32V_m55C
-} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-read_liberty $kit/sg13g2_sram/lib/${sram_master}_$sram_corner.lib
+set sram_corner [string map {m40C m55C} $corner]
+read_liberty $stdcell_dir/sg13g2_stdcell_$corner.lib
+read_liberty $sram_dir/lib/${sram_master}_$sram_corner.lib
 
 # DESIGN AND CONSTRAINTS
-# Without input drivers: the chip's own drivers take their place, and a driver here would be
-# counted into every arc of the model.
+# The hand-off constraints of the functional mode, without input drivers: the chip's own
+# drivers take their place, and a driver here would be counted into every arc of the model.
 read_db $::env(VIEW_DB)
-set ::clock_tree_built 1
-set ::views_without_drivers 1
-read_sdc constraints/plumbago_func.sdc
-set_propagated_clock [all_clocks]
+set plumbago_corner $corner
+set views_without_drivers 1
+source $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
 # VIEWS
+# Each corner runs in a session of its own, since with several corners loaded every model
+# gets the slow clock-to-output.
 write_timing_model -library_name plumbago_$corner -cell_name plumbago $out_dir/plumbago_$corner.lib
 puts "handoff: timing model at $corner"
 
@@ -66,3 +61,23 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 }
 close $table
 puts "handoff: pin table"
+
+# SUPPLY STRAPS
+# The die and the TopMetal1 shapes of the supply nets, which the abstract's supply pins
+# must equal.
+set table [open $::env(VIEW_STRAPS) w]
+puts $table [join [list die [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \t]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        puts $table [join [list strap [$net getName] TopMetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+      }
+    }
+  }
+}
+close $table
+puts "handoff: supply straps"
