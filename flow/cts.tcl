@@ -7,7 +7,23 @@ set block [ord::get_db_block]
 # The kit's Liberty allows a fanout of 8, clock nets included, so leaf clusters stay at eight.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15 -apply_ndr full
+
+# TRUNK RULE
+# Every clock net above the leaf buffers gets double width and four times the spacing, in place
+# of the tree's own rule (double spacing on half the levels). A glitch there clocks every
+# register below it.
+create_ndr -name clock_space -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *4}
+set clock_rule [$block findNonDefaultRule clock_space]
+set trunk_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule != "NULL" && [string match CTS_NDR* [$rule getName]]} {
+    $net setNonDefaultRule $clock_rule
+    incr trunk_nets
+  }
+}
+puts "cts: $trunk_nets clock nets above the leaf buffers take the trunk rule"
 
 # EARLY SRAM CLOCKS
 # Each SRAM takes its clock about 0.3 ns ahead of its bank's flops, from a buffer of its own at
@@ -136,6 +152,20 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
+
+# TREE RULES
+# The tree builder moved the clock gates, whose test enables are leaves of the scan_en tree, so
+# the reset and scan_en tree nets are measured again for their rule.
+source flow/fanout_trees.tcl
+foreach {name root} [list core_reset [core_reset_root] scan_enable [scan_enable_root]] {
+  set levels 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^${name}_tree_(\\d+)_" [$inst getName] match level]} {
+      set levels [expr {max($levels, $level)}]
+    }
+  }
+  puts "cts: [rule_tree_nets $name $root $levels] nets of the $name tree spaced"
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -7,7 +7,8 @@
 
 set tree_fanout 8
 set tree_wire_cap 0.173   ;# fF per um, the signal wire of the kit's RC settings
-set tree_spaced_length 400.0   ;# um of half perimeter, from which a tree net is spaced and driven hardest
+set tree_spaced_length 400.0   ;# um of half perimeter, from which a tree net is driven hardest
+set tree_ruled_length 300.0    ;# um of half perimeter, from which a leaf net is spaced
 
 # A tenth of each buffer's Liberty load limit keeps its output slew near 0.2 ns at the slow corner.
 set tree_buffers {sg13g2_buf_2 60.0 sg13g2_buf_4 120.0 sg13g2_buf_8 240.0 sg13g2_buf_16 480.0}
@@ -149,9 +150,31 @@ proc tree_buffer_for {group x y} {
   return $master
 }
 
+# Gives the rule to the root net, every trunk net and every leaf net longer than
+# tree_ruled_length, and returns their count. The tree builder moves clock gates, whose test
+# enables hang on scan_en's leaves, so this runs again once the clock tree stands.
+proc rule_tree_nets {name root levels} {
+  global tree_ruled_length
+  set block [ord::get_db_block]
+  assign_ndr -ndr tree_space -net [$root getName]
+  set ruled 1
+  foreach inst [$block getInsts] {
+    if {[regexp "^${name}_tree_(\\d+)_" [$inst getName] match level]} {
+      set net [[$inst findITerm X] getNet]
+      set box [$net getTermBBox]
+      set length [expr {double([$box getDX] + [$box getDY]) / [$block getDbUnitsPerMicron]}]
+      if {$level < $levels || $length > $tree_ruled_length} {
+        assign_ndr -ndr tree_space -net [$net getName]
+        incr ruled
+      }
+    }
+  }
+  return $ruled
+}
+
 # Rebuilds the net's fanout as a balanced tree and returns its number of levels.
 proc build_fanout_tree {name root} {
-  global tree_fanout tree_spaced_length
+  global tree_fanout
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -219,28 +242,23 @@ proc build_fanout_tree {name root} {
   }
   [lindex $nodes 0 0] connect $root
 
+  # The root net, every trunk net and every leaf net longer than tree_ruled_length get double
+  # width and four times the spacing. A glitch on the reset reaches every flop behind it at once,
+  # and on scan_en it turns capture into shift, so these wires are kept away from their neighbours.
   if {[$block findNonDefaultRule tree_space] == "NULL"} {
-    create_ndr -name tree_space -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+    create_ndr -name tree_space -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *4}
   }
 
-  # hold the buffers and their nets; the long ones get double width and spacing, since a
-  # switching neighbour could otherwise pull a reset wire of a millimetre far enough to flip
-  # the flops behind it
+  # hold the buffers and their nets
   set held [list [$root getName]]
   set held_cells {}
-  set spaced 0
   foreach inst [$block getInsts] {
     if {[regexp "^${name}_tree_\\d" [$inst getName]]} {
-      set net [[$inst findITerm X] getNet]
       lappend held_cells [$inst getName]
-      lappend held [$net getName]
-      set box [$net getTermBBox]
-      if {[$box getDX] + [$box getDY] > $tree_spaced_length * [$block getDbUnitsPerMicron]} {
-        assign_ndr -ndr tree_space -net [$net getName]
-        incr spaced
-      }
+      lappend held [[[$inst findITerm X] getNet] getName]
     }
   }
+  set spaced [rule_tree_nets $name $root $levels]
   set_dont_touch [get_cells $held_cells]
   set_dont_touch [get_nets $held]
 
