@@ -419,6 +419,10 @@ Clock tree
 - Once the tree stands, the constraints are read again, so that the port delays count
   from the mean clock arrival at the registers, and the clocks are propagated.
 - ``apb_pclk`` has a small tree of its own at the north.
+- Every clock net above the leaf buffers, clock gate outputs included, is routed at double
+  width and four times the spacing on Metal2 to Metal5 (rule ``clock_space``), in place of
+  the tree builder's own rule, which spaced half the levels. A glitch on such a net clocks
+  every register below it. The leaf nets keep the default rule.
 
 Reset and scan-enable trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,9 +436,30 @@ Reset and scan-enable trees
 - The ``scan_en`` port buffer is held from port buffering on, so that timing-driven
   placement cannot replace it by an inverter and leave the tree's root inverted
   (run 005).
-- The tree buffers and nets are held against later repair. Tree nets longer than 400 um
-  of half perimeter get double width and spacing on Metal2 to Metal5, so that a
-  switching neighbour cannot disturb a reset wire of a millimetre.
+- The tree buffers and nets are held against later repair. The root net, every trunk net
+  and every leaf net longer than 300 um of half perimeter are routed at double width and
+  four times the spacing on Metal2 to Metal5 (rule ``tree_space``). A glitch on the reset
+  reaches every flop behind it at once, and on ``scan_en`` it turns capture into shift.
+  The tree builder moves the clock gates, whose test enables are ``scan_en`` leaves, so the
+  leaf lengths are measured again after the clock tree.
+
+Coupling on the trunks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The nets above are the ones where a glitch does the most harm, and the sign-off command
+does not judge noise. ``scripts/trunk_coupling.py`` reads the sign-off run's SPEF at each
+corner and reports, for every clock net above the leaf buffers and for the roots, trunks and
+ruled leaf nets of the reset and ``scan_en`` trees, the share of the net's capacitance that
+is coupled to signal nets. No net may exceed 10%. The share leaves out the pin capacitance,
+which the SPEF does not carry, so it reads high.
+
+The kit's extraction rules give lateral coupling on Metal2 to Metal5 only at the minimum
+spacing of 0.21 um, and count a neighbour further away as capacitance to ground. On the
+sign-off extraction a net that keeps its rule's spacing everywhere therefore couples only
+where it reaches a pin or crosses another layer. The router's own extraction of the same
+layout also counts coupling at wider spacing and reads up to 38% on these nets (run 014).
+That figure is not judged here, and a glitch estimate against the receivers' threshold is
+open.
 
 Resets
 ~~~~~~
@@ -632,7 +657,9 @@ The grid is built by ``flow/pdn.tcl`` at the end of the floorplan.
 
 - Metal1 rails (0.44 um) run horizontally with the rows and connect to vertical
   TopMetal1 straps (2.2 um, a ``VDD`` and ``VSS`` pair every 72 um) through via stacks of
-  two cuts a level. The narrow stacks block only a few Metal2 and Metal4 tracks.
+  three cuts a level from Via1 to Via4 and two TopVia1 cuts. The straps are placed so that
+  each stack is centred on a Metal2 and Metal4 track and blocks three of them (see Current
+  density).
 - Over each SRAM, horizontal Metal5 straps (3 um at a 20 um pitch) cross the macro's
   upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a grid of the macro's
   own, connect to them, and join the TopMetal1 straps above. This is why no macro is
@@ -655,10 +682,11 @@ cells are fed by the rails and the TopMetal1 straps alone.
 IR budget
 ~~~~~~~~~
 
-Static drop must stay within 3% on each rail. The sign-off check takes the power of the
-workload run at the typical corner, so the budget is 3% of 1.20 V, 36 mV, for ``VDD`` and
-for ``VSS`` each. This is the block's share of the chip's budget. The chip's own drop in
-TopMetal2 and above adds to it.
+The chip's static drop must stay within 3% on each rail, and the block takes half of it,
+1.5%, from its TopMetal1 feed points to the cell and SRAM pins. The sign-off check takes the
+power of the workload run at the typical corner, so the block's budget is 1.5% of 1.20 V,
+18 mV, for ``VDD`` and for ``VSS`` each. The chip's own drop in TopMetal2, pads and
+package takes the other half.
 
 The estimate below *(est.)* assumes 100 mW for the whole block, well above what we expect
 from the SRAM data (36.0 pJ per read and 42.3 pJ per write at typical, 9.4 mW for the
@@ -671,27 +699,49 @@ net:
 - A Metal1 rail (one per net every 7.56 um) between two straps 72 um apart:
   0.135 / 0.44 ohm/um x (23 nA/um2 x 7.56 um) x 72^2 / 8 = 0.03 mV.
 - One via stack from Metal1 to TopMetal1 carries 23 nA/um2 x 7.56 um x 72 um = 13 uA.
-  Four levels of two 20 ohm cuts and one level of two 4 ohm cuts make 42 ohm, so about
-  0.5 mV.
+  Four levels of three 20 ohm cuts and one level of two 4 ohm cuts make 29 ohm, so about
+  0.4 mV.
 - An SRAM at its full rate (a read and a write every cycle, 9.4 mW) draws 7.8 mA through
   about 40 Metal4 stripes per net, about 0.2 mA per stripe crossing.
 
 The distributed drops are far below the budget at a 150 um feed pitch. The via stacks and
 the SRAM feeds are the larger terms. Cells packed above the average density raise the
-local terms in proportion, and even ten times the average stays within a fifth of the
+local terms in proportion, and even ten times the average stays within a third of the
 budget. The figure that counts is the sign-off drop on the routed grid.
 
-The sign-off command writes the current of every grid segment but does not judge current
-density. We read the current maps of run 011 by hand. The worst via stack carries 31 uA
-(15 uA a cut), the worst Metal1 rail segment 47 uA (0.11 mA/um on a 0.44 um rail) and the
-worst TopMetal1 strap segment 0.16 mA (0.07 mA/um). The technology LEF limits Via1 to
-Via4 at 0.4 and TopVia1 at 1.4, which we read as mA a cut, and the routing layers at 1
-(Metal1), 2 (Metal2 to Metal5) and 15 (TopMetal1) mA/um. The worst cut is then under 4%
-of its limit and the worst wire at 11%. Read as mA per square micron of cut instead, a
-Via1 cut would allow only 14 uA and the worst stack would be about 7% over, so the unit
-of the LEF's cut limits is left open for the chip team to confirm against the kit's
-process documents.
+Current density
+~~~~~~~~~~~~~~~
 
+The technology LEF gives ``DCCURRENTDENSITY AVERAGE`` in mA per um of width on a routing
+layer and in mA per square micron of cut area on a cut layer. A Via1 to Via4 cut (0.19 by
+0.19 um at 0.4 mA/um2) may then carry 14.4 uA and a TopVia1 cut (0.42 um, 1.4 mA/um2)
+0.25 mA. We hold every grid segment and every cut of both nets to 80% of these at the
+sign-off run's power, because the workload is not the block's busiest traffic.
+``scripts/current_density.py`` reads the sign-off run's current maps and checks this in
+``make signoff``. A via's current is shared equally among its cuts.
+
+The rail stacks carry the most for their size. With two cuts a level the worst stack took
+31 uA at 39.7 mW, 106% of a Via1 cut's limit (run 013). A closer strap pitch or more cuts
+give the same relief for the same stacks, and we chose the cuts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst cut share
+     - Metal2 tracks blocked (each of Metal2 and Metal4)
+   * - Two cuts, straps every 72 um (runs up to 013)
+     - 106%
+     - 158 of 6039
+   * - Two cuts, straps every 48 um (estimate)
+     - about 71%
+     - 236
+   * - Three cuts, straps every 72 um, stacks on a track (run 014)
+     - 64%
+     - 237
+
+Three cuts keep the supply pins and the feed points where they were, save for a shift of
+0.24 um. A stack of three cuts centred between two tracks would block four of them.
 
 Timing budgets
 --------------
@@ -875,6 +925,12 @@ The project's own scripts cover what the command does not measure:
      - the placed design and the flow's settings against the floorplan and scan targets
        (utilization, keep-outs, pin sides and order, macro orientation, chains, routing
        layers), in CI
+   * - ``scripts/current_density.py``
+     - every grid segment and via cut of ``VDD`` and ``VSS`` at most 80% of the LEF's
+       current density limit at the sign-off run's power
+   * - ``scripts/trunk_coupling.py``
+     - at most 10% of the capacitance of each clock net above the leaf buffers and of each
+       reset and ``scan_en`` trunk coupled to signal nets, at every corner
 
 CI runs the lock, design and bench checks of the command, the flow through global
 placement with an equivalence proof of its last netlist, the command's early check on the

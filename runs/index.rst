@@ -129,3 +129,22 @@ something is in the file named in the first column.
      - n/a
      - 0
      - 763,093
+   * - ``013_new_limits_grid_and_trunks``
+     - 1234ee4
+     - whole sign-off on the new limits, all checks but record passed; current density and
+       trunk coupling failed
+     - \+0.736
+     - 0
+     - \+0.066
+     - 1 gcell
+     - 0
+     - 763,093
+   * - ``014_grid_cuts_and_trunk_rules``
+     - 17ea6b7
+     - whole sign-off with ``--record``, SIGNOFF PASS (record not applicable), own checks 7 of 7
+     - \+0.754
+     - 0
+     - \+0.062
+     - 1 gcell
+     - 0
+     - 761,618

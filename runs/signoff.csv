@@ -6,17 +6,18 @@ plumbago,bench_sustained_updates_per_kcycle,1000
 plumbago,bench_workload_dropped_peaks,0
 plumbago,bench_workload_end_ns,50950
 plumbago,bench_workload_start_ns,16772
-plumbago,cell_area_um2,763093
+plumbago,cell_area_um2,761618
 plumbago,core_area_um2,3.6202e+06
 plumbago,die_area_um2,3.80276e+06
 plumbago,excepted_endpoints,5322
 plumbago,exceptions,14
-plumbago,hold_slack_ns,0.066471
+plumbago,hold_slack_ns,0.06236
 plumbago,max_delays_ns,48.333
+plumbago,outline_aspect,2.21033
 plumbago,period_ns,8.333
-plumbago,power_mw,39.6868
-plumbago,setup_slack_ns,0.735576
+plumbago,power_mw,39.6423
+plumbago,setup_slack_ns,0.754393
 plumbago,synth_cells,38880
 plumbago,timed_endpoints,27781
 plumbago,update_rate_margin,0
-plumbago,wire_length_um,2.91006e+06
+plumbago,wire_length_um,2.92936e+06
