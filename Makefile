@@ -71,13 +71,15 @@ bench:
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the sign-off run, then the checks that the sign-off
 # command does not make. Each runs, and the target fails at the end if any failed.
+# SIGNOFF_FLAGS=--release holds the run to the release bars, with nothing left open.
 SIGNOFF_STEPS := signoff-run signoff-xcheck signoff-floorplan signoff-bank-slack signoff-metrics
+SIGNOFF_FLAGS ?=
 signoff: finish
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
 
 .PHONY: $(SIGNOFF_STEPS)
 signoff-run: $(BUILD)/power_sources.toml
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-xcheck:
 	scripts/xcheck_reset.sh
