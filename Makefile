@@ -139,6 +139,7 @@ steps:
 
 # HAND-OFF
 include scripts/handoff.mk
+include tests/mutants/mutants.mk
 
 clean:
 	rm -rf $(BUILD) build/signoff $(HANDOFF) $(HANDOFF_WORK)

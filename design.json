@@ -36,7 +36,7 @@
     "files": ["tb/plumbago_model.sv", "tb/plumbago_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

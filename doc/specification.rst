@@ -879,7 +879,8 @@ against the model, counters included.
        reads zero in every bin
    * - ``+test=last_shot``
      - peaks in the last cycles of the last shot's window reach the spectrum, a peak
-       centroided back into bin 4095 at bin shift 5 included
+       centroided back into bin 4095 at bin shift 5 included, and a first shot of 2^21
+       cycles whose peaks past the time base's stop all stay outside the window
    * - ``+test=stop``
      - ``ACQ_EN`` cleared during a shot, around the end of the last shot and during the
        readout; each acquisition ends with its readout, the block goes Idle, and the next
@@ -921,6 +922,10 @@ The project's own scripts cover what the command does not measure:
    * - ``scripts/layout_metrics.tcl``
      - utilization placed with scan flops and routed, skew at the port registers per
        interface, and clock insertion delay per clock and corner
+   * - ``tests/mutants/prove.sh``
+     - sign-off mutants that no port can show, proved equal to the RTL at the outputs of
+       the unit that hides them, with control mutants that must differ (``make
+       mutant-proofs``, also in CI)
    * - ``scripts/check_floorplan.tcl``
      - the placed design and the flow's settings against the floorplan and scan targets
        (utilization, keep-outs, pin sides and order, macro orientation, chains, routing

@@ -1,0 +1,20 @@
+# MUTANT PROOFS
+# Sign-off mutants that no test can show at the ports, each proved equal to the RTL at the
+# outputs of the smallest unit that hides it. Each CHANGE:UNIT:BANK:EXPECT names a change of
+# tests/mutants/mutate.tcl. The controls must differ, so that a miter that sees too little
+# fails: slot_write itself is seen at the queue's own pins (an address while nothing issues),
+# room changes both units, and increment reaches the memory only through the gated bank.
+MUTANT_OUT := build/mutants
+MUTANT_PROOFS := offered_as:queue:4:equal \
+                 slot_write:queue_bank:7:equal \
+                 slot_write:queue:7:differs \
+                 room:queue:4:differs \
+                 room:queue_bank:7:differs \
+                 increment:queue_bank:7:differs
+
+SIGNOFF_STEPS += mutant-proofs
+CI_STEPS += mutant-proofs
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/mutants/prove.sh $(MUTANT_OUT) $(MUTANT_PROOFS)
