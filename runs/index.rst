@@ -148,3 +148,12 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 761,618
+   * - ``015_surviving_mutants``
+     - b8328b1
+     - design, bench, coverage and mutants checks, and the mutant proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
