@@ -14,8 +14,10 @@ block specification.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database of the last full run and
-collects them under ``build/handoff/``. None of them is committed.
+``make handoff`` builds every view from the routed database and the sign-off run of the
+same layout, and collects them under ``build/handoff/``. It stops if the run was made on
+another DEF or GDS. None of the views is committed. Each view stands on its own, and three
+checks run on them before the target passes.
 
 .. list-table::
    :header-rows: 1
@@ -23,27 +25,74 @@ collects them under ``build/handoff/``. None of them is committed.
    * - View
      - Content
    * - GDS
-     - the block with its SRAMs, merged with the kit's cell and macro layouts
+     - the block with its SRAMs, merged with the kit's cell and macro layouts, unfilled
    * - LEF
-     - abstract with pins, the TopMetal1 supply straps as pins, and obstructions on
-       Metal1 to TopMetal1
+     - abstract with the signal pins on Metal2, the TopMetal1 supply straps as pins, and
+       obstructions on Metal1 to TopMetal1; nothing on TopMetal2
    * - Liberty
      - one timing model per corner (``slow_1p08V_125C``, ``typ_1p20V_25C``,
-       ``fast_1p32V_m40C``), each written in a session with only that corner loaded
+       ``fast_1p32V_m40C``) in functional mode, each written in a session with only that
+       corner loaded and with no driving cell on the inputs
    * - Netlist
      - the final Verilog netlist with scan flops, chains, clock tree and hold buffers
    * - SPEF
-     - extracted parasitics for each corner
+     - the sign-off run's extracted parasitics for each corner
    * - SDC
-     - one file per mode (``func``, ``shift``), as the block was signed off with
+     - one file per mode (``func``, ``shift``) and the crossings file they read. The port
+       delays are numbers, one per corner, picked by the Tcl variable
+       ``plumbago_corner``, which must be set before the file is read.
    * - Pin order
-     - the placed pins with side, layer and position
-   * - Timing reports
-     - sign-off setup and hold per mode and corner, and the per-bank loop and read path
-       report
+     - the placed pins with side, layer and position (below, and ``plumbago_pins.tsv``)
+   * - Reports
+     - the five worst paths of each path group per mode and corner, the per-bank loop
+       and read path report, the layout figures, the clock report, and the three checks
 
-The chip times the block from its Liberty models. Paths inside the block do not appear in
-them and are signed off at this level.
+The port delays in our constraints count from the mean clock arrival at the registers
+once the tree is built. In the hand-off SDC each delay is that budget with the arrival
+added, so it counts from the clock edge at the block's clock port. The head of each file
+gives the arrivals it used, per clock and corner.
+
+.. list-table:: Checks of the hand-off set (run 014 layout)
+   :header-rows: 1
+
+   * - Check
+     - Tolerance
+     - Result
+   * - Timing of the hand-off set alone (netlist, SPEF, SDC, the kit's Liberty) in
+       OpenSTA, against the sign-off run, every mode, corner and endpoint
+     - 5 ps
+     - 0.04 ps at most
+   * - Each corner's timing model against flat timing at every port (input setup and
+       hold, clock to output)
+     - 10 ps, for the interpolation between characterized slews and loads and for ports
+       that share one arc
+     - within tolerance, the model pessimistic where it differs most
+   * - LEF read into a fresh session with the kit's technology LEF: pins, sides and layers
+       against the pin table, supply pins against the straps, TopMetal2 free
+     - exact
+     - 333 signal pins, 42 ``VDD`` and 41 ``VSS`` straps, nothing on TopMetal2
+
+Notes for the chip's timing:
+
+- The block was laid out and signed off with the cell Liberty of the flow's platform,
+  revision 0.1.3. The kit's release in ``libs.ref`` is revision 0.1.4, with different
+  tables for some cells. Timed with 0.1.4, the block loses 0.301 ns of setup at the slow
+  corner and up to 0.026 ns of hold, and every slack stays positive (setup +0.453 ns,
+  hold +0.049 ns at the fast corner). The timing models are written with 0.1.3.
+- The models' clock-to-output arcs carry no derate. The chip must apply its on-chip
+  variation derate to the block's instance as to its own cells. Without it they are 60 to
+  127 ps optimistic at the slow corner.
+- The models cover functional mode only. Scan shift is timed in the block.
+- Paths inside the block do not appear in the models and are signed off at this level.
+  The model writer leaves out exceptions with ``-through`` or ``-to``. The resets'
+  synchronizer paths, bound in our constraints by a maximum delay from the port, are not
+  in the models.
+
+
+Pin order
+---------
+
+.. include:: pin_order.rst
 
 
 Throughput
@@ -61,8 +110,12 @@ Supply
 ------
 
 - The supply pins are ``VDD`` and ``VSS``, drawn as the block's TopMetal1 straps (2.2 um
-  wide, one ``VDD`` and one ``VSS`` strap every 72 um, vertical). A 5 um ring on Metal5
-  and TopMetal1 surrounds the core inside the margin.
+  wide, one ``VDD`` and one ``VSS`` strap every 72 um, vertical; 42 ``VDD`` and 41
+  ``VSS`` pins with the ring's). A 5 um ring on Metal5 and TopMetal1 surrounds the core
+  inside the margin.
+- Every grid segment and via cut carries at most 64% of the technology LEF's current
+  density limit at the workload's power (run 014). The Metal1 rails reach the straps
+  through stacks of three cuts a level.
 - The SRAMs' own supply pins are joined to ``VDD`` and ``VSS`` inside the block. There is
   one supply domain.
 - TopMetal2 is left free for the chip. The chip's horizontal TopMetal2 straps must cross
@@ -78,11 +131,40 @@ IR drop between levels
 ----------------------
 
 The static drop of the block and that of the chip add, and together they must stay within
-3% of the supply on each rail (36 mV at the typical 1.20 V). We give the block half of it,
-1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and leave
-the other half to the chip's TopMetal2, pads and package. The block's measured drop is
-0.114% (1.37 mV) at 39.9 mW on the workload (run 007), well inside its share. The sign-off
-command holds the block to the whole 3%, so the share is the chip's to keep.
+3% of the supply on each rail (36 mV at the typical 1.20 V). The block takes half of it,
+1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
+sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
+half. The block's measured drop is 0.072% (0.87 mV) at 39.6 mW on the workload (run 014).
+
+
+Power
+-----
+
+The sign-off run simulates the workload run of the testbench (``+test=workload``) on the
+final netlist and takes its activity for the power at the typical corner (1.20 V, 25 C)
+with the extracted parasitics. In the window of 34.2 us that it measures, the block takes
+two gain channels of samples every cycle, and the peaks arrive one per cycle on average,
+with bins spread evenly over the eight banks, which is the sustained rate. Glitches are not
+counted.
+
+.. list-table:: Power at the workload (run 014)
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - Sequential cells
+     - 25.94
+   * - Clock network
+     - 10.97
+   * - Combinational cells
+     - 1.42
+   * - SRAMs
+     - 1.31
+   * - Total (internal 32.73, switching 6.90, leakage 0.01)
+     - 39.64
+
+Denser peak traffic raises the bank and SRAM share. The SRAM data give 9.4 mW for the
+eight banks at one read and one write per cycle each.
 
 
 Pins
@@ -90,8 +172,7 @@ Pins
 
 The pins are on Metal2, at an even pitch within the span between the two SRAM columns,
 on the south and north edges only: 5.28 um on the south edge and 10.08 um on the north,
-with a wider step between groups. The block specification (section Floorplan, Pins)
-gives the exact order.
+with a wider step between groups. The section Pin order above lists every pin.
 
 - South: ``adc_shot_start`` at the west end, then the 192 sample bits in the capture
   strip's order (sub-ADC lanes 0, 4, 1, 5, 2, 6, 3, 7, each with its high-gain bits and
@@ -115,26 +196,88 @@ Clocks and resets
 - ``core_clk`` is 120 MHz, the sample rate over 8, and the sample inputs are timed
   against it. ``apb_pclk`` is 50 MHz and asynchronous to it. No phase relation
   between them is assumed.
+- Every clock net above the leaf buffers, and every trunk of the reset and ``scan_en``
+  trees, is routed at double width and four times the spacing.
 - In scan shift both clocks run at 25 MHz.
-- ``core_rst_n`` and ``apb_presetn`` are asynchronous, active low, and synchronized inside
-  the block on release. Either can be asserted alone, with the results that the interface
-  note gives.
-- ``core_rst_n`` must be held low for at least three ``apb_pclk`` cycles.
+- ``core_rst_n`` and ``apb_presetn`` are asynchronous and active low (see Reset order).
 - After ``core_rst_n`` the block clears its banks for 512 ``core_clk`` cycles, and
   ``STATUS.CLEARING`` is set meanwhile.
 - Every APB transfer crosses into the core domain and back. The slave takes it from its
   setup phase, and it takes 5 or 6 ``apb_pclk`` cycles to ``apb_pready``.
+
+.. list-table:: Clock insertion delay in ns from the clock port (run 014 layout)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers min / mean / max
+     - SRAM clock pins min / mean / max
+     - Port-register skew
+   * - ``core_clk``
+     - slow
+     - 1.616 / 1.711 / 1.787
+     - 1.361 / 1.418 / 1.516
+     - 0.087
+   * - ``core_clk``
+     - typical
+     - 1.037 / 1.099 / 1.148
+     - 0.870 / 0.910 / 0.989
+     - 0.055
+   * - ``core_clk``
+     - fast
+     - 0.718 / 0.758 / 0.789
+     - 0.601 / 0.627 / 0.692
+     - 0.033
+   * - ``apb_pclk``
+     - slow
+     - 0.627 / 0.635 / 0.640
+     - none
+     - 0.008
+   * - ``apb_pclk``
+     - typical
+     - 0.402 / 0.406 / 0.411
+     - none
+     - 0.005
+   * - ``apb_pclk``
+     - fast
+     - 0.276 / 0.279 / 0.283
+     - none
+     - 0.004
+
+Arrivals are without derates, from the sign-off parasitics. The SRAMs are clocked about
+0.3 ns ahead of their banks' flops on purpose. The port-register skew is the largest offset
+from the mean of a register on a port path, against a limit of 0.5 ns (``core_clk``) and
+0.6 ns (``apb_pclk``). ``build/handoff/reports/clocks.txt`` has the full report.
+
+Reset order
+~~~~~~~~~~~
+
+- The two resets can be asserted and released in any order, together or alone. Both are
+  asynchronous on assertion and released through two-flop synchronizers in their own
+  domains.
+- A core reset alone clears the configuration, counters, baselines, front end, queues,
+  bank pipelines and readout, and starts the 512-cycle clear. An APB transfer in flight
+  ends with ``apb_pslverr`` high, unless the core had already done it. Transfers started
+  after the APB side sees the release run normally.
+- An APB reset alone leaves acquisition, readout and the registers as they are. A transfer
+  cut by it is done in the core exactly once or not at all.
+- A release takes effect two cycles of its domain's clock later, so each clock must run
+  for its reset to be released. ``core_rst_n`` must be held low for at least three
+  ``apb_pclk`` cycles, because the APB side also samples it. The interface note (section
+  Resets) gives every case.
 
 
 Scan
 ----
 
 - Full scan uses nine chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 are on
-  ``core_clk`` and chain 8 on ``apb_pclk``. No chain mixes the two clocks.
+  ``core_clk``, with 741 or 742 flops each, and chain 8 on ``apb_pclk``, with 86 flops:
+  6,021 scan flops in all. No chain mixes the two clocks, and none inverts.
 - ``scan_en`` selects shift. ``scan_mode`` bypasses the reset synchronizers so the tester
   controls the resets. Both are held high in shift and low in functional operation.
 - The clock gates take ``scan_en`` as their test enable, so every scan flop shifts.
 - There is no at-speed capture mode, and no scan compression.
+- The shift of all nine chains was simulated on the final netlist at 40 ns (run 014).
 
 
 Memories
@@ -142,32 +285,60 @@ Memories
 
 - The SRAM BIST ports are tied inactive inside the block, and the ``DLY`` pins are tied
   to 1. The chip has no access to the memories other than through the block.
-- The chip tests the memories through the readout path, with the three passes from APB
-  that the interface note describes (section Readout and clear). The test reads every bit
-  of every bin at both values, shows aliased addresses, and leaves the banks at zero.
+- The chip tests the memories through the readout path, with three passes started from
+  APB by ``CTRL.READ_START`` in Idle (interface note, section Readout and clear). Each pass
+  reads bins 0 to 4095 out on ``spec_data`` and writes each bin as it goes:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Pass
+       - ``CLEAR_VALUE``, ``TEST_PATTERN``
+       - Reads back
+       - Leaves
+     * - 1
+       - P, set
+       - whatever the banks held
+       - ``P ^ bin``
+     * - 2
+       - ~P, set
+       - ``P ^ bin``
+       - ``~P ^ bin``
+     * - 3
+       - 0, clear
+       - ``~P ^ bin``
+       - zero
+
+  Passes 2 and 3 read every bit of every bin at both values, and the bin number in the
+  pattern shows an aliased address. The banks are left at zero.
+
+
+Noise on the trunks
+-------------------
+
+The clock nets above the leaf buffers and the roots and trunks of the reset and ``scan_en``
+trees are routed at double width and four times the spacing. On the sign-off run's
+extraction none of them has more than 4.9% of its capacitance coupled to signal nets
+(run 014, limit 10%). The kit's extraction rules count lateral coupling only at the minimum
+spacing, so this shows mainly that the rule's spacing was kept. The router's own extraction
+of the same layout counts wider spacing too and reads up to 38% on these nets. No glitch
+analysis has been made, and the chip's noise analysis should include these nets.
 
 
 Open items
 ----------
 
-- The block is signed off (run 011). The RTL was frozen at commit bebf72b and took one
-  fix after the freeze, to the APB slave's load enable (commit 8b3ee36), which kept the
-  ports, the outline and the pin positions. The views change only with a later ECO.
-- The hand-off views were built with ``make handoff`` from the layout of run 011; they are
-  not committed.
 - An acquisition whose shot starts stop before ``SHOT_COUNT`` of them have come stays in
   Acquiring, and clearing ``ACQ_EN`` does not end it. The chip's software needs the core
   reset to abandon such an acquisition, so ``core_rst_n`` should be under its control.
-- The kit's extra DRC rules are left out of the sign-off run, as the command does over
-  10,000 cells. Run on their own, they pass on the signed-off GDS of run 011 (run 012).
-  The density rules were not run, and the block has no metal fill.
-- The top net of the core reset tree, about 1.5 mm long, is exposed to coupling from
-  switching neighbours (run 004). The long tree nets have double width and spacing, and
-  the sign-off command does not judge noise.
-- Current density in the grid is not judged by the sign-off command. Read by hand from
-  run 011's current maps, the worst via cut carries 15 uA against a limit of 0.4 mA
-  read per cut, but about 7% over if the LEF's cut limit is read per square micron
-  (block specification, Power grid). The unit needs confirming against the kit.
+- Two peak lanes sustain one update per cycle only while no cycle holds more than two
+  peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
+- The kit's extra DRC rules are left out of the sign-off run, as the command does at a
+  release over 10,000 cells. They are run on their own on the signed-off GDS.
+- Coupling on the trunks is judged on the sign-off extraction only (section Noise on the
+  trunks).
+- The block was signed off with the flow platform's cell Liberty, revision 0.1.3. The
+  kit's release, 0.1.4, gives less slack but no negative slack (section Hand-off views).
 - The SRAM's fast-corner Liberty is characterized at -55 C, not at the kit's -40 C, so
   the block's fast-corner figures for the SRAM paths are estimates.
 - A read and a write of one SRAM address on the same edge give undefined data in
