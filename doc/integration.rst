@@ -52,7 +52,7 @@ once the tree is built. In the hand-off SDC each delay is that budget with the a
 added, so it counts from the clock edge at the block's clock port. The head of each file
 gives the arrivals it used, per clock and corner.
 
-.. list-table:: Checks of the hand-off set (run 014 layout)
+.. list-table:: Checks of the hand-off set (run 016)
    :header-rows: 1
 
    * - Check
@@ -66,7 +66,8 @@ gives the arrivals it used, per clock and corner.
        hold, clock to output)
      - 10 ps, for the interpolation between characterized slews and loads and for ports
        that share one arc
-     - within tolerance, the model pessimistic where it differs most
+     - 7.15 ps at most (APB input hold at the slow corner, where the model is
+       pessimistic)
    * - LEF read into a fresh session with the kit's technology LEF: pins, sides and layers
        against the pin table, supply pins against the straps, TopMetal2 free
      - exact
@@ -114,7 +115,7 @@ Supply
   ``VSS`` pins with the ring's). A 5 um ring on Metal5 and TopMetal1 surrounds the core
   inside the margin.
 - Every grid segment and via cut carries at most 64% of the technology LEF's current
-  density limit at the workload's power (run 014). The Metal1 rails reach the straps
+  density limit at the workload's power (run 016). The Metal1 rails reach the straps
   through stacks of three cuts a level.
 - The SRAMs' own supply pins are joined to ``VDD`` and ``VSS`` inside the block. There is
   one supply domain.
@@ -134,7 +135,7 @@ The static drop of the block and that of the chip add, and together they must st
 3% of the supply on each rail (36 mV at the typical 1.20 V). The block takes half of it,
 1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
 sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
-half. The block's measured drop is 0.072% (0.87 mV) at 39.6 mW on the workload (run 014).
+half. The block's measured drop is 0.072% (0.87 mV) at 39.6 mW on the workload (run 016).
 
 
 Power
@@ -147,7 +148,7 @@ two gain channels of samples every cycle, and the peaks arrive one per cycle on 
 with bins spread evenly over the eight banks, which is the sustained rate. Glitches are not
 counted.
 
-.. list-table:: Power at the workload (run 014)
+.. list-table:: Power at the workload (run 016)
    :header-rows: 1
 
    * - Group
@@ -205,7 +206,7 @@ Clocks and resets
 - Every APB transfer crosses into the core domain and back. The slave takes it from its
   setup phase, and it takes 5 or 6 ``apb_pclk`` cycles to ``apb_pready``.
 
-.. list-table:: Clock insertion delay in ns from the clock port (run 014 layout)
+.. list-table:: Clock insertion delay in ns from the clock port (run 016)
    :header-rows: 1
 
    * - Clock
@@ -277,7 +278,7 @@ Scan
   controls the resets. Both are held high in shift and low in functional operation.
 - The clock gates take ``scan_en`` as their test enable, so every scan flop shifts.
 - There is no at-speed capture mode, and no scan compression.
-- The shift of all nine chains was simulated on the final netlist at 40 ns (run 014).
+- The shift of all nine chains was simulated on the final netlist at 40 ns (run 016).
 
 
 Memories
@@ -319,7 +320,7 @@ Noise on the trunks
 The clock nets above the leaf buffers and the roots and trunks of the reset and ``scan_en``
 trees are routed at double width and four times the spacing. On the sign-off run's
 extraction none of them has more than 4.9% of its capacitance coupled to signal nets
-(run 014, limit 10%). The kit's extraction rules count lateral coupling only at the minimum
+(run 016, limit 10%). The kit's extraction rules count lateral coupling only at the minimum
 spacing, so this shows mainly that the rule's spacing was kept. The router's own extraction
 of the same layout counts wider spacing too and reads up to 38% on these nets. No glitch
 analysis has been made, and the chip's noise analysis should include these nets.

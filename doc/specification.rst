@@ -953,8 +953,8 @@ can only close (design review, R16, commit 8b3ee36). It adds one flop in the APB
 leaves the ports, the outline and the pin positions as they were. The outline was fixed from the
 frozen netlist and is set in the floorplan script: a die of 2899.20 by 1311.66 um (2.21:1)
 with the core of 2858.88 by 1266.30 um at (20.16, 22.68) um. Utilization is 53.6% placed,
-with scan flops and before the clock tree, and 54.3% routed (run 006). The outline can now
-join the specification's limits.
+with scan flops and before the clock tree, and 54.3% routed (run 016). The outline is
+among the specification's limits since run 013. Release 1.0 is commit d9623c2 (run 016).
 
 The figures measured so far come from these runs:
 
@@ -988,6 +988,16 @@ The figures measured so far come from these runs:
      - SIGNOFF PASS on commit 6b73b6f, with the fix; +0.736 ns setup, +0.066 ns hold
    * - 012
      - the kit's extra DRC rules on the layout of runs 010 and 011
+   * - 013
+     - the new limits on the layout of run 011; grid current density (106%) and trunk
+       coupling (43.5%) measured and failed
+   * - 014
+     - three-cut rail stacks and rules on every trunk, figures recorded; 64.0% and 4.9%
+   * - 015
+     - mutant 98 caught, 30 and 104 proved equal, 93 left free by the interface
+   * - 016
+     - release 1.0: SIGNOFF PASS with ``--release`` on commit d9623c2, own checks and
+       hand-off checks passed; +0.754 ns setup, +0.062 ns hold, 0.072% IR drop
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

@@ -157,3 +157,13 @@ something is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - ``016_release_1_0``
+     - d9623c2
+     - clean checkout, ``make signoff`` with ``--release`` and ``make handoff``, SIGNOFF
+       PASS, own checks 9 of 9, hand-off checks 3 of 3
+     - \+0.754
+     - 0
+     - \+0.062
+     - 1 gcell
+     - 0
+     - 761,618
