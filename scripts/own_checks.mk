@@ -21,3 +21,27 @@ trunk-coupling:
 	status=$$?; grep -E '^(clock|tree) [a-z_]+:| over$$|^corner .*: |^note|^trunk coupling' \
 	  $(OWN_REPORTS)/trunk_coupling.txt; \
 	echo "trunk coupling: every net in $(OWN_REPORTS)/trunk_coupling.txt"; exit $$status
+
+# TRUNK GLITCH
+# An analysis on its own, outside the sign-off steps. It reads the router's extraction in
+# $(BUILD) beside the sign-off run's, and times the aggressors with the platform's cell Liberty,
+# the copy that sign-off reads.
+GLITCH_STDCELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+GLITCH_STA := sta -no_init -no_splash -exit -threads 1
+
+.PHONY: trunk-glitch
+trunk-glitch:
+	@mkdir -p $(OWN_REPORTS)/trunk_glitch
+	@scripts/trunk_glitch.py $(SIGNOFF_OUT) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+	  --clock core_clk --clock apb_pclk --tree core_reset --tree scan_enable \
+	  --router-spef $(BUILD)/5_final.spef --netlist $(BUILD)/5_final.v --sdc constraints/$(DESIGN)_func.sdc \
+	  --corner slow_1p08V_125C --corner fast_1p32V_m40C \
+	  --lib slow_1p08V_125C=$(GLITCH_STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lib slow_1p08V_125C=$(SRAM_SLOW_LIB) \
+	  --lib fast_1p32V_m40C=$(GLITCH_STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	  --lib fast_1p32V_m40C=$(SRAM_FAST_LIB) \
+	  --sta "$(GLITCH_STA)" --jobs 4 --work $(OWN_REPORTS)/trunk_glitch \
+	  > $(OWN_REPORTS)/trunk_glitch.txt 2>&1; \
+	status=$$?; grep -E '^(clock|tree|corner) [A-Za-z_0-9]+:|^(router|sign-off) [A-Za-z_0-9]+ (clock|tree) |^note|^trunk glitch' \
+	  $(OWN_REPORTS)/trunk_glitch.txt; \
+	echo "trunk glitch: every net in $(OWN_REPORTS)/trunk_glitch.txt"; exit $$status
