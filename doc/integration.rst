@@ -322,8 +322,10 @@ trees are routed at double width and four times the spacing. On the sign-off run
 extraction none of them has more than 4.9% of its capacitance coupled to signal nets
 (run 016, limit 10%). The kit's extraction rules count lateral coupling only at the minimum
 spacing, so this shows mainly that the rule's spacing was kept. The router's own extraction
-of the same layout counts wider spacing too and reads up to 38% on these nets. No glitch
-analysis has been made, and the chip's noise analysis should include these nets.
+of the same layout counts wider spacing too and reads up to 38% on these nets. A lumped
+estimate from that extraction puts the noise peak on every one of them at 17.0% of VDD or
+less, against a bound of 25% (block specification, Coupling on the trunks; run 019). It
+uses no timing windows, and the chip's noise analysis should include these nets.
 
 
 Open items
@@ -336,8 +338,8 @@ Open items
   peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
   release over 10,000 cells. They are run on their own on the signed-off GDS.
-- Coupling on the trunks is judged on the sign-off extraction only (section Noise on the
-  trunks).
+- Coupling on the trunks is judged on the sign-off extraction, and the noise on them is
+  only estimated (section Noise on the trunks).
 - The block was signed off with the flow platform's cell Liberty, revision 0.1.3. The
   kit's release, 0.1.4, gives less slack but no negative slack (section Hand-off views).
 - The SRAM's fast-corner Liberty is characterized at -55 C, not at the kit's -40 C, so

@@ -458,8 +458,22 @@ spacing of 0.21 um, and count a neighbour further away as capacitance to ground.
 sign-off extraction a net that keeps its rule's spacing everywhere therefore couples only
 where it reaches a pin or crosses another layer. The router's own extraction of the same
 layout also counts coupling at wider spacing and reads up to 38% on these nets (run 014).
-That figure is not judged here, and a glitch estimate against the receivers' threshold is
-open.
+
+We therefore also bound the noise peak on each of these nets from the router's extraction
+(``scripts/trunk_glitch.py``, ``make trunk-glitch``, run on its own). With all aggressors
+switching together in one direction, the peak as a share of VDD is at most the smaller of
+
+- charge sharing, the coupled capacitance over the net's total with its receiving pins, and
+- the held victim's bound, Rh times the sum over the aggressors of their coupling over
+  their transition time. Rh is the driver's output resistance (its Liberty delay slope
+  against load over ln 2) plus all the net's wire resistance, and each aggressor's fastest
+  slew at its driver, from the timer, is taken as its whole ramp.
+
+The receiving pins switch at 50% of VDD (the Liberty's input thresholds). We allow 25%,
+half of that, for the receivers' switching points moving with size and corner and for
+supply noise. At the slow and fast corners no net exceeds it; the worst is 17.0% (run 019).
+This is the upper bound of a lumped model, without timing windows, and not a noise
+sign-off.
 
 Resets
 ~~~~~~

@@ -167,3 +167,12 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 761,618
+   * - ``019_trunk_glitch_estimate``
+     - 5c58f66
+     - glitch estimate on the 348 trunk nets of run 016's build, router's extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

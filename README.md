@@ -14,8 +14,9 @@ RM_IHPSG13_2P_512x32 SRAMs.
 Release 1.0 is commit d9623c2. A clean checkout of it gave SIGNOFF PASS with
 `make signoff SIGNOFF_FLAGS=--release`, passed the project's own checks 9 of 9, and built
 the hand-off set with `make handoff`, whose three checks passed (run 016). CI passed on a
-fresh clone of the same commit. Later commits add the metal fill and density script (run
-018) and change documents and run records only.
+fresh clone of the same commit. Later commits add the trunk glitch estimate (run 019)
+and the metal fill and density script (run 018), and change documents and run records
+only.
 
 The RTL was frozen at commit bebf72b and took one fix since (commit 8b3ee36). The outline
 is fixed: core 2858.88 x 1266.30 um at (20.16, 22.68) um in a die of 2899.20 x 1311.66 um.
@@ -77,8 +78,9 @@ Every figure below is from run 016 on commit d9623c2 (records in `runs/`).
 - The block is handed over unfilled. The kit's density rules fail on it, and on a copy
   filled with the kit's fill too (run 018).
 - Trunk coupling is judged on the sign-off extraction, whose rules count lateral coupling
-  only at minimum spacing. The router's extraction reads up to 38% on the same nets, and
-  no glitch analysis was made (run 014).
+  only at minimum spacing. The router's extraction reads up to 38% on the same nets. A
+  lumped glitch estimate from it stays at 17.0% of VDD or less against a bound of 25%
+  (run 019), which is an estimate and not a noise sign-off.
 - Mutant 93 survives: it moves the first word of a pass by one cycle, which the interface
   leaves free. 30 and 104 are proved equal, but the sign-off command still counts them.
 - The rtl check rests on 20,000 random cycles for 180 of 20,627 compare points (the
@@ -113,6 +115,7 @@ The targets write under `build/`, which is never committed.
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode, with their checks |
 | `make fill-density` | a filled copy of the GDS and the kit's density rules on both copies |
 | `make mutant-proofs` | equivalence proofs of the mutants that no port can show |
+| `make trunk-glitch` | noise estimate on the clock, reset and scan-enable trunks |
 | `make ci` | the CI run |
 
 CI runs `make ci`: the lock, design, bench, coverage and mutant checks, the flow through
