@@ -176,3 +176,12 @@ something is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - ``017_extra_rules_release``
+     - c665d1d
+     - the kit's extra DRC rules on the layout of release 1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 761,618
