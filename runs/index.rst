@@ -167,15 +167,6 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 761,618
-   * - ``019_trunk_glitch_estimate``
-     - 5c58f66
-     - glitch estimate on the 348 trunk nets of run 016's build, router's extraction
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
    * - ``017_extra_rules_release``
      - c665d1d
      - the kit's extra DRC rules on the layout of release 1.0
@@ -185,3 +176,12 @@ something is in the file named in the first column.
      - n/a
      - 0
      - 761,618
+   * - ``019_trunk_glitch_estimate``
+     - 5c58f66
+     - glitch estimate on the 348 trunk nets of run 016's build, router's extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
