@@ -35,6 +35,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 
 # LAYOUT
 include flow/layout.mk
+include scripts/fill.mk
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL; CI names the placed one.
