@@ -314,6 +314,29 @@ Memories
   pattern shows an aliased address. The banks are left at zero.
 
 
+Metal fill
+----------
+
+The block is handed over unfilled, and the chip fills over it. The kit's density rules
+fail on the block as it is, and also on a copy filled with the kit's fill script (run 018):
+
+- Over the logic core between the SRAM columns, Metal2 to Metal5 are at 6 to 11%. The
+  kit's fill lifts them to 14 to 17% in the worst 800 um windows, against the 25% that
+  M2Fil.h to M5Fil.h ask, because it places mostly 1 um squares where wires break up the
+  space. Metal1 ends at 23.6%.
+- The SRAMs' own metal covers Metal1 to Metal4 at 37 to 47% but leaves Metal5 empty, so
+  windows over them need Metal5 fill.
+- TopMetal1 fill passes (32.1%). TopMetal2 is the chip's.
+- With the fill's spacing reduced to 0.45 um, only one window still failed in a trial,
+  Metal2 at 24.9% in the front end by the south pins (x 800 to 1600 um, y 0 to 800 um).
+
+The block's own sign-off therefore leaves the density rules out. The chip should fill
+Metal1 to Metal5 and TopMetal1 over the block, more densely than the kit's default and
+leaving the pin strips clear, and judge density on its own window grid. The fill does not
+enter the block's timing, which was signed off without it. ``make fill-density`` repeats
+the trial on the final GDS.
+
+
 Noise on the trunks
 -------------------
 
@@ -337,7 +360,9 @@ Open items
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells. They are run on their own on the signed-off GDS.
+  release over 10,000 cells. Run on their own, they pass on the release GDS (run 017).
+- The block is unfilled and fails the kit's density rules, filled or not; the chip's fill
+  and density run must settle them (section Metal fill).
 - Coupling on the trunks is judged on the sign-off extraction, and the noise on them is
   only estimated (section Noise on the trunks).
 - The block was signed off with the flow platform's cell Liberty, revision 0.1.3. The

@@ -176,6 +176,15 @@ something is in the file named in the first column.
      - n/a
      - 0
      - 761,618
+   * - ``018_metal_fill_density``
+     - 41ccdc3
+     - the kit's fill on a copy of the release GDS, density rules on both copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - density fails, unfilled and filled
+     - 761,618
    * - ``019_trunk_glitch_estimate``
      - 5c58f66
      - glitch estimate on the 348 trunk nets of run 016's build, router's extraction
