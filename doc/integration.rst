@@ -332,9 +332,9 @@ fail on the block as it is, and also on a copy filled with the kit's fill script
 
 The block's own sign-off therefore leaves the density rules out. The chip should fill
 Metal1 to Metal5 and TopMetal1 over the block, more densely than the kit's default and
-leaving the pin strips clear, and judge density on its own window grid. The fill does not
-enter the block's timing, which was signed off without it. ``make fill-density`` repeats
-the trial on the final GDS.
+leaving the pin strips clear, and judge density on its own window grid. The block's timing was signed off without fill,
+so the chip's extraction after fill should include the block. ``make fill-density``
+repeats the trial on the final GDS.
 
 
 Noise on the trunks
