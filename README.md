@@ -14,7 +14,7 @@ RM_IHPSG13_2P_512x32 SRAMs.
 Release 1.0 is commit d9623c2. A clean checkout of it gave SIGNOFF PASS with
 `make signoff SIGNOFF_FLAGS=--release`, passed the project's own checks 9 of 9, and built
 the hand-off set with `make handoff`, whose three checks passed (run 016). CI passed on a
-fresh clone of the same commit. Later commits add the trunk glitch estimate (run 019)
+fresh clone of the same commit, and again on commit 474584b (7 passed, 0 failed). Later commits add the trunk glitch estimate (run 019)
 and the metal fill and density script (run 018), and change documents and run records
 only.
 
