@@ -281,3 +281,82 @@ idle, so a cut request keeps its held values for as long as the core may read th
 access failed by the core reset reopens the enable only while the core is in reset and
 reads nothing. The transfer length is unchanged, and the first transfer after an APB
 reset starts one cycle later. The reset runs of the bench pass on it (runs 010 and 011).
+
+Review of the plan for release 1.1
+----------------------------------
+
+The plan for release 1.1 proposed an ECO that adds a stop bit, so that software can end an
+acquisition whose shot starts have stopped, which the interface note then left to the core
+reset. The review of that plan found the five faults below, each with its failing case.
+No ECO is made. The RTL stays as released, and the interface note now defines a write to
+``SHOT_COUNT`` in Acquiring (section Shots and acquisitions). E3 to E5 therefore apply to a
+later ECO only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``SHOT_COUNT`` is 1000, a shot starts every 12,000 cycles and the windows are 16,384
+       cycles long. The ECO's stop bit is set in shot 300. At shot start 301 the window of
+       shot 300 has not passed, so the stop flag ends the acquisition there, but the flag
+       is outside the last-shot term and the shot counter still counts. ``STATUS.SHOTS``
+       reads 301 while 300 shots were summed.
+     - serious
+     - A stop must act through the last-shot term that both ends the acquisition and
+       stops the count. A ``SHOT_COUNT`` write (E2) does so by construction.
+     - ``+test=shot_count``: ``SHOT_COUNT`` 40, shots 188 cycles apart in 256-cycle
+       windows, and ``SHOT_COUNT`` written 1 in shot 12. Shot start 13 ends the
+       acquisition uncounted, and ``STATUS.SHOTS`` and the tally bin both give 12
+   * - E2
+     - The released RTL compares the shots started with ``SHOT_COUNT`` in every cycle, and
+       its stopped time base keeps the window-passed term true. Writing ``SHOT_COUNT`` 1 in
+       Acquiring once the shot starts have stopped and the last window has passed
+       therefore ends the acquisition in the next cycle, with the readout, ``ACQ_DONE``
+       and next state of a full one, and the model does the same. The premise that only
+       the core reset ends such an acquisition was false, and a stop bit would add a
+       second way to do the same.
+     - serious
+     - No ECO. The interface note defines a ``SHOT_COUNT`` write in Acquiring, with the
+       cycle it ends in, the shots it counts and its order against a shot start, and the
+       open item is closed. The note of R15 that only the core reset ends such an
+       acquisition no longer holds.
+     - ``+test=shot_count``: writes in mid-shot, lowered and raised, after the shot starts
+       stop with the window open and passed, and with a shot start moved cycle by cycle
+       across the write until both orders occur, each against the model bit for bit,
+       with one ``ACQ_DONE`` and Armed or Idle after
+   * - E3
+     - A ``core_clk`` register added by the ECO beside the APB slave and stitched into the
+       nearest chain joins the ``apb_pclk`` chain. In scan shift the ``core_clk``
+       insertion delay is about 1.1 ns later at the slow corner, so the new flop captures
+       the bit shifted in on the same edge. The crossing's hold false path from the APB
+       registers to ``core_clk`` also hides this path from hold repair.
+     - serious for an ECO
+     - None in this release, which makes no ECO. A register added by a later ECO joins a
+       chain of its own clock, and the first one added goes to the shortest chain.
+     - for a later ECO, the scan shift simulation (``scripts/scan_shift.sh``) and the
+       chain domain check (``scripts/scan_chains.py``) on its netlist
+   * - E4
+     - An ECO configuration under its own name needs a locked limits file of that name.
+       One under the released name shares its build folder, record rows and pending keys
+       with the release.
+     - minor
+     - Any later ECO or derivative gets its own locked limits file before work starts.
+     - the lock check of that configuration (later ECO)
+   * - E5
+     - Size goals for an ECO set from the difference of two synthesized netlists leave
+       out the clock, reset, ``scan_en`` and chain connections of every new register,
+       about five nets each.
+     - minor
+     - Such goals are set from the difference plus those connections and the timing
+       repair, with a stated margin.
+     - the sign-off goals of that ECO (later ECO)
+
+``+test=shot_count`` passes on the released RTL. On two scratch copies of the RTL, one that
+takes ``SHOT_COUNT`` once at the first shot start and one that counts the shot start ending
+the acquisition, it fails. The scratch copies were not committed.

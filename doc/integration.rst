@@ -354,9 +354,6 @@ uses no timing windows, and the chip's noise analysis should include these nets.
 Open items
 ----------
 
-- An acquisition whose shot starts stop before ``SHOT_COUNT`` of them have come stays in
-  Acquiring, and clearing ``ACQ_EN`` does not end it. The chip's software needs the core
-  reset to abandon such an acquisition, so ``core_rst_n`` should be under its control.
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a

@@ -217,11 +217,34 @@ Clearing ``ACQ_EN`` takes Armed to Idle at once. In Acquiring or Readout it lets
 running acquisition finish with its readout, after which the block is Idle. The front end
 keeps running until then, so wherever the clear lands, the end of the last shot and every
 peak of its window reach the spectrum, and the next acquisition starts from cleared banks.
-An acquisition whose shot starts stop before ``SHOT_COUNT`` of them have come stays in
-Acquiring whatever ``ACQ_EN`` is, and only the core reset ends it. Configuration
-registers other than ``CTRL`` may be written only in Idle. Written in another state, the
-effect on the current acquisition is undefined, although the next acquisition uses the
-new values.
+The clear does not shorten the acquisition. One whose shot starts stop before
+``SHOT_COUNT`` of them have come is ended by writing ``SHOT_COUNT`` at or below
+``STATUS.SHOTS``, as below.
+
+``SHOT_COUNT`` may be written in Idle and in Acquiring, the other configuration registers
+only in Idle. Written in another state, the effect on the current acquisition is
+undefined, although the next acquisition uses the new values.
+
+In Acquiring the shots started are compared with ``SHOT_COUNT`` in every cycle, so a write
+changes the running acquisition from the cycle in which it takes effect. A value above
+``STATUS.SHOTS`` lets shots go on until that many have started, also when the current
+shot was the last before the write. A value at or below ``STATUS.SHOTS``, 0 included, makes
+the current shot the last, which ends by the rule above at the next shot start or at the
+first cycle past the current shot's window, whichever comes first. When that cycle has
+already passed, however long ago the shot starts stopped, the acquisition ends in the
+cycle after the write takes effect, and a peak during the write's transfer counts either
+in ``WINDOW_DROPS`` or in ``DEAD_DROPS``. The shot start that ends the acquisition starts
+nothing and is not counted, so ``STATUS.SHOTS`` gives the number of shots summed into the
+spectrum and holds it through the readout. The readout, ``ACQ_DONE`` and the state after
+it are those of any acquisition.
+
+The APB crossing leaves open the core cycle in which the write takes effect, so its order
+against a shot start near the transfer is free. A shot start sampled more than two
+``core_clk`` cycles before the ``apb_pclk`` edge at the end of the write's setup phase
+comes first, and one sampled after ``apb_pready`` comes after the write. One in between
+may come on either side. Coming first, it begins one more shot, which becomes the last.
+Coming after, it ends the acquisition. In both cases ``STATUS.SHOTS`` equals the shots
+summed.
 
 Bins, banks and queues
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -314,7 +337,7 @@ cycle does not count that cycle's events.
      - RW
      - 15:0
      - 1
-     - Shots per acquisition.
+     - Shots per acquisition. May also be written in Acquiring.
    * - 0x00C
      - WINDOW_START
      - RW

@@ -899,6 +899,11 @@ against the model, counters included.
      - ``ACQ_EN`` cleared during a shot, around the end of the last shot and during the
        readout; each acquisition ends with its readout, the block goes Idle, and the next
        acquisition starts clean
+   * - ``+test=shot_count``
+     - ``SHOT_COUNT`` written in Acquiring at or below ``STATUS.SHOTS`` and above it, in
+       mid-shot, after the shot starts stop and at shots closer than the window, and on
+       both sides of a shot start, with ``STATUS.SHOTS`` in the readout equal to the shots
+       summed
    * - ``+test=backpressure``
      - readout under ``spec_ready`` low, no word lost or repeated
    * - ``+test=readout_rate``
@@ -908,7 +913,7 @@ The workload run prints ``FIGURE peak_lanes``, ``FIGURE sustained_updates_per_kc
 and ``FIGURE workload_dropped_peaks``. The specification's goal is at least 500 updates
 per thousand cycles per lane and no dropped peak.
 
-The twelve runs are listed in ``design.json`` and selected by ``+test`` in
+The thirteen runs are listed in ``design.json`` and selected by ``+test`` in
 ``tb/plumbago_tb.sv``. ``make bench`` runs each of them.
 
 Sign-off is ``signoff run signoff/plumbago.toml``, with modes ``func`` and ``shift`` at the

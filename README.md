@@ -67,9 +67,6 @@ Every figure below is from run 016 on commit d9623c2 (records in `runs/`).
 
 ## Open items
 
-- An acquisition whose shot starts stop before `SHOT_COUNT` of them have come stays in
-  Acquiring, and clearing `ACQ_EN` does not end it; only the core reset does (interface
-  note, Shots and acquisitions).
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted (design review,
   R11).
@@ -140,8 +137,5 @@ placed layout, the floorplan check, the scan shift simulation and the mutant pro
   Noise is not judged by the sign-off command.
 - Four mutant survivors stay (29 of 30 and 17 of 20 caught), each explained in run 007
   and renumbered in run 010; the bars are met.
-- An acquisition whose shot starts stop before `SHOT_COUNT` of them have come stays in
-  Acquiring, and clearing `ACQ_EN` does not end it; only the core reset does (interface
-  note, Shots and acquisitions).
 - The outline is fixed and can join the specification's limits: die 2899.20 x 1311.66 um,
   core 2858.88 x 1266.30 um at (20.16, 22.68) um, 53.6% placed.
