@@ -49,7 +49,6 @@
       "+test=memtest",
       "+test=last_shot",
       "+test=stop",
-      "+test=shot_count",
       "+test=backpressure",
       "+test=readout_rate"
     ]

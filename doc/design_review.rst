@@ -310,7 +310,7 @@ later ECO only.
      - serious
      - A stop must act through the last-shot term that both ends the acquisition and
        stops the count. A ``SHOT_COUNT`` write (E2) does so by construction.
-     - ``+test=shot_count``: ``SHOT_COUNT`` 40, shots 188 cycles apart in 256-cycle
+     - the shot-count cases of ``+test=stop``: ``SHOT_COUNT`` 40, shots 188 cycles apart in 256-cycle
        windows, and ``SHOT_COUNT`` written 1 in shot 12. Shot start 13 ends the
        acquisition uncounted, and ``STATUS.SHOTS`` and the tally bin both give 12
    * - E2
@@ -326,7 +326,7 @@ later ECO only.
        cycle it ends in, the shots it counts and its order against a shot start, and the
        open item is closed. The note of R15 that only the core reset ends such an
        acquisition no longer holds.
-     - ``+test=shot_count``: writes in mid-shot, lowered and raised, after the shot starts
+     - the shot-count cases of ``+test=stop``: writes in mid-shot, lowered and raised, after the shot starts
        stop with the window open and passed, and with a shot start moved cycle by cycle
        across the write until both orders occur, each against the model bit for bit,
        with one ``ACQ_DONE`` and Armed or Idle after
@@ -357,6 +357,6 @@ later ECO only.
        repair, with a stated margin.
      - the sign-off goals of that ECO (later ECO)
 
-``+test=shot_count`` passes on the released RTL. On two scratch copies of the RTL, one that
+The shot-count cases pass on the released RTL. On two scratch copies of the RTL, one that
 takes ``SHOT_COUNT`` once at the first shot start and one that counts the shot start ending
 the acquisition, it fails. The scratch copies were not committed.

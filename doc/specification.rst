@@ -898,7 +898,7 @@ against the model, counters included.
    * - ``+test=stop``
      - ``ACQ_EN`` cleared during a shot, around the end of the last shot and during the
        readout; each acquisition ends with its readout, the block goes Idle, and the next
-       acquisition starts clean
+       acquisition starts clean. Then the cases of ``+test=shot_count``
    * - ``+test=shot_count``
      - ``SHOT_COUNT`` written in Acquiring at or below ``STATUS.SHOTS`` and above it, in
        mid-shot, after the shot starts stop and at shots closer than the window, and on
@@ -913,8 +913,10 @@ The workload run prints ``FIGURE peak_lanes``, ``FIGURE sustained_updates_per_kc
 and ``FIGURE workload_dropped_peaks``. The specification's goal is at least 500 updates
 per thousand cycles per lane and no dropped peak.
 
-The thirteen runs are listed in ``design.json`` and selected by ``+test`` in
-``tb/plumbago_tb.sv``. ``make bench`` runs each of them.
+The sign-off command takes at most twelve runs, so ``+test=stop`` also runs the cases of
+``+test=shot_count``, which can still be run alone. The twelve runs are listed in
+``design.json`` and selected by ``+test`` in ``tb/plumbago_tb.sv``. ``make bench`` runs
+each of them.
 
 Sign-off is ``signoff run signoff/plumbago.toml``, with modes ``func`` and ``shift`` at the
 kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``). The
