@@ -35,11 +35,10 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 
 # LAYOUT
 include flow/layout.mk
-include scripts/fill.mk
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL; CI names the placed one.
-EQUIV_NETLIST ?= $(BUILD)/5_final.v
+EQUIV_NETLIST ?= $(FINAL).v
 equiv: $(BUILD)/equiv/passed
 
 $(BUILD)/equiv.inputs: $(EQUIV_NETLIST) $(BUILD)/synth.v FORCE
@@ -49,7 +48,6 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
 	$(EQUIV_RUN)
 
-$(BUILD)/5_final.v: $(BUILD)/5_final.odb
 
 # IR-DROP FEED POINTS
 # The sign-off configuration includes the committed list, and its rebuilt check compares it with
@@ -70,12 +68,12 @@ bench:
 	scripts/bench.sh
 
 # SIGN-OFF
-# Every stage from the RTL to the GDS, the sign-off run, then the checks that the sign-off
+# Every stage from the RTL to the filled GDS, the sign-off run, then the checks that the sign-off
 # command does not make. Each runs, and the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--release holds the run to the release bars, with nothing left open.
 SIGNOFF_STEPS := signoff-run signoff-xcheck signoff-floorplan signoff-bank-slack signoff-metrics
 SIGNOFF_FLAGS ?=
-signoff: finish
+signoff: fill
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
 
 .PHONY: $(SIGNOFF_STEPS)
@@ -97,6 +95,7 @@ signoff-metrics:
 # Each adds its targets to the sign-off steps, so these come after their list.
 include flow/scan_shift.mk
 include scripts/own_checks.mk
+include scripts/fill.mk
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early

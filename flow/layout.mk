@@ -7,7 +7,9 @@ LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(F
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
 PLACED_DEF := $(BUILD)/2_place.def
 PLACED_NETLIST := $(BUILD)/2_place.v
-FINAL_DEF := $(BUILD)/5_final.def
+# Sign-off, the checks and the hand-off read the filled layout.
+FINAL := $(BUILD)/7_fill
+FINAL_DEF := $(FINAL).def
 
 # A constraint that matches nothing is only a warning to the router's timer, so its log is
 # searched for them, and the stage fails on any.
@@ -18,7 +20,7 @@ define layout_run
   echo "layout: $(1) has constraints that match nothing"; exit 1; fi
 endef
 
-.PHONY: floorplan place cts route finish eco layout-picture check-floorplan
+.PHONY: floorplan place cts route finish eco fill layout-picture check-floorplan
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/2_place.odb
 cts: $(BUILD)/3_cts.odb
@@ -55,14 +57,13 @@ $(BUILD)/4_route.inputs: $(BUILD)/3_cts.odb FORCE
 $(BUILD)/4_route.odb: $(BUILD)/4_route.inputs
 	$(call layout_run,4_route,route)
 
-# FILL, FINAL VIEWS AND GDS
+# FINAL VIEWS AND GDS
 $(BUILD)/5_final.inputs: $(BUILD)/4_route.odb FORCE
 	$(call stamp,$(BUILD)/4_route.odb $(LAYOUT_SETUP) flow/finish.tcl flow/fanout_trees.tcl scripts/merge_gds.py,$(PNR) $(LAYOUT_THREADS))
 
 $(BUILD)/5_final.odb: $(BUILD)/5_final.inputs
 	$(call layout_run,5_final,finish)
 
-$(FINAL_DEF): $(BUILD)/5_final.odb
 
 # ECO
 # Repairs on the routed layout what still fails there (setup, hold, slew, load, fanout,
@@ -81,7 +82,22 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_eco.inputs
 	$(call layout_run,6_eco,eco)
 	@grep '^eco:' $(BUILD)/6_eco.log
 
-$(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds: $(BUILD)/6_eco.odb
+$(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds $(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb
+
+# METAL FILL
+# Fills Metal1 to Metal5 and TopMetal1 of the ECO's layout for the density rules, writes
+# 7_fill.odb, .def, .v, .gds and the router's extraction with fill, and reports timing on the
+# router's extraction with and without fill.
+fill: $(BUILD)/7_fill.odb
+
+$(BUILD)/7_fill.inputs: $(BUILD)/6_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_eco.odb $(BUILD)/6_eco.spef $(LAYOUT_SETUP) flow/fill.tcl scripts/merge_gds.py,$(PNR) $(LAYOUT_THREADS))
+
+$(BUILD)/7_fill.odb: $(BUILD)/7_fill.inputs
+	$(call layout_run,7_fill,fill)
+	@grep '^fill:' $(BUILD)/7_fill.log
+
+$(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).spef: $(BUILD)/7_fill.odb
 
 # PICTURES AND FLOORPLAN CHECK
 # The picture and the check read the DEF in the open-source OpenROAD, which cannot read the

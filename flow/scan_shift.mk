@@ -1,7 +1,7 @@
 # SCAN SHIFT SIMULATION
 # Every chain of the final netlist shifted at 40 ns in scan mode, against the chain lengths traced
 # in the same netlist. SCAN_NETLIST picks another netlist, such as the placed one.
-SCAN_NETLIST ?= $(BUILD)/5_final.v
+SCAN_NETLIST ?= $(FINAL).v
 SIGNOFF_STEPS += scan-shift
 
 .PHONY: scan-shift

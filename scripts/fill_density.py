@@ -7,48 +7,54 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 import klayout.db as db
-import klayout.lay as lay
 import klayout.rdb as rdb
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout"
-FILLER = KIT / "tech" / "scripts" / "filler.py"
 RUN_DRC = KIT / "tech" / "drc" / "run_drc.py"
 RULE_VALUES = [KIT / "tech" / "drc" / "rule_decks" / "sg13g2_tech_default.json",
                KIT / "python" / "sg13g2_pycell_lib" / "sg13g2_tech_mod.json"]
 
-# Layers drawn only for the kit's fill and taken out again afterwards
-SEAL_FRAME = (39, 0)
-TOPMETAL2_NOFILL = (134, 23)
+# LAYERS
+# Drawn and fill datatypes of the layers that the density rules read.
+LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50,
+          "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+DRAWN, FILL = 0, 22
+FILLED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+WINDOW, STEP = 800.0, 400.0
 
 # RULES
-# Name, kind, layer as the density log names it, JSON key of the limit, min or max.
+# Name, kind, layer, JSON key of the limit, min or max, and whose rule it is. The block's rules
+# decide the verdict. The chip's rules count over the whole chip, or on TopMetal2, which the
+# block leaves free. Activ and GatPoly are not filled, and their rules are reported as they are.
 RULES = [
-    ("AFil.g", "global", "Activ", "AFil_g", "min"),
-    ("AFil.g1", "global", "Activ", "AFil_g1", "max"),
-    ("AFil.g2", "window", "Activ", "AFil_g2", "min"),
-    ("AFil.g3", "window", "Activ", "AFil_g3", "max"),
-    ("GFil.g", "global", "GatPoly", "GFil_g", "min"),
-    ("M1.j", "global", "Metal1", "M1_j", "min"),
-    ("M1.k", "global", "Metal1", "M1_k", "max"),
+    ("AFil.g", "global", "Activ", "AFil_g", "min", "chip"),
+    ("AFil.g1", "global", "Activ", "AFil_g1", "max", "chip"),
+    ("AFil.g2", "window", "Activ", "AFil_g2", "min", "reported"),
+    ("AFil.g3", "window", "Activ", "AFil_g3", "max", "reported"),
+    ("GFil.g", "global", "GatPoly", "GFil_g", "min", "chip"),
+    ("M1.j", "global", "Metal1", "M1_j", "min", "chip"),
+    ("M1.k", "global", "Metal1", "M1_k", "max", "chip"),
 ]
 for number in range(2, 6):
-    RULES += [(f"M{number}.j", "global", f"Metal{number}", "Mn_j", "min"),
-              (f"M{number}.k", "global", f"Metal{number}", "Mn_k", "max")]
+    RULES += [(f"M{number}.j", "global", f"Metal{number}", "Mn_j", "min", "chip"),
+              (f"M{number}.k", "global", f"Metal{number}", "Mn_k", "max", "chip")]
 for number in range(1, 6):
-    RULES += [(f"M{number}Fil.h", "window", f"Metal{number}", "MFil_h", "min"),
-              (f"M{number}Fil.k", "window", f"Metal{number}", "MFil_k", "max")]
+    RULES += [(f"M{number}Fil.h", "window", f"Metal{number}", "MFil_h", "min", "block"),
+              (f"M{number}Fil.k", "window", f"Metal{number}", "MFil_k", "max", "block")]
 RULES += [
-    ("TM1.c", "global", "TopMetal1", "TM1_c", "min"),
-    ("TM1.d", "global", "TopMetal1", "TM1_d", "max"),
-    ("TM2.c", "global", "TopMetal2", "TM2_c", "min"),
-    ("TM2.d", "global", "TopMetal2", "TM2_d", "max"),
-    ("LBE.i", "global", "LBE", "LBE_i", "max"),
+    ("TM1.c", "global", "TopMetal1", "TM1_c", "min", "block"),
+    ("TM1.d", "global", "TopMetal1", "TM1_d", "max", "block"),
+    ("TM2.c", "global", "TopMetal2", "TM2_c", "min", "chip"),
+    ("TM2.d", "global", "TopMetal2", "TM2_d", "max", "chip"),
+    ("LBE.i", "global", "LBE", "LBE_i", "max", "chip"),
 ]
-for metal in ("M1", "M2", "M3", "M4", "M5", "TM1", "TM2"):
-    RULES.append((f"Slt.i_{metal}", "slit", None, "Slt_i", "min"))
+for metal in ("M1", "M2", "M3", "M4", "M5", "TM1"):
+    RULES.append((f"Slt.i_{metal}", "slit", None, "Slt_i", "min", "block"))
+RULES.append(("Slt.i_TM2", "slit", None, "Slt_i", "min", "chip"))
 DENSITY_LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5",
                   "TopMetal1", "TopMetal2", "LBE"]
 
@@ -60,15 +66,14 @@ class FillError(Exception):
 running = []
 
 
-def start(command, log_path, environment=None):
+def start(command, log_path):
     log = open(log_path, "w")
-    process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
+    process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
     running.append(process)
     return process, time.time(), log
 
 
 def finish(started):
-    """Waits for a started command; returns wall seconds, peak memory in GB and the exit status."""
     process, begin, log = started
     _, status, usage = os.wait4(process.pid, 0)
     process.returncode = os.waitstatus_to_exitcode(status)
@@ -83,101 +88,63 @@ def rule_limits():
         if path.is_file():
             values.update(json.load(open(path))["drc_rules"])
     limits = {}
-    for name, _, _, key, _ in RULES:
+    for name, _, _, key, _, _ in RULES:
         if key not in values:
             raise FillError(f"no value for {key} in the kit's rule files")
         limits[name] = float(values[key]) * 100
+    for key in ("MFil_h_w", "AFil_g_w"):
+        if float(values.get(key, 0)) != WINDOW:
+            raise FillError(f"the kit's {key} is {values.get(key)}, not the {WINDOW} um window read here")
     return limits
 
 
-# FLOORPLAN
-def read_floorplan(def_path, lef_path):
-    text = Path(def_path).read_text()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(value) / units for value in
-           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    lef = Path(lef_path).read_text()
-    master = re.search(r"^MACRO (\S+)", lef, re.M).group(1)
-    width, height = (float(value) for value in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef).groups())
-    macros = []
-    pattern = r"- (\S+) " + re.escape(master) + r" .*?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)"
-    for match in re.finditer(pattern, text):
-        x, y = float(match.group(2)) / units, float(match.group(3)) / units
-        across, up = (height, width) if match.group(4) in ("E", "W", "FE", "FW") else (width, height)
-        bank = re.search(r"g_bank\\?\[(\d+)\\?\]", match.group(1))
-        macros.append((int(bank.group(1)) if bank else len(macros), (x, y, x + across, y + up)))
-    if not macros:
-        raise FillError(f"no {master} in {def_path}")
-    pins = text[text.index("\nPINS"):text.index("END PINS")]
-    strips = {}
-    for match in re.finditer(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pins):
-        x, y = float(match.group(1)) / units, float(match.group(2)) / units
-        edge = "south" if y - die[1] < 1 else "north" if die[3] - y < 1 else None
-        if edge:
-            low, high = strips.get(edge, (x, x))
-            strips[edge] = (min(low, x), max(high, x))
-    return die, sorted(macros), strips
+# FILL IN THE GDS AND THE DEF
+def fill_counts_in_def(def_path):
+    counts = {}
+    inside = False
+    with open(def_path) as text:
+        for line in text:
+            if line.startswith("FILLS "):
+                inside = True
+            elif line.startswith("END FILLS"):
+                inside = False
+            elif inside:
+                match = re.match(r"\s*- LAYER (\S+)", line)
+                if match:
+                    counts[match.group(1)] = counts.get(match.group(1), 0) + line.count("RECT")
+    return counts
 
 
-def overlap(first, second):
-    width = min(first[2], second[2]) - max(first[0], second[0])
-    height = min(first[3], second[3]) - max(first[1], second[1])
-    return max(width, 0) * max(height, 0)
-
-
-def locate(window, die, macros, strips):
-    area = (window[2] - window[0]) * (window[3] - window[1])
-    sram = sum(overlap(window, box) for _, box in macros)
-    banks = [str(bank) for bank, box in macros if overlap(window, box) > 0]
-    edges = []
-    for edge, (low, high) in strips.items():
-        at_edge = window[1] <= die[1] + 1 if edge == "south" else window[3] >= die[3] - 1
-        if at_edge and window[0] < high and window[2] > low:
-            edges.append(edge)
-    return 100 * sram / area, ",".join(banks) or "-", ",".join(edges) or "-"
-
-
-# GDS EDITS
-def add_fill_frame(source, target, margin):
-    """The kit's fill works inside a seal ring only. A bare EdgeSeal frame, inset by the margin,
-    stands in for one, and a TopMetal2 no-fill box keeps TopMetal2 free for the chip."""
+def check_gds_fill(gds, def_path):
+    """Fill only in the top cell, only on the filled layers, and as many shapes as the DEF has."""
     layout = db.Layout()
-    layout.read(str(source))
+    layout.read(str(gds))
+    if len(layout.top_cells()) != 1:
+        raise FillError(f"{gds} has {len(layout.top_cells())} top cells")
     top = layout.top_cell()
-    for layer in (SEAL_FRAME, TOPMETAL2_NOFILL):
-        if layout.find_layer(*layer) is not None and not top.begin_shapes_rec(layout.find_layer(*layer)).at_end():
-            raise FillError(f"{source} already holds layer {layer[0]}/{layer[1]}")
-    die = top.dbbox()
-    outer = die.enlarged(5, 5)
-    frame = db.DPolygon(outer)
-    frame.insert_hole(die.enlarged(-margin, -margin))
-    top.shapes(layout.layer(*SEAL_FRAME)).insert(frame)
-    top.shapes(layout.layer(*TOPMETAL2_NOFILL)).insert(outer)
-    layout.write(str(target))
-    return top.name, die
+    faults, rows = [], []
+    def_counts = fill_counts_in_def(def_path)
+    for info in layout.layer_infos():
+        if info.datatype != FILL:
+            continue
+        index = layout.find_layer(info)
+        name = next((name for name, number in LAYERS.items() if number == info.layer), f"{info.layer}")
+        in_top = top.shapes(index).size()
+        below = sum(cell.shapes(index).size() for cell in layout.each_cell() if cell.cell_index() != top.cell_index())
+        if name not in FILLED and in_top + below > 0:
+            faults.append(f"{in_top + below} fill shapes on {name} ({info.layer}/{info.datatype})")
+        if below:
+            faults.append(f"{below} {name} fill shapes below the top cell")
+        if name in FILLED and in_top != def_counts.get(name, 0):
+            faults.append(f"{name}: {in_top} fill shapes in the GDS, {def_counts.get(name, 0)} in the DEF")
+        rows.append((name, in_top))
+    missing = [name for name in FILLED if name not in dict(rows)]
+    if missing:
+        faults.append(f"no fill on {' '.join(missing)}")
+    return top.name, top.dbbox(), rows, faults
 
 
-def remove_fill_frame(source, target, reference):
-    layout = db.Layout()
-    layout.read(str(source))
-    top = layout.top_cell()
-    for layer in (SEAL_FRAME, TOPMETAL2_NOFILL):
-        top.shapes(layout.layer(*layer)).clear()
-        layout.delete_layer(layout.find_layer(*layer))
-    before = db.Layout()
-    before.read(str(reference))
-    old_layers = {(info.layer, info.datatype) for info in before.layer_infos()}
-    added = sorted((info.layer, info.datatype) for info in layout.layer_infos()
-                   if (info.layer, info.datatype) not in old_layers)
-    if any(datatype != 22 for _, datatype in added):
-        raise FillError(f"the fill added layers other than fill: {added}")
-    if top.name != before.top_cell().name or top.dbbox() != before.top_cell().dbbox():
-        raise FillError("the filled copy has another top cell or outline")
-    layout.write(str(target))
-    return added
-
-
-# DENSITY
+# DENSITY BY THE KIT'S RULES
 def start_density(gds, top, run_dir, threads):
     shutil.rmtree(run_dir, ignore_errors=True)
     run_dir.mkdir(parents=True)
@@ -206,16 +173,16 @@ def read_density(deck_log, report):
     text = deck_log.read_text()
     if "completed in" not in text:
         raise FillError(f"{deck_log} has no end line")
-    globals_found = {}
+    found = {}
     for match in re.finditer(r"(\w+)\s+Density % =\s*([\d.]+)%", text):
-        globals_found[match.group(1)] = float(match.group(2))
-    missing = [layer for layer in DENSITY_LAYERS if layer not in globals_found]
+        found[match.group(1)] = float(match.group(2))
+    missing = [layer for layer in DENSITY_LAYERS if layer not in found]
     if missing:
         raise FillError(f"{deck_log} gives no density for {' '.join(missing)}")
 
     database = rdb.ReportDatabase("")
     database.load(str(report))
-    known = {name for name, *_ in RULES}
+    known = {rule[0] for rule in RULES}
     markers = {}
     for category in database.each_category():
         name = category.name()
@@ -231,31 +198,61 @@ def read_density(deck_log, report):
                     ratio = float(value.string().split(":")[1])
             windows.append((box, ratio))
         markers[name] = windows
-    return globals_found, markers
+    return found, markers
 
 
 def judge(rule, result, limit):
-    """One cell of the table: PASS or FAIL with the figure, and the failing windows."""
-    name, kind, layer, _, bound = rule
-    globals_found, markers = result
-    found = markers.get(name, [])
+    name, kind, layer, _, bound, _ = rule
+    found, markers = result
+    marked = markers.get(name, [])
     if kind == "global":
-        value = globals_found[layer]
+        value = found[layer]
         failed = value < limit if bound == "min" else value > limit
-        if failed != bool(found):
+        if failed != bool(marked):
             raise FillError(f"{name}: the log's {value}% and the marker database disagree")
-        return ("FAIL" if failed else "pass") + f" {value:.1f}%", []
+        return failed, f"{'FAIL' if failed else 'pass'} {value:.1f}%"
     if kind == "slit":
-        return (f"FAIL {len(found)} plates" if found else "pass"), []
-    windows = []
-    for box, ratio in found:
-        if box is None or ratio is None or len(box) != 4:
-            raise FillError(f"{name}: a marker without window or ratio")
-        windows.append((box, ratio))
-    if not windows:
-        return "pass", []
-    worst = min(ratio for _, ratio in windows) if bound == "min" else max(ratio for _, ratio in windows)
-    return f"FAIL {len(windows)} ({worst:.1f}%)", windows
+        return bool(marked), (f"FAIL {len(marked)} plates" if marked else "pass")
+    if not marked:
+        return False, "pass"
+    if any(box is None or ratio is None or len(box) != 4 for box, ratio in marked):
+        raise FillError(f"{name}: a marker without window or ratio")
+    ratios = [ratio for _, ratio in marked]
+    worst = min(ratios) if bound == "min" else max(ratios)
+    return True, f"FAIL {len(marked)} ({worst:.1f}%)"
+
+
+# WINDOW FIGURES
+# The deck marks only failing windows. The lowest and highest window of each layer are taken
+# here on the deck's grid, 800 um windows stepped by 400 um with the last row and column moved
+# in to the die's top and right edges.
+def window_boxes(die):
+    def starts(low, high):
+        values = [low]
+        while values[-1] + WINDOW < high - 1e-6:
+            values.append(min(values[-1] + STEP, high - WINDOW))
+        return values
+    return [db.DBox(x, y, x + WINDOW, y + WINDOW) for x in starts(die.left, die.right)
+            for y in starts(die.bottom, die.top)]
+
+
+def layer_windows(job):
+    gds, layer_name, die = job
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    region = db.Region()
+    for datatype in (DRAWN, FILL):
+        index = layout.find_layer(LAYERS[layer_name], datatype)
+        if index is not None:
+            region.insert(db.Region(top.begin_shapes_rec(index)))
+    region.merge()
+    die_box = db.DBox(*die)
+    ratios = []
+    for window in window_boxes(die_box):
+        clipped = (window & die_box).to_itype(layout.dbu)
+        ratios.append((100 * (region & db.Region(clipped)).area() / clipped.area(), window))
+    return layer_name, min(ratios, key=lambda item: item[0]), max(ratios, key=lambda item: item[0]), len(ratios)
 
 
 def table(header, rows):
@@ -266,168 +263,104 @@ def table(header, rows):
     return lines + [rule]
 
 
-# PICTURE
-def draw(path, die, macros, strips, failures):
-    """One panel for each window rule that fails, unfilled on the left and filled on the right."""
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("fill_density")
-    layers = {name: layout.layer(number, 0) for number, name in
-              enumerate(["die", "sram", "pins", "window", "label"], start=1)}
-    width, height = die[2] - die[0], die[3] - die[1]
-    gap_x, gap_y = 0.12 * width, 0.35 * height
-    for row, rule in enumerate(sorted(failures)):
-        for column, state in enumerate(("unfilled", "filled")):
-            shift = db.DVector(column * (width + gap_x), -row * (height + gap_y))
-            def box(x0, y0, x1, y1):
-                return db.DBox(x0, y0, x1, y1).moved(shift)
-            top.shapes(layers["die"]).insert(box(*die))
-            for _, sram in macros:
-                top.shapes(layers["sram"]).insert(box(*sram))
-            for edge, (low, high) in strips.items():
-                y = die[1] if edge == "south" else die[3] - 25
-                top.shapes(layers["pins"]).insert(box(low, y, high, y + 25))
-            for window, _ in failures[rule][state]:
-                top.shapes(layers["window"]).insert(box(*window).enlarged(-4, -4))
-            count = len(failures[rule][state])
-            label = db.DText(f"{rule} {state}: {count} failing", db.DTrans(shift + db.DVector(die[0], die[3] + 40)))
-            top.shapes(layers["label"]).insert(label)
-
-    legend = "blue: SRAM outlines, green: pin strips, orange: failing 800 um windows"
-    top.shapes(layers["label"]).insert(db.DText(legend, db.DTrans(db.DVector(die[0], -len(failures) * (height + gap_y) + height))))
-
-    view = lay.LayoutView()
-    index = view.create_layout(False)
-    view.cellview(index).layout().assign(layout)
-    view.cellview(index).cell = view.cellview(index).layout().top_cell()
-    view.clear_layers()
-    styles = {"label": (0x000000, 1), "die": (0x000000, 1), "pins": (0x31a354, 0),
-              "sram": (0x6baed6, 0), "window": (0xe6550d, 5)}
-    for name, (color, pattern) in styles.items():
-        info = layout.get_info(layers[name])
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
-        properties.fill_color = color
-        properties.frame_color = color
-        properties.dither_pattern = pattern
-        properties.width = 2 if name == "window" else 1
-        view.insert_layer(view.end_layers(), properties)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("default-text-size", "60")
-    view.max_hier()
-    view.zoom_fit()
-    rows = max(len(failures), 1)
-    pixels_x = 1000
-    pixels_y = int(pixels_x * rows * (height + gap_y) / (2 * width + gap_x)) + 20
-    view.save_image_with_options(str(path), pixels_x, pixels_y, 0, 0, 0, db.DBox(), False)
-
-
 # MAIN
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--gds", required=True)
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", required=True, help="the SRAM's LEF, for its outline")
+    parser.add_argument("--gds", required=True, help="the filled GDS that sign-off read")
+    parser.add_argument("--def", dest="def_path", required=True, help="its DEF, with the fill")
+    parser.add_argument("--unfilled-gds", help="the same layout without fill, for a second column")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--margin", type=float, default=1.0, help="um kept free of fill inside the outline")
+    parser.add_argument("--threads", type=int, default=8)
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    source = Path(arguments.gds)
-    unfilled = out / f"{source.stem}_unfilled.gds"
-    framed = out / "fill_input.gds"
-    raw = out / "fill_output.gds"
-    filled = out / f"{source.stem}_filled.gds"
+    filled = Path(arguments.gds)
+    copies = {"filled": filled}
+    if arguments.unfilled_gds:
+        copies["unfilled"] = Path(arguments.unfilled_gds)
+    for path in list(copies.values()) + [Path(arguments.def_path)]:
+        if not path.is_file() or path.stat().st_size == 0:
+            raise FillError(f"no file at {path}")
+    limits = rule_limits()
     steps = []
 
-    # Copy, and refuse a GDS that changed meanwhile
-    if not source.is_file() or source.stat().st_size == 0:
-        raise FillError(f"no GDS at {source}")
-    before = source.stat()
-    shutil.copyfile(source, unfilled)
-    after = source.stat()
-    if (before.st_size, before.st_mtime) != (after.st_size, after.st_mtime) or unfilled.stat().st_size != after.st_size:
-        raise FillError(f"{source} was being written during the copy")
+    # Fill in the GDS
+    top, die, fill_rows, gds_faults = check_gds_fill(filled, arguments.def_path)
 
-    die, macros, strips = read_floorplan(arguments.def_path, arguments.lef)
-    limits = rule_limits()
-
-    # Fill
-    top, outline = add_fill_frame(unfilled, framed, arguments.margin)
-    if abs(outline.width() - (die[2] - die[0])) > 0.01 or abs(outline.height() - (die[3] - die[1])) > 0.01:
-        raise FillError(f"the GDS outline {outline} is not the DEF's die {die}")
-    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=str(KIT))
-
-    # The two density runs share the threads, and the first one starts beside the fill, which
-    # takes one thread.
-    density_threads = max(arguments.threads // 2, 1)
-    unfilled_density = start_density(unfilled, top, out / "density_unfilled", density_threads)
-
-    # Activ and GatPoly are not filled. That step puts Activ inside the SRAM outlines, which the
-    # block's GDS must not have, and it needs over 12 GB on this die.
-    command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(FILLER), "-rd", f"output_file={raw}",
-               "-rd", "no_activ", str(framed)]
-    seconds, memory, status = finish(start(command, out / "fill.log", environment))
-    steps.append(("fill (Metal1 to Metal5, TopMetal1)", seconds, memory))
-    fill_log = (out / "fill.log").read_text()
-    if status != 0 or not raw.is_file() or "Filling M5" not in fill_log:
-        raise FillError(f"the kit's fill failed (exit {status}), see {out}/fill.log")
-    added = remove_fill_frame(raw, filled, unfilled)
-    framed.unlink()
-    raw.unlink()
-
-    filled_density = start_density(filled, top, out / "density_filled", density_threads)
+    # The kit's density runs share the threads with the window figures.
+    deck_threads = max(arguments.threads // (2 * len(copies)), 1)
+    started = {state: start_density(path, top, out / f"density_{state}", deck_threads)
+               for state, path in copies.items()}
+    begin = time.time()
+    jobs = [(str(filled), name, (die.left, die.bottom, die.right, die.top)) for name in LAYERS]
+    with ProcessPoolExecutor(max_workers=max(arguments.threads // 2, 1)) as pool:
+        windows = {name: (low, high, count) for name, low, high, count in pool.map(layer_windows, jobs)}
+    steps.append(("window figures, filled", time.time() - begin, None))
     results = {}
-    for state, started in (("unfilled", unfilled_density), ("filled", filled_density)):
-        results[state], seconds, memory = finish_density(started)
-        steps.append((f"density, {state}", seconds, memory))
+    for state, run in started.items():
+        results[state], seconds, memory = finish_density(run)
+        steps.append((f"kit density rules, {state}", seconds, memory))
 
-    # Tables
-    rows, window_rows, failures = [], [], {}
+    # Rules
+    states = [state for state in ("unfilled", "filled") if state in results]
+    rows, failed_block = [], []
     for rule in RULES:
-        name, kind, layer, _, bound = rule
+        name, kind, layer, _, bound, scope = rule
         cells = []
-        for state in ("unfilled", "filled"):
-            cell, windows = judge(rule, results[state], limits[name])
+        for state in states:
+            failed, cell = judge(rule, results[state], limits[name])
             cells.append(cell)
-            if windows:
-                failures.setdefault(name, {"unfilled": [], "filled": []})[state] = windows
-            for box, ratio in sorted(windows):
-                sram, banks, pins = locate(box, die, macros, strips)
-                window_rows.append([name, state, "({:.0f}, {:.0f}) ({:.0f}, {:.0f})".format(*box),
-                                    f"{ratio:.1f}", f"{sram:.0f}", banks, pins])
+            if failed and state == "filled" and scope == "block":
+                failed_block.append(name)
         sign = ">=" if bound == "min" else "<="
-        scope = {"global": "block", "window": "800 um window", "slit": "plate over 35 um"}[kind]
-        rows.append([name, layer or "slits", scope, f"{sign} {limits[name]:.0f}%", *cells])
+        over = {"global": "block", "window": "800 um windows", "slit": "plates over 35 um"}[kind]
+        rows.append([name, layer or "slits", over, f"{sign} {limits[name]:.0f}%", scope, *cells])
 
-    lines = [f"Density of {source} ({top}), unfilled and filled with the kit's fill", ""]
-    lines += table(["rule", "layer", "over", "limit", "unfilled", "filled"], rows)
-    lines += ["", "Global figures are the block's own. Window cells give the failing windows and the worst one.",
-              "", "Failing windows (SRAM: share of the window over SRAMs; banks: SRAMs it overlaps;",
-              "pins: pin strip at the edge it reaches)", ""]
-    if window_rows:
-        lines += table(["rule", "copy", "window um", "%", "SRAM %", "banks", "pins"], window_rows)
-    else:
-        lines += ["none"]
-    lines += ["", f"Fill layers added: {' '.join(f'{layer}/{datatype}' for layer, datatype in added)}",
-              "Not filled: Activ and GatPoly (no_activ), TopMetal2 (left to the chip)", ""]
-    lines += table(["step", "wall s", "peak GB"], [[name, f"{seconds:.0f}", f"{memory:.1f}"]
-                                                   for name, seconds, memory in steps])
+    found = results["filled"][0]
+    lines = [f"Density of {filled} ({top}) by the kit's density rules", ""]
+    lines += table(["rule", "layer", "over", "limit", "rule of", *states], rows)
+    lines += ["", "The block's rules decide the verdict. The chip's count over the whole chip or on",
+              "TopMetal2, and the Activ and GatPoly windows are reported as they are.", ""]
+
+    # Windows
+    window_rows = []
+    for name, (low, high, count) in windows.items():
+        window_rows.append([name, f"{low[0]:.1f}", "({:.0f}, {:.0f})".format(low[1].left, low[1].bottom),
+                            f"{high[0]:.1f}", "({:.0f}, {:.0f})".format(high[1].left, high[1].bottom), count])
+    lines += ["Lowest and highest 800 um window of the filled GDS, drawn and fill together", ""]
+    lines += table(["layer", "lowest %", "at um", "highest %", "at um", "windows"], window_rows)
+
+    # Totals against the chip-wide minimum
+    chip_minimum = {"Activ": limits["AFil.g"], "GatPoly": limits["GFil.g"], "Metal1": limits["M1.j"],
+                    "Metal2": limits["M2.j"], "Metal3": limits["M3.j"], "Metal4": limits["M4.j"],
+                    "Metal5": limits["M5.j"], "TopMetal1": limits["TM1.c"], "TopMetal2": limits["TM2.c"]}
+    total_rows = []
+    for name, minimum in chip_minimum.items():
+        short = max(minimum - found[name], 0.0)
+        total_rows.append([name, f"{found[name]:.1f}", f"{minimum:.0f}",
+                           f"{short:.1f} points" if short else "none"])
+    lines += ["", "Layer totals over the block against the chip-wide minimum", ""]
+    lines += table(["layer", "block %", "chip minimum %", "short over the block"], total_rows)
+
+    lines += ["", "Fill shapes in the GDS's top cell", ""]
+    lines += table(["layer", "shapes"], [[name, count] for name, count in fill_rows])
+    lines += [""] + table(["step", "wall s", "peak GB"],
+                          [[name, f"{seconds:.0f}", "-" if memory is None else f"{memory:.1f}"]
+                           for name, seconds, memory in steps])
+    verdict = "PASS" if not failed_block and not gds_faults else "FAIL"
+    lines += [""] + [f"fault: {fault}" for fault in gds_faults]
+    lines += [f"fill density: {verdict}" + (f", failing: {' '.join(failed_block)}" if failed_block else "")]
     (out / "fill_density.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-
-    draw(out / "fill_density.png", die, macros, strips, failures)
-    print(f"fill_density: wrote {out}/fill_density.txt and {out}/fill_density.png")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":
     try:
-        main()
-    except (FillError, OSError, ValueError, AttributeError, RuntimeError) as error:
+        sys.exit(main())
+    except (FillError, OSError, ValueError, AttributeError, RuntimeError, KeyError) as error:
         for process in running:
             process.kill()
-        print(f"fill_density: {error}")
+        print(f"fill density: {error}")
         sys.exit(1)

@@ -5,7 +5,7 @@
 # GDS differs from the one the run read.
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_LAYOUT := $(BUILD)/5_final
+HANDOFF_LAYOUT := $(FINAL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_JOBS := 4

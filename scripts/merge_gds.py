@@ -22,6 +22,11 @@ config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(def_file, options)
 design = layout.top_cell()
+
+# The DEF's fill comes in a cell of its own, and goes into the design's top cell.
+for instance in list(design.each_inst()):
+    if instance.cell.name == f"{design.name}_DEF_FILL":
+        instance.flatten()
 macros = set()
 for path in lefs:
     with open(path) as lef:

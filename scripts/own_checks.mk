@@ -34,7 +34,7 @@ trunk-glitch:
 	@mkdir -p $(OWN_REPORTS)/trunk_glitch
 	@scripts/trunk_glitch.py $(SIGNOFF_OUT) --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
 	  --clock core_clk --clock apb_pclk --tree core_reset --tree scan_enable \
-	  --router-spef $(BUILD)/5_final.spef --netlist $(BUILD)/5_final.v --sdc constraints/$(DESIGN)_func.sdc \
+	  --router-spef $(FINAL).spef --netlist $(FINAL).v --sdc constraints/$(DESIGN)_func.sdc \
 	  --corner slow_1p08V_125C --corner fast_1p32V_m40C \
 	  --lib slow_1p08V_125C=$(GLITCH_STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --lib slow_1p08V_125C=$(SRAM_SLOW_LIB) \

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${SCAN_NETLIST:-$root/build/plumbago/5_final.v}
+netlist=${SCAN_NETLIST:-$root/build/plumbago/7_fill.v}
 out=${SCAN_OUT:-$root/build/scan}
 limit_s=${SCAN_TIMEOUT_S:-600}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/plumbago/synth.v"
-def = "build/plumbago/5_final.def"
-gds = "build/plumbago/5_final.gds"
+def = "build/plumbago/7_fill.def"
+gds = "build/plumbago/7_fill.gds"
 
 # MODES
 [[mode]]
@@ -73,7 +73,11 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan; scan_en low is functional operation"
 
 # DECKS
-# Over 10,000 cells the kit's extra DRC rules are left out, as at a release. They ran and
-# passed on the first routed layout (runs/002_first_routed_decks.rst).
+# Over 10,000 cells the kit's extra DRC rules are left out, as at a release. They run on
+# their own on each released layout (runs/002_first_routed_decks.rst and later records).
+# The density rules stay unset. On the filled layout they fail only on AFil.g, Activ over the
+# whole chip, and TM2.c, TopMetal2 over the whole chip, both left to the chip, which fills
+# Activ and TopMetal2 (runs/020_metal_fill.rst). make fill-density judges the block's own
+# density rules in make signoff.
 [decks]
 extra_rules = false
