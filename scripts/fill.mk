@@ -41,3 +41,9 @@ fill-timing: $(FINAL).odb
 	  grep -E '^(bank|worst|Result)|skew' $$out/bank_slack.txt $$out/layout_metrics.txt | sed 's/^/  /'; \
 	  grep -E '^trunk coupling|^corner' $$out/trunk_coupling.txt | sed 's/^/  /'; \
 	done
+
+# The picture in doc/ shows Metal2 and Metal3 with their fill over 80 by 40 um of the logic
+# core, from the filled GDS.
+.PHONY: fill-picture
+fill-picture: $(FINAL).odb
+	python3 scripts/fill_picture.py --gds $(FINAL).gds --out doc/fill.png --box 1100 300 1180 340
