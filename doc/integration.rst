@@ -25,7 +25,8 @@ checks run on them before the target passes.
    * - View
      - Content
    * - GDS
-     - the block with its SRAMs, merged with the kit's cell and macro layouts, unfilled
+     - the block with its SRAMs, merged with the kit's cell and macro layouts, with its
+       metal fill in the top cell
    * - LEF
      - abstract with the signal pins on Metal2, the TopMetal1 supply straps as pins, and
        obstructions on Metal1 to TopMetal1; nothing on TopMetal2
@@ -317,24 +318,55 @@ Memories
 Metal fill
 ----------
 
-The block is handed over unfilled, and the chip fills over it. The kit's density rules
-fail on the block as it is, and also on a copy filled with the kit's fill script (run 018):
+The block is handed over filled. Metal1 to Metal5 and TopMetal1 of the core carry floating
+fill on the kit's fill datatype, in the block's top cell (block specification, Metal fill).
+There is none between the die edge and the core, so the pins are reached from the die edge
+as before, and none on TopMetal2. The kit's density rules give on the hand-off GDS
+(``make fill-density``, run 021):
 
-- Over the logic core between the SRAM columns, Metal2 to Metal5 are at 6 to 11%. The
-  kit's fill lifts them to 14 to 17% in the worst 800 um windows, against the 25% that
-  M2Fil.h to M5Fil.h ask, because it places mostly 1 um squares where wires break up the
-  space. Metal1 ends at 23.6%.
-- The SRAMs' own metal covers Metal1 to Metal4 at 37 to 47% but leaves Metal5 empty, so
-  windows over them need Metal5 fill.
-- TopMetal1 fill passes (32.1%). TopMetal2 is the chip's.
-- With the fill's spacing reduced to 0.45 um, only one window still failed in a trial,
-  Metal2 at 24.9% in the front end by the south pins (x 800 to 1600 um, y 0 to 800 um).
+- Every 800 um window rule of Metal1 to Metal5 passes, at least 25% and at most 75%. The
+  lowest window is Metal2 at 31.4%, in the front end by the south pins, and the highest
+  Metal5 at 59.5%, over the SRAMs. TopMetal1 is at 47.3%, within 25 to 70%.
+- The Activ and GatPoly windows pass unfilled. The block adds no Activ or GatPoly fill.
 
-The block's own sign-off therefore leaves the density rules out. The chip should fill
-Metal1 to Metal5 and TopMetal1 over the block, more densely than the kit's default and
-leaving the pin strips clear, and judge density on its own window grid. The block's timing was signed off without fill,
-so the chip's extraction after fill should include the block. ``make fill-density``
-repeats the trial on the final GDS.
+The rules over the whole chip count the block as below. The chip must make up what the block
+lacks elsewhere on the die.
+
+.. list-table:: Layer totals over the block (run 021)
+   :header-rows: 1
+
+   * - Layer
+     - Block
+     - Chip-wide minimum
+     - Short over the block
+   * - Activ
+     - 32.9%
+     - 35%
+     - 2.1 points
+   * - GatPoly
+     - 23.7%
+     - 15%
+     - none
+   * - Metal1 to Metal5
+     - 43.6 to 48.8%
+     - 35%
+     - none
+   * - TopMetal1
+     - 47.3%
+     - 25%
+     - none
+   * - TopMetal2
+     - 0%
+     - 25%
+     - all, the chip's layer
+
+The chip's fill stays out of the block's outline on Metal1 to TopMetal1, which the abstract
+obstructs, and fills TopMetal2 over the block. The sign-off extraction does not read fill,
+so the block's timing figures are without it. On the router's extraction, which counts the
+fill as grounded, the fill costs 39 ps of setup slack at the slow corner and 60 ps of the
+worst bank's update loop, adds about 36 ps to the core clock's insertion delay and leaves the
+port skew within 10 ps *(est.)*. Every target still holds with it (block specification,
+Timing with fill). The chip's extraction should include the block's fill.
 
 
 Noise on the trunks
@@ -348,7 +380,8 @@ spacing, so this shows mainly that the rule's spacing was kept. The router's own
 of the same layout counts wider spacing too and reads up to 38% on these nets. A lumped
 estimate from that extraction puts the noise peak on every one of them at 17.0% of VDD or
 less, against a bound of 25% (block specification, Coupling on the trunks; run 019). It
-uses no timing windows, and the chip's noise analysis should include these nets.
+uses no timing windows, and the chip's noise analysis should include these nets. The metal
+fill keeps at least the trunks' spacing from them.
 
 
 Open items
@@ -358,8 +391,10 @@ Open items
   peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
   release over 10,000 cells. Run on their own, they pass on the release GDS (run 017).
-- The block is unfilled and fails the kit's density rules, filled or not; the chip's fill
-  and density run must settle them (section Metal fill).
+- Over the block Activ is at 32.9% against the chip-wide 35%, and TopMetal2 is empty. The
+  chip must make these up elsewhere (section Metal fill).
+- The timing figures with fill are estimates from the router's extraction, since the
+  sign-off extraction does not read fill (section Metal fill).
 - Coupling on the trunks is judged on the sign-off extraction, and the noise on them is
   only estimated (section Noise on the trunks).
 - The block was signed off with the flow platform's cell Liberty, revision 0.1.3. The

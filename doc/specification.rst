@@ -757,6 +757,118 @@ give the same relief for the same stacks, and we chose the cuts:
 Three cuts keep the supply pins and the feed points where they were, save for a shift of
 0.24 um. A stack of three cuts centred between two tracks would block four of them.
 
+Metal fill
+----------
+
+The kit's density rules ask for 25% to 75% of every 800 um window (stepped by 400 um) on
+Metal1 to Metal5, and 25% to 70% of the whole area on TopMetal1. Unfilled, the windows over
+the logic core reach only 6 to 11% on Metal2 to Metal5 (run 018), and the block's abstract
+obstructs every layer, so the chip's fill cannot reach inside. The block is therefore
+handed over filled.
+
+The fill stage, ``flow/fill.tcl``, runs after the ECO stage on the routed database. It fills
+the core of Metal1 to Metal5 and TopMetal1 with rectangles that the router places from a
+list of sizes, largest first, each kept a set distance from the other fill and from every
+other shape of its layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes (um, along the routing direction first)
+     - Fill to fill
+     - Fill to wires
+   * - Metal1 to Metal4
+     - 5 x 5, 5 x 2, 3 x 3, 2 x 2, 5 x 1, 2 x 1, 1 x 1
+     - 0.42 um
+     - 0.6 um
+   * - Metal5
+     - the same
+     - 1.2 um
+     - 0.6 um
+   * - TopMetal1
+     - 10 x 10, 5 x 5
+     - 3.0 um
+     - 3.0 um
+
+The values come from the kit's fill rules and from the free space that the routing leaves:
+
+- Fill on Metal1 to Metal5 is 1 to 5 um wide (MnFil.a1, MnFil.a2), 0.42 um from other fill
+  (MnFil.b) and 0.42 um from drawn metal (MnFil.c). TopMetal1 fill is 5 to 10 um wide, 3 um
+  from other fill and from TopMetal1 (TM1Fil.a, a1, b, c).
+- Over the logic core the free space of Metal1 to Metal4 is cut up by wires and via pads.
+  In the front-end window by the south pins, the worst one, squares of 5 to 1 um at 1.2 um
+  spacing covered 18.1% of Metal2, at 0.42 um 23.8%, and with the 1 um strips 24.2%. The
+  strips lie along the routing direction, because the channels between wires do. Fill to
+  fill is therefore the rule's minimum there.
+- Metal5 carries few wires, and over the SRAM columns it is open between the grid straps.
+  5 um squares at 0.42 um would cover 85% of it, more than the 75% window maximum, so Metal5
+  keeps 1.2 um, which gives at most 65%.
+- The distance to wires sets the capacitance that fill adds against the density that it
+  gives. With the fill of the table, the router's extraction gave these figures on the
+  layout of release 1.0, without the trunk keep-out below:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Fill to wires
+       - Worst Metal2 window
+       - Worst setup slack (router's extraction)
+     * - no fill
+       - 6.5%
+       - +0.760 ns
+     * - 0.42 um
+       - 37.7%
+       - +0.700 ns
+     * - 0.6 um
+       - 32.0%
+       - +0.718 ns
+     * - 0.84 um
+       - 27.6%
+       - +0.731 ns
+
+  We take 0.6 um. It lies between the edge spacing of wires on adjacent Metal2 tracks
+  (0.28 um) and two tracks apart (0.76 um), so a wire beside fill is loaded much as one
+  with a routed neighbour, and the worst window keeps about 7 points over the minimum.
+  0.84 um would leave less than 3 points.
+- The clock, reset and ``scan_en`` trunks are routed with four times the minimum spacing
+  (0.84 um on Metal2 to Metal5, see Clock tree). Fill within that spacing of any net with a
+  non-default rule is deleted after the fill, so the trunks keep the spacing they were
+  routed with. The router's fill does not read blockages, hence the deletion.
+- The fill stays inside the core. Between the die edge and the core (22.68 um at the south
+  and north edges) there is none, so every pin keeps its access from the die edge on its
+  own layer.
+- Metal5 over the SRAMs is filled between the grid straps, which the SRAM's own metal
+  leaves free. Metal1 to Metal4 over the SRAMs are the macro's and stay as they are.
+- The fill floats. Tying each shape to a supply would add a via and a wire to every shape,
+  and grounded fill adds more capacitance to a neighbouring wire than floating fill, whose
+  coupling runs in series with its own capacitance to the layers above and below. The fill
+  is on the kit's fill datatype. LVS passes with it, and the sign-off routing check traces
+  it for shorts (run 020).
+
+``make fill-check`` holds the filled database to these keep-outs, and ``make fill-density``
+runs the kit's density rules on the GDS that sign-off reads. Both are part of ``make
+signoff``. Activ, GatPoly and TopMetal2 are not filled. TopMetal2 is the chip's, and the
+Activ and GatPoly windows pass as they are.
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The sign-off extraction reads the DEF and does not see the fill: it gave the same parasitics
+with and without it. The router's extraction counts the fill as grounded metal, which adds
+14.7% to the ground capacitance of the signal nets (7.5% to their total) and nothing to
+their coupling. Grounded fill loads a wire more than floating fill, so the router's figure
+is the pessimistic one for delay, and it does not show coupling through a floating shape.
+The fill stage reports the worst slacks on the router's extraction with and without fill,
+and ``make fill-timing`` the per-bank slack, the port skew, the clock insertion delay and
+the trunk coupling on both. The fill's cost is the difference, and a figure with fill is
+the sign-off figure plus that difference, marked *(est.)* where it is given.
+
+Beside a trunk, a fill shape sits at least the trunk's spacing away, and couples the trunk to
+the wires beyond it only in series with its own capacitance to them and to the layers above
+and below. It therefore couples less than a signal wire at the trunk's spacing, which the
+trunk rule already allows for.
+
 Timing budgets
 --------------
 
@@ -922,7 +1034,8 @@ Sign-off is ``signoff run signoff/plumbago.toml``, with modes ``func`` and ``shi
 kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``). The
 chip's TopMetal2 feed points are given to its IR-drop check. The configuration leaves the
 kit's extra DRC rules out, as the command does at a release over 10,000 cells. They ran
-and passed on the first routed layout (run 002) and on the signed-off GDS (runs 008 and 012).
+and passed on the first routed layout (run 002), on the signed-off GDS (runs 008, 012 and
+017) and on the filled GDS (run 020).
 
 The project's own scripts cover what the command does not measure:
 
@@ -957,6 +1070,14 @@ The project's own scripts cover what the command does not measure:
    * - ``scripts/trunk_coupling.py``
      - at most 10% of the capacitance of each clock net above the leaf buffers and of each
        reset and ``scan_en`` trunk coupled to signal nets, at every corner
+   * - ``scripts/fill_check.tcl``
+     - the fill of the sign-off layout inside the core, on Metal1 to Metal5 and TopMetal1
+       only, outside the spacing of every net with a non-default rule and clear of the
+       pin access from the die edge
+   * - ``scripts/fill_density.py``
+     - the kit's density rules on the sign-off GDS, every 800 um window rule of Metal1 to
+       Metal5 and TopMetal1's rules passing, the fill in the top cell only, and the layer
+       totals against the chip-wide minimum
 
 CI runs the lock, design and bench checks of the command, the flow through global
 placement with an equivalence proof of its last netlist, the command's early check on the
@@ -975,7 +1096,9 @@ leaves the ports, the outline and the pin positions as they were. The outline wa
 frozen netlist and is set in the floorplan script: a die of 2899.20 by 1311.66 um (2.21:1)
 with the core of 2858.88 by 1266.30 um at (20.16, 22.68) um. Utilization is 53.6% placed,
 with scan flops and before the clock tree, and 54.3% routed (run 016). The outline is
-among the specification's limits since run 013. Release 1.0 is commit d9623c2 (run 016).
+among the specification's limits since run 013. Release 1.0 is commit d9623c2 (run 016),
+signed off unfilled. Release 1.1 adds the metal fill and the defined ``SHOT_COUNT`` write,
+with the same RTL (run 022).
 
 The figures measured so far come from these runs:
 
@@ -1019,6 +1142,22 @@ The figures measured so far come from these runs:
    * - 016
      - release 1.0: SIGNOFF PASS with ``--release`` on commit d9623c2, own checks and
        hand-off checks passed; +0.754 ns setup, +0.062 ns hold, 0.072% IR drop
+   * - 017
+     - the kit's extra DRC rules on the layout of release 1.0
+   * - 018
+     - the kit's fill script on a copy of the release 1.0 GDS, density failing filled and
+       unfilled
+   * - 019
+     - glitch estimate on the trunks, 17.0% of VDD at worst
+   * - 020
+     - the fill stage: settings from trials, every density window rule passing, DRC and
+       LVS on the filled GDS, the command's own density rules failing only on the
+       chip-wide Activ and TopMetal2 rules, the fill's cost in timing, the extra rules
+   * - 021
+     - SIGNOFF PASS and the own checks on a clean checkout of the fill stage's commit
+   * - 022
+     - release 1.1: SIGNOFF PASS with ``--release``, own checks and hand-off checks on the
+       filled layout
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

@@ -69,8 +69,9 @@ The project's own checks passed 7 of 7 on this run, the two new ones included::
      - 763,093 um2, 54.4%
      - 761,618 um2, 54.3%
 
-The per-bank report gives the worst update loop at +1.226 ns (bank 0) and the worst SRAM read
-at +0.759 ns (bank 0). The port-register skew is at most 0.104 ns (slow, ``core_clk``).
+The per-bank report gives the worst update loop at +0.982 ns (bank 5) and the worst SRAM read
+at +0.759 ns (bank 0). The first version of this record gave bank 0's loop, +1.226 ns, as the
+worst. The report's own last line names bank 5. The port-register skew is at most 0.104 ns (slow, ``core_clk``).
 The floorplan check and the scan shift through all nine chains passed.
 
 What was not judged: the kit's extraction rules give lateral coupling on Metal2 to Metal5

@@ -20,7 +20,7 @@ beside it.
   PASS  record       24 of 24 items passed, 0 s
   SIGNOFF PASS plumbago: 31 passed; not applicable: frozen, levels, faults
 
-The project's own checks that ``make signoff`` runs after the command passed 9 of 9: the
+The steps of ``make signoff`` passed 9 of 9, the sign-off run and eight own checks: the
 four-state reset check, the floorplan check, the per-bank report, the layout metrics, the
 scan shift through all nine chains, the grid current density, the trunk coupling, and
 the mutant proofs. ``make handoff`` then built every view and passed its three checks.
@@ -37,7 +37,7 @@ the mutant proofs. ``make handoff`` then built every view and passed its three c
    * - Scan shift setup, slow
      - \+21.02 ns
    * - Worst update loop / SRAM read, per bank
-     - \+1.226 ns / +0.759 ns (bank 0)
+     - \+0.982 ns (bank 5) / +0.759 ns (bank 0)
    * - Port-register skew (sign-off)
      - 0.087 ns
    * - Power at the workload, IR drop
@@ -58,8 +58,11 @@ the mutant proofs. ``make handoff`` then built every view and passed its three c
      - 7.15 ps (limit 10 ps)
 
 The layout, the netlists and every sign-off figure are those of run 014, which ran on the
-same flow. Not run here: the kit's extra DRC rules (run 017), the density rules and metal
-fill (run 018), and a glitch analysis of the trunks.
+same flow. The first version of this record and the README gave bank 0's update loop,
++1.226 ns, as the worst. The per-bank report's last line names bank 5 at +0.982 ns.
+
+Not run here: the kit's extra DRC rules (run 017), the density rules and metal fill (run
+018), and a glitch analysis of the trunks.
 
 CI (``.ci/run``) passed on a fresh clone of the same commit with an empty ``HOME``: 7
 passed, 0 failed, in 8 min 55 s.

@@ -160,7 +160,7 @@ something is in the file named in the first column.
    * - ``016_release_1_0``
      - d9623c2
      - clean checkout, ``make signoff`` with ``--release`` and ``make handoff``, SIGNOFF
-       PASS, own checks 9 of 9, hand-off checks 3 of 3
+       PASS, make signoff steps 9 of 9, hand-off checks 3 of 3
      - \+0.754
      - 0
      - \+0.062
@@ -194,3 +194,21 @@ something is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - ``020_metal_fill``
+     - 98ec329
+     - fill trials, the fill stage, sign-off on the filled layout (design and rebuilt failed), density and extra rules
+     - \+0.754 (+0.715 with fill, est.)
+     - 0
+     - \+0.062
+     - 1 gcell
+     - 0
+     - 761,618
+   * - ``021_signoff_filled``
+     - 98ec329
+     - ``make signoff`` on a clean checkout, filled layout
+     - \+0.754
+     - 0
+     - \+0.062
+     - 1 gcell
+     - 0
+     - 761,618
