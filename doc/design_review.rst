@@ -310,9 +310,9 @@ later ECO only.
      - serious
      - A stop must act through the last-shot term that both ends the acquisition and
        stops the count. A ``SHOT_COUNT`` write (E2) does so by construction.
-     - the shot-count cases of ``+test=stop``: ``SHOT_COUNT`` 40, shots 188 cycles apart in 256-cycle
-       windows, and ``SHOT_COUNT`` written 1 in shot 12. Shot start 13 ends the
-       acquisition uncounted, and ``STATUS.SHOTS`` and the tally bin both give 12
+     - the shot-count cases of ``+test=stop``: ``SHOT_COUNT`` 40, shots 188 cycles apart
+       in 256-cycle windows, and ``SHOT_COUNT`` written 1 in shot 12. Shot start 13 ends
+       the acquisition uncounted, and ``STATUS.SHOTS`` and the tally bin both give 12
    * - E2
      - The released RTL compares the shots started with ``SHOT_COUNT`` in every cycle, and
        its stopped time base keeps the window-passed term true. Writing ``SHOT_COUNT`` 1 in
@@ -326,10 +326,10 @@ later ECO only.
        cycle it ends in, the shots it counts and its order against a shot start, and the
        open item is closed. The note of R15 that only the core reset ends such an
        acquisition no longer holds.
-     - the shot-count cases of ``+test=stop``: writes in mid-shot, lowered and raised, after the shot starts
-       stop with the window open and passed, and with a shot start moved cycle by cycle
-       across the write until both orders occur, each against the model bit for bit,
-       with one ``ACQ_DONE`` and Armed or Idle after
+     - the shot-count cases of ``+test=stop``: writes in mid-shot, lowered and raised,
+       after the shot starts stop with the window open and passed, and with a shot start
+       moved cycle by cycle across the write until both orders occur, each against the
+       model bit for bit, with one ``ACQ_DONE`` and Armed or Idle after
    * - E3
      - A ``core_clk`` register added by the ECO beside the APB slave and stitched into the
        nearest chain joins the ``apb_pclk`` chain. In scan shift the ``core_clk``

@@ -53,7 +53,7 @@ once the tree is built. In the hand-off SDC each delay is that budget with the a
 added, so it counts from the clock edge at the block's clock port. The head of each file
 gives the arrivals it used, per clock and corner.
 
-.. list-table:: Checks of the hand-off set (run 016)
+.. list-table:: Checks of the hand-off set (run 022)
    :header-rows: 1
 
    * - Check
@@ -116,7 +116,7 @@ Supply
   ``VSS`` pins with the ring's). A 5 um ring on Metal5 and TopMetal1 surrounds the core
   inside the margin.
 - Every grid segment and via cut carries at most 64% of the technology LEF's current
-  density limit at the workload's power (run 016). The Metal1 rails reach the straps
+  density limit at the workload's power (run 022). The Metal1 rails reach the straps
   through stacks of three cuts a level.
 - The SRAMs' own supply pins are joined to ``VDD`` and ``VSS`` inside the block. There is
   one supply domain.
@@ -136,7 +136,7 @@ The static drop of the block and that of the chip add, and together they must st
 3% of the supply on each rail (36 mV at the typical 1.20 V). The block takes half of it,
 1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
 sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
-half. The block's measured drop is 0.072% (0.87 mV) at 39.6 mW on the workload (run 016).
+half. The block's measured drop is 0.072% (0.87 mV) at 39.6 mW on the workload (run 022).
 
 
 Power
@@ -149,7 +149,7 @@ two gain channels of samples every cycle, and the peaks arrive one per cycle on 
 with bins spread evenly over the eight banks, which is the sustained rate. Glitches are not
 counted.
 
-.. list-table:: Power at the workload (run 016)
+.. list-table:: Power at the workload (run 022)
    :header-rows: 1
 
    * - Group
@@ -207,7 +207,7 @@ Clocks and resets
 - Every APB transfer crosses into the core domain and back. The slave takes it from its
   setup phase, and it takes 5 or 6 ``apb_pclk`` cycles to ``apb_pready``.
 
-.. list-table:: Clock insertion delay in ns from the clock port (run 016)
+.. list-table:: Clock insertion delay in ns from the clock port (run 022)
    :header-rows: 1
 
    * - Clock
@@ -279,7 +279,7 @@ Scan
   controls the resets. Both are held high in shift and low in functional operation.
 - The clock gates take ``scan_en`` as their test enable, so every scan flop shifts.
 - There is no at-speed capture mode, and no scan compression.
-- The shift of all nine chains was simulated on the final netlist at 40 ns (run 016).
+- The shift of all nine chains was simulated on the final netlist at 40 ns (run 022).
 
 
 Memories
@@ -322,7 +322,7 @@ The block is handed over filled. Metal1 to Metal5 and TopMetal1 of the core carr
 fill on the kit's fill datatype, in the block's top cell (block specification, Metal fill).
 There is none between the die edge and the core, so the pins are reached from the die edge
 as before, and none on TopMetal2. The kit's density rules give on the hand-off GDS
-(``make fill-density``, run 021):
+(``make fill-density``, run 022):
 
 - Every 800 um window rule of Metal1 to Metal5 passes, at least 25% and at most 75%. The
   lowest window is Metal2 at 31.4%, in the front end by the south pins, and the highest
@@ -332,7 +332,7 @@ as before, and none on TopMetal2. The kit's density rules give on the hand-off G
 The rules over the whole chip count the block as below. The chip must make up what the block
 lacks elsewhere on the die.
 
-.. list-table:: Layer totals over the block (run 021)
+.. list-table:: Layer totals over the block (run 022)
    :header-rows: 1
 
    * - Layer
@@ -375,7 +375,7 @@ Noise on the trunks
 The clock nets above the leaf buffers and the roots and trunks of the reset and ``scan_en``
 trees are routed at double width and four times the spacing. On the sign-off run's
 extraction none of them has more than 4.9% of its capacitance coupled to signal nets
-(run 016, limit 10%). The kit's extraction rules count lateral coupling only at the minimum
+(run 022, limit 10%). The kit's extraction rules count lateral coupling only at the minimum
 spacing, so this shows mainly that the rule's spacing was kept. The router's own extraction
 of the same layout counts wider spacing too and reads up to 38% on these nets. A lumped
 estimate from that extraction puts the noise peak on every one of them at 17.0% of VDD or
@@ -390,7 +390,7 @@ Open items
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells. Run on their own, they pass on the release GDS (run 017).
+  release over 10,000 cells. Run on their own, they pass on the filled release GDS (run 020).
 - Over the block Activ is at 32.9% against the chip-wide 35%, and TopMetal2 is empty. The
   chip must make these up elsewhere (section Metal fill).
 - The timing figures with fill are estimates from the router's extraction, since the

@@ -212,3 +212,13 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 761,618
+   * - ``022_release_1_1``
+     - 848b897
+     - release 1.1: clean checkout, ``make signoff`` with ``--release`` and ``make handoff``,
+       SIGNOFF PASS, make signoff steps 11 of 11, hand-off checks 3 of 3, filled layout
+     - \+0.754 (+0.715 with fill, est.)
+     - 0
+     - \+0.062
+     - 1 gcell
+     - 0
+     - 761,618

@@ -14,13 +14,14 @@ of Metal2 and Metal3 over 80 by 40 um of the logic core.
 
 ## Release 1.1
 
-Release 1.1 hands the block over filled: a fill stage after the ECO stage fills Metal1 to
-Metal5 and TopMetal1, and every window rule of the kit's density deck passes on the
-hand-off GDS. A `SHOT_COUNT` write in Acquiring is now defined behaviour and tested. The RTL
-is that of release 1.0. A clean checkout of the fill stage's commit, 98ec329, gave SIGNOFF
-PASS with `make signoff` and passed the project's ten own checks (run 021). The release run,
-`make signoff SIGNOFF_FLAGS=--release` and `make handoff` on a clean checkout of the
-release commit, is run 022.
+Release 1.1 is commit 848b897, tagged v1.1. It hands the block over filled: a fill stage
+after the ECO stage fills Metal1 to Metal5 and TopMetal1, and every window rule of the
+kit's density deck passes on the hand-off GDS. A `SHOT_COUNT` write in Acquiring is now
+defined behaviour and tested. The RTL is that of release 1.0. A clean checkout of the
+release commit gave SIGNOFF PASS with `make signoff SIGNOFF_FLAGS=--release`, passed the
+project's ten own checks, and built the hand-off set with `make handoff`, whose three
+checks passed (run 022). CI passed on a fresh clone of the same commit (7 passed, 0
+failed). Later commits change documents and run records only.
 
 Release 1.0 is commit d9623c2, tagged v1.0 (run 016). It is signed off unfilled.
 
@@ -29,41 +30,41 @@ is fixed: core 2858.88 x 1266.30 um at (20.16, 22.68) um in a die of 2899.20 x 1
 
 ## Targets and results
 
-Every figure below is from run 021 on commit 98ec329 (records in `runs/`), the hand-off set's from run 016. The sign-off
+Every figure below is from run 022 on commit 848b897 (records in `runs/`). The sign-off
 extraction does not see the metal fill, so the timing figures are without it. The rows
 marked *est.* give them with the fill, from the router's extraction (run 020).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.754 ns; +0.715 ns with fill *(est.)* | 021 | 98ec329 |
-| Hold, every corner and mode | slack at least 0 | +0.293 ns slow, +0.062 ns fast; fill adds slack *(est.)* | 021 | 98ec329 |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 021 | 98ec329 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +21.02 ns setup, +0.062 ns hold; 9 chains shift clean | 021 | 98ec329 |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 021 | 98ec329 |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 021 | 98ec329 |
-| Port-register skew | 3% of the period or 500 ps | 0.087 ns; within 10 ps of it with fill *(est.)* | 021 | 98ec329 |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 | 021 | 98ec329 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 021 | 98ec329 |
-| Utilization | about 53% | 53.6% placed, 54.3% routed | 021 | 98ec329 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 021 | 98ec329 |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.072% (0.87 mV) at 39.64 mW | 021 | 98ec329 |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 64.0% (a Via1 cut of `VDD`) | 021 | 98ec329 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 4.9% (sign-off extraction); fill kept 0.84 um away | 021 | 98ec329 |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +0.982 ns worst (bank 5); +0.922 ns with fill *(est.)* | 021 | 98ec329 |
-| SRAM read slack per bank | positive | +0.759 ns worst (bank 0); +0.738 ns with fill *(est.)* | 021 | 98ec329 |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 31.4%, highest Metal5 59.5%; TopMetal1 47.3% | 021 | 98ec329 |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 021 | 98ec329 |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 021 | 98ec329 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 021 | 98ec329 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 021 | 98ec329 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck; extra rules in run 020) | 021 | 98ec329 |
-| Hand-off set | views stand alone and match sign-off | replay within 0.04 ps, models within 7.15 ps, LEF exact (unfilled) | 016 | d9623c2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, 3 not applicable | 021 | 98ec329 |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.754 ns; +0.715 ns with fill *(est.)* | 022 | 848b897 |
+| Hold, every corner and mode | slack at least 0 | +0.293 ns slow, +0.062 ns fast; +0.362 and +0.078 ns with fill *(est.)* | 022 | 848b897 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 022 | 848b897 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +21.02 ns setup, +0.062 ns hold; 9 chains shift clean | 022 | 848b897 |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 022 | 848b897 |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 022 | 848b897 |
+| Port-register skew | 3% of the period or 500 ps | 0.087 ns; 0.078 ns with fill *(est.)* | 022 | 848b897 |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 | 022 | 848b897 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 022 | 848b897 |
+| Utilization | about 53% | 53.6% placed, 54.3% routed | 022 | 848b897 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 022 | 848b897 |
+| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.072% (0.87 mV) at 39.64 mW | 022 | 848b897 |
+| Grid current density | every segment and cut at most 80% of the LEF's limit | 64.0% (a Via1 cut of `VDD`) | 022 | 848b897 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 4.9% (sign-off extraction); fill kept 0.84 um away | 022 | 848b897 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +0.982 ns worst (bank 5); +0.922 ns with fill *(est.)* | 022 | 848b897 |
+| SRAM read slack per bank | positive | +0.759 ns worst (bank 0); +0.738 ns with fill *(est.)* | 022 | 848b897 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 31.4%, highest Metal5 59.5%; TopMetal1 47.3% | 022 | 848b897 |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 022 | 848b897 |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 022 | 848b897 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 022 | 848b897 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 022 | 848b897 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck; extra rules in run 020) | 022 | 848b897 |
+| Hand-off set | views stand alone and match sign-off | replay within 0.04 ps, models within 7.15 ps, LEF exact | 022 | 848b897 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, 3 not applicable | 022 | 848b897 |
 
 ## Closed in release 1.1
 
 - The block is handed over filled, and every window rule of the kit's density deck passes
-  on the hand-off GDS from Metal1 to Metal5, with TopMetal1's rules (runs 020 and 021).
+  on the hand-off GDS from Metal1 to Metal5, with TopMetal1's rules (runs 020 to 022).
 - The sign-off command's own density rules fail on the filled layout only on AFil.g and
   TM2.c, which count Activ and TopMetal2 over the whole chip. `decks.density` therefore
   stays unset, with that reason in the configuration, and `make fill-density` judges the
@@ -93,7 +94,7 @@ marked *est.* give them with the fill, from the router's extraction (run 020).
 - The rtl check rests on 20,000 random cycles for 180 of 20,627 compare points (the
   baselines' registers); the rest is proved.
 - The block was signed off with the flow platform's cell Liberty, revision 0.1.3. With the
-  kit's release, 0.1.4, setup falls to +0.453 ns and hold to +0.049 ns (run 016, hand-off
+  kit's release, 0.1.4, setup falls to +0.453 ns and hold to +0.049 ns (run 022, hand-off
   timing replay).
 - The SRAM's fast-corner Liberty is characterized at -55 C, not -40 C.
 
