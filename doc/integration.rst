@@ -394,7 +394,8 @@ Open items
 - Over the block Activ is at 32.9% against the chip-wide 35%, and TopMetal2 is empty. The
   chip must make these up elsewhere (section Metal fill).
 - The timing figures with fill are estimates from the router's extraction, since the
-  sign-off extraction does not read fill (section Metal fill).
+  sign-off extraction does not read fill (section Metal fill). Neither extraction shows
+  coupling through the floating fill, which keeps the trunks' spacing from them.
 - Coupling on the trunks is judged on the sign-off extraction, and the noise on them is
   only estimated (section Noise on the trunks).
 - The block was signed off with the flow platform's cell Liberty, revision 0.1.3. The

@@ -131,7 +131,8 @@ the router's extraction (run 020), bank by bank for the update loop and the SRAM
      - \+1.516 ns
 
 CI (``.ci/run``) passed on a fresh clone of the same commit with an empty ``HOME``: 7
-passed, 0 failed, in 6 min 32 s.
+passed, 0 failed, in 6 min 32 s. It passed again on commit 9923b1e, which adds this record
+and the README's figures, in 4 min 21 s.
 
 Not run here: the kit's extra DRC rules, which passed on the same GDS in run 020, and a
 noise analysis with the fill.

@@ -20,8 +20,8 @@ kit's density deck passes on the hand-off GDS. A `SHOT_COUNT` write in Acquiring
 defined behaviour and tested. The RTL is that of release 1.0. A clean checkout of the
 release commit gave SIGNOFF PASS with `make signoff SIGNOFF_FLAGS=--release`, passed the
 project's ten own checks, and built the hand-off set with `make handoff`, whose three
-checks passed (run 022). CI passed on a fresh clone of the same commit (7 passed, 0
-failed). Later commits change documents and run records only.
+checks passed (run 022). CI passed on fresh clones of the same commit and of 9923b1e (7
+passed, 0 failed each). Later commits change documents and run records only.
 
 Release 1.0 is commit d9623c2, tagged v1.0 (run 016). It is signed off unfilled.
 
@@ -83,6 +83,10 @@ marked *est.* give them with the fill, from the router's extraction (run 020).
   chip must make these up (integration notes, Metal fill).
 - The timing figures with fill are estimates from the router's extraction, which counts the
   fill as grounded. The sign-off extraction does not read fill.
+- Neither extraction shows coupling through the floating fill. The fill keeps the trunks'
+  spacing from them, and the glitch estimate below was made without fill.
+- The shot-count cases write `SHOT_COUNT` within a few hundred cycles after the last window
+  has passed. A write long after, once the time base has stopped, is not simulated.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
   release over 10,000 cells; they run on their own (run 020).
 - Trunk coupling is judged on the sign-off extraction, whose rules count lateral coupling
