@@ -9,8 +9,7 @@ set dbu [$tech getDbUnitsPerMicron]
 
 # FILL SETTINGS
 # Sizes in um, tried in this order, largest first. The strips lie along the layer's routing
-# direction, so that they fit the channels between wires. The values are derived in the
-# specification, section "Metal fill".
+# direction, so that they fit the channels between wires.
 set fill_shapes {{5 5} {5 2} {3 3} {2 2} {5 1} {2 1} {1 1}}
 set top_fill_shapes {{10 10} {5 5}}
 set fill_settings {

@@ -21,7 +21,8 @@ defined behaviour and tested. The RTL is that of release 1.0. A clean checkout o
 release commit gave SIGNOFF PASS with `make signoff SIGNOFF_FLAGS=--release`, passed the
 project's ten own checks, and built the hand-off set with `make handoff`, whose three
 checks passed (run 022). CI passed on fresh clones of the same commit and of 9923b1e (7
-passed, 0 failed each). Later commits change documents and run records only.
+passed, 0 failed each). Later commits change documents and run records, and a comment in
+the fill stage.
 
 Release 1.0 is commit d9623c2, tagged v1.0 (run 016). It is signed off unfilled.
 
