@@ -1,4 +1,4 @@
-array set arg {top plumbago parameters {} threads 1}
+array set arg {top plumbago parameters {} defines {} threads 1}
 array set arg $argv
 set_thread_count $arg(threads)
 
@@ -17,6 +17,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dly
 set parameters {}
 foreach assignment $arg(parameters) {
   lappend parameters -parameter $assignment
+}
+foreach define $arg(defines) {
+  lappend parameters -define $define
 }
 read_rtl -top $arg(top) {*}$parameters {*}$arg(files)
 

@@ -26,7 +26,7 @@ SYNTH_OPTS := threads $(SYNTH_THREADS) \
               tech_lef $(TECH_LEF) cell_lef "$(STDCELL_LEF) $(SRAM_LEF)" \
               sdc_dir /opt/signoff
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_OPTS) top $(DESIGN) files "$(RTL)" \
-            parameters "$(SYNTH_PARAMETERS)" sdc $(FLOW_SDC) \
+            parameters "$(SYNTH_PARAMETERS)" $(if $(DESIGN_DEFINES),defines "$(DESIGN_DEFINES)") sdc $(FLOW_SDC) \
             netlist $(BUILD)/synth.v stages $(BUILD)/synth_stages reports $(BUILD)/reports
 
 # PLACE AND ROUTE
@@ -52,7 +52,7 @@ EQUIV_DIR = $(BUILD)/equiv
 define EQUIV_RUN
 @rm -rf $(EQUIV_DIR)
 @mkdir -p $(EQUIV_DIR)/in
-@$(EQUIV_REFERENCE) --top $(DESIGN) -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+@$(EQUIV_REFERENCE) --top $(DESIGN) $(addprefix -D,$(DESIGN_DEFINES)) -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
   || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
 @$(EQUIV_PREPARE) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 @cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
