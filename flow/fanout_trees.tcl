@@ -72,14 +72,44 @@ proc core_reset_root {} {
   return [[[lindex $muxes 0] findITerm X] getNet]
 }
 
-# Source of scan_en: the output of the port's own buffer.
+# Source of scan_en: the output of the port's own buffer, which place.tcl holds. Timing-driven
+# placement can still put a pair of inverters between the port and that buffer. They are taken
+# off, since the tree below is built from the buffer's output and must not start inverted.
 proc scan_enable_root {} {
   set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-  set loads [net_loads $port_net]
-  if {[llength $loads] != 1 || ![is_tree_repeater [[lindex $loads 0] getInst]]} {
-    error "trees: scan_en has [llength $loads] loads, its port buffer alone expected"
+  set net $port_net
+  set chain {}
+  set inverted 0
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1 || ![is_tree_repeater [[lindex $loads 0] getInst]]} {
+      error "trees: scan_en reaches [llength $loads] loads ahead of its port buffer, one repeater expected"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst isDoNotTouch]} {
+      break
+    }
+    lappend chain $inst
+    set inverted [expr {$inverted ^ [string match sg13g2_inv* [[$inst getMaster] getName]]}]
+    set net [[repeater_output $inst] getNet]
   }
-  return [[repeater_output [[lindex $loads 0] getInst]] getNet]
+  if {$inverted} {
+    error "trees: scan_en reaches its port buffer inverted"
+  }
+  if {[llength $chain] > 0} {
+    set buffer_input [lindex [net_loads $net] 0]
+    $inst setDoNotTouch 0
+    $buffer_input disconnect
+    foreach repeater $chain {
+      set output_net [[repeater_output $repeater] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $output_net
+    }
+    $buffer_input connect $port_net
+    $inst setDoNotTouch 1
+    puts "trees: [llength $chain] repeaters between scan_en and its port buffer removed"
+  }
+  return [[repeater_output $inst] getNet]
 }
 
 # Every pin that a net reaches through buffers, inverters and delay cells, as {pin depth
