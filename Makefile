@@ -1,13 +1,25 @@
-DESIGN := plumbago
-BUILD := build/$(DESIGN)
-CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# VARIANTS
+# The released two-lane block is the default, and VARIANT=plumbago_four_lane builds the
+# derivative. Each variant's settings are in flow/variants, and each builds in its own folder.
+# The top module is plumbago in both.
+VARIANT ?= plumbago
+VARIANTS := plumbago plumbago_four_lane
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT is one of $(VARIANTS), not '$(VARIANT)')
+endif
+DESIGN_DEFINES :=
+include flow/variants/$(VARIANT).mk
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN := plumbago
+BUILD := build/$(VARIANT)
+CONFIG := signoff/$(VARIANT).toml
+SIGNOFF_OUT := build/signoff/$(VARIANT)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/$(DESIGN)_func.sdc
 
-.PHONY: all synth equiv bench signoff early ci handoff clean FORCE
+.PHONY: all synth equiv bench signoff early ci handoff clean design-json FORCE
 all: synth
 
 include tools/tools.mk
@@ -27,6 +39,17 @@ synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.inputs: FORCE
 	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_RUN) $(SYNTH_VERSION))
+
+# DESIGN JSON OF A VARIANT
+# The derivative's design JSON is design.json with its defines. The sign-off configuration
+# compares the committed one with this, and make design-json renews the committed one.
+$(BUILD)/design.json: design.json scripts/variant_design.py flow/variants/$(VARIANT).mk
+	@mkdir -p $(@D)
+	python3 scripts/variant_design.py --base design.json $(addprefix --define ,$(DESIGN_DEFINES)) --out $@
+
+design-json: $(BUILD)/design.json
+	@if [ "$(DESIGN_JSON)" = design.json ]; then echo "design-json: $(VARIANT) reads design.json itself"; exit 1; fi
+	cp $< $(DESIGN_JSON)
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@echo "synthesis: $@"
@@ -52,7 +75,7 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
 # IR-DROP FEED POINTS
 # The sign-off configuration includes the committed list, and its rebuilt check compares it with
 # the one from this floorplan; make power-sources renews the committed one.
-POWER_SOURCES := signoff/$(DESIGN)_sources.toml
+POWER_SOURCES := signoff/$(VARIANT)_sources.toml
 .PHONY: power-sources
 power-sources: $(BUILD)/power_sources.toml
 	cp $< $(POWER_SOURCES)
@@ -65,7 +88,7 @@ $(BUILD)/power_sources.toml: $(BUILD)/1_floorplan.odb scripts/power_sources.tcl
 # BENCH
 # Every run of the testbench on the RTL, in Verilator as sign-off runs it and in the simulator.
 bench:
-	scripts/bench.sh
+	BENCH_DESIGN=$(DESIGN_JSON) BENCH_OUT=$(abspath $(BUILD))/tb scripts/bench.sh
 
 # SIGN-OFF
 # Every stage from the RTL to the filled GDS, the sign-off run, then the checks that the sign-off
@@ -77,11 +100,11 @@ signoff: fill
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
 
 .PHONY: $(SIGNOFF_STEPS)
-signoff-run: $(BUILD)/power_sources.toml
+signoff-run: $(BUILD)/power_sources.toml $(if $(DESIGN_DEFINES),$(BUILD)/design.json)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-xcheck:
-	scripts/xcheck_reset.sh
+	XCHECK_DESIGN=$(DESIGN_JSON) XCHECK_OUT=$(abspath $(BUILD))/xcheck scripts/xcheck_reset.sh
 
 signoff-floorplan: check-floorplan
 
@@ -98,19 +121,28 @@ include scripts/own_checks.mk
 include scripts/fill.mk
 
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/$(VARIANT)_early
 
 # CI
-# Lock, design, bench, coverage and mutant checks, the flow through global placement with its own
-# checks, the placed netlist proved equal to the RTL, the early sign-off on the placed layout,
-# the floorplan check, and the scan shift simulation on the placed netlist.
+# For each variant: lock, design, bench, coverage and mutant checks, the flow through global
+# placement with its own checks, the placed netlist proved equal to the RTL, the early sign-off
+# on the placed layout, the floorplan check, and the scan shift simulation on the placed netlist.
 CI_STEPS := ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-scan
+.PHONY: ci-variant
 ci:
+	@failed=; \
+	for variant in $(VARIANTS); do \
+	  echo "=== variant $$variant"; \
+	  $(MAKE) --no-print-directory ci-variant VARIANT=$$variant || failed="$$failed $$variant"; \
+	done; \
+	[ -z "$$failed" ] || { echo "ci: failed for$$failed"; exit 1; }
+
+ci-variant:
 	@$(MAKE) --no-print-directory steps STEPS="$(CI_STEPS)"
 
 .PHONY: $(CI_STEPS)
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(VARIANT)_ci
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
@@ -142,6 +174,6 @@ include scripts/handoff.mk
 include tests/mutants/mutants.mk
 
 clean:
-	rm -rf $(BUILD) build/signoff $(HANDOFF) $(HANDOFF_WORK)
+	rm -rf $(BUILD) $(SIGNOFF_OUT) build/signoff/$(VARIANT)_* $(HANDOFF) $(HANDOFF_WORK)
 
 FORCE:

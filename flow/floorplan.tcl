@@ -42,7 +42,7 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 # utilization with scan flops in and an allowance for the buffers of placement repair.
 set target_utilization 0.53
 set placement_growth 1.03
-set channel_height 180.0
+set channel_height $::env(FLOORPLAN_CHANNEL_HEIGHT)
 set back_gap 20.0
 set ring_space 20.0
 
@@ -68,10 +68,14 @@ set macro_area [expr {8 * $sram_width * $sram_height}]
 set placed_area [expr {$cell_area * $placement_growth + $macro_area}]
 set area_core_width [snap_up [expr {$placed_area / $target_utilization / $core_height}] $site_width]
 
-# The outline was fixed at the RTL freeze from the width that the frozen netlist gave. The
-# width from the area is still reported, so that a later netlist that drifts from it shows.
-set frozen_core_width 2858.88
-set core_width $frozen_core_width
+# A variant's outline is fixed from the width that its frozen netlist gave. The width from the
+# area is still reported, so that a later netlist that drifts from it shows. Without a fixed
+# width the core takes the width from the area.
+if {$::env(FLOORPLAN_CORE_WIDTH) != ""} {
+  set core_width $::env(FLOORPLAN_CORE_WIDTH)
+} else {
+  set core_width $area_core_width
+}
 
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, aspect %.2f, width from the area %.2f um" \
   $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $area_core_width]

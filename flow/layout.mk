@@ -3,7 +3,8 @@
 # log under $(BUILD). A stage is redone when its scripts, its input or the command change.
 LAYOUT_THREADS := 8
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(FLOW_SDC) \
-             LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_PARASITICS)
+             LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_PARASITICS) \
+             FLOORPLAN_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) FLOORPLAN_CORE_WIDTH=$(FLOORPLAN_CORE_WIDTH)
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
 PLACED_DEF := $(BUILD)/2_place.def
 PLACED_NETLIST := $(BUILD)/2_place.v
@@ -29,7 +30,7 @@ finish: $(BUILD)/5_final.odb
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 $(BUILD)/1_floorplan.inputs: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS))
+	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS) $(FLOORPLAN_CHANNEL_HEIGHT) $(FLOORPLAN_CORE_WIDTH))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
 	$(call layout_run,1_floorplan,floorplan)
@@ -128,7 +129,7 @@ check-floorplan: $(PLACED_DEF)
 # with the extraction that the stage wrote beside it, or with the sign-off run's when
 # REPORT_PARASITICS names its parasitics folder, which must then be that of REPORT_DEF. The
 # metrics also read the placed DEF for the utilization before the clock tree.
-# make bank-slack REPORT_DEF=build/plumbago/6_eco.def reads the ECO's layout.
+# make bank-slack REPORT_DEF=$(BUILD)/6_eco.def reads the ECO's layout.
 REPORT_DEF ?= $(FINAL_DEF)
 REPORT_PARASITICS ?=
 REPORT_SPEF = $(if $(REPORT_PARASITICS),$(REPORT_PARASITICS)/slow_1p08V_125C.spef,$(basename $(REPORT_DEF)).spef)

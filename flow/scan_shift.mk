@@ -6,4 +6,4 @@ SIGNOFF_STEPS += scan-shift
 
 .PHONY: scan-shift
 scan-shift: $(SCAN_NETLIST)
-	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_OUT=build/scan scripts/scan_shift.sh
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_OUT=$(BUILD)/scan scripts/scan_shift.sh

@@ -4,6 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 engine=${1:-both}
 shift || true
+design=${BENCH_DESIGN:-design.json}
 out=${BENCH_OUT:-$root/build/tb}
 threads=${BENCH_THREADS:-4}
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -21,28 +22,36 @@ esac
 cd "$root" || fail "no project root"
 mkdir -p "$out" || fail "cannot make $out"
 
+[ -f "$design" ] || fail "no design JSON $design"
+
 # RUNS AND CLOCK
-# The runs are the bench entry of design.json, with the first clock's period added last.
+# The runs are the bench entry of the design JSON (BENCH_DESIGN, design.json by default), with
+# the first clock's period added last.
 if [ $# -gt 0 ]; then
   runs=()
   for test in "$@"; do
     runs+=("+test=$test")
   done
 else
-  mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]') \
-    || fail "cannot read the runs from design.json"
+  mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("'"$design"'"))["bench"]["plusargs"]]') \
+    || fail "cannot read the runs from $design"
 fi
 [ ${#runs[@]} -gt 0 ] || fail "no runs"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "cannot read the clock period from design.json"
+period=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["clocks"][0]["period_ns"])') \
+  || fail "cannot read the clock period from $design"
 
-# FILE LIST
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the RTL files from design.json"
+# FILE LIST AND DEFINES
+rtl=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))') \
+  || fail "cannot read the RTL files from $design"
+defines=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'")).get("defines") or []))') \
+  || fail "cannot read the defines from $design"
 for model in RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
   [ -f "$sram_models/$model" ] || fail "missing SRAM model $sram_models/$model"
 done
 {
+  for define in $defines; do
+    echo "+define+$define"
+  done
   echo "$sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   echo "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   for file in $rtl; do

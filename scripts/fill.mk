@@ -2,7 +2,7 @@
 # The fill of the sign-off layout held to the fill stage's keep-outs, then the kit's density
 # rules on its GDS. Both join the sign-off steps. FILL_UNFILLED_GDS names the same layout
 # without fill, for a second column in the table.
-FILL_OUT := build/reports/fill
+FILL_OUT := $(BUILD)/reports/fill
 FILL_THREADS := 8
 FILL_UNFILLED_GDS ?=
 SIGNOFF_STEPS += fill-check fill-density
@@ -25,7 +25,7 @@ fill-density: $(FINAL).odb
 # per-bank slack, the layout metrics and the trunk coupling are taken on the router's extraction
 # of the same layout without fill (the ECO stage's) and with it (the fill stage's). The
 # difference is the estimate of what the fill costs.
-FILL_TIMING := build/reports/fill_timing
+FILL_TIMING := $(BUILD)/reports/fill_timing
 .PHONY: fill-timing
 fill-timing: $(FINAL).odb
 	@for state in without with; do \

@@ -3,8 +3,8 @@
 # are the ones the block was signed off with. HANDOFF_LAYOUT must be the layout that the sign-off
 # configuration names under [files]. It is not rebuilt here, and the build stops when its DEF or
 # GDS differs from the one the run read.
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF := build/handoff/$(VARIANT)
+HANDOFF_WORK := build/handoff_work/$(VARIANT)
 HANDOFF_LAYOUT := $(FINAL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

@@ -1,7 +1,7 @@
 # GRID CURRENT DENSITY AND TRUNK COUPLING
 # Both read the sign-off run in $(SIGNOFF_OUT): the grid currents of its IR-drop check, its layout
 # and its extracted parasitics. Each report goes to $(OWN_REPORTS).
-OWN_REPORTS ?= build/reports
+OWN_REPORTS ?= $(BUILD)/reports
 SIGNOFF_STEPS += current-density trunk-coupling
 
 .PHONY: current-density trunk-coupling

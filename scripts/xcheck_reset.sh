@@ -3,6 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 seed=${XCHECK_SEED:-1}
+design=${XCHECK_DESIGN:-design.json}
 out=${XCHECK_OUT:-$root/build/xcheck}
 limit_s=${XCHECK_TIMEOUT_S:-1200}
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,14 +20,20 @@ mkdir -p "$out" || fail "cannot make $out"
 sim=$(make -s -f tools/sim.mk sim-command) || fail "no simulator command from tools/sim.mk"
 [ -n "$sim" ] || fail "empty simulator command"
 
-# file list
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the RTL files from design.json"
+# file list and defines
+[ -f "$design" ] || fail "no design JSON $design"
+rtl=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))') \
+  || fail "cannot read the RTL files from $design"
+defines=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'")).get("defines") or []))') \
+  || fail "cannot read the defines from $design"
 for model in RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
   [ -f "$sram_models/$model" ] || fail "missing SRAM model $sram_models/$model"
 done
 {
   echo "+define+FUNCTIONAL"
+  for define in $defines; do
+    echo "+define+$define"
+  done
   echo "--timescale 1ns/1ps"
   echo "$sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   echo "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"

@@ -4,7 +4,7 @@
 # tests/mutants/mutate.tcl. The controls must differ, so that a miter that sees too little
 # fails: slot_write itself is seen at the queue's own pins (an address while nothing issues),
 # room changes both units, and increment reaches the memory only through the gated bank.
-MUTANT_OUT := build/mutants
+MUTANT_OUT := $(BUILD)/mutants
 MUTANT_PROOFS := offered_as:queue:4:equal \
                  slot_write:queue_bank:7:equal \
                  slot_write:queue:7:differs \
