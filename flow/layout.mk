@@ -151,3 +151,13 @@ layout-metrics: $(PLACED_DEF) $(REPORT_DEF)
 	  $(OPENROAD) scripts/layout_metrics.tcl > $(REPORTS)/layout_metrics.log 2>&1; status=$$?; \
 	  cat $(REPORTS)/layout_metrics.txt 2>/dev/null || grep '^layout_metrics:' $(REPORTS)/layout_metrics.log; \
 	  exit $$status
+
+# UNITS AT PLACEMENT
+# Where each unit's cells stand and its worst setup slack, on the placed layout.
+.PHONY: unit-report
+unit-report: $(PLACED_DEF)
+	@mkdir -p $(REPORTS)
+	@python3 scripts/unit_placement.py $(PLACED_DEF) > $(REPORTS)/unit_placement.txt && cat $(REPORTS)/unit_placement.txt
+	@$(LAYOUT_ENV) UNIT_REPORT=$(REPORTS)/unit_slack.txt $(PNR) scripts/unit_slack.tcl > $(REPORTS)/unit_slack.log 2>&1 \
+	  || { tail -n 5 $(REPORTS)/unit_slack.log; exit 1; }
+	@cat $(REPORTS)/unit_slack.txt
