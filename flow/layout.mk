@@ -4,7 +4,8 @@
 LAYOUT_THREADS := 8
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(FLOW_SDC) \
              LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_PARASITICS) \
-             FLOORPLAN_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) FLOORPLAN_CORE_WIDTH=$(FLOORPLAN_CORE_WIDTH)
+             FLOORPLAN_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) FLOORPLAN_CORE_WIDTH=$(FLOORPLAN_CORE_WIDTH) \
+             PDN_RAIL_CUTS=$(PDN_RAIL_CUTS)
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
 PLACED_DEF := $(BUILD)/2_place.def
 PLACED_NETLIST := $(BUILD)/2_place.v
@@ -30,7 +31,7 @@ finish: $(BUILD)/5_final.odb
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 $(BUILD)/1_floorplan.inputs: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS) $(FLOORPLAN_CHANNEL_HEIGHT) $(FLOORPLAN_CORE_WIDTH))
+	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS) $(FLOORPLAN_CHANNEL_HEIGHT) $(FLOORPLAN_CORE_WIDTH) $(PDN_RAIL_CUTS))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
 	$(call layout_run,1_floorplan,floorplan)

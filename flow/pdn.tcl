@@ -12,17 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 2.0
 
-# Metal1 rails reach TopMetal1 through via stacks at every strap. Three cuts a via keep each cut
-# at about 70% of the LEF's current limit, and the straps sit 0.24 um off the quarter pitch so
-# that each stack is centred on a Metal2 and Metal4 track and blocks three of them. Over the
-# cells Metal5 carries no straps: it runs parallel to the rails, and straps there cut off the
-# rails' stacks next to them, so it is left to signals.
+# Metal1 rails reach TopMetal1 through via stacks at every strap. The variant sets the cuts a
+# via, three for the released block, which keep each cut at about 70% of the LEF's current
+# limit, and four for the derivative's busier banks. The straps sit 0.24 um off the quarter
+# pitch so that a stack of three is centred on a Metal2 and Metal4 track and blocks three of
+# them. Over the cells Metal5 carries no straps: it runs parallel to the rails, and straps
+# there cut off the rails' stacks next to them, so it is left to signals.
 set tm1_width 2.2
 set tm1_pitch 72.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -offset [expr {$tm1_pitch / 4 + 0.24}] -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 3
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_RAIL_CUTS)
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
