@@ -15,7 +15,7 @@ plumbago,hold_slack_ns,0.06236
 plumbago,max_delays_ns,48.333
 plumbago,outline_aspect,2.21033
 plumbago,period_ns,8.333
-plumbago,power_mw,39.6423
+plumbago,power_mw,41.5667
 plumbago,setup_slack_ns,0.754393
 plumbago,synth_cells,38880
 plumbago,timed_endpoints,27781
