@@ -3,9 +3,12 @@ lassign $argv change source target
 
 # CHANGES
 # Each is the exact text of the RTL and what takes its place. At two lanes, offered_as is
-# sign-off mutant 30 (queue 4) and slot_write is mutant 104 (queue 7). The controls change
-# what is seen: room lets a full queue take a second update, and increment issues zero, which
-# shows only through the bank's gated pipeline at the memory's write data.
+# sign-off mutant 30 (queue 4) and slot_write is mutant 104 (queue 7). At four lanes,
+# slot_running is mutant 111 (queue 6), where the running slot_write is zero inside the tail
+# test. It is zero there anyway, because the tail is one-hot and so only one k matches a slot.
+# The controls change what is seen: room lets a full queue take a second update, increment
+# issues zero, which shows only through the bank's gated pipeline at the memory's write data,
+# and at four lanes slot_write writes a slot that nothing took.
 set changes {
   offered_as {
     "      position_taken\[k\] = room\[k\] && offered_total\[k\];\n    end\n"
@@ -14,6 +17,10 @@ set changes {
   slot_write {
     "          slot_write\[s\] = slot_write\[s\] || position_taken\[k\];"
     "          slot_write\[s\] = (s == 1 && k == 1) ? 1'b1 : (slot_write\[s\] || position_taken\[k\]);"
+  }
+  slot_running {
+    "          slot_write\[s\] = slot_write\[s\] || position_taken\[k\];"
+    "          slot_write\[s\] = 1'b0 || position_taken\[k\];"
   }
   room {
     "      room\[k\] = !filled\[7 - k\];"

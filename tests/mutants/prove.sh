@@ -5,7 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/mutants
 out=$1
-shift
+lanes=$2
+shift 2
 limit=${MUTANT_LIMIT_S:-600}
 queue_rtl=$root/rtl/plumbago_bank_queue.sv
 
@@ -18,11 +19,12 @@ cd "$root" || fail "no project root"
 for tool in yosys yosys-abc tclsh timeout; do
   command -v "$tool" > /dev/null || fail "missing $tool"
 done
+[[ $lanes =~ ^[1-9][0-9]*$ ]] || fail "lane count '$lanes' is not a number"
 [ $# -gt 0 ] || fail "no proofs listed"
 
 # ONE COPY
-# The unit flattened into one module named NAME. The bank's clock gate becomes a clock enable,
-# and the memory's pins become ports.
+# The unit at the lane count given, flattened into one module named NAME. The bank's clock gate
+# becomes a clock enable, and the memory's pins become ports.
 copy() {
   local unit=$1 bank=$2 queue=$3 name=$4 dir=$5
   local files top
@@ -42,7 +44,7 @@ copy() {
   esac
   # shellcheck disable=SC2086
   yosys -q -l "$dir/$name.log" -p "
-    read_slang --top $top -G BANK=$bank --ignore-assertions $files
+    read_slang --top $top -G PEAK_LANES=$lanes -G BANK=$bank --ignore-assertions $files
     hierarchy -top $top
     proc
     flatten
@@ -61,7 +63,7 @@ prove() {
   yosys -q -l "$dir/miter.log" -p "
     read_verilog $dir/original.v
     read_verilog $dir/mutated.v
-    read_slang --top ${unit}_miter $here/${unit}_miter.sv
+    read_slang --top ${unit}_miter -G PEAK_LANES=$lanes $here/${unit}_miter.sv
     hierarchy -top ${unit}_miter
     proc
     flatten
@@ -80,6 +82,7 @@ prove() {
   return 0
 }
 
+echo "mutant proofs at $lanes peak lanes"
 status=0
 for entry in "$@"; do
   IFS=: read -r change unit bank expect <<< "$entry"

@@ -1,31 +1,34 @@
 // Original and mutated queue with its bank on the same inputs and the same memory read data.
 // The outputs count in every cycle, and so do the memory's enables.
-module queue_bank_miter (
-  input  logic        core_clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [1:0]  merged_valid,
-  input  logic [23:0] merged_bin,
-  input  logic [35:0] merged_intensity,
-  input  logic        op_valid,
-  input  logic        op_clear,
-  input  logic [8:0]  op_address,
-  input  logic        cfg_test_pattern,
-  input  logic [31:0] cfg_clear_value,
-  input  logic [31:0] sram_read_data,
-  output logic        differ
+module queue_bank_miter #(
+  parameter int PEAK_LANES = 2,
+  localparam int SUM_BITS = 17 + $clog2(PEAK_LANES)
+) (
+  input  logic                                core_clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic [PEAK_LANES-1:0]               merged_valid,
+  input  logic [PEAK_LANES-1:0][11:0]         merged_bin,
+  input  logic [PEAK_LANES-1:0][SUM_BITS-1:0] merged_intensity,
+  input  logic                                op_valid,
+  input  logic                                op_clear,
+  input  logic [8:0]                          op_address,
+  input  logic                                cfg_test_pattern,
+  input  logic [31:0]                         cfg_clear_value,
+  input  logic [31:0]                         sram_read_data,
+  output logic                                differ
 );
 
   typedef struct packed {
-    logic [1:0]  accepted;
-    logic        queue_busy;
-    logic [31:0] read_data;
-    logic        bank_busy;
-    logic        read_enable;
-    logic [8:0]  read_address;
-    logic        write_enable;
-    logic [8:0]  write_address;
-    logic [31:0] write_data;
+    logic [PEAK_LANES-1:0] accepted;
+    logic                  queue_busy;
+    logic [31:0]           read_data;
+    logic                  bank_busy;
+    logic                  read_enable;
+    logic [8:0]            read_address;
+    logic                  write_enable;
+    logic [8:0]            write_address;
+    logic [31:0]           write_data;
   } seen_t;
 
   seen_t original_seen;

@@ -1,19 +1,22 @@
 // Original and mutated bank queue on the same inputs. Every output counts in every cycle.
-module queue_miter (
-  input  logic        core_clk,
-  input  logic        rst_n,
-  input  logic [1:0]  merged_valid,
-  input  logic [23:0] merged_bin,
-  input  logic [35:0] merged_intensity,
-  output logic        differ
+module queue_miter #(
+  parameter int PEAK_LANES = 2,
+  localparam int SUM_BITS = 17 + $clog2(PEAK_LANES)
+) (
+  input  logic                                core_clk,
+  input  logic                                rst_n,
+  input  logic [PEAK_LANES-1:0]               merged_valid,
+  input  logic [PEAK_LANES-1:0][11:0]         merged_bin,
+  input  logic [PEAK_LANES-1:0][SUM_BITS-1:0] merged_intensity,
+  output logic                                differ
 );
 
   typedef struct packed {
-    logic        issue_valid;
-    logic [8:0]  issue_address;
-    logic [17:0] issue_increment;
-    logic        busy;
-    logic [1:0]  accepted;
+    logic                  issue_valid;
+    logic [8:0]            issue_address;
+    logic [SUM_BITS-1:0]   issue_increment;
+    logic                  busy;
+    logic [PEAK_LANES-1:0] accepted;
   } seen_t;
 
   seen_t original_seen;
