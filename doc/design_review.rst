@@ -164,7 +164,8 @@ interface note, with nothing run. The findings follow the list of changes.
        interface now states the condition for no drops (no cycle with more than
        ``PEAK_LANES`` peaks), and the lane drops are counted. Four lanes would cost about
        7,000 logic cells and a 3.0 mm wide die; that choice is the customer's.
-     - ``+test=workload`` (exactly one peak a cycle, none dropped) and ``+test=bank_conflict``
+     - ``+test=workload`` (``PEAK_LANES`` peaks in every second cycle since run 024, none
+       dropped) and ``+test=bank_conflict``
        and ``+test=same_bin_burst`` (four peaks a cycle, lane drops counted against the
        model)
    * - R12
@@ -174,7 +175,8 @@ interface note, with nothing run. The findings follow the list of changes.
      - minor
      - None in the design. The measured window holds steady traffic only, and the bench
        checks that every offered peak is accepted. A higher offered load (up to two peaks
-       in every cycle) is within the lanes and the banks but is not measured.
+       in every cycle) is within the lanes and the banks but is not measured. Since run
+       024 the window offers ``PEAK_LANES`` peaks in every second cycle, the same average.
      - ``+test=workload``
    * - R13
      - The IR budget of 3% was given to the block whole, while the chip's TopMetal2 drop
@@ -360,3 +362,44 @@ later ECO only.
 The shot-count cases pass on the released RTL. On two scratch copies of the RTL, one that
 takes ``SHOT_COUNT`` once at the first shot start and one that counts the shot start ending
 the acquisition, it fails. The scratch copies were not committed.
+
+Review of the plan for release 1.2
+----------------------------------
+
+The plan for release 1.2 adds the four-lane derivative ``plumbago_four_lane`` beside the
+released block (block specification, section Four-lane derivative). Its review worked
+cases through the plan against the requirements, the released project and the sign-off
+command's help, with nothing run. It recomputed the outline, the queue at four lanes, the
+define's path into every build and the IR margin, and found two minor faults, both taken
+into the plan. It left open the grid current density at twice the bank activity, mutant
+survivors at four lanes and the CI time of two variants, which the runs below measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A ``cells`` setting of 85,000 for the derivative would be a ceiling of 127,500
+       synthesized cells, since the size check allows 1.5 times the setting. The
+       requirements' 31,000 cells were estimated for four lanes, and the released setting
+       of 62,000 (bar 93,000) already holds the four-lane count of about 46,000.
+     - minor
+     - The derivative keeps ``cells = 62000``.
+     - the size check of ``plumbago_four_lane`` (46,407 synthesized cells, run 023)
+   * - F2
+     - The workload offered two peaks in every cycle, which two lanes also sustain. At
+       four lanes, lanes 2 and 3 and the four-entry queue insertion never worked in the
+       measured window, the two-lane RTL gave the same 2000 updates per 1000 cycles, and
+       the power activity left the added lanes idle. The throughput goals could not tell
+       four lanes from two.
+     - minor
+     - The workload offers ``PEAK_LANES`` peaks in every second cycle, bins spread evenly,
+       so the average stays ``PEAK_LANES``/2 for both variants. The testbench is locked
+       after this change, before closure.
+     - ``+test=workload`` on both variants; the four-lane stimulus on the two-lane build
+       drops peaks (run 024)

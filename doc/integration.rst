@@ -15,8 +15,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed database and the sign-off run of the
-same layout, and collects them under ``build/handoff/``. It stops if the run was made on
-another DEF or GDS. None of the views is committed. Each view stands on its own, and three
+same layout, and collects them under ``build/handoff/plumbago/``. It stops if the run was
+made on another DEF or GDS. None of the views is committed. Each view stands on its own, and three
 checks run on them before the target passes.
 
 .. list-table::
@@ -136,7 +136,7 @@ The static drop of the block and that of the chip add, and together they must st
 3% of the supply on each rail (36 mV at the typical 1.20 V). The block takes half of it,
 1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
 sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
-half. The block's measured drop is 0.072% (0.87 mV) at 39.6 mW on the workload (run 022).
+half. The block's measured drop is 0.076% (0.92 mV) at 41.6 mW on the workload (run 025).
 
 
 Power
@@ -145,25 +145,30 @@ Power
 The sign-off run simulates the workload run of the testbench (``+test=workload``) on the
 final netlist and takes its activity for the power at the typical corner (1.20 V, 25 C)
 with the extracted parasitics. In the window of 34.2 us that it measures, the block takes
-two gain channels of samples every cycle, and the peaks arrive one per cycle on average,
-with bins spread evenly over the eight banks, which is the sustained rate. Glitches are not
-counted.
+two gain channels of samples every cycle, and the peaks arrive two in every second cycle,
+one per cycle on average, with bins spread evenly over the eight banks, which is the
+sustained rate. Glitches are not counted.
 
-.. list-table:: Power at the workload (run 022)
+.. list-table:: Power at the workload (run 025)
    :header-rows: 1
 
    * - Group
      - mW
    * - Sequential cells
-     - 25.94
+     - 26.52
    * - Clock network
      - 10.97
    * - Combinational cells
-     - 1.42
+     - 2.76
    * - SRAMs
      - 1.31
-   * - Total (internal 32.73, switching 6.90, leakage 0.01)
-     - 39.64
+   * - Total (internal 33.53, switching 8.03, leakage 0.01)
+     - 41.57
+
+Up to release 1.1 the workload offered one peak in every cycle, and the block took
+39.64 mW (run 022). The busy cycles now work both lanes, the crossbar's same-cycle compare
+and two queue insertions at once, and the power rises by 1.9 mW, 1.3 mW of it
+combinational.
 
 Denser peak traffic raises the bank and SRAM share. The SRAM data give 9.4 mW for the
 eight banks at one read and one write per cycle each.
@@ -249,7 +254,7 @@ Clocks and resets
 Arrivals are without derates, from the sign-off parasitics. The SRAMs are clocked about
 0.3 ns ahead of their banks' flops on purpose. The port-register skew is the largest offset
 from the mean of a register on a port path, against a limit of 0.5 ns (``core_clk``) and
-0.6 ns (``apb_pclk``). ``build/handoff/reports/clocks.txt`` has the full report.
+0.6 ns (``apb_pclk``). ``build/handoff/plumbago/reports/clocks.txt`` has the full report.
 
 Reset order
 ~~~~~~~~~~~
@@ -382,6 +387,44 @@ estimate from that extraction puts the noise peak on every one of them at 17.0% 
 less, against a bound of 25% (block specification, Coupling on the trunks; run 019). It
 uses no timing windows, and the chip's noise analysis should include these nets. The metal
 fill keeps at least the trunks' spacing from them.
+
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative, ``plumbago_four_lane``, is a second hardened block from the same
+repository (block specification, section Four-lane derivative). A chip takes one of the
+two. Both have the cell name ``plumbago`` and the same ports, pin order, pin edges, clocks,
+modes, port budgets, scan chains and supply pins on TopMetal1, and ``INFO`` reads back the
+lane count.
+
+- With bins spread evenly it sustains two peak updates per cycle, and a cycle's four peaks
+  all take a lane, so ``LANE_DROPS`` stays zero.
+- The die is 2944.80 by 1357.02 um (2.17 to 1), a core of 2904.48 by 1311.66 um at
+  (20.16, 22.68) um. The pins stand at a south pitch of 5.76 um and a north pitch of
+  10.56 um, against 5.28 and 10.08 um in the released block, so their positions differ.
+  Its own LEF gives them.
+- At the same workload rate per lane (two peaks per cycle on average, four in every second
+  cycle) it takes 50.96 mW, against 41.57 mW for the released block at half the rate, and
+  its drop is 0.073% (0.88 mV) per rail (run 026). Its rail stacks take four cuts a level.
+- ``make handoff VARIANT=plumbago_four_lane`` builds its views into
+  ``build/handoff/plumbago_four_lane/``.
+
+.. list-table:: Power of the derivative at its workload (run 026)
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - Sequential cells
+     - 30.75
+   * - Clock network
+     - 12.53
+   * - Combinational cells
+     - 5.27
+   * - SRAMs
+     - 2.40
+   * - Total (internal 39.76, switching 11.18, leakage 0.01)
+     - 50.96
 
 
 Open items

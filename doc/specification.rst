@@ -973,6 +973,180 @@ The port registers of each clock are kept within the skew that sign-off allows a
 registers, so the south capture flops share one balanced branch of the tree.
 
 
+Four-lane derivative
+--------------------
+
+The derivative ``plumbago_four_lane`` is the released design with ``PEAK_LANES`` set to 4.
+It sustains two updates per cycle with bins spread evenly, and takes all four peaks that
+the front end can give in a cycle, so no lane drop occurs (design review, R11). Everything
+else is the released design: the RTL units, the ports and pin order, clocks, modes, port
+budgets, scan chains, macro columns, power grid, trunk rules, fill stage and own checks.
+The top module stays ``plumbago``, and the two variants are built and signed off from one
+repository.
+
+- The lane count comes from the design define ``PLUMBAGO_PEAK_LANES``, 2 when it is
+  undefined. The derivative's design JSON (``designs/plumbago_four_lane.json``) is
+  ``design.json`` with the define set to 4, and ``scripts/variant_design.py`` writes it.
+- ``flow/variants`` holds the settings that differ, one file for each variant: the design
+  JSON, the defines, the channel height and the core width. ``make VARIANT=plumbago_four_lane``
+  builds the derivative in ``build/plumbago_four_lane``, and ``plumbago`` stays the default.
+- The sign-off configuration ``signoff/plumbago_four_lane.toml`` includes the locked limits
+  of its name, its own IR-drop feed points and the settings that both variants share
+  (``signoff/plumbago_common.toml``).
+- The two-lane netlist is unchanged by the define. Synthesis of the RTL with the define
+  gives the release 1.1 netlist byte for byte, and the released block's filled layout is
+  also byte for byte the same (run 023).
+
+Size
+~~~~
+
+Run 001 synthesized 42,489 logic cells at four lanes. The derivative's own synthesis gives
+42,361 logic cells, 46,407 cells in all with 4,044 buffers, and 6,429 registers, against
+36,059, 38,880 and 6,021 at two lanes (run 023). The added cells are the two extra lanes'
+peak figures and binning, the six-way same-bin compare and the queue insertion of up to
+four entries a cycle. The merge multipliers, the queue storage and the bank pipelines do
+not change. The requirements' estimate of 31,000 cells was made for four lanes, and the
+derivative keeps the released ``cells`` setting of 62,000 (design review, F1).
+
+Outline
+~~~~~~~
+
+The core is sized as for the released block: cell area with scan flops in, plus 3% for
+the buffers of placement repair, plus the SRAMs, over 53%.
+
+- The cells take 790,128 um2 with scan flops in, so the core is
+  (0.790 x 1.03 + 1.205) / 0.53 = 3.81 mm2.
+- At the released 180 um channels the column is 1266.30 um high. The core would be
+  3008.4 um wide and the die 3048.7 by 1311.66 um, 2.32 to 1, outside the bar of 2.1 to
+  2.3.
+- The channels therefore go back to the planned 200 um. Each macro bottom lies on a row
+  boundary, so a channel is 203.59 um high and the column 1311.66 um (347 rows).
+- The width is 3.81 mm2 / 1311.66 um = 2904.33 um, rounded up to the site, 2904.48 um
+  (6051 sites). This width is fixed in the derivative's settings.
+- The core is 2904.48 by 1311.66 um, and with the released margins of 20.16 and 22.68 um
+  the die is 2944.80 by 1357.02 um, 3,996,152 um2, 2.17 to 1.
+- The centre is 2904.48 - 2 x 685.49 = 1533.50 um wide, 45.6 um wider than the released
+  one, and a channel is 685.49 by 203.59 um.
+- Placed with scan flops and before the clock tree, cells and macros fill 53.4% of the
+  core (830,391 um2 of cells), and 54.2% once routed (run 023).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script is the released one with the variant's channel height and width. The
+placer puts the units where the data flow pulls them, and in run 023 they came out as
+planned:
+
+.. list-table:: Placed units at four lanes, middle 80% of each unit's cells (run 023)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - x (um)
+     - y (um)
+   * - capture
+     - 193
+     - 998 to 1456
+     - 30 to 306
+   * - merge
+     - 659
+     - 1019 to 1548
+     - 94 to 435
+   * - peak detection and figures
+     - 281
+     - 1196 to 1594
+     - 514 to 677
+   * - binning
+     - 130
+     - 1210 to 1486
+     - 673 to 790
+   * - crossbar
+     - 286
+     - 1191 to 1554
+     - 703 to 885
+   * - bank queues
+     - 2,168
+     - 1328 to 2037
+     - 571 to 1213
+   * - readout
+     - 230
+     - 1965 to 2129
+     - 193 to 748
+   * - registers
+     - 620
+     - 840 to 1138
+     - 525 to 990
+   * - APB slave
+     - 84
+     - 1109 to 1201
+     - 1138 to 1251
+
+The front end stands at the south pins, the four lanes lead up into the crossbar at the
+middle of the centre, the queues spread from there towards the channel mouths, the readout
+sits above the spectrum pins, and the APB slave at the north pins. Each bank pipeline runs
+along its macro's pin edge as before.
+
+Timing at placement and after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At placement, at the slow corner with scan flops, clock gates, 5% OCV and the setup
+uncertainty, the worst path is an SRAM read at +0.716 ns. The queue insertion, which
+takes up to four entries a cycle and is the path that grows, has +1.520 ns from the
+crossbar's bin register to a queue entry, 0.60 ns less than at two lanes. The update loop
+is the released RTL, placed anew.
+
+.. list-table:: Worst placed setup slack into each unit's register data pins, slow corner (run 023)
+   :header-rows: 1
+
+   * - Unit
+     - Two lanes (ns)
+     - Four lanes (ns)
+   * - merge
+     - +0.780
+     - +0.745
+   * - peak detection
+     - +1.042
+     - +1.105
+   * - peak figures
+     - +2.028
+     - +1.342
+   * - binning
+     - +1.133
+     - +1.290
+   * - crossbar
+     - +2.373
+     - +1.515
+   * - bank queues
+     - +2.116
+     - +1.520
+   * - bank pipelines
+     - +0.664
+     - +0.716
+   * - readout
+     - +1.630
+     - +1.391
+   * - registers
+     - +1.386
+     - +1.223
+
+After routing and fill, the sign-off run gives +0.854 ns setup and +0.106 ns hold. The
+worst update loop is +1.213 ns (bank 2) and the worst SRAM read +0.944 ns (bank 7). The
+ECO stage found nothing to repair (run 026). On the router's extraction the fill costs the
+update loop up to 171 ps (bank 0) and setup 65 ps, which leaves +1.109 ns and +0.789 ns
+*(est.)*.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the released one, with one change. At the workload the banks see twice the
+updates, and with three cuts a level the worst rail stack cut carried 84.1% of the LEF's
+limit, over our margin of 80% (run 023). The derivative's rail stacks therefore take four
+cuts a level, which brings the worst cut to 65.4% (run 026). The straps, the supply pins
+and the feed points stay where they were, while a closer strap pitch would have moved the
+block's supply pins. The setting is ``PDN_RAIL_CUTS`` in the variant's settings. The drop is
+0.073% (0.88 mV) at 50.96 mW, within the block's 1.5%.
+
+
 Verification and sign-off
 -------------------------
 
@@ -986,7 +1160,9 @@ against the model, counters included.
    * - Run
      - Checks
    * - ``+test=workload``
-     - sustained rate with bins spread evenly, activity for power
+     - sustained rate, ``PEAK_LANES`` peaks in every second cycle with the banks taken
+       round robin, every offered peak accepted and each bank's sum checked, activity for
+       power
    * - ``+test=same_bin_burst``
      - same-bin bursts on every lane into every bank
    * - ``+test=bank_conflict``
@@ -1025,12 +1201,30 @@ The workload run prints ``FIGURE peak_lanes``, ``FIGURE sustained_updates_per_kc
 and ``FIGURE workload_dropped_peaks``. The specification's goal is at least 500 updates
 per thousand cycles per lane and no dropped peak.
 
+The workload offers ``PEAK_LANES`` peaks in every second cycle of 32 shots of 128 cycles,
+at bin shift 0, with the banks taken round robin. The average is ``PEAK_LANES``/2 peaks a
+cycle, the rate the block must sustain, and at four lanes lanes 2 and 3 carry peaks in the
+measured window (design review, F2). Lane use cannot be seen at the ports. Each busy cycle
+holds exactly ``PEAK_LANES`` peaks, which go to the lanes in sample order, so the checks
+that every offered peak is accepted and that no lane drop is counted show that every lane
+carried a peak. Four peaks in one cycle cannot all stand three samples apart, so some share
+a neighbour sample, and their heights are chosen so that each centroid falls on its bank.
+The bench checks each bank's sum against the intensity offered to it. Offered to the
+two-lane block, the same stimulus loses the third and fourth peak of every busy cycle as
+lane drops (run 024).
+
 The sign-off command takes at most twelve runs, so ``+test=stop`` also runs the cases of
 ``+test=shot_count``, which can still be run alone. The twelve runs are listed in
 ``design.json`` and selected by ``+test`` in ``tb/plumbago_tb.sv``. ``make bench`` runs
 each of them.
 
-Sign-off is ``signoff run signoff/plumbago.toml``, with modes ``func`` and ``shift`` at the
+Both variants run the same testbench, which reads the lane count from ``INFO``. At four
+lanes the peak detector's lane-drop branch cannot be reached, because the front end never
+finds more than four peaks in a cycle, so branch coverage is 98.7% there against 99.1% at
+two lanes (run 024).
+
+Sign-off is ``signoff run signoff/plumbago.toml`` for the released block and
+``signoff run signoff/plumbago_four_lane.toml`` for the derivative, with modes ``func`` and ``shift`` at the
 kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``). The
 chip's TopMetal2 feed points are given to its IR-drop check. The configuration leaves the
 kit's extra DRC rules out, as the command does at a release over 10,000 cells. They ran
@@ -1079,9 +1273,10 @@ The project's own scripts cover what the command does not measure:
        Metal5 and TopMetal1's rules passing, the fill in the top cell only, and the layer
        totals against the chip-wide minimum
 
-CI runs the lock, design and bench checks of the command, the flow through global
-placement with an equivalence proof of its last netlist, the command's early check on the
-placed database, and the floorplan and scan script. ``make signoff`` rebuilds from a clean
+CI runs, for each variant, the lock, design, bench, coverage and mutant checks of the
+command, the flow through global placement with an equivalence proof of its last netlist,
+the command's early check on the placed database, the floorplan and scan scripts and the
+mutant proofs. ``make signoff`` rebuilds from a clean
 checkout to GDS and runs the command and the scripts, outside CI. Misses stand in
 ``signoff/pending`` with their figures until they are closed.
 
@@ -1158,6 +1353,17 @@ The figures measured so far come from these runs:
    * - 022
      - release 1.1: SIGNOFF PASS with ``--release``, own checks and hand-off checks on the
        filled layout
+   * - 023
+     - the four-lane derivative's first full pass: outline 2944.80 by 1357.02 um, every
+       check passed but the record, four-cut rail stacks for its current density
+   * - 024
+     - the workload with ``PEAK_LANES`` peaks in every second cycle, the testbench at four
+       lanes, the long stop case left out for the bench's time
+   * - 025
+     - the released block recorded with the new workload: 41.57 mW, 0.076% IR drop
+   * - 026
+     - the derivative signed off and recorded with the new workload: +0.854 ns setup,
+       +0.106 ns hold, 50.96 mW, 0.073% IR drop
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

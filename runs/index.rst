@@ -222,3 +222,43 @@ something is in the file named in the first column.
      - 1 gcell
      - 0
      - 761,618
+   * - ``023_four_lane_first_pass``
+     - a575037
+     - four-lane derivative: variant set-up, synthesis, outline, first full pass (record
+       failed without rows, current density and trunk coupling missed), four-cut stacks
+     - \+0.929
+     - 0
+     - \+0.112
+     - 16 gcells
+     - 0
+     - 858,703
+   * - ``024_workload_every_lane``
+     - c41294b
+     - workload of ``PEAK_LANES`` peaks in every second cycle, testbench at both lane
+       counts (design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``025_released_block_new_workload``
+     - c41294b
+     - released block, ``make signoff`` with ``--record`` and the new workload, SIGNOFF
+       PASS, 11 of 11 steps
+     - \+0.754
+     - 0
+     - \+0.062
+     - 2 gcells
+     - 0
+     - 761,618
+   * - ``026_four_lane_signoff``
+     - 0e9d0b6
+     - four-lane derivative, ``make signoff`` with ``--record``, SIGNOFF PASS, 11 of 11
+       steps, timing with fill
+     - \+0.854 (+0.789 with fill, est.)
+     - 0
+     - \+0.106
+     - 16 gcells
+     - 0
+     - 858,866

@@ -5,7 +5,8 @@ digitizer. It takes eight samples per cycle from each of two gain channels, find
 centroids peaks, and sums them into a 4096-bin spectrum in eight two-port SRAM banks,
 which it streams out and clears after a programmed number of shots. It is hardened flat in
 IHP SG13G2 at 120 MHz, with two peak lanes (about 36,000 logic cells) and eight
-RM_IHPSG13_2P_512x32 SRAMs.
+RM_IHPSG13_2P_512x32 SRAMs. A four-lane derivative, `plumbago_four_lane`, is built and
+signed off from the same repository (section Four-lane derivative).
 
 ![Plumbago-PSA routed layout](doc/layout.png)
 
@@ -31,9 +32,11 @@ is fixed: core 2858.88 x 1266.30 um at (20.16, 22.68) um in a die of 2899.20 x 1
 
 ## Targets and results
 
-Every figure below is from run 022 on commit 848b897 (records in `runs/`). The sign-off
-extraction does not see the metal fill, so the timing figures are without it. The rows
-marked *est.* give them with the fill, from the router's extraction (run 020).
+Every figure below is from run 022 on commit 848b897, the release, except the rows that the
+workload of run 024 moved, which are from run 025 on commit c41294b with the same layout
+(records in `runs/`). The sign-off extraction does not see the metal fill, so the timing
+figures are without it. The rows marked *est.* give them with the fill, from the router's
+extraction (run 020).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -48,19 +51,64 @@ marked *est.* give them with the fill, from the router's extraction (run 020).
 | Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 022 | 848b897 |
 | Utilization | about 53% | 53.6% placed, 54.3% routed | 022 | 848b897 |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 022 | 848b897 |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.072% (0.87 mV) at 39.64 mW | 022 | 848b897 |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 64.0% (a Via1 cut of `VDD`) | 022 | 848b897 |
+| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.076% (0.92 mV) at 41.57 mW | 025 | c41294b |
+| Grid current density | every segment and cut at most 80% of the LEF's limit | 67.6% (a Via1 cut of `VSS`) | 025 | c41294b |
 | Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 4.9% (sign-off extraction); fill kept 0.84 um away | 022 | 848b897 |
 | Update loop slack per bank, slow with OCV | positive in all eight banks | +0.982 ns worst (bank 5); +0.922 ns with fill *(est.)* | 022 | 848b897 |
 | SRAM read slack per bank | positive | +0.759 ns worst (bank 0); +0.738 ns with fill *(est.)* | 022 | 848b897 |
 | Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 31.4%, highest Metal5 59.5%; TopMetal1 47.3% | 022 | 848b897 |
 | Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 022 | 848b897 |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 022 | 848b897 |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped, two peaks in every second cycle | 025 | c41294b |
 | Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 022 | 848b897 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 022 | 848b897 |
 | DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck; extra rules in run 020) | 022 | 848b897 |
 | Hand-off set | views stand alone and match sign-off | replay within 0.04 ps, models within 7.15 ps, LEF exact | 022 | 848b897 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, 3 not applicable | 022 | 848b897 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, 3 not applicable; SIGNOFF PASS with the new workload, recorded, 11 of 11 `make signoff` steps | 022, 025 | 848b897, c41294b |
+
+## Four-lane derivative
+
+`plumbago_four_lane` is the released design with four peak lanes, so it sustains two
+updates per cycle and loses no peak to the lanes. The RTL differs only in the define
+`PLUMBAGO_PEAK_LANES`, set to 4 in its design JSON; the top module is `plumbago` in both,
+and the two-lane netlist is byte for byte unchanged. It has its own sign-off configuration
+(`signoff/plumbago_four_lane.toml`), build folder and record rows, and `make ...
+VARIANT=plumbago_four_lane` builds it. Its outline is fixed from its placed area at 53%:
+a core of 2904.48 by 1311.66 um (200 um channels) in a die of 2944.80 by 1357.02 um,
+3,996,152 um2, 2.17 to 1. Its rail stacks take four cuts a level. The derivation is in the
+specification (section Four-lane derivative).
+
+The first full pass (run 023) passed every sign-off check but the record, which had no
+row yet, and missed two own checks, both mended. With the testbench of commit c41294b,
+which is to be locked for release 1.2, the derivative gave SIGNOFF PASS with `--record` and
+11 of 11 `make signoff` steps (run 026). Release 1.2 is not declared yet: the testbench and
+the die area join its locked limits first.
+
+Every figure below is from run 026 on commit 0e9d0b6, except where a row names another run.
+The rows marked *est.* add the change that the fill makes on the router's extraction of the
+same layout (`make fill-timing`, run 026) to the sign-off figure.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.854 ns; +0.789 ns with fill *(est.)* | 026 | 0e9d0b6 |
+| Hold, every corner and mode | slack at least 0 | +0.106 ns (fast); +0.101 ns with fill *(est.)* | 026 | 0e9d0b6 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.87 ns setup, +0.106 ns hold; 9 chains shift clean | 026 | 0e9d0b6 |
+| Port-register skew | 3% of the period or 500 ps | 0.140 ns; 0.146 ns with fill *(est.)* | 026 | 0e9d0b6 |
+| Cells | size bar 93,000 (1.5 times 62,000) | 46,407 synthesized, 42,361 logic cells | 026 | 0e9d0b6 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.17 (die 2944.80 x 1357.02 um) | 026 | 0e9d0b6 |
+| Utilization | about 53% | 53.4% placed, 54.2% routed | 026 | 0e9d0b6 |
+| Static IR drop | at most 1.5% per rail | 0.073% (0.88 mV) at 50.96 mW | 026 | 0e9d0b6 |
+| Grid current density | at most 80% of the LEF's limit | 65.4% (a Via1 cut of `VDD`); 84.1% with three cuts (run 023) | 026 | 0e9d0b6 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.5% (sign-off extraction) | 026 | 0e9d0b6 |
+| Update loop slack per bank | positive in all eight banks | +1.213 ns worst (bank 2); +1.109 ns with fill *(est.)*, in bank 0 | 026 | 0e9d0b6 |
+| SRAM read slack per bank | positive | +0.944 ns worst (bank 7); +0.936 ns with fill *(est.)* | 026 | 0e9d0b6 |
+| Peak lanes | 4 | 4 (`INFO`) | 026 | 0e9d0b6 |
+| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 026 | 0e9d0b6 |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 026 | 0e9d0b6 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; of the control survivors 93 and 111, 111 is proved equal | 026 | 0e9d0b6 |
+| Metal density, kit's window rules | as for the released block | all pass | 026 | 0e9d0b6 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS | 026 | 0e9d0b6 |
+| Hand-off set | views stand alone and match sign-off | replay within 0.05 ps, models within 8.16 ps, LEF exact; +0.500 ns setup and +0.086 ns hold with Liberty 0.1.4 | 027 | 0e9d0b6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written | 026 | 0e9d0b6 |
 
 ## Closed in release 1.1
 
@@ -87,7 +135,10 @@ marked *est.* give them with the fill, from the router's extraction (run 020).
 - Neither extraction shows coupling through the floating fill. The fill keeps the trunks'
   spacing from them, and the glitch estimate below was made without fill.
 - The shot-count cases write `SHOT_COUNT` within a few hundred cycles after the last window
-  has passed. A write long after, once the time base has stopped, is not simulated.
+  has passed. A write long after, once the time base has stopped, is not simulated: the
+  case needs over 2^20 cycles and took the four-lane runs to 47 s against the sign-off
+  command's 40 s (run 024). A scratch RTL mutant that ignores the window end once the time
+  base has stopped passes the committed testbench.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
   release over 10,000 cells; they run on their own (run 020).
 - Trunk coupling is judged on the sign-off extraction, whose rules count lateral coupling
@@ -95,7 +146,14 @@ marked *est.* give them with the fill, from the router's extraction (run 020).
   lumped glitch estimate from it stays at 17.0% of VDD or less against a bound of 25%
   (run 019), which is an estimate and not a noise sign-off.
 - Mutant 93 survives: it moves the first word of a pass by one cycle, which the interface
-  leaves free. 30 and 104 are proved equal, but the sign-off command still counts them.
+  leaves free. 30 and 104 are proved equal, but the sign-off command still counts them. At
+  four lanes the draw differs: 93 survives there too, and 111 is proved equal (run 026).
+- At four lanes the peak detector's lane-drop branch cannot be reached, since the front
+  end never finds more than four peaks in a cycle, so branch coverage is 98.7% there.
+- The derivative's `scan_en` root net is a 3.2 um stub from the port buffer to the top tree
+  buffer. In run 023 a neighbouring wire at a tapered pin access coupled 16.3% of its wire
+  capacitance (pin capacitance left out); in the layout of run 026 it passes. Nothing in the
+  flow holds that stub's neighbours away.
 - The rtl check rests on 20,000 random cycles for 180 of 20,627 compare points (the
   baselines' registers); the rest is proved.
 - The block was signed off with the flow platform's cell Liberty, revision 0.1.3. With the
@@ -113,7 +171,10 @@ marked *est.* give them with the fill, from the router's extraction (run 020).
 
 ## Build and test
 
-The targets write under `build/`, which is never committed.
+The targets write under `build/VARIANT/`, which is never committed. `VARIANT` is
+`plumbago` (the released block, the default) or `plumbago_four_lane`, whose settings are in
+`flow/variants/`. `make design-json VARIANT=plumbago_four_lane` writes the derivative's
+design JSON from `design.json`.
 
 | Target | Does |
 |---|---|
@@ -130,13 +191,15 @@ The targets write under `build/`, which is never committed.
 | `make fill-check` | the fill held to its keep-outs (trunks, pin access, core, layers) |
 | `make fill-density` | the kit's density rules on the filled GDS, with the layer totals |
 | `make fill-timing` | per-bank slack, port skew and trunk coupling on the router's extraction without and with fill |
+| `make unit-report` | where each unit's cells stand on the placed layout, and its worst placed setup slack |
 | `make mutant-proofs` | equivalence proofs of the mutants that no port can show |
 | `make trunk-glitch` | noise estimate on the clock, reset and scan-enable trunks |
 | `make ci` | the CI run |
 
-CI runs `make ci`: the lock, design, bench, coverage and mutant checks, the flow through
-placement, equivalence of the placed netlist with the RTL, the early sign-off check on the
-placed layout, the floorplan check, the scan shift simulation and the mutant proofs.
+CI runs `make ci`, which for each variant runs the lock, design, bench, coverage and mutant
+checks, the flow through placement, equivalence of the placed netlist with the RTL, the
+early sign-off check on the placed layout, the floorplan check, the scan shift simulation
+and the mutant proofs.
 
 ## Tools
 
