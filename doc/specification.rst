@@ -980,7 +980,8 @@ The derivative ``plumbago_four_lane`` is the released design with ``PEAK_LANES``
 It sustains two updates per cycle with bins spread evenly, and takes all four peaks that
 the front end can give in a cycle, so no lane drop occurs (design review, R11). Everything
 else is the released design: the RTL units, the ports and pin order, clocks, modes, port
-budgets, scan chains, macro columns, power grid, trunk rules, fill stage and own checks.
+budgets, scan chains, macro columns, trunk rules, fill stage and own checks, and the power
+grid but for its rail stacks (section Power grid below).
 The top module stays ``plumbago``, and the two variants are built and signed off from one
 repository.
 
@@ -1003,7 +1004,7 @@ Size
 Run 001 synthesized 42,489 logic cells at four lanes. The derivative's own synthesis gives
 42,361 logic cells, 46,407 cells in all with 4,044 buffers, and 6,429 registers, against
 36,059, 38,880 and 6,021 at two lanes (run 023). The added cells are the two extra lanes'
-peak figures and binning, the six-way same-bin compare and the queue insertion of up to
+peak figures and binning, the six pairwise same-bin compares and the queue insertion of up to
 four entries a cycle. The merge multipliers, the queue storage and the bank pipelines do
 not change. The requirements' estimate of 31,000 cells was made for four lanes, and the
 derivative keeps the released ``cells`` setting of 62,000 (design review, F1).

@@ -114,13 +114,15 @@ layout-picture: $(PICTURE_DEF)
 	PICTURE_PNG=$(abspath $(BUILD))/$(basename $(notdir $(PICTURE_DEF)))_$(PICTURE_VIEW).png \
 	$(OPENROAD) scripts/layout_picture.tcl
 
-# The README's picture, the routed layout at 800 pixels, is written into doc/ and committed.
+# The README's picture, the routed layout at 800 pixels, is written into doc/ and committed,
+# doc/layout.png for the released block and doc/layout_VARIANT.png for another variant.
+README_PICTURE := doc/layout$(if $(filter-out plumbago,$(VARIANT)),_$(VARIANT)).png
 .PHONY: readme-picture
 readme-picture: $(FINAL_DEF)
 	@mkdir -p -m 700 $(BUILD)/runtime
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime \
 	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_VIEW=summary PICTURE_WIDTH=800 \
-	PICTURE_PNG=$(abspath doc/layout.png) $(OPENROAD) scripts/layout_picture.tcl
+	PICTURE_PNG=$(abspath $(README_PICTURE)) $(OPENROAD) scripts/layout_picture.tcl
 
 check-floorplan: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl

@@ -75,7 +75,8 @@ and the two-lane netlist is byte for byte unchanged. It has its own sign-off con
 VARIANT=plumbago_four_lane` builds it. Its outline is fixed from its placed area at 53%:
 a core of 2904.48 by 1311.66 um (200 um channels) in a die of 2944.80 by 1357.02 um,
 3,996,152 um2, 2.17 to 1. Its rail stacks take four cuts a level. The derivation is in the
-specification (section Four-lane derivative).
+specification (section Four-lane derivative), and `doc/layout_plumbago_four_lane.png` shows
+its routed layout (`make readme-picture VARIANT=plumbago_four_lane`).
 
 The first full pass (run 023) passed every sign-off check but the record, which had no
 row yet, and missed two own checks, both mended. With the testbench of commit c41294b,
