@@ -1230,7 +1230,7 @@ kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
 chip's TopMetal2 feed points are given to its IR-drop check. The configuration leaves the
 kit's extra DRC rules out, as the command does at a release over 10,000 cells. They ran
 and passed on the first routed layout (run 002), on the signed-off GDS (runs 008, 012 and
-017) and on the filled GDS (run 020).
+017), on the filled GDS (run 020) and on the derivative's filled GDS (run 027).
 
 The project's own scripts cover what the command does not measure:
 
@@ -1365,6 +1365,8 @@ The figures measured so far come from these runs:
    * - 026
      - the derivative signed off and recorded with the new workload: +0.854 ns setup,
        +0.106 ns hold, 50.96 mW, 0.073% IR drop
+   * - 027
+     - the derivative's hand-off set and the kit's extra DRC rules on its filled GDS
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

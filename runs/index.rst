@@ -262,3 +262,13 @@ something is in the file named in the first column.
      - 16 gcells
      - 0
      - 858,866
+   * - ``027_four_lane_handoff_extra_rules``
+     - 0e9d0b6
+     - four-lane derivative: hand-off set (3 of 3 checks) and the kit's extra DRC rules on
+       the filled GDS, both passed
+     - \+0.854
+     - 0
+     - \+0.106
+     - 16 gcells
+     - 0
+     - 858,866

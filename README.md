@@ -81,7 +81,9 @@ its routed layout (`make readme-picture VARIANT=plumbago_four_lane`).
 The first full pass (run 023) passed every sign-off check but the record, which had no
 row yet, and missed two own checks, both mended. With the testbench of commit c41294b,
 which is to be locked for release 1.2, the derivative gave SIGNOFF PASS with `--record` and
-11 of 11 `make signoff` steps (run 026). Release 1.2 is not declared yet: the testbench and
+11 of 11 `make signoff` steps (run 026), and its hand-off set passed its three checks (run
+027). CI with both variants passed on a fresh clone of commit 42b6eb1 with an empty HOME,
+7 of 7 steps for each, in 11 min 52 s. Release 1.2 is not declared yet: the testbench and
 the die area join its locked limits first.
 
 Every figure below is from run 026 on commit 0e9d0b6, except where a row names another run.
@@ -107,7 +109,7 @@ same layout (`make fill-timing`, run 026) to the sign-off figure.
 | Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 026 | 0e9d0b6 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; of the control survivors 93 and 111, 111 is proved equal | 026 | 0e9d0b6 |
 | Metal density, kit's window rules | as for the released block | all pass | 026 | 0e9d0b6 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS | 026 | 0e9d0b6 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck; extra rules in run 027) | 026, 027 | 0e9d0b6 |
 | Hand-off set | views stand alone and match sign-off | replay within 0.05 ps, models within 8.16 ps, LEF exact; +0.500 ns setup and +0.086 ns hold with Liberty 0.1.4 | 027 | 0e9d0b6 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written | 026 | 0e9d0b6 |
 
@@ -141,7 +143,8 @@ same layout (`make fill-timing`, run 026) to the sign-off figure.
   command's 40 s (run 024). A scratch RTL mutant that ignores the window end once the time
   base has stopped passes the committed testbench.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells; they run on their own (run 020).
+  release over 10,000 cells; they run on their own (run 020, and run 027 for the
+  derivative).
 - Trunk coupling is judged on the sign-off extraction, whose rules count lateral coupling
   only at minimum spacing. The router's extraction reads up to 38% on the same nets. A
   lumped glitch estimate from it stays at 17.0% of VDD or less against a bound of 25%
