@@ -72,10 +72,20 @@ proc core_reset_root {} {
   return [[[lindex $muxes 0] findITerm X] getNet]
 }
 
-# Source of scan_en: the output of the port's own buffer, which place.tcl holds. Timing-driven
-# placement can still put a pair of inverters between the port and that buffer. They are taken
-# off, since the tree below is built from the buffer's output and must not start inverted.
+# Source of scan_en: the output of the port's own buffer.
 proc scan_enable_root {} {
+  set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set loads [net_loads $port_net]
+  if {[llength $loads] != 1 || ![is_tree_repeater [[lindex $loads 0] getInst]]} {
+    error "trees: scan_en has [llength $loads] loads, its port buffer alone expected"
+  }
+  return [[repeater_output [[lindex $loads 0] getInst]] getNet]
+}
+
+# Timing-driven placement can put a pair of inverters between scan_en and its held port buffer.
+# They are taken off before the tree is built from the buffer's output, which must not start
+# inverted. Hold repair later adds delay cells there, and those stay.
+proc remove_scan_enable_port_repeaters {} {
   set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
   set net $port_net
   set chain {}
@@ -109,7 +119,6 @@ proc scan_enable_root {} {
     $inst setDoNotTouch 1
     puts "trees: [llength $chain] repeaters between scan_en and its port buffer removed"
   }
-  return [[repeater_output $inst] getNet]
 }
 
 # Every pin that a net reaches through buffers, inverters and delay cells, as {pin depth

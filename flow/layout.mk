@@ -47,7 +47,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(BUILD)/2_place.odb
 
 # CLOCK TREE
 $(BUILD)/3_cts.inputs: $(BUILD)/2_place.odb FORCE
-	$(call stamp,$(BUILD)/2_place.odb $(LAYOUT_SETUP) flow/cts.tcl,$(PNR) $(LAYOUT_THREADS))
+	$(call stamp,$(BUILD)/2_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/fanout_trees.tcl,$(PNR) $(LAYOUT_THREADS))
 
 $(BUILD)/3_cts.odb: $(BUILD)/3_cts.inputs
 	$(call layout_run,3_cts,cts)

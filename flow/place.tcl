@@ -31,6 +31,7 @@ global_placement -timing_driven -density $place_density
 # RESET AND SCAN ENABLE TREES
 source flow/fanout_trees.tcl
 build_fanout_tree core_reset [core_reset_root]
+remove_scan_enable_port_repeaters
 build_fanout_tree scan_enable [scan_enable_root]
 
 # REPAIR
