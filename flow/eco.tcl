@@ -8,12 +8,17 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PARASITICS
 # The sign-off run's extraction of this layout by corner when ECO_PARASITICS names its folder,
-# else the final stage's own.
-set slow_spef $results_dir/5_final.spef
-set fast_spef $results_dir/5_final.spef
+# else the final stage's own. Sign-off takes the rules' capacitance times 1.12 at the slow
+# corner and 0.88 at the fast one, and a load that is within its limit at the nominal
+# capacitance can then break it, so the final stage's extraction is scaled alike.
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) != ""} {
   set slow_spef $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
   set fast_spef $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+} else {
+  set slow_spef $results_dir/6_eco_in_slow.spef
+  set fast_spef $results_dir/6_eco_in_fast.spef
+  exec python3 scripts/scale_spef.py $results_dir/5_final.spef $slow_spef --factor 1.12 >@ stdout
+  exec python3 scripts/scale_spef.py $results_dir/5_final.spef $fast_spef --factor 0.88 >@ stdout
 }
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
@@ -159,8 +164,10 @@ exec klayout -zz -rd def=$results_dir/6_eco.def -rd gds_out=$results_dir/6_eco.g
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $results_dir/6_eco.spef
-read_spef -corner slow $results_dir/6_eco.spef
-read_spef -corner fast $results_dir/6_eco.spef
+exec python3 scripts/scale_spef.py $results_dir/6_eco.spef $results_dir/6_eco_slow.spef --factor 1.12 >@ stdout
+exec python3 scripts/scale_spef.py $results_dir/6_eco.spef $results_dir/6_eco_fast.spef --factor 0.88 >@ stdout
+read_spef -corner slow $results_dir/6_eco_slow.spef
+read_spef -corner fast $results_dir/6_eco_fast.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 \
   > $results_dir/6_eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $results_dir/6_eco_hold.rpt

@@ -78,7 +78,7 @@ ECO_PARASITICS ?=
 eco: $(BUILD)/6_eco.odb
 
 $(BUILD)/6_eco.inputs: $(BUILD)/5_final.odb FORCE
-	$(call stamp,$(BUILD)/5_final.odb $(LAYOUT_SETUP) flow/eco.tcl scripts/merge_gds.py,$(PNR) $(LAYOUT_THREADS) $(ECO_PARASITICS))
+	$(call stamp,$(BUILD)/5_final.odb $(LAYOUT_SETUP) flow/eco.tcl scripts/merge_gds.py scripts/scale_spef.py,$(PNR) $(LAYOUT_THREADS) $(ECO_PARASITICS))
 
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.inputs
 	$(call layout_run,6_eco,eco)
