@@ -28,18 +28,18 @@ plumbago_four_lane,bench_sustained_updates_per_kcycle,2000
 plumbago_four_lane,bench_workload_dropped_peaks,0
 plumbago_four_lane,bench_workload_end_ns,50950
 plumbago_four_lane,bench_workload_start_ns,16772
-plumbago_four_lane,cell_area_um2,858866
+plumbago_four_lane,cell_area_um2,858741
 plumbago_four_lane,core_area_um2,3.80969e+06
 plumbago_four_lane,die_area_um2,3.99615e+06
 plumbago_four_lane,excepted_endpoints,5478
 plumbago_four_lane,exceptions,14
-plumbago_four_lane,hold_slack_ns,0.10564
+plumbago_four_lane,hold_slack_ns,0.115878
 plumbago_four_lane,max_delays_ns,48.333
 plumbago_four_lane,outline_aspect,2.17005
 plumbago_four_lane,period_ns,8.333
-plumbago_four_lane,power_mw,50.9553
-plumbago_four_lane,setup_slack_ns,0.853722
+plumbago_four_lane,power_mw,50.9384
+plumbago_four_lane,setup_slack_ns,0.868744
 plumbago_four_lane,synth_cells,46407
 plumbago_four_lane,timed_endpoints,29601
 plumbago_four_lane,update_rate_margin,0
-plumbago_four_lane,wire_length_um,3.68647e+06
+plumbago_four_lane,wire_length_um,3.68648e+06
