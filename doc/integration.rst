@@ -405,26 +405,26 @@ lane count.
   10.56 um, against 5.28 and 10.08 um in the released block, so their positions differ.
   Its own LEF gives them.
 - At the same workload rate per lane (two peaks per cycle on average, four in every second
-  cycle) it takes 50.96 mW, against 41.57 mW for the released block at half the rate, and
-  its drop is 0.073% (0.88 mV) per rail (run 026). Its rail stacks take four cuts a level.
+  cycle) it takes 50.94 mW, against 41.57 mW for the released block at half the rate, and
+  its drop is 0.073% (0.88 mV) per rail (run 029). Its rail stacks take four cuts a level.
 - ``make handoff VARIANT=plumbago_four_lane`` builds its views into
   ``build/handoff/plumbago_four_lane/``.
 
-.. list-table:: Power of the derivative at its workload (run 026)
+.. list-table:: Power of the derivative at its workload (run 029)
    :header-rows: 1
 
    * - Group
      - mW
    * - Sequential cells
-     - 30.75
+     - 30.74
    * - Clock network
      - 12.53
    * - Combinational cells
      - 5.27
    * - SRAMs
      - 2.40
-   * - Total (internal 39.76, switching 11.18, leakage 0.01)
-     - 50.96
+   * - Total (internal 39.76, switching 11.16, leakage 0.01)
+     - 50.94
 
 
 Open items

@@ -1130,11 +1130,11 @@ is the released RTL, placed anew.
      - +1.386
      - +1.223
 
-After routing and fill, the sign-off run gives +0.854 ns setup and +0.106 ns hold. The
-worst update loop is +1.213 ns (bank 2) and the worst SRAM read +0.944 ns (bank 7). The
-ECO stage found nothing to repair (run 026). On the router's extraction the fill costs the
-update loop up to 171 ps (bank 0) and setup 65 ps, which leaves +1.109 ns and +0.789 ns
-*(est.)*.
+After routing and fill, the sign-off run gives +0.869 ns setup and +0.116 ns hold. The
+worst update loop is +1.360 ns (bank 6) and the worst SRAM read +0.946 ns (bank 7). The
+ECO stage buffered one net whose load was over its limit at sign-off's slow-corner
+capacitance (run 029). On the router's extraction the fill costs the update loop up to
+230 ps (bank 0) and setup 42 ps, which leaves +1.157 ns and +0.827 ns *(est.)*.
 
 Power grid
 ~~~~~~~~~~
@@ -1142,10 +1142,10 @@ Power grid
 The grid is the released one, with one change. At the workload the banks see twice the
 updates, and with three cuts a level the worst rail stack cut carried 84.1% of the LEF's
 limit, over our margin of 80% (run 023). The derivative's rail stacks therefore take four
-cuts a level, which brings the worst cut to 65.4% (run 026). The straps, the supply pins
+cuts a level, which brings the worst cut to 65.3% (run 029). The straps, the supply pins
 and the feed points stay where they were, while a closer strap pitch would have moved the
 block's supply pins. The setting is ``PDN_RAIL_CUTS`` in the variant's settings. The drop is
-0.073% (0.88 mV) at 50.96 mW, within the block's 1.5%.
+0.073% (0.88 mV) at 50.94 mW, within the block's 1.5%.
 
 
 Verification and sign-off
@@ -1230,7 +1230,7 @@ kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
 chip's TopMetal2 feed points are given to its IR-drop check. The configuration leaves the
 kit's extra DRC rules out, as the command does at a release over 10,000 cells. They ran
 and passed on the first routed layout (run 002), on the signed-off GDS (runs 008, 012 and
-017), on the filled GDS (run 020) and on the derivative's filled GDS (run 027).
+017), on the filled GDS (run 020) and on the derivative's filled GDS (run 030).
 
 The project's own scripts cover what the command does not measure:
 
@@ -1364,9 +1364,20 @@ The figures measured so far come from these runs:
      - the released block recorded with the new workload: 41.57 mW, 0.076% IR drop
    * - 026
      - the derivative signed off and recorded with the new workload: +0.854 ns setup,
-       +0.106 ns hold, 50.96 mW, 0.073% IR drop
+       +0.106 ns hold, 50.96 mW, 0.073% IR drop (superseded by run 029)
    * - 027
      - the derivative's hand-off set and the kit's extra DRC rules on its filled GDS
+       (superseded by run 030)
+   * - 028
+     - both variants from a clean checkout at the release bars; the clock tree stage
+       found taking hold repair's delay cells off ``scan_en``, and mended
+   * - 029
+     - the derivative on the mended flow, with the ECO stage at sign-off's capacitance
+       scaling: +0.869 ns setup, +0.116 ns hold, 50.94 mW
+   * - 030
+     - the derivative's hand-off set and the kit's extra DRC rules on the layout of run 029
+   * - 031
+     - both variants from a clean checkout at the release bars on the mended flow
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

@@ -13,8 +13,15 @@ Two lanes unchanged
 
 The top's lane count now comes from the define ``PLUMBAGO_PEAK_LANES``. Synthesis of the
 two-lane RTL gives the release 1.1 netlist byte for byte (sha256 b41d002c...). The released
-block's flow was run again after each flow change of this run, and its placed DEF, filled
-DEF and filled GDS are byte for byte those of release 1.1.
+block's flow was run again after each flow change of this run, and its placed DEF came out
+byte for byte that of release 1.1.
+
+Correction (run 028): the clock tree stage did not run again here, because its stamp left
+out the tree script that it sources, so the filled DEF and GDS compared equal only because
+they were not rebuilt. From a clean checkout the change to the tree script of this run took
+hold repair's delay cells off ``scan_en`` in the clock tree stage, and the released block's
+layout differed from the clock tree on. Commit 5969eea mends both, and the released block's
+layout is again that of release 1.1 at every stage.
 
 Synthesis and outline
 ---------------------

@@ -1,6 +1,10 @@
 Run 026: the four-lane derivative signed off and recorded
 =========================================================
 
+This run is superseded by run 029. Its layout came from a flow whose clock tree stage took
+hold repair's delay cells off ``scan_en`` (run 028), so the derivative's layout changed from
+the clock tree on once that was mended.
+
 ``make signoff VARIANT=plumbago_four_lane SIGNOFF_FLAGS=--record`` on commit 0e9d0b6: the
 testbench of run 024, the four-cut rail stacks of run 023 and the mutant proofs at four
 lanes. It rebuilt the layout from the RTL, ran the sign-off command and then the own

@@ -2,6 +2,7 @@ Run 027: the derivative's hand-off set and the kit's extra DRC rules
 ====================================================================
 
 Both ran on the layout and sign-off run of run 026 (commit 0e9d0b6), beside each other.
+That layout is superseded (run 028), and run 030 repeats both on the layout of run 029.
 
 Hand-off set
 ------------

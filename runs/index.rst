@@ -272,3 +272,33 @@ something is in the file named in the first column.
      - 16 gcells
      - 0
      - 858,866
+   * - ``028_clean_checkout_release_bars``
+     - ed7b6b3
+     - both variants from a clean checkout with ``--release``, SIGNOFF PASS for each; the
+       clock tree stage took hold repair's delay cells off ``scan_en`` (mended in 5969eea)
+     - \+0.763 (released block)
+     - 0
+     - \+0.062
+     - 2 gcells
+     - 0
+     - 761,598
+   * - ``029_four_lane_mended_flow``
+     - e5a99d0
+     - four-lane derivative on the mended flow, ECO at sign-off's capacitance scaling,
+       ``make signoff`` with ``--record``, SIGNOFF PASS, 11 of 11 steps
+     - \+0.869 (+0.827 with fill, est.)
+     - 0
+     - \+0.116
+     - 16 gcells
+     - 0
+     - 858,741
+   * - ``030_four_lane_handoff_extra_rules``
+     - e5a99d0
+     - four-lane derivative: hand-off set (3 of 3 checks) and the kit's extra DRC rules on
+       the filled GDS, both passed
+     - \+0.869
+     - 0
+     - \+0.116
+     - 16 gcells
+     - 0
+     - 858,741

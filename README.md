@@ -81,37 +81,39 @@ its routed layout (`make readme-picture VARIANT=plumbago_four_lane`).
 The first full pass (run 023) passed every sign-off check but the record, which had no
 row yet, and missed two own checks, both mended. With the testbench of commit c41294b,
 which is to be locked for release 1.2, the derivative gave SIGNOFF PASS with `--record` and
-11 of 11 `make signoff` steps (run 026), and its hand-off set passed its three checks (run
-027). CI with both variants passed on a fresh clone of commit 42b6eb1 with an empty HOME,
-7 of 7 steps for each, in 11 min 52 s. Release 1.2 is not declared yet: the testbench and
-the die area join its locked limits first.
+11 of 11 `make signoff` steps. A rehearsal from a clean checkout then showed that a change
+to the tree script had taken hold repair's delay cells off `scan_en` in the clock tree
+stage (run 028). On the mended flow, whose ECO stage also times the router's extraction at
+sign-off's corner scaling, the derivative again gave SIGNOFF PASS with `--record` and 11 of
+11 steps (run 029), and its hand-off set passed its three checks (run 030). Release 1.2 is
+not declared yet: the testbench and the die area join its locked limits first.
 
-Every figure below is from run 026 on commit 0e9d0b6, except where a row names another run.
+Every figure below is from run 029 on commit e5a99d0, except where a row names another run.
 The rows marked *est.* add the change that the fill makes on the router's extraction of the
-same layout (`make fill-timing`, run 026) to the sign-off figure.
+same layout (`make fill-timing`, run 029) to the sign-off figure.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.854 ns; +0.789 ns with fill *(est.)* | 026 | 0e9d0b6 |
-| Hold, every corner and mode | slack at least 0 | +0.106 ns (fast); +0.101 ns with fill *(est.)* | 026 | 0e9d0b6 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.87 ns setup, +0.106 ns hold; 9 chains shift clean | 026 | 0e9d0b6 |
-| Port-register skew | 3% of the period or 500 ps | 0.140 ns; 0.146 ns with fill *(est.)* | 026 | 0e9d0b6 |
-| Cells | size bar 93,000 (1.5 times 62,000) | 46,407 synthesized, 42,361 logic cells | 026 | 0e9d0b6 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.17 (die 2944.80 x 1357.02 um) | 026 | 0e9d0b6 |
-| Utilization | about 53% | 53.4% placed, 54.2% routed | 026 | 0e9d0b6 |
-| Static IR drop | at most 1.5% per rail | 0.073% (0.88 mV) at 50.96 mW | 026 | 0e9d0b6 |
-| Grid current density | at most 80% of the LEF's limit | 65.4% (a Via1 cut of `VDD`); 84.1% with three cuts (run 023) | 026 | 0e9d0b6 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.5% (sign-off extraction) | 026 | 0e9d0b6 |
-| Update loop slack per bank | positive in all eight banks | +1.213 ns worst (bank 2); +1.109 ns with fill *(est.)*, in bank 0 | 026 | 0e9d0b6 |
-| SRAM read slack per bank | positive | +0.944 ns worst (bank 7); +0.936 ns with fill *(est.)* | 026 | 0e9d0b6 |
-| Peak lanes | 4 | 4 (`INFO`) | 026 | 0e9d0b6 |
-| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 026 | 0e9d0b6 |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 026 | 0e9d0b6 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; of the control survivors 93 and 111, 111 is proved equal | 026 | 0e9d0b6 |
-| Metal density, kit's window rules | as for the released block | all pass | 026 | 0e9d0b6 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck; extra rules in run 027) | 026, 027 | 0e9d0b6 |
-| Hand-off set | views stand alone and match sign-off | replay within 0.05 ps, models within 8.16 ps, LEF exact; +0.500 ns setup and +0.086 ns hold with Liberty 0.1.4 | 027 | 0e9d0b6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written | 026 | 0e9d0b6 |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.869 ns; +0.827 ns with fill *(est.)* | 029 | e5a99d0 |
+| Hold, every corner and mode | slack at least 0 | +0.116 ns (fast) | 029 | e5a99d0 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.89 ns setup, +0.116 ns hold; 9 chains shift clean | 029 | e5a99d0 |
+| Port-register skew | 3% of the period or 500 ps | 0.137 ns | 029 | e5a99d0 |
+| Cells | size bar 93,000 (1.5 times 62,000) | 46,407 synthesized, 42,361 logic cells | 029 | e5a99d0 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.17 (die 2944.80 x 1357.02 um) | 029 | e5a99d0 |
+| Utilization | about 53% | 53.4% placed, 54.2% routed | 029 | e5a99d0 |
+| Static IR drop | at most 1.5% per rail | 0.073% (0.88 mV) at 50.94 mW | 029 | e5a99d0 |
+| Grid current density | at most 80% of the LEF's limit | 65.3% (a Via1 cut of `VDD`); 84.1% with three cuts (run 023) | 029 | e5a99d0 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.4% (sign-off extraction) | 029 | e5a99d0 |
+| Update loop slack per bank | positive in all eight banks | +1.360 ns worst (bank 6); +1.157 ns with fill *(est.)*, in bank 0 | 029 | e5a99d0 |
+| SRAM read slack per bank | positive | +0.946 ns worst (bank 7); +0.938 ns with fill *(est.)* | 029 | e5a99d0 |
+| Peak lanes | 4 | 4 (`INFO`) | 029 | e5a99d0 |
+| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 029 | e5a99d0 |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 029 | e5a99d0 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; of the control survivors 93 and 111, 111 is proved equal | 029 | e5a99d0 |
+| Metal density, kit's window rules | as for the released block | all pass | 029 | e5a99d0 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck; extra rules in run 030) | 029, 030 | e5a99d0 |
+| Hand-off set | views stand alone and match sign-off | replay within 0.05 ps, models within 7.36 ps, LEF exact; +0.511 ns setup and +0.098 ns hold with Liberty 0.1.4 | 030 | e5a99d0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written | 029 | e5a99d0 |
 
 ## Closed in release 1.1
 
@@ -156,8 +158,8 @@ same layout (`make fill-timing`, run 026) to the sign-off figure.
   end never finds more than four peaks in a cycle, so branch coverage is 98.7% there.
 - The derivative's `scan_en` root net is a 3.2 um stub from the port buffer to the top tree
   buffer. In run 023 a neighbouring wire at a tapered pin access coupled 16.3% of its wire
-  capacitance (pin capacitance left out); in the layout of run 026 it passes. Nothing in the
-  flow holds that stub's neighbours away.
+  capacitance (pin capacitance left out); in the layouts of runs 026 and 029 it passes.
+  Nothing in the flow holds that stub's neighbours away.
 - The rtl check rests on 20,000 random cycles for 180 of 20,627 compare points (the
   baselines' registers); the rest is proved.
 - The block was signed off with the flow platform's cell Liberty, revision 0.1.3. With the
