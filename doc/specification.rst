@@ -1253,8 +1253,9 @@ The project's own scripts cover what the command does not measure:
        interface, and clock insertion delay per clock and corner
    * - ``tests/mutants/prove.sh``
      - sign-off mutants that no port can show, proved equal to the RTL at the outputs of
-       the unit that hides them, with control mutants that must differ (``make
-       mutant-proofs``, also in CI)
+       the unit that hides them at the variant's lane count, with control mutants that must
+       differ (``make mutant-proofs``, also in CI). At two lanes these are mutants 30 and
+       104, at four lanes mutant 111.
    * - ``scripts/check_floorplan.tcl``
      - the placed design and the flow's settings against the floorplan and scan targets
        (utilization, keep-outs, pin sides and order, macro orientation, chains, routing

@@ -133,8 +133,8 @@ same layout (`make fill-timing`, run 029) to the sign-off figure.
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted (design review,
   R11).
-- Over the block Activ is at 32.9% against the chip-wide 35%, and TopMetal2 is empty. The
-  chip must make these up (integration notes, Metal fill).
+- Over the block Activ is at 32.9% against the chip-wide 35% (33.0% in the derivative), and
+  TopMetal2 is empty. The chip must make these up (integration notes, Metal fill).
 - The timing figures with fill are estimates from the router's extraction, which counts the
   fill as grounded. The sign-off extraction does not read fill.
 - Neither extraction shows coupling through the floating fill. The fill keeps the trunks'
@@ -145,7 +145,7 @@ same layout (`make fill-timing`, run 029) to the sign-off figure.
   command's 40 s (run 024). A scratch RTL mutant that ignores the window end once the time
   base has stopped passes the committed testbench.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells; they run on their own (run 020, and run 027 for the
+  release over 10,000 cells; they run on their own (run 020, and run 030 for the
   derivative).
 - Trunk coupling is judged on the sign-off extraction, whose rules count lateral coupling
   only at minimum spacing. The router's extraction reads up to 38% on the same nets. A
@@ -153,7 +153,8 @@ same layout (`make fill-timing`, run 029) to the sign-off figure.
   (run 019), which is an estimate and not a noise sign-off.
 - Mutant 93 survives: it moves the first word of a pass by one cycle, which the interface
   leaves free. 30 and 104 are proved equal, but the sign-off command still counts them. At
-  four lanes the draw differs: 93 survives there too, and 111 is proved equal (run 026).
+  four lanes the draw differs: 93 survives there too, and 111 is proved equal (runs 024
+  and 029).
 - At four lanes the peak detector's lane-drop branch cannot be reached, since the front
   end never finds more than four peaks in a cycle, so branch coverage is 98.7% there.
 - The derivative's `scan_en` root net is a 3.2 um stub from the port buffer to the top tree
@@ -164,7 +165,9 @@ same layout (`make fill-timing`, run 029) to the sign-off figure.
   baselines' registers); the rest is proved.
 - The block was signed off with the flow platform's cell Liberty, revision 0.1.3. With the
   kit's release, 0.1.4, setup falls to +0.453 ns and hold to +0.049 ns (run 022, hand-off
-  timing replay).
+  timing replay), and in the derivative to +0.511 ns and +0.098 ns (run 030).
+- The derivative's global route leaves 16 gcells one or two tracks over capacity after the
+  repairs, most at the mouth of bank 3's channel, which detailed routing clears (run 023).
 - The SRAM's fast-corner Liberty is characterized at -55 C, not -40 C.
 
 ## Documents
