@@ -1378,7 +1378,8 @@ The figures measured so far come from these runs:
    * - 030
      - the derivative's hand-off set and the kit's extra DRC rules on the layout of run 029
    * - 031
-     - both variants from a clean checkout at the release bars on the mended flow
+     - both variants from a clean checkout at the release bars on the mended flow: SIGNOFF
+       PASS for each, every recorded figure repeated
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

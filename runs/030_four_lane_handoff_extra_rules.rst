@@ -29,7 +29,7 @@ Extra DRC rules
 
 The kit's main and extra DRC rules ran on the filled GDS with ``[decks] extra_rules = true``
 in a scratch copy of the configuration that is not committed, ``--only drc``. They took
-39 min 2 s, beside the sign-off run of run 031, and passed::
+39 min 2 s, beside a first attempt at run 031 that was later cut off, and passed::
 
   PASS  drc          3 of 3 items passed, 2338 s
           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)

@@ -302,3 +302,14 @@ something is in the file named in the first column.
      - 16 gcells
      - 0
      - 858,741
+   * - ``031_clean_checkout_mended_flow``
+     - 9e79781
+     - both variants from a clean checkout with ``--release`` on a new machine, SIGNOFF
+       PASS for each, record 24 of 24 and 11 of 11 steps; figures for the released block
+       and the derivative
+     - \+0.754, +0.869
+     - 0
+     - \+0.062, +0.116
+     - 2 and 16 gcells
+     - 0
+     - 761,618 and 858,741
