@@ -63,7 +63,7 @@ extraction (run 020).
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 022 | 848b897 |
 | DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck; extra rules in run 020) | 022 | 848b897 |
 | Hand-off set | views stand alone and match sign-off | replay within 0.04 ps, models within 7.15 ps, LEF exact | 022 | 848b897 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, 3 not applicable; SIGNOFF PASS with the new workload, recorded, 11 of 11 `make signoff` steps | 022, 025 | 848b897, c41294b |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, 3 not applicable; SIGNOFF PASS with the new workload, recorded, 11 of 11 `make signoff` steps; SIGNOFF PASS with `--release` again from a clean checkout, record 24 of 24 | 022, 025, 031 | 848b897, c41294b, 9e79781 |
 
 ## Four-lane derivative
 
@@ -85,8 +85,12 @@ which is to be locked for release 1.2, the derivative gave SIGNOFF PASS with `--
 to the tree script had taken hold repair's delay cells off `scan_en` in the clock tree
 stage (run 028). On the mended flow, whose ECO stage also times the router's extraction at
 sign-off's corner scaling, the derivative again gave SIGNOFF PASS with `--record` and 11 of
-11 steps (run 029), and its hand-off set passed its three checks (run 030). Release 1.2 is
-not declared yet: the testbench and the die area join its locked limits first.
+11 steps (run 029), and its hand-off set passed its three checks (run 030). From a clean
+checkout of commit 9e79781 on a new machine, both variants then gave SIGNOFF PASS with
+`--release` and 11 of 11 steps, and every recorded figure was repeated (run 031). `.ci/run`
+passed with an empty HOME on a fresh clone of commit 0261c85, 7 passed and 0 failed for
+each variant, in 11 min 23 s. Release 1.2 is not declared yet: the testbench and the die
+area join its locked limits first.
 
 Every figure below is from run 029 on commit e5a99d0, except where a row names another run.
 The rows marked *est.* add the change that the fill makes on the router's extraction of the
@@ -113,7 +117,7 @@ same layout (`make fill-timing`, run 029) to the sign-off figure.
 | Metal density, kit's window rules | as for the released block | all pass | 029 | e5a99d0 |
 | DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck; extra rules in run 030) | 029, 030 | e5a99d0 |
 | Hand-off set | views stand alone and match sign-off | replay within 0.05 ps, models within 7.36 ps, LEF exact; +0.511 ns setup and +0.098 ns hold with Liberty 0.1.4 | 030 | e5a99d0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written | 029 | e5a99d0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, record written; SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24 | 029, 031 | e5a99d0, 9e79781 |
 
 ## Closed in release 1.1
 
