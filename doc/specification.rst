@@ -1152,8 +1152,8 @@ Verification and sign-off
 -------------------------
 
 The interface note and the reference model come first. The testbench is written from the
-interface note by an engineer other than the RTL's author, and checks the RTL bit for bit
-against the model, counters included.
+interface note and the model, apart from the RTL, and checks the RTL bit for bit against the
+model, counters included.
 
 .. list-table:: Testbench runs
    :header-rows: 1
