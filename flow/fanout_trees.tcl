@@ -72,14 +72,21 @@ proc core_reset_root {} {
   return [[[lindex $muxes 0] findITerm X] getNet]
 }
 
-# Source of scan_en: the output of the port's own buffer.
+# Source of scan_en: the output of the port's own buffer, which is held, behind any delay cells
+# that hold repair put ahead of it.
 proc scan_enable_root {} {
-  set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-  set loads [net_loads $port_net]
-  if {[llength $loads] != 1 || ![is_tree_repeater [[lindex $loads 0] getInst]]} {
-    error "trees: scan_en has [llength $loads] loads, its port buffer alone expected"
+  set net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1 || ![is_tree_repeater [[lindex $loads 0] getInst]]} {
+      error "trees: scan_en reaches [llength $loads] loads ahead of its port buffer, one repeater expected"
+    }
+    set inst [[lindex $loads 0] getInst]
+    set net [[repeater_output $inst] getNet]
+    if {[$inst isDoNotTouch]} {
+      return $net
+    }
   }
-  return [[repeater_output [[lindex $loads 0] getInst]] getNet]
 }
 
 # Timing-driven placement can put a pair of inverters between scan_en and its held port buffer.
@@ -242,7 +249,8 @@ proc build_fanout_tree {name root} {
   set levels [expr {max($levels, 1)}]
 
   # from the sinks up; the top buffer stands beside the source
-  lassign [inst_centre [[net_driver $root] getInst]] root_x root_y
+  set source [[net_driver $root] getInst]
+  lassign [inst_centre $source] root_x root_y
   set buffers 0
   for {set level $levels} {$level >= 1} {incr level -1} {
     set count [expr {($level == 1) ? 1 : ([llength $nodes] + $tree_fanout - 1) / $tree_fanout}]
@@ -264,6 +272,21 @@ proc build_fanout_tree {name root} {
         }]] 0]
         lassign [lrange $nearest 1 2] x y
       }
+      # A source that is a buffer itself, the scan_en port buffer, is resized to be the top
+      # buffer. A separate one beside it would leave a stub of a few microns as the root net,
+      # whose coupling at the tapered pin accesses is a large share of its small capacitance.
+      if {$level == 1 && [is_tree_repeater $source]} {
+        set held [$source isDoNotTouch]
+        $source setDoNotTouch 0
+        $source swapMaster [$db findMaster [tree_buffer_for $group $x $y]]
+        $source setDoNotTouch $held
+        foreach node $group {
+          [lindex $node 0] connect $root
+        }
+        puts "trees: $name takes [$source getName] ([[$source getMaster] getName]) as its top buffer"
+        set parents {}
+        continue
+      }
       # a net never takes the name of a cell, which parasitics files would confuse with its pins
       set buffer [odb::dbInst_create $block [$db findMaster [tree_buffer_for $group $x $y]] "${name}_tree_${level}_$index"]
       set net [odb::dbNet_create $block "${name}_tree_net_${level}_$index"]
@@ -279,7 +302,9 @@ proc build_fanout_tree {name root} {
     }
     set nodes $parents
   }
-  [lindex $nodes 0 0] connect $root
+  if {[llength $nodes] > 0} {
+    [lindex $nodes 0 0] connect $root
+  }
 
   # The root net, every trunk net and every leaf net longer than tree_ruled_length get double
   # width and four times the spacing. A glitch on the reset reaches every flop behind it at once,

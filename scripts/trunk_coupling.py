@@ -182,10 +182,21 @@ def tree_nets(tree, nets, spaced_length, dbu):
     members = [name for name in nets if pattern.match(name)]
     if not members:
         raise CheckError(f"no nets of the {tree} tree")
-    top_buffer = f"{tree}_tree_1_0"
-    root = [name for name, net in nets.items() if (top_buffer, "A") in net["pins"]]
+    # The root net feeds the top level of the tree's own buffers. Where the source is a buffer,
+    # that buffer is the top and its output the root.
+    buffer_pattern = re.compile(rf"^{re.escape(tree)}_tree_(\d+)_\d+$")
+    levels = {}
+    for name, net in nets.items():
+        for cell, pin in net["pins"]:
+            match = buffer_pattern.match(cell)
+            if match and pin == "A":
+                levels.setdefault(int(match.group(1)), set()).add(name)
+    if not levels:
+        raise CheckError(f"no buffers of the {tree} tree")
+    top_level = min(levels)
+    root = sorted(levels[top_level])
     if len(root) != 1:
-        raise CheckError(f"no single root net on {top_buffer}/A")
+        raise CheckError(f"no single root net into the level {top_level} buffers of the {tree} tree")
     chosen = root + sorted(name for name in members
                            if half_perimeter_um(nets[name], dbu) > spaced_length
                            or nets[name]["rule"])
