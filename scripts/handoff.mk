@@ -28,6 +28,10 @@ HANDOFF_LIBERTY_TOLERANCE_PS := 10
 # Ports that the constraints bound by a maximum delay from no clock, which the model leaves out.
 HANDOFF_UNBOUNDED_PORTS := core_rst_n apb_presetn
 
+# Both variants' sets carry the cell name plumbago. The set's own file names the variant, its
+# lane count, size and commit, and the checksum of every view.
+HANDOFF_LANES := $(or $(patsubst PLUMBAGO_PEAK_LANES=%,%,$(filter PLUMBAGO_PEAK_LANES=%,$(DESIGN_DEFINES))),2)
+
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_rest = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
 handoff_records = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(1)_$(corner).tsv)
@@ -81,6 +85,13 @@ handoff-views:
 	    $(HANDOFF)/reports/timing/$$mode/$$corner/ || exit 1; \
 	done; done
 	cp $(BUILD)/reports/bank_slack.txt $(BUILD)/reports/layout_metrics.txt $(HANDOFF)/reports/
+	@{ echo "variant $(VARIANT)"; \
+	   echo "cell $(DESIGN)"; \
+	   echo "peak_lanes $(HANDOFF_LANES)"; \
+	   echo "size_um $$(awk '/^ *SIZE /{print $$2, $$4; exit}' $(HANDOFF)/$(DESIGN).lef)"; \
+	   echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with changes')"; \
+	   cd $(HANDOFF) && find . -type f ! -name $(DESIGN)_set.txt | sort | xargs sha256sum; } > $(HANDOFF)/$(DESIGN)_set.txt
+	@head -n 5 $(HANDOFF)/$(DESIGN)_set.txt
 
 # Clock arrivals and port delays of one mode and corner, on the final layout.
 $(HANDOFF_WORK)/clocks_%.tsv:
