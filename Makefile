@@ -172,6 +172,7 @@ steps:
 # HAND-OFF
 include scripts/handoff.mk
 include tests/mutants/mutants.mk
+include scripts/long_bench.mk
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT) build/signoff/$(VARIANT)_* $(HANDOFF) $(HANDOFF_WORK)

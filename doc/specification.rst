@@ -1193,6 +1193,12 @@ model, counters included.
        mid-shot, after the shot starts stop and at shots closer than the window, and on
        both sides of a shot start, with ``STATUS.SHOTS`` in the readout equal to the shots
        summed
+   * - ``+test=late_shot_count``
+     - ``SHOT_COUNT`` lowered to 1 at 2^20 + 4096 cycles into the first of two shots, past
+       the time base's stop in the block and in the model, and in a second acquisition
+       raised above ``STATUS.SHOTS`` at 2^18 + 4096 cycles and lowered to 0 at 2^18 + 8192.
+       Each ends in its readout with ``STATUS.SHOTS`` 1. Outside the sign-off list, run by
+       ``make late-shot-count``
    * - ``+test=backpressure``
      - readout under ``spec_ready`` low, no word lost or repeated
    * - ``+test=readout_rate``
@@ -1218,6 +1224,13 @@ The sign-off command takes at most twelve runs, so ``+test=stop`` also runs the 
 ``+test=shot_count``, which can still be run alone. The twelve runs are listed in
 ``design.json`` and selected by ``+test`` in ``tb/plumbago_tb.sv``. ``make bench`` runs
 each of them.
+
+``+test=late_shot_count`` is kept out of that list. It needs over 2^20 cycles, and as a
+case of ``+test=stop`` it took the four-lane runs to 47 s against the command's 40 s
+(run 024). ``make late-shot-count`` runs it for the variant in Verilator and in the
+simulator, and fails if either does not pass. It is a step of ``make signoff`` and of CI
+for both variants. It fails on an RTL copy whose window end is ignored once the time base
+has stopped, which passes the twelve runs (run 032).
 
 Both variants run the same testbench, which reads the lane count from ``INFO``. At four
 lanes the peak detector's lane-drop branch cannot be reached, because the front end never
@@ -1277,8 +1290,8 @@ The project's own scripts cover what the command does not measure:
 
 CI runs, for each variant, the lock, design, bench, coverage and mutant checks of the
 command, the flow through global placement with an equivalence proof of its last netlist,
-the command's early check on the placed database, the floorplan and scan scripts and the
-mutant proofs. ``make signoff`` rebuilds from a clean
+the command's early check on the placed database, the floorplan and scan scripts, the
+mutant proofs and ``+test=late_shot_count``. ``make signoff`` rebuilds from a clean
 checkout to GDS and runs the command and the scripts, outside CI. Misses stand in
 ``signoff/pending`` with their figures until they are closed.
 
@@ -1380,6 +1393,10 @@ The figures measured so far come from these runs:
    * - 031
      - both variants from a clean checkout at the release bars on the mended flow: SIGNOFF
        PASS for each, every recorded figure repeated
+   * - 032
+     - the late ``SHOT_COUNT`` write as ``+test=late_shot_count`` outside the sign-off
+       list, passed at both lane counts and failed on the RTL copy that ignores the window
+       end once the time base has stopped
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.
