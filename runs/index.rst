@@ -313,3 +313,14 @@ something is in the file named in the first column.
      - 2 and 16 gcells
      - 0
      - 761,618 and 858,741
+   * - ``032_late_shot_count``
+     - aa27455
+     - ``+test=late_shot_count``, outside the sign-off bench list, passed at both lane
+       counts in Verilator and the simulator and failed on an RTL copy that ignores the
+       window end once the time base has stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
