@@ -124,3 +124,6 @@ Not run
   ``WINDOW_START``/32), and the run checks only window start 0 at bin shift 0.
 - The exact cycle in which the acquisition ends. The APB crossing leaves it open, and the
   run checks only that the readout and the counters agree with the model.
+
+The mutant was run once more on the committed testbench of commit aa27455, at four lanes in
+Verilator. ``late_shot_count`` failed on it and the twelve listed runs passed.

@@ -324,3 +324,14 @@ something is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - ``033_scan_enable_root_channel_mouth``
+     - 2a910bc
+     - both variants with the port buffer as the ``scan_en`` tree's top, ``make signoff``
+       with ``--record``, SIGNOFF PASS and 11 of 11 steps each; study of bank 3's channel
+       mouth at global route, cause recorded
+     - \+0.761, +0.860
+     - 0
+     - \+0.060, +0.113
+     - 1 and 19 edges
+     - 0
+     - 761,190 and 858,970
