@@ -436,6 +436,12 @@ Reset and scan-enable trees
 - The ``scan_en`` port buffer is held from port buffering on, so that timing-driven
   placement cannot replace it by an inverter and leave the tree's root inverted
   (run 005).
+- The ``scan_en`` port buffer is also the tree's top buffer, resized to the top level's
+  master, so the root net runs from it to the second level. A separate top buffer beside
+  it left a root stub of 3 to 4 um that lay almost all within the router's tapered pin
+  accesses, where the rule's spacing does not hold, and a passing wire coupled 16.3% of it
+  (runs 023 and 033). The core reset's source is a mux, which cannot drive the second
+  level, so its top buffer stands beside it and its root net is a stub of 6 to 8 um.
 - The tree buffers and nets are held against later repair. The root net, every trunk net
   and every leaf net longer than 300 um of half perimeter are routed at double width and
   four times the spacing on Metal2 to Metal5 (rule ``tree_space``). A glitch on the reset
@@ -451,7 +457,8 @@ does not judge noise. ``scripts/trunk_coupling.py`` reads the sign-off run's SPE
 corner and reports, for every clock net above the leaf buffers and for the roots, trunks and
 ruled leaf nets of the reset and ``scan_en`` trees, the share of the net's capacitance that
 is coupled to signal nets. No net may exceed 10%. The share leaves out the pin capacitance,
-which the SPEF does not carry, so it reads high.
+which the SPEF does not carry, so it reads high. A tree's root is the net into the top level
+of its own buffers.
 
 The kit's extraction rules give lateral coupling on Metal2 to Metal5 only at the minimum
 spacing of 0.21 um, and count a neighbour further away as capacitance to ground. On the
@@ -995,8 +1002,9 @@ repository.
   of its name, its own IR-drop feed points and the settings that both variants share
   (``signoff/plumbago_common.toml``).
 - The two-lane netlist is unchanged by the define. Synthesis of the RTL with the define
-  gives the release 1.1 netlist byte for byte, and the released block's filled layout is
-  also byte for byte the same (run 023).
+  gives the release 1.1 netlist byte for byte (runs 023 and 033). The released block's
+  layout was that of release 1.1 until the ``scan_en`` tree changed at release 1.2
+  (run 033).
 
 Size
 ~~~~
@@ -1086,6 +1094,12 @@ The front end stands at the south pins, the four lanes lead up into the crossbar
 middle of the centre, the queues spread from there towards the channel mouths, the readout
 sits above the spectrum pins, and the APB slave at the north pins. Each bank pipeline runs
 along its macro's pin edge as before.
+
+The global route leaves 1 or 2 tracks over the derated capacity on some gcell edges, most
+at the corner where bank 3's pin edge meets the centre, and detailed routing ends clean.
+Every wire between the bank's pins and the centre turns there, and the router stops its
+rounds once no edge is short of real tracks. Eight floorplan and placement changes moved
+these edges but removed none of them (run 033), so the floorplan stays as it is.
 
 Timing at placement and after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1397,6 +1411,9 @@ The figures measured so far come from these runs:
      - the late ``SHOT_COUNT`` write as ``+test=late_shot_count`` outside the sign-off
        list, passed at both lane counts and failed on the RTL copy that ignores the window
        end once the time base has stopped
+   * - 033
+     - the ``scan_en`` port buffer as the tree's top, so the tree has no root stub, both
+       variants recorded; bank 3's channel-mouth overflow traced and left as it is
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.
