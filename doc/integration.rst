@@ -1,12 +1,15 @@
 Plumbago-PSA integration notes
 ==============================
 
-Plumbago-PSA is delivered to the chip as one hardened block, ``plumbago``, in IHP SG13G2,
-with its eight SRAMs inside. The outline is fixed: 2899.20 by 1311.66 um (2.21 to 1), a
-core of 2858.88 by 1266.30 um inside a margin for the supply ring (run 006). It sits
-behind the dual-gain ADC pair at the south of the die and is configured over APB from the
-north.
-These notes say what the chip gets, what it must supply, and what is still open. The
+Plumbago-PSA is delivered to the chip as a hardened block, ``plumbago``, in IHP SG13G2,
+with its eight SRAMs inside. Release 1.2 holds two variants of it, the two-lane block and
+the four-lane derivative, each with a hand-off set of its own, and a chip takes one of them
+(section Two hand-off sets). The two-lane outline is fixed: 2899.20 by 1311.66 um (2.21
+to 1), a core of 2858.88 by 1266.30 um inside a margin for the supply ring (run 006). The
+block sits behind the dual-gain ADC pair at the south of the die and is configured over
+APB from the north.
+These notes say what the chip gets, what it must supply, and what is still open. They give
+the two-lane block's figures, and the derivative's where they differ. The
 block's behaviour is in *Plumbago-PSA interface*, and its structure and budgets in the
 block specification.
 
@@ -15,8 +18,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the routed database and the sign-off run of the
-same layout, and collects them under ``build/handoff/plumbago/``. It stops if the run was
-made on another DEF or GDS. None of the views is committed. Each view stands on its own, and three
+same layout, and collects them under ``build/handoff/plumbago/`` (``make handoff
+VARIANT=plumbago_four_lane``: ``build/handoff/plumbago_four_lane/``). It stops if the run
+was made on another DEF or GDS. None of the views is committed. Each view stands on its own, and three
 checks run on them before the target passes.
 
 .. list-table::
@@ -47,6 +51,9 @@ checks run on them before the target passes.
    * - Reports
      - the five worst paths of each path group per mode and corner, the per-bank loop
        and read path report, the layout figures, the clock report, and the three checks
+   * - Set file
+     - ``plumbago_set.txt``: the variant, cell name, lane count, size and commit, and the
+       SHA-256 of every view
 
 The port delays in our constraints count from the mean clock arrival at the registers
 once the tree is built. In the hand-off SDC each delay is that budget with the arrival
@@ -106,6 +113,8 @@ Throughput
   the others are counted in ``LANE_DROPS``.
 - Updates that pile up on one bank are dropped at its full queue and counted in
   ``QUEUE_DROPS`` of that bank.
+- The four-lane derivative sustains two peak updates per cycle, and a cycle's four peaks
+  all take a lane, so its ``LANE_DROPS`` stays zero.
 
 
 Supply
@@ -115,8 +124,8 @@ Supply
   wide, one ``VDD`` and one ``VSS`` strap every 72 um, vertical; 42 ``VDD`` and 41
   ``VSS`` pins with the ring's). A 5 um ring on Metal5 and TopMetal1 surrounds the core
   inside the margin.
-- Every grid segment and via cut carries at most 64% of the technology LEF's current
-  density limit at the workload's power (run 022). The Metal1 rails reach the straps
+- Every grid segment and via cut carries at most 67.7% of the technology LEF's current
+  density limit at the workload's power (run 033). The Metal1 rails reach the straps
   through stacks of three cuts a level.
 - The SRAMs' own supply pins are joined to ``VDD`` and ``VSS`` inside the block. There is
   one supply domain.
@@ -136,7 +145,7 @@ The static drop of the block and that of the chip add, and together they must st
 3% of the supply on each rail (36 mV at the typical 1.20 V). The block takes half of it,
 1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
 sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
-half. The block's measured drop is 0.076% (0.92 mV) at 41.6 mW on the workload (run 025).
+half. The block's measured drop is 0.076% (0.92 mV) at 41.6 mW on the workload (run 033).
 
 
 Power
@@ -149,21 +158,21 @@ two gain channels of samples every cycle, and the peaks arrive two in every seco
 one per cycle on average, with bins spread evenly over the eight banks, which is the
 sustained rate. Glitches are not counted.
 
-.. list-table:: Power at the workload (run 025)
+.. list-table:: Power at the workload (run 033)
    :header-rows: 1
 
    * - Group
      - mW
    * - Sequential cells
-     - 26.52
+     - 26.53
    * - Clock network
      - 10.97
    * - Combinational cells
      - 2.76
    * - SRAMs
      - 1.31
-   * - Total (internal 33.53, switching 8.03, leakage 0.01)
-     - 41.57
+   * - Total (internal 33.54, switching 8.03, leakage 0.01)
+     - 41.58
 
 Up to release 1.1 the workload offered one peak in every cycle, and the block took
 39.64 mW (run 022). The busy cycles now work both lanes, the crossbar's same-cycle compare
@@ -380,7 +389,7 @@ Noise on the trunks
 The clock nets above the leaf buffers and the roots and trunks of the reset and ``scan_en``
 trees are routed at double width and four times the spacing. On the sign-off run's
 extraction none of them has more than 4.9% of its capacitance coupled to signal nets
-(run 022, limit 10%). The kit's extraction rules count lateral coupling only at the minimum
+(run 033, limit 10%; 7.8% in the derivative). The kit's extraction rules count lateral coupling only at the minimum
 spacing, so this shows mainly that the rule's spacing was kept. The router's own extraction
 of the same layout counts wider spacing too and reads up to 38% on these nets. A lumped
 estimate from that extraction puts the noise peak on every one of them at 17.0% of VDD or
@@ -389,28 +398,65 @@ uses no timing windows, and the chip's noise analysis should include these nets.
 fill keeps at least the trunks' spacing from them.
 
 
-Four-lane derivative
---------------------
+Two hand-off sets
+-----------------
 
-The four-lane derivative, ``plumbago_four_lane``, is a second hardened block from the same
-repository (block specification, section Four-lane derivative). A chip takes one of the
-two. Both have the cell name ``plumbago`` and the same ports, pin order, pin edges, clocks,
-modes, port budgets, scan chains and supply pins on TopMetal1, and ``INFO`` reads back the
-lane count.
+Release 1.2 holds two hand-off sets of the block, built from one repository (block
+specification, section Four-lane derivative). A chip takes one of them. Both have the cell
+name ``plumbago`` and the same ports, pin order, pin edges, clocks, modes, port budgets, scan
+chains and supply pins on TopMetal1, so either set's views drop into the same chip netlist.
+The chip tells them apart by:
 
-- With bins spread evenly it sustains two peak updates per cycle, and a cycle's four peaks
-  all take a lane, so ``LANE_DROPS`` stays zero.
-- The die is 2944.80 by 1357.02 um (2.17 to 1), a core of 2904.48 by 1311.66 um at
-  (20.16, 22.68) um. The pins stand at a south pitch of 5.76 um and a north pitch of
-  10.56 um, against 5.28 and 10.08 um in the released block, so their positions differ.
-  Its own LEF gives them.
-- At the same workload rate per lane (two peaks per cycle on average, four in every second
-  cycle) it takes 50.94 mW, against 41.57 mW for the released block at half the rate, and
-  its drop is 0.073% (0.88 mV) per rail (run 029). Its rail stacks take four cuts a level.
-- ``make handoff VARIANT=plumbago_four_lane`` builds its views into
-  ``build/handoff/plumbago_four_lane/``.
+- the folder, ``build/handoff/plumbago/`` or ``build/handoff/plumbago_four_lane/``;
+- ``plumbago_set.txt`` in the set, which names the variant, the lane count, the size and
+  the commit, with the SHA-256 of every view;
+- the LEF's ``SIZE``, which differs between the two;
+- in silicon, ``INFO``, which reads back the lane count.
 
-.. list-table:: Power of the derivative at its workload (run 029)
+.. list-table:: The two sets (run 033)
+   :header-rows: 1
+
+   * - Figure
+     - ``plumbago``
+     - ``plumbago_four_lane``
+   * - Peak lanes, sustained updates per cycle with bins spread evenly
+     - 2, 1
+     - 4, 2
+   * - Size (LEF ``SIZE``)
+     - 2899.20 by 1311.66 um, 3,802,765 um2
+     - 2944.80 by 1357.02 um, 3,996,152 um2
+   * - Core
+     - 2858.88 by 1266.30 um at (20.16, 22.68) um
+     - 2904.48 by 1311.66 um at (20.16, 22.68) um
+   * - Pins
+     - 333 on Metal2; south pitch 5.28 um, north 10.08 um
+     - 333 on Metal2; south pitch 5.76 um, north 10.56 um
+   * - Power at the workload, typical corner
+     - 41.58 mW (one peak per cycle on average)
+     - 51.05 mW (two peaks per cycle on average)
+   * - Static IR drop per rail
+     - 0.076% (0.92 mV)
+     - 0.082% (0.98 mV)
+   * - Grid current density, worst cut
+     - 67.7%
+     - 58.4%
+   * - Setup slack, slow corner with 5% OCV
+     - \+0.761 ns
+     - \+0.860 ns
+   * - Hold slack, worst corner (fast)
+     - \+0.060 ns
+     - \+0.113 ns
+   * - Scan shift setup slack at 25 MHz
+     - \+21.01 ns
+     - \+20.95 ns
+
+Each set's pins are where they were: the two-lane block's since release 1.0, and the
+derivative's since its outline was fixed (run 023). Release 1.2 moved no pin. The pin
+pitches differ because the derivative's span between the SRAM columns is wider, so its
+pin positions are its own and its LEF gives them. The section Pin order above lists the
+two-lane block's. The derivative's rail stacks take four cuts a level, against three.
+
+.. list-table:: Power of the derivative at its workload (run 033)
    :header-rows: 1
 
    * - Group
@@ -418,13 +464,13 @@ lane count.
    * - Sequential cells
      - 30.74
    * - Clock network
-     - 12.53
+     - 12.64
    * - Combinational cells
      - 5.27
    * - SRAMs
      - 2.40
-   * - Total (internal 39.76, switching 11.16, leakage 0.01)
-     - 50.94
+   * - Total (internal 39.88, switching 11.16, leakage 0.01)
+     - 51.05
 
 
 Open items
