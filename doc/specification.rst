@@ -1322,7 +1322,8 @@ with the core of 2858.88 by 1266.30 um at (20.16, 22.68) um. Utilization is 53.6
 with scan flops and before the clock tree, and 54.3% routed (run 016). The outline is
 among the specification's limits since run 013. Release 1.0 is commit d9623c2 (run 016),
 signed off unfilled. Release 1.1 adds the metal fill and the defined ``SHOT_COUNT`` write,
-with the same RTL (run 022).
+with the same RTL (run 022). Release 1.2, commit c6c298a, holds both variants and the
+``scan_en`` tree without a root stub (run 034).
 
 The figures measured so far come from these runs:
 
@@ -1414,6 +1415,9 @@ The figures measured so far come from these runs:
    * - 033
      - the ``scan_en`` port buffer as the tree's top, so the tree has no root stub, both
        variants recorded; bank 3's channel-mouth overflow traced and left as it is
+   * - 034
+     - release 1.2: both variants from a clean checkout at the release bars, hand-off sets
+       and the kit's extra DRC rules
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

@@ -335,3 +335,14 @@ something is in the file named in the first column.
      - 1 and 19 edges
      - 0
      - 761,190 and 858,970
+   * - ``034_release_1_2``
+     - c6c298a
+     - release 1.2: both variants from a clean checkout with ``--release``, SIGNOFF PASS for
+       each, record 24 of 24, 12 of 12 steps, hand-off sets 3 of 3, the kit's extra DRC
+       rules on both filled GDS files, CI passed
+     - \+0.761, +0.860
+     - 0
+     - \+0.060, +0.113
+     - 1 and 19 edges
+     - 0
+     - 761,190 and 858,970
