@@ -60,34 +60,39 @@ once the tree is built. In the hand-off SDC each delay is that budget with the a
 added, so it counts from the clock edge at the block's clock port. The head of each file
 gives the arrivals it used, per clock and corner.
 
-.. list-table:: Checks of the hand-off set (run 022)
+.. list-table:: Checks of the hand-off sets (run 034)
    :header-rows: 1
 
    * - Check
      - Tolerance
-     - Result
+     - ``plumbago``
+     - ``plumbago_four_lane``
    * - Timing of the hand-off set alone (netlist, SPEF, SDC, the kit's Liberty) in
        OpenSTA, against the sign-off run, every mode, corner and endpoint
      - 5 ps
-     - 0.04 ps at most
+     - 0.05 ps at most
+     - 0.05 ps at most
    * - Each corner's timing model against flat timing at every port (input setup and
        hold, clock to output)
      - 10 ps, for the interpolation between characterized slews and loads and for ports
        that share one arc
-     - 7.15 ps at most (APB input hold at the slow corner, where the model is
-       pessimistic)
+     - 7.38 ps at most (``apb_paddr`` input hold, where the model is pessimistic)
+     - 7.41 ps at most (``apb_pwdata`` input hold, where the model is pessimistic)
    * - LEF read into a fresh session with the kit's technology LEF: pins, sides and layers
        against the pin table, supply pins against the straps, TopMetal2 free
      - exact
      - 333 signal pins, 42 ``VDD`` and 41 ``VSS`` straps, nothing on TopMetal2
+     - 333 signal pins, 43 ``VDD`` and 42 ``VSS`` straps, nothing on TopMetal2
 
 Notes for the chip's timing:
 
-- The block was laid out and signed off with the cell Liberty of the flow's platform,
-  revision 0.1.3. The kit's release in ``libs.ref`` is revision 0.1.4, with different
-  tables for some cells. Timed with 0.1.4, the block loses 0.301 ns of setup at the slow
-  corner and up to 0.026 ns of hold, and every slack stays positive (setup +0.453 ns,
-  hold +0.049 ns at the fast corner). The timing models are written with 0.1.3.
+- Both variants were laid out and signed off with the cell Liberty of the flow's
+  platform, revision 0.1.3. The kit's release in ``libs.ref`` is revision 0.1.4, with
+  different tables for some cells. Timed with 0.1.4 (run 034), the two-lane block loses
+  0.147 ns of setup at the slow corner and up to 0.022 ns of hold, and the derivative
+  0.295 ns and up to 0.035 ns. Every slack stays positive: setup +0.613 ns and hold
+  +0.046 ns at the fast corner for the two-lane block, +0.565 ns and +0.093 ns for the
+  derivative. The timing models are written with 0.1.3.
 - The models' clock-to-output arcs carry no derate. The chip must apply its on-chip
   variation derate to the block's instance as to its own cells. Without it they are 60 to
   127 ps optimistic at the slow corner.
@@ -221,7 +226,7 @@ Clocks and resets
 - Every APB transfer crosses into the core domain and back. The slave takes it from its
   setup phase, and it takes 5 or 6 ``apb_pclk`` cycles to ``apb_pready``.
 
-.. list-table:: Clock insertion delay in ns from the clock port (run 022)
+.. list-table:: Clock insertion delay in ns from the clock port, two-lane block (run 034)
    :header-rows: 1
 
    * - Clock
@@ -231,39 +236,40 @@ Clocks and resets
      - Port-register skew
    * - ``core_clk``
      - slow
-     - 1.616 / 1.711 / 1.787
-     - 1.361 / 1.418 / 1.516
-     - 0.087
+     - 1.614 / 1.712 / 1.787
+     - 1.359 / 1.416 / 1.516
+     - 0.098
    * - ``core_clk``
      - typical
-     - 1.037 / 1.099 / 1.148
-     - 0.870 / 0.910 / 0.989
-     - 0.055
+     - 1.036 / 1.099 / 1.146
+     - 0.868 / 0.907 / 0.986
+     - 0.063
    * - ``core_clk``
      - fast
-     - 0.718 / 0.758 / 0.789
-     - 0.601 / 0.627 / 0.692
-     - 0.033
+     - 0.718 / 0.758 / 0.787
+     - 0.600 / 0.625 / 0.690
+     - 0.040
    * - ``apb_pclk``
      - slow
-     - 0.627 / 0.635 / 0.640
+     - 0.628 / 0.634 / 0.640
      - none
-     - 0.008
+     - 0.007
    * - ``apb_pclk``
      - typical
-     - 0.402 / 0.406 / 0.411
+     - 0.403 / 0.406 / 0.410
      - none
-     - 0.005
+     - 0.004
    * - ``apb_pclk``
      - fast
-     - 0.276 / 0.279 / 0.283
+     - 0.275 / 0.279 / 0.283
      - none
      - 0.004
 
 Arrivals are without derates, from the sign-off parasitics. The SRAMs are clocked about
 0.3 ns ahead of their banks' flops on purpose. The port-register skew is the largest offset
 from the mean of a register on a port path, against a limit of 0.5 ns (``core_clk``) and
-0.6 ns (``apb_pclk``). ``build/handoff/plumbago/reports/clocks.txt`` has the full report.
+0.6 ns (``apb_pclk``). ``build/handoff/plumbago/reports/clocks.txt`` has the full report,
+and ``build/handoff/plumbago_four_lane/reports/clocks.txt`` the derivative's.
 
 Reset order
 ~~~~~~~~~~~
@@ -293,7 +299,8 @@ Scan
   controls the resets. Both are held high in shift and low in functional operation.
 - The clock gates take ``scan_en`` as their test enable, so every scan flop shifts.
 - There is no at-speed capture mode, and no scan compression.
-- The shift of all nine chains was simulated on the final netlist at 40 ns (run 022).
+- The shift of all nine chains was simulated on the final netlist at 40 ns, in both
+  variants (run 034).
 
 
 Memories
@@ -336,17 +343,18 @@ The block is handed over filled. Metal1 to Metal5 and TopMetal1 of the core carr
 fill on the kit's fill datatype, in the block's top cell (block specification, Metal fill).
 There is none between the die edge and the core, so the pins are reached from the die edge
 as before, and none on TopMetal2. The kit's density rules give on the hand-off GDS
-(``make fill-density``, run 022):
+(``make fill-density``, run 034):
 
-- Every 800 um window rule of Metal1 to Metal5 passes, at least 25% and at most 75%. The
-  lowest window is Metal2 at 31.4%, in the front end by the south pins, and the highest
-  Metal5 at 59.5%, over the SRAMs. TopMetal1 is at 47.3%, within 25 to 70%.
+- Every 800 um window rule of Metal1 to Metal5 passes, at least 25% and at most 75%. In
+  the two-lane block the lowest window is Metal2 at 31.2%, by the south pins, and the
+  highest Metal5 at 59.5%, over the SRAMs. In the derivative they are Metal5 at 28.8% in
+  the centre and Metal5 at 58.6%. TopMetal1 is at 47.3% in both, within 25 to 70%.
 - The Activ and GatPoly windows pass unfilled. The block adds no Activ or GatPoly fill.
 
 The rules over the whole chip count the block as below. The chip must make up what the block
 lacks elsewhere on the die.
 
-.. list-table:: Layer totals over the block (run 022)
+.. list-table:: Layer totals over the two-lane block (run 034)
    :header-rows: 1
 
    * - Layer
@@ -362,7 +370,7 @@ lacks elsewhere on the die.
      - 15%
      - none
    * - Metal1 to Metal5
-     - 43.6 to 48.8%
+     - 43.6 to 48.9%
      - 35%
      - none
    * - TopMetal1
@@ -374,12 +382,17 @@ lacks elsewhere on the die.
      - 25%
      - all, the chip's layer
 
+The derivative's totals are Activ 33.0%, GatPoly 23.7%, Metal1 to Metal5 43.2 to 46.6% and
+TopMetal1 47.3%.
+
 The chip's fill stays out of the block's outline on Metal1 to TopMetal1, which the abstract
 obstructs, and fills TopMetal2 over the block. The sign-off extraction does not read fill,
 so the block's timing figures are without it. On the router's extraction, which counts the
-fill as grounded, the fill costs 39 ps of setup slack at the slow corner and 60 ps of the
-worst bank's update loop, adds about 36 ps to the core clock's insertion delay and leaves the
-port skew within 10 ps *(est.)*. Every target still holds with it (block specification,
+fill as grounded, the fill costs 20 ps of setup slack at the slow corner and 102 ps of the
+worst bank's update loop, adds about 42 ps to the core clock's insertion delay and leaves the
+port skew within 10 ps *(est.)*. In the derivative it costs 45 ps of setup slack and 83 ps
+of the worst update loop, and adds about 61 ps of insertion delay and 16 ps of port skew
+(run 033). Every target still holds with it (block specification,
 Timing with fill). The chip's extraction should include the block's fill.
 
 
@@ -449,6 +462,9 @@ The chip tells them apart by:
    * - Scan shift setup slack at 25 MHz
      - \+21.01 ns
      - \+20.95 ns
+   * - Setup and hold slack with the kit's Liberty 0.1.4 (hand-off replay, run 034)
+     - \+0.613 ns, +0.046 ns
+     - \+0.565 ns, +0.093 ns
 
 Each set's pins are where they were: the two-lane block's since release 1.0, and the
 derivative's since its outline was fixed (run 023). Release 1.2 moved no pin. The pin
@@ -479,7 +495,8 @@ Open items
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells. Run on their own, they pass on the filled release GDS (run 020).
+  release over 10,000 cells. Run on their own, they pass on both variants' filled GDS
+  (run 034).
 - Over the block Activ is at 32.9% against the chip-wide 35%, and TopMetal2 is empty. The
   chip must make these up elsewhere (section Metal fill).
 - The timing figures with fill are estimates from the router's extraction, since the
@@ -487,8 +504,9 @@ Open items
   coupling through the floating fill, which keeps the trunks' spacing from them.
 - Coupling on the trunks is judged on the sign-off extraction, and the noise on them is
   only estimated (section Noise on the trunks).
-- The block was signed off with the flow platform's cell Liberty, revision 0.1.3. The
-  kit's release, 0.1.4, gives less slack but no negative slack (section Hand-off views).
+- Both variants were signed off with the flow platform's cell Liberty, revision 0.1.3.
+  The kit's release, 0.1.4, gives less slack but no negative slack (section Hand-off
+  views).
 - The SRAM's fast-corner Liberty is characterized at -55 C, not at the kit's -40 C, so
   the block's fast-corner figures for the SRAM paths are estimates.
 - A read and a write of one SRAM address on the same edge give undefined data in

@@ -16,8 +16,9 @@ Metal2 and Metal3 over 80 by 40 um of the logic core.
 
 ## Release 1.2
 
-Release 1.2 holds both variants, each with its own sign-off configuration, record rows and
-hand-off set, and the cell name `plumbago` in both. Since release 1.1:
+Release 1.2 is commit c6c298a, tagged v1.2. It holds both variants, each with its own
+sign-off configuration, record rows and hand-off set, and the cell name `plumbago` in both.
+Since release 1.1:
 
 - The four-lane derivative joins the release, with its outline fixed and its die area
   among its locked limits (section Four-lane derivative).
@@ -27,10 +28,15 @@ hand-off set, and the cell name `plumbago` in both. Since release 1.1:
   the time base's stop, as its own step of `make signoff` and CI (run 032).
 - Each hand-off set carries `plumbago_set.txt`, which names its variant.
 
-Both variants gave SIGNOFF PASS with `--record` and 11 of 11 `make signoff` steps on commit
-2a910bc (run 033). The release run, `make signoff SIGNOFF_FLAGS=--release` and
-`make handoff` for each variant on a clean checkout of the release commit, with the kit's
-extra DRC rules on both filled GDS files, is run 034.
+From a clean checkout of the release commit, each variant gave SIGNOFF PASS with
+`make signoff SIGNOFF_FLAGS=--release` (31 checks passed, record 24 of 24 against run 033)
+and passed 12 of 12 `make signoff` steps, the late `SHOT_COUNT` run among them. `make
+handoff` built each set in a folder of its own with 3 of 3 checks, and the kit's extra DRC
+rules passed on both filled GDS files (run 034). `.ci/run` passed on a fresh clone of the
+release commit with an empty HOME, 8 passed and 0 failed for each variant, in 13 min 34 s.
+The testbench of commit aa27455 and `rtl/plumbago.sv` of commit 2b81912 are left as they
+are, to join the locked limits after this release. Later commits change documents and run
+records only.
 
 Release 1.1 is commit 848b897, tagged v1.1 (run 022), and release 1.0 is commit d9623c2,
 tagged v1.0 (run 016). The RTL units have not changed since release 1.0. The top file
@@ -39,66 +45,68 @@ takes the lane count from a define, and the two-lane netlist is unchanged by it.
 ## Targets and results
 
 Every figure is from the run and commit in its row. The sign-off extraction does not see
-the metal fill, so the timing figures are without it. The rows marked *est.* add the change
-that the fill makes on the router's extraction of the same layout (`make fill-timing`) to
-the sign-off figure.
+the metal fill, so the timing figures are without it. The figures marked *est.* add the
+change that the fill makes on the router's extraction of the same layout (`make
+fill-timing`, run 033 on the layout that run 034 rebuilt) to the sign-off figure.
 
 ### `plumbago`, two lanes
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.761 ns; +0.741 ns with fill *(est.)* | 033 | 2a910bc |
-| Hold, every corner and mode | slack at least 0 | +0.295 ns slow, +0.060 ns fast; +0.075 ns fast with fill *(est.)* | 033 | 2a910bc |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 033 | 2a910bc |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +21.01 ns setup, +0.060 ns hold; 9 chains shift clean | 033 | 2a910bc |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 033 | 2a910bc |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 033 | 2a910bc |
-| Port-register skew | 3% of the period or 500 ps | 0.098 ns; 0.089 ns with fill *(est.)* | 033 | 2a910bc |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 033 | 2a910bc |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 033 | 2a910bc |
-| Utilization | about 53% | 53.6% placed, 54.3% routed | 033 | 2a910bc |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 033 | 2a910bc |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.076% (0.92 mV) at 41.58 mW | 033 | 2a910bc |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 67.7% (a Via1 cut of `VSS`) | 033 | 2a910bc |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 4.9% (sign-off extraction); `scan_en` root 0.0% | 033 | 2a910bc |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.303 ns worst (bank 0); +1.201 ns with fill *(est.)* | 033 | 2a910bc |
-| SRAM read slack per bank | positive | +0.761 ns worst (bank 0); +0.741 ns with fill *(est.)* | 033 | 2a910bc |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 31.2%, highest Metal5 59.5%; TopMetal1 47.3% | 033 | 2a910bc |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 033 | 2a910bc |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 033 | 2a910bc |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 032 | aa27455 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 033 | 2a910bc |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 033 | 2a910bc |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 033 | 2a910bc |
-| Hand-off set | views stand alone and match sign-off | not yet built on this layout | | |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 29 checks passed (lock not applicable in that folder), 11 of 11 `make signoff` steps | 033 | 2a910bc |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.761 ns; +0.741 ns with fill *(est., run 033)* | 034 | c6c298a |
+| Hold, every corner and mode | slack at least 0 | +0.295 ns slow, +0.060 ns fast; +0.075 ns fast with fill *(est., run 033)* | 034 | c6c298a |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 034 | c6c298a |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +21.01 ns setup, +0.060 ns hold; 9 chains shift clean | 034 | c6c298a |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 034 | c6c298a |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 034 | c6c298a |
+| Port-register skew | 3% of the period or 500 ps | 0.098 ns; 0.089 ns with fill *(est., run 033)* | 034 | c6c298a |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 034 | c6c298a |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 034 | c6c298a |
+| Utilization | about 53% | 53.6% placed, 54.3% routed | 034 | c6c298a |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 034 | c6c298a |
+| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.076% (0.92 mV) at 41.58 mW | 034 | c6c298a |
+| Grid current density | every segment and cut at most 80% of the LEF's limit | 67.7% (a Via1 cut of `VSS`) | 034 | c6c298a |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 4.9% (sign-off extraction); `scan_en` root 0.0% | 034 | c6c298a |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.303 ns worst (bank 0); +1.201 ns with fill *(est., run 033)* | 034 | c6c298a |
+| SRAM read slack per bank | positive | +0.761 ns worst (bank 0); +0.741 ns with fill *(est., run 033)* | 034 | c6c298a |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 31.2%, highest Metal5 59.5%; TopMetal1 47.3% | 034 | c6c298a |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 034 | c6c298a |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 034 | c6c298a |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 034 | c6c298a |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 034 | c6c298a |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 034 | c6c298a |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 034 | c6c298a |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS | 034 | c6c298a |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.38 ps, LEF exact; +0.613 ns setup and +0.046 ns hold with Liberty 0.1.4 | 034 | c6c298a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 12 of 12 `make signoff` steps | 034 | c6c298a |
 
 ### `plumbago_four_lane`, four lanes
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.860 ns; +0.815 ns with fill *(est.)* | 033 | 2a910bc |
-| Hold, every corner and mode | slack at least 0 | +0.349 ns slow, +0.113 ns fast; +0.115 ns fast with fill *(est.)* | 033 | 2a910bc |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.95 ns setup, +0.113 ns hold; 9 chains shift clean | 033 | 2a910bc |
-| Port-register skew | 3% of the period or 500 ps | 0.073 ns; 0.089 ns with fill *(est.)* | 033 | 2a910bc |
-| Cells | size bar 93,000 (1.5 times 62,000) | 46,407 synthesized, 42,361 logic cells | 033 | 2a910bc |
-| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 033 | 2a910bc |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 033 | 2a910bc |
-| Utilization | about 53% | 53.4% placed, 54.2% routed | 033 | 2a910bc |
-| Static IR drop | at most 1.5% per rail | 0.082% (0.98 mV) at 51.05 mW | 033 | 2a910bc |
-| Grid current density | at most 80% of the LEF's limit | 58.4% (a Via1 cut of `VSS`), four cuts a level | 033 | 2a910bc |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.8% (sign-off extraction); `scan_en` root 0.0% | 033 | 2a910bc |
-| Update loop slack per bank | positive in all eight banks | +1.301 ns worst (bank 6); +1.218 ns with fill *(est.)* | 033 | 2a910bc |
-| SRAM read slack per bank | positive | +0.929 ns worst (bank 4); +0.908 ns with fill *(est.)* | 033 | 2a910bc |
-| Peak lanes | 4 | 4 (`INFO`) | 033 | 2a910bc |
-| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 033 | 2a910bc |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 032 | aa27455 |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 033 | 2a910bc |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 033 | 2a910bc |
-| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.8%, highest Metal5 58.6%; TopMetal1 47.3% | 033 | 2a910bc |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 033 | 2a910bc |
-| Hand-off set | views stand alone and match sign-off | not yet built on this layout | | |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 29 checks passed (lock not applicable in that folder), 11 of 11 `make signoff` steps | 033 | 2a910bc |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.860 ns; +0.815 ns with fill *(est., run 033)* | 034 | c6c298a |
+| Hold, every corner and mode | slack at least 0 | +0.349 ns slow, +0.113 ns fast; +0.115 ns fast with fill *(est., run 033)* | 034 | c6c298a |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.95 ns setup, +0.113 ns hold; 9 chains shift clean | 034 | c6c298a |
+| Port-register skew | 3% of the period or 500 ps | 0.073 ns; 0.089 ns with fill *(est., run 033)* | 034 | c6c298a |
+| Cells | size bar 93,000 (1.5 times 62,000) | 46,407 synthesized, 42,361 logic cells | 034 | c6c298a |
+| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 034 | c6c298a |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 034 | c6c298a |
+| Utilization | about 53% | 53.4% placed, 54.2% routed | 034 | c6c298a |
+| Static IR drop | at most 1.5% per rail | 0.082% (0.98 mV) at 51.05 mW | 034 | c6c298a |
+| Grid current density | at most 80% of the LEF's limit | 58.4% (a Via1 cut of `VSS`), four cuts a level | 034 | c6c298a |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.8% (sign-off extraction); `scan_en` root 0.0% | 034 | c6c298a |
+| Update loop slack per bank | positive in all eight banks | +1.301 ns worst (bank 6); +1.218 ns with fill *(est., run 033)* | 034 | c6c298a |
+| SRAM read slack per bank | positive | +0.929 ns worst (bank 4); +0.908 ns with fill *(est., run 033)* | 034 | c6c298a |
+| Peak lanes | 4 | 4 (`INFO`) | 034 | c6c298a |
+| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 034 | c6c298a |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 034 | c6c298a |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 034 | c6c298a |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 034 | c6c298a |
+| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.8%, highest Metal5 58.6%; TopMetal1 47.3% | 034 | c6c298a |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 034 | c6c298a |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS | 034 | c6c298a |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.41 ps, LEF exact; +0.565 ns setup and +0.093 ns hold with Liberty 0.1.4 | 034 | c6c298a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 12 of 12 `make signoff` steps | 034 | c6c298a |
 
 ## Open items
 
