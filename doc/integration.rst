@@ -130,7 +130,7 @@ Supply
   ``VSS`` pins with the ring's). A 5 um ring on Metal5 and TopMetal1 surrounds the core
   inside the margin.
 - Every grid segment and via cut carries at most 67.7% of the technology LEF's current
-  density limit at the workload's power (run 033). The Metal1 rails reach the straps
+  density limit at the workload's power (run 034). The Metal1 rails reach the straps
   through stacks of three cuts a level.
 - The SRAMs' own supply pins are joined to ``VDD`` and ``VSS`` inside the block. There is
   one supply domain.
@@ -150,7 +150,7 @@ The static drop of the block and that of the chip add, and together they must st
 3% of the supply on each rail (36 mV at the typical 1.20 V). The block takes half of it,
 1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
 sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
-half. The block's measured drop is 0.076% (0.92 mV) at 41.6 mW on the workload (run 033).
+half. The block's measured drop is 0.076% (0.92 mV) at 41.6 mW on the workload (run 034).
 
 
 Power
@@ -163,7 +163,7 @@ two gain channels of samples every cycle, and the peaks arrive two in every seco
 one per cycle on average, with bins spread evenly over the eight banks, which is the
 sustained rate. Glitches are not counted.
 
-.. list-table:: Power at the workload (run 033)
+.. list-table:: Power at the workload (run 034)
    :header-rows: 1
 
    * - Group
@@ -401,10 +401,11 @@ Noise on the trunks
 
 The clock nets above the leaf buffers and the roots and trunks of the reset and ``scan_en``
 trees are routed at double width and four times the spacing. On the sign-off run's
-extraction none of them has more than 4.9% of its capacitance coupled to signal nets
-(run 033, limit 10%; 7.8% in the derivative). The kit's extraction rules count lateral coupling only at the minimum
-spacing, so this shows mainly that the rule's spacing was kept. The router's own extraction
-of the same layout counts wider spacing too and reads up to 38% on these nets. A lumped
+extraction none of them has more than 4.9% of its capacitance coupled to signal nets, and
+7.8% in the derivative (run 034, limit 10%). The kit's extraction rules count lateral
+coupling only at the minimum spacing, so this shows mainly that the rule's spacing was kept.
+The router's own extraction of the same layout counts wider spacing too and reads up to 40%
+on these nets (run 033). A lumped
 estimate from that extraction puts the noise peak on every one of them at 17.0% of VDD or
 less, against a bound of 25% (block specification, Coupling on the trunks; run 019). It
 uses no timing windows, and the chip's noise analysis should include these nets. The metal
@@ -420,13 +421,13 @@ name ``plumbago`` and the same ports, pin order, pin edges, clocks, modes, port 
 chains and supply pins on TopMetal1, so either set's views drop into the same chip netlist.
 The chip tells them apart by:
 
-- the folder, ``build/handoff/plumbago/`` or ``build/handoff/plumbago_four_lane/``;
+- the folder, ``build/handoff/plumbago/`` or ``build/handoff/plumbago_four_lane/``
 - ``plumbago_set.txt`` in the set, which names the variant, the lane count, the size and
-  the commit, with the SHA-256 of every view;
-- the LEF's ``SIZE``, which differs between the two;
-- in silicon, ``INFO``, which reads back the lane count.
+  the commit, with the SHA-256 of every view
+- the LEF's ``SIZE``, which differs between the two
+- in silicon, ``INFO``, which reads back the lane count
 
-.. list-table:: The two sets (run 033)
+.. list-table:: The two sets (run 034)
    :header-rows: 1
 
    * - Figure
@@ -472,7 +473,7 @@ pitches differ because the derivative's span between the SRAM columns is wider, 
 pin positions are its own and its LEF gives them. The section Pin order above lists the
 two-lane block's. The derivative's rail stacks take four cuts a level, against three.
 
-.. list-table:: Power of the derivative at its workload (run 033)
+.. list-table:: Power of the derivative at its workload (run 034)
    :header-rows: 1
 
    * - Group
