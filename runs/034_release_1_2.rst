@@ -139,7 +139,8 @@ CI
   8 passed, 0 failed
 
 The late ``SHOT_COUNT`` run is one of the eight steps for each variant. The lock check is
-not applicable from the folder that CI ran in, as before.
+not applicable from the folder that CI ran in, as before. CI passed again on a fresh clone of
+commit af02516, which changes documents and run records only, in 763 s.
 
 Not run here: ``make fill-timing`` (run 033 made it on the same layouts) and the trunk
 glitch estimate, which was last made in run 019.
