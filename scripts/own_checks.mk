@@ -45,3 +45,27 @@ trunk-glitch:
 	status=$$?; grep -E '^(clock|tree|corner) [A-Za-z_0-9]+:|^(router|sign-off) [A-Za-z_0-9]+ (clock|tree) |^note|^trunk glitch' \
 	  $(OWN_REPORTS)/trunk_glitch.txt; \
 	echo "trunk glitch: every net in $(OWN_REPORTS)/trunk_glitch.txt"; exit $$status
+
+# POWER BY UNIT AND REGISTER GROUP
+# An analysis on its own, outside the sign-off steps. It reads the power and activity of the
+# sign-off run in $(POWER_RUN) with the routed netlist and DEF. Pointing these three at a saved
+# run measures that one.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(FINAL).v
+POWER_DEF ?= $(FINAL_DEF)
+POWER_LABEL ?= $(VARIANT)
+POWER_RST ?= $(OWN_REPORTS)/power_groups.rst
+
+# The power target of release 1.3, a fifth below the released figure
+POWER_CUT := 0.20
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(OWN_REPORTS) $(dir $(POWER_RST))
+	@scripts/power_groups.py --instances $(POWER_RUN)/power/instances.tsv \
+	  --activity $(POWER_RUN)/activity/activity.tcl --report $(POWER_RUN)/report.json \
+	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --clock core_clk --clock apb_pclk \
+	  --cut $(POWER_CUT) --label "$(POWER_LABEL)" --rst $(POWER_RST) --detail \
+	  > $(OWN_REPORTS)/power_groups.txt 2>&1; \
+	status=$$?; sed '/^Planned gates one by one$$/,/^$$/d' $(OWN_REPORTS)/power_groups.txt; \
+	echo "power groups: every planned gate in $(OWN_REPORTS)/power_groups.txt"; exit $$status
