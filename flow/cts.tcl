@@ -32,6 +32,18 @@ puts "cts: $trunk_nets clock nets above the leaf buffers take the trunk rule"
 # net up the tree whose arrival leaves that lead.
 set sram_lead 0.3
 set buffer_delay 0.12
+
+# A net takes the buffer only if its loads, less the SRAM's own clock pins, stay under the
+# Liberty fanout limit of eight.
+proc has_room {net pins} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $pins $iterm] < 0} {
+      incr loads
+    }
+  }
+  return [expr {$loads < 8}]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach sram [$block getInsts] {
@@ -63,7 +75,7 @@ foreach sram [$block getInsts] {
     }
     set net [[$driver findITerm A] getNet]
     set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
-    if {$arrival <= $target} {
+    if {$arrival <= $target && [has_room $net $clock_pins]} {
       break
     }
   }
@@ -97,9 +109,11 @@ for {set round 0} {$round < 3} {incr round} {
     foreach iterm [[$input getNet] getITerms] {
       if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] != "NULL"} {
         set net [[[$iterm getInst] findITerm A] getNet]
-        $input disconnect
-        $input connect $net
-        incr moved
+        if {[has_room $net {}]} {
+          $input disconnect
+          $input connect $net
+          incr moved
+        }
       }
     }
   }

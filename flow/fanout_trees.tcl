@@ -128,6 +128,18 @@ proc remove_scan_enable_port_repeaters {} {
   }
 }
 
+# An inverter that feeds logic, such as the reset term of a clock gate's enable, is a load of
+# the tree and not one of its repeaters.
+proc feeds_logic {inst} {
+  foreach iterm [net_loads [[repeater_output $inst] getNet]] {
+    set load [$iterm getInst]
+    if {![is_tree_repeater $load] && [[$load getMaster] findMTerm CLK] == "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Every pin that a net reaches through buffers, inverters and delay cells, as {pin depth
 # inverted}, with the repeaters on the way; depth counts the repeaters before the pin.
 proc tree_sinks {net {depth 0} {inverted 0}} {
@@ -135,7 +147,8 @@ proc tree_sinks {net {depth 0} {inverted 0}} {
   set repeaters {}
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
-    if {[is_tree_repeater $inst]} {
+    set inverter [string match sg13g2_inv* [[$inst getMaster] getName]]
+    if {[is_tree_repeater $inst] && !($inverter && [feeds_logic $inst])} {
       set below_inverted [expr {$inverted ^ [string match sg13g2_inv* [[$inst getMaster] getName]]}]
       lassign [tree_sinks [[repeater_output $inst] getNet] [expr {$depth + 1}] $below_inverted] below below_repeaters
       lappend sinks {*}$below
