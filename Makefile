@@ -172,6 +172,7 @@ steps:
 # HAND-OFF
 include scripts/handoff.mk
 include tests/mutants/mutants.mk
+include tests/gates/gates.mk
 include scripts/long_bench.mk
 
 clean:
