@@ -69,3 +69,23 @@ power-groups:
 	  > $(OWN_REPORTS)/power_groups.txt 2>&1; \
 	status=$$?; sed '/^Planned gates one by one$$/,/^$$/d' $(OWN_REPORTS)/power_groups.txt; \
 	echo "power groups: every planned gate in $(OWN_REPORTS)/power_groups.txt"; exit $$status
+
+# POWER BEFORE AND AFTER
+# The same split for two sign-off runs side by side, release 1.2 in $(BEFORE_RUN) and the run in
+# $(POWER_RUN). The run before is a saved one, with its routed netlist and DEF beside it.
+BEFORE_NETLIST ?= $(BEFORE_RUN)/7_fill.v
+BEFORE_DEF ?= $(BEFORE_RUN)/7_fill.def
+BEFORE_LABEL ?= release 1.2
+POWER_COMPARE ?= $(OWN_REPORTS)/power_before_after
+
+.PHONY: power-before-after
+power-before-after:
+	@test -n "$(BEFORE_RUN)" || { echo "power before and after: FAIL: no BEFORE_RUN given"; exit 1; }
+	@mkdir -p $(OWN_REPORTS) $(dir $(POWER_COMPARE))
+	@scripts/power_groups.py --before-instances $(BEFORE_RUN)/power/instances.tsv \
+	  --before-activity $(BEFORE_RUN)/activity/activity.tcl --before-report $(BEFORE_RUN)/report.json \
+	  --before-netlist $(BEFORE_NETLIST) --before-def $(BEFORE_DEF) --before-label "$(BEFORE_LABEL)" \
+	  --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	  --report $(POWER_RUN)/report.json --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
+	  --clock core_clk --clock apb_pclk --cut $(POWER_CUT) --label "$(POWER_LABEL)" \
+	  --rst $(POWER_COMPARE).rst --text $(POWER_COMPARE).txt

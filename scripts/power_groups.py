@@ -10,6 +10,8 @@ import sys
 TOLERANCE_MW = 0.01
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 PHYSICAL_CELL = re.compile(r"^sg13g2_(fill|decap|antenna|tie)")
+BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+CLOCK_PINS = {"A_CLK", "B_CLK"}
 BANKS = 8
 SLOTS = 8
 COUNTERS = 13
@@ -19,6 +21,9 @@ MINIMUM_IDLE_FLOPS = 5
 
 # A register cannot change more often than it loads, within one load in the whole workload.
 LOAD_SLACK = 0.002
+
+# A gated flop's clock pin toggles with its gate's output, through buffers only.
+CLOCK_SHARE_TOLERANCE = 1e-4
 
 
 class CheckError(Exception):
@@ -107,14 +112,22 @@ def read_activity(path):
 
 
 # SIGN-OFF FIGURES
-def read_report(path):
-    with open(check_file(path)) as report:
-        figures = json.load(report).get("figures", {})
-    needed = ["power_mw", "sequential_power_mw", "clock_power_mw", "combinational_power_mw", "macro_power_mw"]
-    missing = [name for name in needed if not isinstance(figures.get(name), (int, float))]
-    if missing:
+POWER_FIGURES = ["power_mw", "sequential_power_mw", "clock_power_mw", "combinational_power_mw", "macro_power_mw"]
+
+
+# A run stopped before its report gives no figures. With figures_from_instances the totals are then
+# the instance table's own sums, and the output says so.
+def read_report(path, figures_from_instances):
+    figures = {}
+    if not figures_from_instances or os.path.isfile(path):
+        with open(check_file(path)) as report:
+            figures = json.load(report).get("figures", {})
+    missing = [name for name in POWER_FIGURES if not isinstance(figures.get(name), (int, float))]
+    if missing and not figures_from_instances:
         raise CheckError(f"{path}: no figure {', '.join(missing)}")
-    return figures
+    if missing and len(missing) != len(POWER_FIGURES):
+        raise CheckError(f"{path}: some power figures but not {', '.join(missing)}")
+    return None if missing else figures
 
 
 # NETLIST
@@ -413,15 +426,20 @@ def group_rules(lanes):
     queue = r"u_backend\.g_queue\[(\d+)\]\.u_queue\."
     crossbar = r"u_backend\.u_crossbar\."
     config_register = {"cfg_acq_en": "CTRL", "cfg_test_pattern": "CTRL"}
+    # Each group is named the same in release 1.2 and in the gated RTL, so that both give one row.
     return [
         ("queue storage", queue + r"entry_address\[(\d+)\]$",
          lambda m: ("slot", int(m[1]), int(m[2]) // 9)),
         ("queue storage", queue + r"entry_increment\[(\d+)\]$",
          lambda m: ("slot", int(m[1]), int(m[2]) // sum_bits)),
+        ("queue storage", queue + r"g_slot\[(\d+)\]\.(address|increment)\[\d+\]$",
+         lambda m: ("slot", int(m[1]), int(m[2]))),
         ("queue issue registers", queue + r"issue_(address|increment)\[\d+\]$",
          lambda m: ("issue", int(m[1]))),
         ("event counters", r"u_regs\.counter\[(\d+)\]$",
          lambda m: ("counter", int(m[1]) // 32)),
+        ("event counters", r"u_regs\.g_counter\[(\d+)\]\.count\[\d+\]$",
+         lambda m: ("counter", int(m[1]))),
         ("configuration registers", r"u_regs\.(cfg_\w+?|bl_write_data)(\[\d+\])?$",
          lambda m: ("config", config_register.get(m[1], m[1]))),
         ("register read data", r"u_regs\.read_data\[\d+\]$",
@@ -430,7 +448,9 @@ def group_rules(lanes):
          lambda m: ("buffer", int(m[1]) // 32)),
         ("readout data registers", r"u_backend\.u_readout\.buffer_last\[(\d+)\]$",
          lambda m: ("buffer", int(m[1]))),
-        ("readout data registers", r"u_backend\.u_readout\.spec_data\[\d+\]$",
+        ("readout data registers", r"u_backend\.u_readout\.g_buffer\[(\d+)\]\.(data\[\d+\]|last)$",
+         lambda m: ("buffer", int(m[1]))),
+        ("readout data registers", r"u_backend\.u_readout\.spec_(data\[\d+\]|last)$",
          lambda m: ("spec data",)),
         ("crossbar compare and merged registers", crossbar + r"compare_bin\[(\d+)\]$",
          lambda m: ("compare", int(m[1]) // 12)),
@@ -438,7 +458,9 @@ def group_rules(lanes):
          lambda m: ("compare", int(m[1]) // 17)),
         ("crossbar compare and merged registers", crossbar + r"merged_bin\[(\d+)\]$",
          lambda m: ("merged", int(m[1]) // 12)),
-        ("crossbar compare and merged registers", crossbar + r"g_sum\[(\d+)\]\.sum_q\[\d+\]$",
+        ("crossbar compare and merged registers", crossbar + r"g_compare\[(\d+)\]\.(bin|intensity)\[\d+\]$",
+         lambda m: ("compare", int(m[1]))),
+        ("crossbar compare and merged registers", crossbar + r"g_sum\[(\d+)\]\.(sum_q|bin)\[\d+\]$",
          lambda m: ("merged", int(m[1]))),
         ("binning", r"u_frontend\.u_binning\..*$", None),
         ("front end", r"u_frontend\..*$", None),
@@ -522,17 +544,158 @@ def idle_power(flops, instances, activity):
     return estimate
 
 
-def leaf_shares(netlist, sinks, kinds, clock_cells, instances):
+# CLOCK TREE
+def clock_loads(netlist, sinks, kinds, name):
+    return [(other, pin) for net in output_nets(netlist.instances[name])
+            for kind, other, pin in sinks.get(net, []) if kind == "cell" and kinds[other] != "physical"]
+
+
+# The cells and sinks below each gate, down to the next gate
+def gate_trees(netlist, sinks, kinds, clock_cells):
+    trees = {}
+    for gate in (name for name in clock_cells if kinds[name] == "gate"):
+        tree = {"cells": [], "flops": [], "macro_pins": [], "gates": []}
+        waiting = [gate]
+        while waiting:
+            for other, pin in clock_loads(netlist, sinks, kinds, waiting.pop()):
+                if kinds[other] == "logic":
+                    tree["cells"].append(other)
+                    waiting.append(other)
+                elif kinds[other] == "gate":
+                    tree["gates"].append(other)
+                elif kinds[other] == "flop" and pin == "CLK":
+                    tree["flops"].append(other)
+                elif kinds[other] == "macro" and pin in CLOCK_PINS:
+                    tree["macro_pins"].append(f"{other}.{pin}")
+                else:
+                    raise CheckError(f"gated clock of {gate} reaches pin {pin} of {other}")
+        trees[gate] = tree
+    gate_of = {}
+    for gate, tree in trees.items():
+        for member in tree["cells"] + tree["flops"] + tree["gates"]:
+            if member in gate_of:
+                raise CheckError(f"{member} is below both {gate_of[member]} and {gate}")
+            gate_of[member] = gate
+    return trees, gate_of
+
+
+# A free leaf buffer shares its power equally among its loads. Below a gate, the gate, its buffers
+# and the gate's share of the leaf buffer above it are passed down the gated nets to the sinks.
+def leaf_shares(netlist, sinks, kinds, clock_cells, instances, gate_of):
     shares = {}
-    for name in clock_cells:
-        if kinds[name] != "logic":
+    passed = set()
+
+    def pass_down(name, amount):
+        passed.add(name)
+        loads = clock_loads(netlist, sinks, kinds, name)
+        for other, _ in loads:
+            part = amount / len(loads)
+            if kinds[other] in ("flop", "macro"):
+                shares[other] = shares.get(other, 0.0) + part
+            elif kinds[other] == "gate" or other in gate_of:
+                pass_down(other, part + instances[other]["total"])
+
+    for name in sorted(clock_cells):
+        if kinds[name] != "logic" or name in gate_of:
             continue
-        loads = [other for net in output_nets(netlist.instances[name])
-                 for kind, other, _ in sinks.get(net, []) if kind == "cell" and kinds[other] != "physical"]
-        ends = [other for other in loads if kinds[other] in ("flop", "macro", "gate")]
-        for other in ends:
-            shares[other] = shares.get(other, 0.0) + instances[name]["total"] / len(loads)
+        loads = clock_loads(netlist, sinks, kinds, name)
+        for other, _ in loads:
+            part = instances[name]["total"] / len(loads)
+            if kinds[other] in ("flop", "macro"):
+                shares[other] = shares.get(other, 0.0) + part
+            elif kinds[other] == "gate":
+                pass_down(other, part + instances[other]["total"])
+    for name in sorted(clock_cells):
+        if kinds[name] == "gate" and name not in passed:
+            pass_down(name, instances[name]["total"])
     return shares
+
+
+def gate_kind(gate):
+    for kind, pattern, key in GATE_KINDS:
+        match = re.match(pattern, gate)
+        if match:
+            return kind, key(match) if key else None
+    raise CheckError(f"clock gate {gate} is of no known kind")
+
+
+def config_key(stem):
+    if stem == "read":
+        return ("read data",)
+    if stem == "bl_data":
+        return ("config", "bl_write_data")
+    if stem == "ctrl":
+        return ("config", "CTRL")
+    return ("config", f"cfg_{stem}")
+
+
+GATE_KINDS = [
+    ("queue slot", r"u_backend\.g_queue\[(\d+)\]\.u_queue\.g_slot\[(\d+)\]\.u_gate\.",
+     lambda m: ("slot", int(m[1]), int(m[2]))),
+    ("queue issue", r"u_backend\.g_queue\[(\d+)\]\.u_queue\.u_issue_gate\.", lambda m: ("issue", int(m[1]))),
+    ("crossbar compare", r"u_backend\.u_crossbar\.g_compare\[(\d+)\]\.u_gate\.", lambda m: ("compare", int(m[1]))),
+    ("crossbar merged", r"u_backend\.u_crossbar\.g_sum\[(\d+)\]\.u_gate\.", lambda m: ("merged", int(m[1]))),
+    ("counter", r"u_regs\.g_counter\[(\d+)\]\.u_gate\.", lambda m: ("counter", int(m[1]))),
+    ("configuration, baseline and read data", r"u_regs\.u_(\w+?)_gate\.", lambda m: config_key(m[1])),
+    ("readout buffer", r"u_backend\.u_readout\.g_buffer\[(\d+)\]\.u_gate\.", lambda m: ("buffer", int(m[1]))),
+    ("readout output", r"u_backend\.u_readout\.u_out_gate\.", lambda m: ("spec data",)),
+    ("bank pipeline", r"u_backend\.g_bank\[\d+\]\.u_bank\.u_gate\.", None),
+    ("front end", r"u_frontend\.u_fe_gate\.", None),
+]
+
+
+def tree_counts(netlist, sinks, kinds, clock_ports, trees, gate_of):
+    gates = {kind: {"gates": 0, "flops": 0, "macro_pins": 0, "buffers": 0} for kind, _, _ in GATE_KINDS}
+    for gate, tree in trees.items():
+        row = gates[gate_kind(gate)[0]]
+        row["gates"] += 1
+        row["flops"] += len(tree["flops"])
+        row["macro_pins"] += len(tree["macro_pins"])
+        row["buffers"] += len(tree["cells"])
+
+    clocks = {}
+    for port in clock_ports:
+        cells = trace_clocks(netlist, sinks, kinds, [port])
+        row = {"above": 0, "below": 0, "free": 0, "gates": 0, "flops": 0, "macro_pins": 0}
+        reaches_gate = {}
+
+        def reaches(name):
+            if name not in reaches_gate:
+                reaches_gate[name] = False
+                reaches_gate[name] = any(kinds[other] == "gate" or (kinds[other] == "logic" and reaches(other))
+                                         for other, _ in clock_loads(netlist, sinks, kinds, name))
+            return reaches_gate[name]
+
+        for name in cells:
+            if kinds[name] == "gate":
+                row["gates"] += 1
+                continue
+            if not BUFFER_CELL.match(netlist.instances[name]["cell"]):
+                raise CheckError(f"clock network cell {name} ({netlist.instances[name]['cell']}) "
+                                 f"is neither a buffer, an inverter nor a gate")
+            row["below" if name in gate_of else "above" if reaches(name) else "free"] += 1
+
+        # Sinks on the free clock
+        waiting = [port]
+        seen = set()
+        while waiting:
+            net = waiting.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for kind, other, pin in sinks.get(net, []):
+                if kind != "cell" or kinds[other] in ("physical", "gate"):
+                    continue
+                if kinds[other] == "logic":
+                    waiting += output_nets(netlist.instances[other])
+                elif kinds[other] == "flop" and pin == "CLK":
+                    row["flops"] += 1
+                elif kinds[other] == "macro" and pin in CLOCK_PINS:
+                    row["macro_pins"] += 1
+                else:
+                    raise CheckError(f"clock {port} reaches pin {pin} of {other}")
+        clocks[port] = row
+    return {"gates": gates, "clocks": clocks}
 
 
 def open_share(register, activity):
@@ -586,11 +749,28 @@ def register_label(register):
     return kind
 
 
+# A planned group's register sits on the free clock or behind its own gate, and every other
+# register behind no gate of a planned kind.
+def register_gate(group, register, members, gate_of):
+    found = set(gate_of.get(flop) for flop in members)
+    if len(found) != 1:
+        raise CheckError(f"{register_label(register)} is clocked by {len(found)} different gates or clocks")
+    gate = found.pop()
+    if gate is None:
+        return None
+    kind, key = gate_kind(gate)
+    if group in PLANNED and key != register:
+        raise CheckError(f"{register_label(register)} of {group} is behind {gate}, a {kind} gate")
+    if group not in PLANNED and key is not None:
+        raise CheckError(f"{register_label(register)} of {group} is behind {gate}, a {kind} gate")
+    return gate
+
+
 def measure(args):
     components = read_components(args.layout)
     instances = read_instances(args.instances)
     activity_table = read_activity(args.activity)
-    figures = read_report(args.report)
+    figures = read_report(args.report, args.figures_from_instances)
     netlist = Netlist(args.netlist)
 
     # Every placed instance has power, and every instance with power is placed.
@@ -632,14 +812,20 @@ def measure(args):
             row[categories[name]] += share * instances[name]["total"]
             if categories[name] == "sequential":
                 row["flops"] += 1
-    leaf = leaf_shares(netlist, sinks, kinds, clock_cells, instances)
+    trees, gate_of = gate_trees(netlist, sinks, kinds, clock_cells)
+    leaf = leaf_shares(netlist, sinks, kinds, clock_cells, instances, gate_of)
     for name, value in leaf.items():
         units[shares[name][0][0]]["leaf"] += value
+    tree = tree_counts(netlist, sinks, kinds, args.clock, trees, gate_of)
 
     total = sum(row["total"] for row in units.values())
     checks = [("power_mw", total)]
     for category in ("sequential", "clock", "combinational", "macro"):
         checks.append((f"{category}_power_mw", sum(row[category] for row in units.values())))
+    figures_source = "report"
+    if figures is None:
+        figures = dict(checks)
+        figures_source = "instances"
     for figure, value in checks:
         if abs(value - figures[figure]) > TOLERANCE_MW:
             raise CheckError(f"units sum to {value:.4f} mW where the report gives {figure} {figures[figure]:.4f}")
@@ -659,11 +845,20 @@ def measure(args):
     groups = {}
     for (group, register), members in sorted(registers.items()):
         entry = groups.setdefault(group, {"registers": [], "flops": 0, "power": 0.0, "idle": 0.0, "leaf": 0.0,
-                                          "clock": 0.0, "bit_rates": []})
+                                          "clock": 0.0, "bit_rates": [], "gates": set()})
+        gate = register_gate(group, register, members, gate_of)
+        if gate:
+            entry["gates"].add(gate)
+            open_clock = activity.pin(gate, "GCLK")[0] / 2 / activity.cycle_rate
         idle_sum = leaf_sum = 0.0
         rates = []
         for flop in members:
             clock = activity.pin(flop, "CLK")[0] / 2 / activity.cycle_rate
+            if gate and abs(clock - open_clock) > CLOCK_SHARE_TOLERANCE:
+                raise CheckError(f"{flop} is clocked in {clock:.5f} of cycles, its gate {gate} "
+                                 f"opens in {open_clock:.5f}")
+            if gate:
+                clock = open_clock
             cell = instances[flop]["cell"]
             idle_sum += min(instances[flop]["internal"], idle.get(cell, idle["pooled"])[0] * clock)
             leaf_sum += leaf.get(flop, 0.0)
@@ -712,9 +907,15 @@ def measure(args):
                      "most": sum(row["most"] for row in rows) - count * gate_cost,
                      "cost": count * gate_cost, "source": "; ".join(sources), "registers": rows})
 
-    return {"figures": figures, "units": units, "groups": groups, "plan": plan, "idle": idle,
-            "gate_cost": gate_cost, "gates": len(gates), "lanes": lanes, "cycle_rate": activity.cycle_rate,
-            "clock_cells": len(clock_cells), "total": total}
+    # Open share and enable duty of the gates of each kind
+    for name in gates:
+        row = tree["gates"][gate_kind(name)[0]]
+        row.setdefault("open", []).append(activity.pin(name, "GCLK")[0] / 2 / activity.cycle_rate)
+        row.setdefault("enable", []).append(activity.pin(name, "GATE")[1])
+
+    return {"figures": figures, "figures_source": figures_source, "units": units, "groups": groups, "plan": plan,
+            "idle": idle, "gate_cost": gate_cost, "gates": len(gates), "lanes": lanes,
+            "cycle_rate": activity.cycle_rate, "clock_cells": len(clock_cells), "total": total, "tree": tree}
 
 
 # TABLES
@@ -744,12 +945,12 @@ def format_tables(result, cut, label):
     rows.append(["Sum", str(sum(row["flops"] for row in units.values())), f"{sums['total']:.3f}",
                  f"{sums['sequential']:.3f}", f"{sums['clock']:.3f}", f"{sums['combinational']:.3f}",
                  f"{sums['macro']:.3f}", f"{sums['leaf']:.3f}"])
-    rows.append(["Sign-off report", "", f"{figures['power_mw']:.3f}", f"{figures['sequential_power_mw']:.3f}",
+    rows.append([figures_label(result), "", f"{figures['power_mw']:.3f}", f"{figures['sequential_power_mw']:.3f}",
                  f"{figures['clock_power_mw']:.3f}", f"{figures['combinational_power_mw']:.3f}",
                  f"{figures['macro_power_mw']:.3f}", ""])
     tables.append((f"Power by unit, {label}", rows))
 
-    rows = [["Group", "Planned gate", "Registers", "Flops", "Flop power (mW)", "Idle clock (mW)", "Leaf tree (mW)",
+    rows = [["Group", "Planned gate", "Registers", "Gates", "Flops", "Flop power (mW)", "Idle clock (mW)", "Leaf tree (mW)",
              "Clock share", "Bit change mean", "Bit change max", "Register change at least",
              "Register change at most"]]
     for group in PLANNED + CONTEXT:
@@ -757,7 +958,8 @@ def format_tables(result, cut, label):
         weight = entry["flops"]
         low = sum(item["low"] * item["flops"] for item in entry["registers"]) / weight
         high = sum(item["high"] * item["flops"] for item in entry["registers"]) / weight
-        rows.append([group.capitalize(), "yes" if group in PLANNED else "no", str(len(entry["registers"])), str(entry["flops"]),
+        rows.append([group.capitalize(), "yes" if group in PLANNED else "no", str(len(entry["registers"])),
+                     str(len(entry["gates"])), str(entry["flops"]),
                      f"{entry['power']:.3f}", f"{entry['idle']:.3f}", f"{entry['leaf']:.3f}",
                      f"{entry['clock'] / weight:.3f}", f"{statistics.mean(entry['bit_rates']):.4f}",
                      f"{max(entry['bit_rates']):.4f}", f"{low:.4f}", f"{high:.4f}"])
@@ -781,6 +983,109 @@ def format_tables(result, cut, label):
     rows.append([f"Needed ({100 * cut:g}% of {figures['power_mw']:.2f} mW)", "", "", "", "", "", f"{need:.3f}"])
     tables.append((f"Recoverable power of the planned gates, {label}", rows))
     return tables, least, most, need
+
+
+def figures_label(result):
+    return "Sign-off report" if result["figures_source"] == "report" else "Instance table (no report figures)"
+
+
+def mean_text(values, digits=4):
+    return f"{statistics.mean(values):.{digits}f}" if values else ""
+
+
+def tree_tables(result, label):
+    tree = result["tree"]
+    rows = [["Gate kind", "Gates", "Flops", "SRAM clock pins", "Buffers below", "Open share mean", "Enable duty mean"]]
+    for kind, _, _ in GATE_KINDS:
+        row = tree["gates"][kind]
+        rows.append([kind.capitalize(), str(row["gates"]), str(row["flops"]), str(row["macro_pins"]),
+                     str(row["buffers"]), mean_text(row.get("open", [])), mean_text(row.get("enable", []))])
+    rows.append(["All gates"] + [str(sum(row[key] for row in tree["gates"].values()))
+                                 for key in ("gates", "flops", "macro_pins", "buffers")] + ["", ""])
+    tables = [(f"Clock gates by kind, {label}", rows)]
+
+    rows = [["Clock", "Buffers above the gates", "Buffers below the gates", "Free-clock buffers", "Gates",
+             "Free-clock flops", "Free-clock SRAM clock pins"]]
+    for clock, row in tree["clocks"].items():
+        rows.append([clock] + [str(row[key]) for key in ("above", "below", "free", "gates", "flops", "macro_pins")])
+    tables.append((f"Clock tree, {label}", rows))
+    return tables
+
+
+def difference(before, after, digits=3):
+    return f"{after - before:+.{digits}f}"
+
+
+def compare_tables(before, after, before_label, after_label):
+    tables = []
+    pair = f"{before_label} and {after_label}"
+
+    rows = [["Power", "Before (mW)", "After (mW)", "Difference (mW)", "Difference (%)"]]
+    for name, figure in (("Sequential", "sequential_power_mw"), ("Clock tree", "clock_power_mw"),
+                         ("Combinational", "combinational_power_mw"), ("Macro", "macro_power_mw"),
+                         ("Total", "power_mw")):
+        old, new = before["figures"][figure], after["figures"][figure]
+        rows.append([name, f"{old:.3f}", f"{new:.3f}", difference(old, new), f"{100 * (new - old) / old:+.1f}"])
+    rows.append(["Totals from", figures_label(before), figures_label(after), "", ""])
+    tables.append((f"Power by kind, {pair}", rows))
+
+    rows = [["Unit", "Flops before", "Flops after", "Before (mW)", "After (mW)", "Difference (mW)",
+             "Leaf tree before (mW)", "Leaf tree after (mW)"]]
+    empty = {"flops": 0, "total": 0.0, "leaf": 0.0}
+    for name in sorted(set(before["units"]) | set(after["units"]), key=unit_order):
+        old, new = before["units"].get(name, empty), after["units"].get(name, empty)
+        rows.append([name, str(old["flops"]), str(new["flops"]), f"{old['total']:.3f}", f"{new['total']:.3f}",
+                     difference(old["total"], new["total"]),
+                     f"{old['leaf']:.3f}" if old["leaf"] else "", f"{new['leaf']:.3f}" if new["leaf"] else ""])
+    sums = [{key: sum(row[key] for row in result["units"].values()) for key in empty} for result in (before, after)]
+    rows.append(["Sum", str(sums[0]["flops"]), str(sums[1]["flops"]), f"{sums[0]['total']:.3f}",
+                 f"{sums[1]['total']:.3f}", difference(sums[0]["total"], sums[1]["total"]),
+                 f"{sums[0]['leaf']:.3f}", f"{sums[1]['leaf']:.3f}"])
+    tables.append((f"Power by unit, {pair}", rows))
+
+    rows = [["Group", "Flops", "Gates before", "Gates after", "Clock share before", "Clock share after",
+             "Flops before (mW)", "Flops after (mW)", "Leaf tree before (mW)", "Leaf tree after (mW)",
+             "Flops and leaf before (mW)", "Flops and leaf after (mW)", "Difference (mW)"]]
+    sums = [[0.0, 0.0], [0.0, 0.0]]
+    for group in PLANNED + CONTEXT:
+        old, new = before["groups"][group], after["groups"][group]
+        flops = str(old["flops"]) if old["flops"] == new["flops"] else f"{old['flops']} and {new['flops']}"
+        for index, entry in enumerate((old, new)):
+            sums[index][0] += entry["power"]
+            sums[index][1] += entry["leaf"]
+        rows.append([group.capitalize(), flops, str(len(old["gates"])), str(len(new["gates"])),
+                     f"{old['clock'] / old['flops']:.4f}", f"{new['clock'] / new['flops']:.4f}",
+                     f"{old['power']:.3f}", f"{new['power']:.3f}", f"{old['leaf']:.3f}", f"{new['leaf']:.3f}",
+                     f"{old['power'] + old['leaf']:.3f}", f"{new['power'] + new['leaf']:.3f}",
+                     difference(old["power"] + old["leaf"], new["power"] + new["leaf"])])
+    rows.append(["All groups", "", "", "", "", "", f"{sums[0][0]:.3f}", f"{sums[1][0]:.3f}", f"{sums[0][1]:.3f}",
+                 f"{sums[1][1]:.3f}", f"{sum(sums[0]):.3f}", f"{sum(sums[1]):.3f}",
+                 difference(sum(sums[0]), sum(sums[1]))])
+    tables.append((f"Power by register group, {pair}", rows))
+
+    rows = [["Gate kind", "Gates before", "Gates after", "Flops before", "Flops after", "SRAM clock pins before",
+             "SRAM clock pins after", "Buffers below before", "Buffers below after"]]
+    for kind, _, _ in GATE_KINDS:
+        old, new = before["tree"]["gates"][kind], after["tree"]["gates"][kind]
+        rows.append([kind.capitalize()] + [str(entry[key]) for key in ("gates", "flops", "macro_pins", "buffers")
+                                           for entry in (old, new)])
+    totals = [{key: sum(row[key] for row in result["tree"]["gates"].values())
+               for key in ("gates", "flops", "macro_pins", "buffers")} for result in (before, after)]
+    rows.append(["All gates"] + [str(entry[key]) for key in ("gates", "flops", "macro_pins", "buffers")
+                                 for entry in totals])
+    tables.append((f"Clock gates by kind, {pair}", rows))
+
+    rows = [["Clock", "Count", "Before", "After", "Difference"]]
+    for clock in before["tree"]["clocks"]:
+        old, new = before["tree"]["clocks"][clock], after["tree"]["clocks"].get(clock)
+        if new is None:
+            raise CheckError(f"no clock {clock} in {after_label}")
+        for key, name in (("above", "Buffers above the gates"), ("below", "Buffers below the gates"),
+                          ("free", "Free-clock buffers"), ("gates", "Gates"), ("flops", "Free-clock flops"),
+                          ("macro_pins", "Free-clock SRAM clock pins")):
+            rows.append([clock, name, str(old[key]), str(new[key]), f"{new[key] - old[key]:+d}"])
+    tables.append((f"Clock tree, {pair}", rows))
+    return tables
 
 
 def detail_table(result):
@@ -818,6 +1123,42 @@ def list_tables(tables):
     return "\n".join(lines)
 
 
+def compare(args):
+    before_args = argparse.Namespace(**vars(args))
+    before_args.figures_from_instances = False
+    for name in ("instances", "activity", "report", "netlist", "layout"):
+        setattr(before_args, name, getattr(args, f"before_{name}"))
+    before = measure(before_args)
+    after = measure(args)
+
+    if before["lanes"] != after["lanes"]:
+        raise CheckError(f"{before['lanes']} lanes before and {after['lanes']} after")
+    for group in PLANNED:
+        counts = (before["groups"][group]["flops"], after["groups"][group]["flops"])
+        if counts[0] != counts[1]:
+            raise CheckError(f"group '{group}' has {counts[0]} flops before and {counts[1]} after")
+    return before, after
+
+
+def report_compare(args, before, after):
+    before_label = args.before_label or os.path.dirname(os.path.abspath(args.before_report))
+    after_label = args.label or os.path.dirname(os.path.abspath(args.report))
+    tables = compare_tables(before, after, before_label, after_label)
+    print(plain(tables))
+    for label, result in ((before_label, before), (after_label, after)):
+        print(f"cycles: {label}: {result['cycle_rate'] / 1e6:.3f} MHz from {args.clock[0]}, {result['lanes']} lanes, "
+              f"{result['gates']} clock gates, {result['clock_cells']} cells on the clock nets")
+    if after["figures_source"] != "report":
+        print(f"figures: {after_label} gives no power figures in {args.report}, so its totals are the sums "
+              f"of {args.instances}")
+    old, new = before["figures"]["power_mw"], after["figures"]["power_mw"]
+    limit = (1 - args.cut) * old
+    verdict = "meets" if new <= limit else "misses"
+    print(f"power groups: {old:.2f} mW before, {new:.2f} mW after ({100 * (new - old) / old:+.1f}%), "
+          f"{verdict} the limit of {limit:.2f} mW ({100 * args.cut:g}% below)")
+    return tables
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power by unit and by register group from the sign-off power.")
     parser.add_argument("--instances", required=True, help="per-instance power table of the sign-off run")
@@ -825,23 +1166,50 @@ def main():
     parser.add_argument("--report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--netlist", required=True, help="routed netlist")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
+    parser.add_argument("--figures-from-instances", action="store_true",
+                        help="where the report has no power figures, total the instance table instead")
     parser.add_argument("--clock", action="append", required=True,
                         help="clock input port; the first one counts the cycles")
     parser.add_argument("--cut", type=float, required=True, help="share of the sign-off power to recover")
     parser.add_argument("--label", default="", help="run named in the table titles")
     parser.add_argument("--rst", help="file for the tables as reStructuredText")
+    parser.add_argument("--text", help="file for the tables as plain text")
     parser.add_argument("--detail", action="store_true", help="print every planned gate")
+    before_files = ["instances", "activity", "report", "netlist", "layout"]
+    for name in before_files:
+        parser.add_argument(f"--before-{name if name != 'layout' else 'def'}", dest=f"before_{name}",
+                            help=f"the same for the run to compare against ({name})")
+    parser.add_argument("--before-label", default="", help="run to compare against, named in the table titles")
     args = parser.parse_args()
 
+    given = [name for name in before_files if getattr(args, f"before_{name}")]
+    if given and len(given) != len(before_files):
+        parser.error("a comparison needs all five --before files")
+
     try:
-        result = measure(args)
+        if given:
+            before, after = compare(args)
+        else:
+            result = measure(args)
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"power groups: FAIL: {error}")
         return 1
 
+    if given:
+        try:
+            tables = report_compare(args, before, after)
+        except CheckError as error:
+            print(f"power groups: FAIL: {error}")
+            return 1
+        write_tables(args, tables)
+        return 0
+
     label = args.label or os.path.dirname(os.path.abspath(args.report))
     tables, least, most, need = format_tables(result, args.cut, label)
+    tables += tree_tables(result, label)
     print(plain(tables + ([detail_table(result)] if args.detail else [])))
+    if result["figures_source"] != "report":
+        print(f"figures: {args.report} gives no power figures, so the totals are the sums of {args.instances}")
     idle = result["idle"]
     for cell, (value, count) in sorted(idle.items()):
         print(f"idle clock: {cell} {1000 * value:.3f} uW ({1e12 * value / result['cycle_rate']:.1f} fJ a cycle), "
@@ -856,10 +1224,17 @@ def main():
     verdict = "reaches" if least >= need else ("may reach" if most >= need else "does not reach")
     print(f"power groups: recoverable {least:.2f} to {most:.2f} mW against {need:.2f} mW needed, "
           f"the ceiling {verdict} the target (margin {least - need:+.2f} to {most - need:+.2f} mW)")
+    write_tables(args, tables)
+    return 0
+
+
+def write_tables(args, tables):
     if args.rst:
         with open(args.rst, "w") as output:
             output.write(list_tables(tables))
-    return 0
+    if args.text:
+        with open(args.text, "w") as output:
+            output.write(plain(tables))
 
 
 if __name__ == "__main__":
