@@ -89,3 +89,11 @@ power-before-after:
 	  --report $(POWER_RUN)/report.json --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
 	  --clock core_clk --clock apb_pclk --cut $(POWER_CUT) --label "$(POWER_LABEL)" \
 	  --rst $(POWER_COMPARE).rst --text $(POWER_COMPARE).txt
+
+# SRAM POWER FROM THE SRAM DATA
+# An estimate beside the sign-off power, which books far less for the SRAMs than their read and
+# write energies give at the workload's rates. It reads the sign-off run in $(POWER_RUN).
+.PHONY: sram-energy
+sram-energy:
+	@scripts/sram_energy.py --activity $(POWER_RUN)/activity/activity.tcl \
+	  --report $(POWER_RUN)/report.json --label "$(POWER_LABEL)"
