@@ -171,8 +171,8 @@ steps:
 
 # HAND-OFF
 include scripts/handoff.mk
-include tests/mutants/mutants.mk
 include tests/gates/gates.mk
+include tests/mutants/mutants.mk
 include scripts/long_bench.mk
 
 clean:

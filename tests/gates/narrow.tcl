@@ -1,9 +1,12 @@
-# Writes a copy of a gated unit with one clock gate enable narrowed or moved: CHANGE SOURCE TARGET.
+# Writes a copy of a gated unit with one clock gate enable narrowed, moved or opened: CHANGE SOURCE
+# TARGET.
 lassign $argv change source target
 
 # CHANGES
-# Each is the exact text of the gated RTL and what takes its place. Every one drops loads that
-# the ungated unit makes, so its proof must find a difference.
+# Each is the exact text of the gated RTL and what takes its place. Every one but counter_open
+# drops loads that the ungated unit makes, so its proof must find a difference. counter_open is
+# the sign-off mutant that holds counter 9's gate open, which only clocks the counter with its
+# own value, so its proof must find none.
 set changes {
   slot_head {
     "      .enable      (slot_write\[s\]),"
@@ -28,6 +31,10 @@ set changes {
   counter_clear {
     "      .enable      (clear_counters || event_count\[i\] != 3'd0"
     "      .enable      (event_count\[i\] != 3'd0"
+  }
+  counter_open {
+    "      .enable      (clear_counters || event_count\[i\] != 3'd0"
+    "      .enable      (i == 9 || clear_counters || event_count\[i\] != 3'd0"
   }
   config_address {
     "    .enable      (write_access && address == SHOT_COUNT"

@@ -33,7 +33,7 @@ copy() {
     queue_bank)
       top=queue_bank
       parameters="-G PEAK_LANES=$lanes -G BANK=$bank"
-      files="$root/tests/mutants/sram_cut.sv $root/rtl/plumbago_bank.sv $rtl $here/queue_bank.sv"
+      files="$here/sram_cut.sv $root/rtl/plumbago_bank.sv $rtl $here/queue_bank.sv"
       [ "$gated" = yes ] && defines="-D GATED_QUEUE"
       ;;
     crossbar)
