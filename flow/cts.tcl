@@ -9,6 +9,36 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.15 -apply_ndr full
 
+# GATED ROOTS
+# The tree builder stands each gated branch's root buffer beside its clock gate. The net between
+# them is then a stub of a few microns that lies almost all within the router's tapered pin
+# accesses, where the trunk rule's spacing does not hold, and a wire passing there couples a
+# large share of it. Each such buffer moves to the middle of its loads, and at least 40 um from
+# its gate toward them, so that net is a ruled trunk over nearly all its length.
+source flow/fanout_trees.tcl
+set gate_root_length 40.0
+set moved_roots 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set loads [net_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] != 1 || ![is_tree_repeater [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set sinks [net_loads [[repeater_output $root] getNet]]
+  set xs [lmap iterm $sinks {lindex [inst_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $sinks {lindex [inst_centre [$iterm getInst]] 1}]
+  lassign [inst_centre $gate] gate_x gate_y
+  lassign [toward $gate_x $gate_y [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $gate_root_length] x y
+  $root setLocation [expr {$x - [[$root getMaster] getWidth] / 2}] [expr {$y - [[$root getMaster] getHeight] / 2}]
+  incr moved_roots
+}
+detailed_placement
+puts "cts: $moved_roots gated branches' root buffers moved off their gates"
+
 # TRUNK RULE
 # Every clock net above the leaf buffers gets double width and four times the spacing, in place
 # of the tree's own rule (double spacing on half the levels). A glitch there clocks every
@@ -170,7 +200,6 @@ check_placement -verbose
 # TREE RULES
 # The tree builder moved the clock gates, whose test enables are leaves of the scan_en tree, so
 # the reset and scan_en tree nets are measured again for their rule.
-source flow/fanout_trees.tcl
 foreach {name root} [list core_reset [core_reset_root] scan_enable [scan_enable_root]] {
   set levels 0
   foreach inst [$block getInsts] {

@@ -9,6 +9,7 @@ set tree_fanout 8
 set tree_wire_cap 0.173   ;# fF per um, the signal wire of the kit's RC settings
 set tree_spaced_length 400.0   ;# um of half perimeter, from which a tree net is driven hardest
 set tree_ruled_length 300.0    ;# um of half perimeter, from which a leaf net is spaced
+set tree_root_length 40.0      ;# um at least from a source that is not a buffer to the top buffer
 
 # A tenth of each buffer's Liberty load limit keeps its output slew near 0.2 ns at the slow corner.
 set tree_buffers {sg13g2_buf_2 60.0 sg13g2_buf_4 120.0 sg13g2_buf_8 240.0 sg13g2_buf_16 480.0}
@@ -160,6 +161,22 @@ proc tree_sinks {net {depth 0} {inverted 0}} {
   return [list $sinks $repeaters]
 }
 
+# The point distance um from (x, y) toward (to_x, to_y), or (to_x, to_y) itself where that lies
+# further; in database units. A root buffer set there makes the net from its driver a ruled trunk
+# rather than a stub that lies within the router's tapered pin accesses.
+proc toward {x y to_x to_y distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {$distance * $dbu}]
+  set length [expr {hypot($to_x - $x, $to_y - $y)}]
+  if {$length >= $step} {
+    return [list $to_x $to_y]
+  }
+  if {$length < $dbu} {
+    return [list [expr {round($x + $step)}] $y]
+  }
+  return [list [expr {round($x + ($to_x - $x) * $step / $length)}] [expr {round($y + ($to_y - $y) * $step / $length)}]]
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -233,7 +250,7 @@ proc rule_tree_nets {name root levels} {
 
 # Rebuilds the net's fanout as a balanced tree and returns its number of levels.
 proc build_fanout_tree {name root} {
-  global tree_fanout
+  global tree_fanout tree_root_length
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -261,7 +278,7 @@ proc build_fanout_tree {name root} {
   }
   set levels [expr {max($levels, 1)}]
 
-  # from the sinks up; the top buffer stands beside the source
+  # from the sinks up; the top buffer stands tree_root_length from the source, toward its loads
   set source [[net_driver $root] getInst]
   lassign [inst_centre $source] root_x root_y
   set buffers 0
@@ -274,8 +291,9 @@ proc build_fanout_tree {name root} {
         error "trees: a cluster of $name holds [llength $group] pins"
       }
       if {$level == 1} {
-        set x $root_x
-        set y $root_y
+        set middle_x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]
+        set middle_y [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / [llength $group]}]
+        lassign [toward $root_x $root_y $middle_x $middle_y $tree_root_length] x y
       } else {
         # at the member nearest the cluster's middle, which is sure to lie where cells may stand
         set middle_x [expr {[tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / [llength $group]}]

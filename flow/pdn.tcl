@@ -13,10 +13,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 2.0
 
 # Metal1 rails reach TopMetal1 through via stacks at every strap. The variant sets the cuts a
-# via, three for the released block, which keep each cut at about 70% of the LEF's current
-# limit, and four for the derivative's busier banks. The straps sit 0.24 um off the quarter
-# pitch so that a stack of three is centred on a Metal2 and Metal4 track and blocks three of
-# them. Over the cells Metal5 carries no straps: it runs parallel to the rails, and straps
+# via, four in both variants: with three, the derivative's busier banks and the clock buffers
+# that meet at the released block's centre once its registers are gated took a cut over 80% of
+# the LEF's current limit. The straps sit 0.24 um off the quarter pitch so that a stack is
+# centred on Metal2 and Metal4 tracks. Over the cells Metal5 carries no straps: it runs parallel to the rails, and straps
 # there cut off the rails' stacks next to them, so it is left to signals.
 set tm1_width 2.2
 set tm1_pitch 72.0

@@ -156,6 +156,8 @@ proc clock_pins_of {inst} {
 }
 
 # The clock pin of each register or macro that a path from or to the ports starts or ends at.
+# A clock gate's enable ends a port path too, as a gating check with the gate's own, earlier
+# clock. The gate is no register, so it is kept apart in ::port_gates.
 proc port_register_clock_pins {ports} {
   set inputs [get_ports -quiet $ports -filter "direction == input"]
   set outputs [get_ports -quiet $ports -filter "direction == output"]
@@ -174,6 +176,10 @@ proc port_register_clock_pins {ports} {
   foreach pin $pins {
     set inst [get_cells -of_objects $pin]
     if {$inst == ""} {
+      continue
+    }
+    if {[string match sg13g2_*lgcp_* [get_property $inst ref_name]]} {
+      dict set ::port_gates [get_full_name $inst] $ports
       continue
     }
     foreach clock_pin [clock_pins_of $inst] {
@@ -196,6 +202,7 @@ set interfaces {
 }
 set register_pins {}
 set clock_register_pins {}
+set ::port_gates {}
 foreach {clock interface ports} $interfaces {
   set pins [port_register_clock_pins $ports]
   if {[llength $pins] == 0} {
@@ -206,6 +213,11 @@ foreach {clock interface ports} $interfaces {
   dict lappend clock_register_pins "$clock all" {*}$pins
 }
 set register_pins [dict merge $register_pins $clock_register_pins]
+set gate_names [lsort [dict keys $::port_gates]]
+lappend lines "" "Clock gates on port paths, timed as gating checks and not counted as port registers: [llength $gate_names]"
+foreach gate $gate_names {
+  lappend lines "  $gate"
+}
 lappend lines "" "Port register skew in ns (latest clock arrival at the registers on port paths against their mean)" \
   [format "  %-6s %-10s %-10s %10s %8s %8s %8s  %s" Corner Clock Interface Registers Mean Skew Limit "Furthest register"]
 foreach {corner name libs} $corners {
