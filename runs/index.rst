@@ -346,3 +346,25 @@ something is in the file named in the first column.
      - 1 and 19 edges
      - 0
      - 761,190 and 858,970
+   * - ``035_clock_gates_first_pass``
+     - 087ea2b
+     - clock gates: the measurement, the gated RTL, both variants through sign-off with
+       ``--record``, SIGNOFF PASS for each at 23.64 and 31.32 mW; port skew, current
+       density and trunk coupling failing own checks
+     - \+0.886, +0.609
+     - 0
+     - \+0.076, +0.098
+     - not kept
+     - 0
+     - 742,229 and 831,382
+   * - ``036_gated_roots_and_record``
+     - ef539c8
+     - gated roots and the reset's top buffer off their drivers, four-cut stacks in the
+       two-lane block: SIGNOFF PASS with ``--record`` for both variants at 23.78 and
+       31.38 mW, 13 of 13 steps each, hand-off sets 3 of 3
+     - \+0.913, +0.589
+     - 0
+     - \+0.080, +0.092
+     - 21 and 38 edges
+     - 0
+     - 744,339 and 826,439
