@@ -403,3 +403,73 @@ survivors at four lanes and the CI time of two variants, which the runs below me
        after this change, before closure.
      - ``+test=workload`` on both variants; the four-lane stimulus on the two-lane build
        drops peaks (run 024)
+
+Review of the plan for release 1.3
+----------------------------------
+
+The plan for release 1.3 gates the clocks of registers that mostly hold, in both variants,
+to cut the sign-off power by 20% (block specification, sections Clock gates for power and
+Power). Its review recomputed the saving from the Liberty's clock pin energy and the
+register counts, and worked the enables through the RTL, with nothing run. It found one
+serious and four minor faults, all taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At about 21 fJ a cycle for a held scan flop and up to 2 uW of leaf tree a sink,
+       the planned groups save about 9.1 mW at two lanes against the 8.32 mW needed, and
+       about 9.9 mW at four against 10.21 mW. The target was set before any measurement,
+       and the sign-off command gives no power before routing.
+     - serious
+     - The event counters join the gated groups. Release 1.2's per-instance power is
+       split by unit and register group before the RTL changes, as a go or no-go for each
+       variant. Each RTL attempt is judged on a full layout.
+     - ``make power-groups`` on run 034 (specification, section Power: 17.2 mW
+       recoverable at two lanes, 17.9 mW at four); ``power_mw`` of each variant's
+       sign-off run against 33.26 and 40.84 mW (runs 035 and 036)
+   * - P2
+     - The crossbar's compare and merged registers and the queue's issue register load in
+       every cycle with no mux, and ``lane_bin[0]`` is forced to 0 in the cycle after its
+       lane empties. A register gated by its valid then holds an old value where it used
+       to load, so the rule that the enable covers every load does not hold for it.
+     - minor
+     - Such registers are gated by their valid and hold while empty, and every reader is
+       proved to be qualified by that valid.
+     - ``make gate-proofs``: the gated crossbar against release 1.2's with the merged
+       lanes compared only while valid, and each gated queue with its bank against
+       release 1.2's fed zero on empty lanes, up to the SRAM pins; narrowed enables
+       differ (run 035)
+   * - P3
+     - A gate opened wider than the load condition, with the hold mux kept, reloads the
+       old value when its enable is stuck open, so no port shows the fault. The testbench
+       is locked, a pending row fails ``--release``, and the control mutant bar has a
+       margin of four.
+     - minor
+     - Each enable is the registers' own load condition and the hold mux is dropped, so
+       a stuck-open enable loads new data and shows at the ports.
+     - the sign-off bench, coverage and mutant checks on the first gated RTL of both
+       variants (run 035)
+   * - P4
+     - The plan of release 1.1 allows RTL changes after freeze only as functional ECOs,
+       and release 1.3 changes six RTL units.
+     - minor
+     - A release whose plan changes the RTL for a reason from a report may do so. The
+       reason here is the power report of run 034. The RTL is frozen again once the gates
+       are in, before closure.
+     - the lock check with the testbench in the lock and the RTL out of it (6 files,
+       LOCK PASS)
+   * - P5
+     - The sign-off power books 1.31 mW for the eight SRAMs, where the SRAM data (36.0 pJ
+       a read, 42.3 pJ a write) gives several mW at the workload's rate, so a cut of
+       8.3 mW is a smaller share of the silicon's power than of the sign-off figure.
+     - minor
+     - The target stays on the sign-off figure, and the README gives a total with the
+       SRAMs at their data's energies beside it, as an estimate.
+     - the README's power table (``scripts/sram_energy.py``)

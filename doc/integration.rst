@@ -2,12 +2,13 @@ Plumbago-PSA integration notes
 ==============================
 
 Plumbago-PSA is delivered to the chip as a hardened block, ``plumbago``, in IHP SG13G2,
-with its eight SRAMs inside. Release 1.2 holds two variants of it, the two-lane block and
+with its eight SRAMs inside. Release 1.3 holds two variants of it, the two-lane block and
 the four-lane derivative, each with a hand-off set of its own, and a chip takes one of them
-(section Two hand-off sets). The two-lane outline is fixed: 2899.20 by 1311.66 um (2.21
-to 1), a core of 2858.88 by 1266.30 um inside a margin for the supply ring (run 006). The
-block sits behind the dual-gain ADC pair at the south of the die and is configured over
-APB from the north.
+(section Two hand-off sets). Release 1.3 adds clock gates that stop the clock of most
+registers while they hold, to cut power. Its ports, pins, outline and SRAMs are those of
+release 1.2. The two-lane outline is fixed: 2899.20 by 1311.66 um (2.21 to 1), a core of
+2858.88 by 1266.30 um inside a margin for the supply ring (run 006). The block sits behind
+the dual-gain ADC pair at the south of the die and is configured over APB from the north.
 These notes say what the chip gets, what it must supply, and what is still open. They give
 the two-lane block's figures, and the derivative's where they differ. The
 block's behaviour is in *Plumbago-PSA interface*, and its structure and budgets in the
@@ -39,7 +40,8 @@ checks run on them before the target passes.
        ``fast_1p32V_m40C``) in functional mode, each written in a session with only that
        corner loaded and with no driving cell on the inputs
    * - Netlist
-     - the final Verilog netlist with scan flops, chains, clock tree and hold buffers
+     - the final Verilog netlist with scan flops, chains, clock gates, clock tree and hold
+       buffers
    * - SPEF
      - the sign-off run's extracted parasitics for each corner
    * - SDC
@@ -60,7 +62,7 @@ once the tree is built. In the hand-off SDC each delay is that budget with the a
 added, so it counts from the clock edge at the block's clock port. The head of each file
 gives the arrivals it used, per clock and corner.
 
-.. list-table:: Checks of the hand-off sets (run 034)
+.. list-table:: Checks of the hand-off sets (run 036)
    :header-rows: 1
 
    * - Check
@@ -71,13 +73,13 @@ gives the arrivals it used, per clock and corner.
        OpenSTA, against the sign-off run, every mode, corner and endpoint
      - 5 ps
      - 0.05 ps at most
-     - 0.05 ps at most
+     - 0.04 ps at most
    * - Each corner's timing model against flat timing at every port (input setup and
        hold, clock to output)
      - 10 ps, for the interpolation between characterized slews and loads and for ports
        that share one arc
-     - 7.38 ps at most (``apb_paddr`` input hold, where the model is pessimistic)
-     - 7.41 ps at most (``apb_pwdata`` input hold, where the model is pessimistic)
+     - 4.82 ps at most (``apb_pwdata`` input hold, where the model is pessimistic)
+     - 8.33 ps at most (``apb_pwdata`` input hold, where the model is pessimistic)
    * - LEF read into a fresh session with the kit's technology LEF: pins, sides and layers
        against the pin table, supply pins against the straps, TopMetal2 free
      - exact
@@ -88,14 +90,23 @@ Notes for the chip's timing:
 
 - Both variants were laid out and signed off with the cell Liberty of the flow's
   platform, revision 0.1.3. The kit's release in ``libs.ref`` is revision 0.1.4, with
-  different tables for some cells. Timed with 0.1.4 (run 034), the two-lane block loses
-  0.147 ns of setup at the slow corner and up to 0.022 ns of hold, and the derivative
-  0.295 ns and up to 0.035 ns. Every slack stays positive: setup +0.613 ns and hold
-  +0.046 ns at the fast corner for the two-lane block, +0.565 ns and +0.093 ns for the
-  derivative. The timing models are written with 0.1.3.
+  different tables for some cells. Timed with 0.1.4 (run 036), the two-lane block loses
+  0.225 ns of setup at the slow corner and up to 0.028 ns of hold, and the derivative
+  0.311 ns and up to 0.028 ns. Every slack stays positive. The two-lane block keeps
+  +0.688 ns of setup at the slow corner and +0.064 ns of hold at the fast corner, and the
+  derivative +0.277 ns and +0.075 ns. The timing models are written with 0.1.3.
 - The models' clock-to-output arcs carry no derate. The chip must apply its on-chip
-  variation derate to the block's instance as to its own cells. Without it they are 60 to
-  127 ps optimistic at the slow corner.
+  variation derate to the block's instance as to its own cells. Without it they are
+  optimistic by that derate, which is 5% in the block's own sign-off.
+- ``spec_ready`` reaches the enables of five clock gates in the readout (the four buffer
+  words' and the output word's) as well as registers. A gate stands above its branch of
+  the clock tree, so its clock arrives about 0.5 ns before the registers' mean at the slow
+  corner (0.54 ns for one of them in run 035). Its enable is timed as a clock gating check
+  against that earlier edge. The 3.8 ns budget of ``spec_ready`` still holds. At the slow
+  corner its worst setup slack is +1.357 ns at a register and +1.824 ns at a gate in the
+  two-lane block, and +1.291 ns and +1.881 ns in the derivative (run 036). The timing
+  models' ``spec_ready`` arcs agree with flat timing, gating checks included, within 0.8 ps
+  (run 036). No other clock gate is on a port path.
 - The models cover functional mode only. Scan shift is timed in the block.
 - Paths inside the block do not appear in the models and are signed off at this level.
   The model writer leaves out exceptions with ``-through`` or ``-to``. The resets'
@@ -129,9 +140,11 @@ Supply
   wide, one ``VDD`` and one ``VSS`` strap every 72 um, vertical; 42 ``VDD`` and 41
   ``VSS`` pins with the ring's). A 5 um ring on Metal5 and TopMetal1 surrounds the core
   inside the margin.
-- Every grid segment and via cut carries at most 67.7% of the technology LEF's current
-  density limit at the workload's power (run 034). The Metal1 rails reach the straps
-  through stacks of three cuts a level.
+- Every grid segment and via cut carries at most 50.8% of the technology LEF's current
+  density limit at the workload's power, and 62.8% in the derivative (run 036). The Metal1
+  rails reach the straps through stacks of four cuts a level in both variants. Release 1.2
+  of the two-lane block had three, and its straps, supply pins and feed points are
+  unchanged.
 - The SRAMs' own supply pins are joined to ``VDD`` and ``VSS`` inside the block. There is
   one supply domain.
 - TopMetal2 is left free for the chip. The chip's horizontal TopMetal2 straps must cross
@@ -150,7 +163,8 @@ The static drop of the block and that of the chip add, and together they must st
 3% of the supply on each rail (36 mV at the typical 1.20 V). The block takes half of it,
 1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
 sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
-half. The block's measured drop is 0.076% (0.92 mV) at 41.6 mW on the workload (run 034).
+half. The block's measured drop is 0.060% (0.72 mV) at 23.8 mW on the workload, and the
+derivative's 0.075% (0.90 mV) at 31.4 mW (run 036).
 
 
 Power
@@ -158,34 +172,58 @@ Power
 
 The sign-off run simulates the workload run of the testbench (``+test=workload``) on the
 final netlist and takes its activity for the power at the typical corner (1.20 V, 25 C)
-with the extracted parasitics. In the window of 34.2 us that it measures, the block takes
-two gain channels of samples every cycle, and the peaks arrive two in every second cycle,
-one per cycle on average, with bins spread evenly over the eight banks, which is the
-sustained rate. Glitches are not counted.
+with the extracted parasitics. In the window of 34.2 us that it measures (run 036), the
+block takes two gain channels of samples every cycle, and the peaks arrive two in every
+second cycle, one per cycle on average, with bins spread evenly over the eight banks, which
+is the sustained rate. Glitches are not counted.
 
-.. list-table:: Power at the workload (run 034)
+Release 1.3 stops the clock of most registers while they hold. Clock gates now stand in
+front of the queue entries and issue registers, the crossbar's lane registers, the event
+counters, the configuration and read data registers and the readout's words (block
+specification, Clock gates for power). Together with the front-end and bank gates of release
+1.2 there are 116, and 5,383 of the 5,935 registers on ``core_clk`` are behind one, against
+2,544 in release 1.2 (run 036). The SRAM clock pins stay on the free clock.
+
+.. list-table:: Power of the two-lane block at the workload, in mW
    :header-rows: 1
 
    * - Group
-     - mW
+     - Release 1.2 (run 034)
+     - Release 1.3 (run 036)
    * - Sequential cells
      - 26.53
+     - 12.84
    * - Clock network
      - 10.97
+     - 7.11
    * - Combinational cells
      - 2.76
+     - 2.48
    * - SRAMs
      - 1.31
-   * - Total (internal 33.54, switching 8.03, leakage 0.01)
+     - 1.35
+   * - Total
      - 41.58
+     - 23.78
+   * - Internal, switching, leakage
+     - 33.54, 8.03, 0.01
+     - 18.37, 5.39, 0.01
 
-Up to release 1.1 the workload offered one peak in every cycle, and the block took
-39.64 mW (run 022). The busy cycles now work both lanes, the crossbar's same-cycle compare
-and two queue insertions at once, and the power rises by 1.9 mW, 1.3 mW of it
-combinational.
+The total falls by 17.8 mW (42.8%), 13.7 mW of it in the sequential cells and 3.9 mW in
+the clock network. The block specification (section Power) splits it by register group.
 
-Denser peak traffic raises the bank and SRAM share. The SRAM data give 9.4 mW for the
-eight banks at one read and one write per cycle each.
+The power now depends more strongly on the traffic. A gated register draws clock power only
+in the cycles in which its gate is open. At the workload the queue slots' gates are open in
+0.6% of the cycles (1.2% in the derivative) and the event counters' in 1.6% (run 036). The
+figures above therefore hold at the workload's rate of one peak per cycle (two in the
+derivative). Denser peak traffic opens the gates more often and draws more, and the chip's
+power budget should be taken at its own peak rate.
+
+The sign-off power books 1.35 mW for the eight SRAMs. The SRAM data give 36.0 pJ a read and
+42.3 pJ a write, which at the workload's 0.77 reads and 1.15 writes a cycle make 9.16 mW.
+With that figure in place of the sign-off one, the block takes 31.58 mW. In the derivative,
+at 1.15 reads and 1.53 writes a cycle, the SRAMs take 12.76 mW and the block 41.67 mW. Both
+totals are estimates (run 036, ``make sram-energy``).
 
 
 Pins
@@ -219,6 +257,8 @@ Clocks and resets
   between them is assumed.
 - Every clock net above the leaf buffers, and every trunk of the reset and ``scan_en``
   trees, is routed at double width and four times the spacing.
+- Inside the block ``core_clk`` passes 116 clock gates (120 in the derivative), which stop
+  it at registers that hold (section Power). ``apb_pclk`` has none.
 - In scan shift both clocks run at 25 MHz.
 - ``core_rst_n`` and ``apb_presetn`` are asynchronous and active low (see Reset order).
 - After ``core_rst_n`` the block clears its banks for 512 ``core_clk`` cycles, and
@@ -226,7 +266,7 @@ Clocks and resets
 - Every APB transfer crosses into the core domain and back. The slave takes it from its
   setup phase, and it takes 5 or 6 ``apb_pclk`` cycles to ``apb_pready``.
 
-.. list-table:: Clock insertion delay in ns from the clock port, two-lane block (run 034)
+.. list-table:: Clock insertion delay in ns from the clock port, two-lane block (run 036)
    :header-rows: 1
 
    * - Clock
@@ -236,40 +276,42 @@ Clocks and resets
      - Port-register skew
    * - ``core_clk``
      - slow
-     - 1.614 / 1.712 / 1.787
-     - 1.359 / 1.416 / 1.516
+     - 1.635 / 1.818 / 2.110
+     - 1.397 / 1.468 / 1.604
+     - 0.183
+   * - ``core_clk``
+     - typical
+     - 1.069 / 1.172 / 1.336
+     - 0.897 / 0.950 / 1.025
      - 0.098
    * - ``core_clk``
-     - typical
-     - 1.036 / 1.099 / 1.146
-     - 0.868 / 0.907 / 0.986
-     - 0.063
-   * - ``core_clk``
      - fast
-     - 0.718 / 0.758 / 0.787
-     - 0.600 / 0.625 / 0.690
-     - 0.040
+     - 0.731 / 0.805 / 0.906
+     - 0.619 / 0.661 / 0.710
+     - 0.053
    * - ``apb_pclk``
      - slow
-     - 0.628 / 0.634 / 0.640
+     - 0.467 / 0.472 / 0.476
      - none
-     - 0.007
+     - 0.005
    * - ``apb_pclk``
      - typical
-     - 0.403 / 0.406 / 0.410
+     - 0.294 / 0.299 / 0.302
      - none
      - 0.004
    * - ``apb_pclk``
      - fast
-     - 0.275 / 0.279 / 0.283
+     - 0.198 / 0.202 / 0.205
      - none
-     - 0.004
+     - 0.003
 
 Arrivals are without derates, from the sign-off parasitics. The SRAMs are clocked about
-0.3 ns ahead of their banks' flops on purpose. The port-register skew is the largest offset
-from the mean of a register on a port path, against a limit of 0.5 ns (``core_clk``) and
-0.6 ns (``apb_pclk``). ``build/handoff/plumbago/reports/clocks.txt`` has the full report,
-and ``build/handoff/plumbago_four_lane/reports/clocks.txt`` the derivative's.
+0.3 ns ahead of their banks' flops on purpose (0.33 ns on the mean at the slow corner, run
+036). The port-register skew is the largest offset from the mean of a register on a port
+path, against a limit of 0.5 ns (``core_clk``) and 0.6 ns (``apb_pclk``). Clock gates are
+not counted among these registers, and the readout's gates on the ``spec_ready`` paths are
+covered in section Hand-off views. ``build/handoff/plumbago/reports/clocks.txt`` has the
+full report, and ``build/handoff/plumbago_four_lane/reports/clocks.txt`` the derivative's.
 
 Reset order
 ~~~~~~~~~~~
@@ -293,14 +335,18 @@ Scan
 ----
 
 - Full scan uses nine chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 are on
-  ``core_clk``, with 741 or 742 flops each, and chain 8 on ``apb_pclk``, with 86 flops:
-  6,021 scan flops in all. No chain mixes the two clocks, and none inverts.
+  ``core_clk``, with 741 or 742 flops each, and chain 8 on ``apb_pclk``, with 86 flops,
+  6,021 scan flops in all. In the derivative chains 0 to 7 have 792 or 793 flops, 6,429 in
+  all. No chain mixes the two clocks, and none inverts.
+- The clock gates of release 1.3 added no flop, and the chains have the lengths of release
+  1.2.
 - ``scan_en`` selects shift. ``scan_mode`` bypasses the reset synchronizers so the tester
   controls the resets. Both are held high in shift and low in functional operation.
-- The clock gates take ``scan_en`` as their test enable, so every scan flop shifts.
+- Every clock gate, 116 in the two-lane block and 120 in the derivative, takes ``scan_en``
+  as its test enable, so every scan flop shifts.
 - There is no at-speed capture mode, and no scan compression.
 - The shift of all nine chains was simulated on the final netlist at 40 ns, in both
-  variants (run 034).
+  variants, with no mismatch (run 036).
 
 
 Memories
@@ -343,18 +389,18 @@ The block is handed over filled. Metal1 to Metal5 and TopMetal1 of the core carr
 fill on the kit's fill datatype, in the block's top cell (block specification, Metal fill).
 There is none between the die edge and the core, so the pins are reached from the die edge
 as before, and none on TopMetal2. The kit's density rules give on the hand-off GDS
-(``make fill-density``, run 034):
+(``make fill-density``, run 036):
 
 - Every 800 um window rule of Metal1 to Metal5 passes, at least 25% and at most 75%. In
-  the two-lane block the lowest window is Metal2 at 31.2%, by the south pins, and the
-  highest Metal5 at 59.5%, over the SRAMs. In the derivative they are Metal5 at 28.8% in
-  the centre and Metal5 at 58.6%. TopMetal1 is at 47.3% in both, within 25 to 70%.
+  the two-lane block the lowest window is Metal5 at 31.6% in the centre, and the highest
+  Metal5 at 59.4% over the SRAMs. In the derivative they are Metal5 at 28.0% in the centre
+  and Metal5 at 59.8%. TopMetal1 is at 47.3% in both, within 25 to 70%.
 - The Activ and GatPoly windows pass unfilled. The block adds no Activ or GatPoly fill.
 
 The rules over the whole chip count the block as below. The chip must make up what the block
 lacks elsewhere on the die.
 
-.. list-table:: Layer totals over the two-lane block (run 034)
+.. list-table:: Layer totals over the two-lane block (run 036)
    :header-rows: 1
 
    * - Layer
@@ -366,11 +412,11 @@ lacks elsewhere on the die.
      - 35%
      - 2.1 points
    * - GatPoly
-     - 23.7%
+     - 23.8%
      - 15%
      - none
    * - Metal1 to Metal5
-     - 43.6 to 48.9%
+     - 43.8 to 48.5%
      - 35%
      - none
    * - TopMetal1
@@ -382,18 +428,18 @@ lacks elsewhere on the die.
      - 25%
      - all, the chip's layer
 
-The derivative's totals are Activ 33.0%, GatPoly 23.7%, Metal1 to Metal5 43.2 to 46.6% and
+The derivative's totals are Activ 32.9%, GatPoly 23.9%, Metal1 to Metal5 43.8 to 48.0% and
 TopMetal1 47.3%.
 
 The chip's fill stays out of the block's outline on Metal1 to TopMetal1, which the abstract
 obstructs, and fills TopMetal2 over the block. The sign-off extraction does not read fill,
 so the block's timing figures are without it. On the router's extraction, which counts the
-fill as grounded, the fill costs 20 ps of setup slack at the slow corner and 102 ps of the
-worst bank's update loop, adds about 42 ps to the core clock's insertion delay and leaves the
-port skew within 10 ps *(est.)*. In the derivative it costs 45 ps of setup slack and 83 ps
-of the worst update loop, and adds about 61 ps of insertion delay and 16 ps of port skew
-(run 033). Every target still holds with it (block specification,
-Timing with fill). The chip's extraction should include the block's fill.
+fill as grounded, the fill costs 1 ps of setup slack at the slow corner in the two-lane
+block and 77 ps in the derivative *(est.)*, and setup and hold stay positive in both (run
+036, the fill stage's report). On the same extraction (``make fill-timing``, run 036) it
+takes 71 ps from the worst update loop in the two-lane block and 29 ps in the derivative,
+adds 52 and 58 ps to the mean clock insertion delay at the slow corner, and moves the
+port-register skew by 10 ps or less. The chip's extraction should include the block's fill.
 
 
 Noise on the trunks
@@ -401,21 +447,23 @@ Noise on the trunks
 
 The clock nets above the leaf buffers and the roots and trunks of the reset and ``scan_en``
 trees are routed at double width and four times the spacing. On the sign-off run's
-extraction none of them has more than 4.9% of its capacitance coupled to signal nets, and
-7.8% in the derivative (run 034, limit 10%). The kit's extraction rules count lateral
-coupling only at the minimum spacing, so this shows mainly that the rule's spacing was kept.
-The router's own extraction of the same layout counts wider spacing too and reads up to 40%
-on these nets (run 033). A lumped
-estimate from that extraction puts the noise peak on every one of them at 17.0% of VDD or
-less, against a bound of 25% (block specification, Coupling on the trunks; run 019). It
-uses no timing windows, and the chip's noise analysis should include these nets. The metal
+extraction none of them has more than 7.9% of its capacitance coupled to signal nets, and
+2.6% in the derivative (run 036, limit 10%). The nets from the clock gates to their
+branches are among them. The kit's extraction rules count lateral coupling only at the
+minimum spacing, so this shows mainly that the rule's spacing was kept. The router's own
+extraction counts wider spacing too, and on the two-lane layout of release 1.3 it reads up
+to 41.1% on these nets without fill and 39.2% with it (run 036; 40% on release 1.2's, run
+033). A lumped estimate from that extraction put the noise peak on every one of them at
+17.0% of VDD or less on release 1.0's layout, against a bound of 25% (block specification,
+Coupling on the trunks; run 019). That estimate has not been repeated since. The estimate uses no
+timing windows, and the chip's noise analysis should include these nets. The metal
 fill keeps at least the trunks' spacing from them.
 
 
 Two hand-off sets
 -----------------
 
-Release 1.2 holds two hand-off sets of the block, built from one repository (block
+Release 1.3 holds two hand-off sets of the block, built from one repository (block
 specification, section Four-lane derivative). A chip takes one of them. Both have the cell
 name ``plumbago`` and the same ports, pin order, pin edges, clocks, modes, port budgets, scan
 chains and supply pins on TopMetal1, so either set's views drop into the same chip netlist.
@@ -427,7 +475,7 @@ The chip tells them apart by:
 - the LEF's ``SIZE``, which differs between the two
 - in silicon, ``INFO``, which reads back the lane count
 
-.. list-table:: The two sets (run 034)
+.. list-table:: The two sets (run 036)
    :header-rows: 1
 
    * - Figure
@@ -445,49 +493,65 @@ The chip tells them apart by:
    * - Pins
      - 333 on Metal2; south pitch 5.28 um, north 10.08 um
      - 333 on Metal2; south pitch 5.76 um, north 10.56 um
+   * - Clock gates
+     - 116
+     - 120
    * - Power at the workload, typical corner
-     - 41.58 mW (one peak per cycle on average)
-     - 51.05 mW (two peaks per cycle on average)
+     - 23.78 mW (one peak per cycle on average)
+     - 31.38 mW (two peaks per cycle on average)
    * - Static IR drop per rail
-     - 0.076% (0.92 mV)
-     - 0.082% (0.98 mV)
+     - 0.060% (0.72 mV)
+     - 0.075% (0.90 mV)
    * - Grid current density, worst cut
-     - 67.7%
-     - 58.4%
+     - 50.8%
+     - 62.8%
    * - Setup slack, slow corner with 5% OCV
-     - \+0.761 ns
-     - \+0.860 ns
+     - \+0.913 ns
+     - \+0.588 ns
    * - Hold slack, worst corner (fast)
-     - \+0.060 ns
-     - \+0.113 ns
+     - \+0.080 ns
+     - \+0.092 ns
    * - Scan shift setup slack at 25 MHz
-     - \+21.01 ns
-     - \+20.95 ns
-   * - Setup and hold slack with the kit's Liberty 0.1.4 (hand-off replay, run 034)
-     - \+0.613 ns, +0.046 ns
-     - \+0.565 ns, +0.093 ns
+     - \+20.82 ns
+     - \+20.76 ns
+   * - Setup and hold slack with the kit's Liberty 0.1.4 (hand-off replay)
+     - \+0.688 ns, +0.064 ns
+     - \+0.277 ns, +0.075 ns
 
-Each set's pins are where they were: the two-lane block's since release 1.0, and the
-derivative's since its outline was fixed (run 023). Release 1.2 moved no pin. The pin
+Each set's pins are where they were, the two-lane block's since release 1.0 and the
+derivative's since its outline was fixed (run 023). Release 1.3 moved no pin. The pin
 pitches differ because the derivative's span between the SRAM columns is wider, so its
 pin positions are its own and its LEF gives them. The section Pin order above lists the
-two-lane block's. The derivative's rail stacks take four cuts a level, against three.
+two-lane block's. Both variants' rail stacks now take four cuts a level, as the
+derivative's already did in release 1.2.
 
-.. list-table:: Power of the derivative at its workload (run 034)
+.. list-table:: Power of the derivative at its workload, in mW
    :header-rows: 1
 
    * - Group
-     - mW
+     - Release 1.2 (run 034)
+     - Release 1.3 (run 036)
    * - Sequential cells
      - 30.74
+     - 16.43
    * - Clock network
      - 12.64
+     - 7.73
    * - Combinational cells
-     - 5.27
+     - 5.28
+     - 4.75
    * - SRAMs
      - 2.40
-   * - Total (internal 39.88, switching 11.16, leakage 0.01)
+     - 2.47
+   * - Total
      - 51.05
+     - 31.38
+   * - Internal, switching, leakage
+     - 39.88, 11.16, 0.01
+     - 23.25, 8.11, 0.01
+
+The derivative's total falls by 19.7 mW (38.5%), 14.3 mW of it in the sequential cells and
+4.9 mW in the clock network.
 
 
 Open items
@@ -495,16 +559,20 @@ Open items
 
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
-- The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells. Run on their own, they pass on both variants' filled GDS
-  (run 034).
+- The kit's extra DRC rules are left out of the sign-off run, as the command does in a
+  design of over 10,000 cells. Run on their own, they passed on both variants' filled GDS
+  of release 1.2 (run 034). They have not been run on release 1.3's.
 - Over the block Activ is at 32.9% against the chip-wide 35%, and TopMetal2 is empty. The
   chip must make these up elsewhere (section Metal fill).
 - The timing figures with fill are estimates from the router's extraction, since the
-  sign-off extraction does not read fill (section Metal fill). Neither extraction shows
-  coupling through the floating fill, which keeps the trunks' spacing from them.
+  sign-off extraction does not read fill, and only the worst slacks were taken on release
+  1.3's layouts (section Metal fill). Neither extraction shows coupling through the
+  floating fill, which keeps the trunks' spacing from them.
 - Coupling on the trunks is judged on the sign-off extraction, and the noise on them is
   only estimated (section Noise on the trunks).
+- The sign-off power books far less for the SRAMs than their data give, and the totals
+  with the data's energies are estimates (section Power). Every power figure holds at the
+  workload's traffic only.
 - Both variants were signed off with the flow platform's cell Liberty, revision 0.1.3.
   The kit's release, 0.1.4, gives less slack but no negative slack (section Hand-off
   views).

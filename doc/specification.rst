@@ -405,8 +405,18 @@ Clock tree
   start. Its enable is registered on the free clock.
 - Each bank has one clock gate (``u_gate``) for its pipeline, open while its queue,
   pipeline, clear or readout has work.
+- Release 1.3 adds 107 gates at two lanes and 111 at four in front of registers that
+  mostly hold (section Clock gates for power), so the block has 116 and 120 gates.
 - The gates are the latch-based scan gate ``sg13g2_slgcp_1`` behind the clock gate
   wrapper, with the scan enable on ``scan_en``, so the chains shift through them.
+- The tree builder takes every gate as a node of the tree, placed by its registers, and
+  builds the gated branches below it with the same leaf clusters and skew target.
+- The tree builder stands a gated branch's root buffer beside its gate. The net between
+  them is then a stub of a few microns that lies within the router's tapered pin accesses,
+  where the trunk rule's spacing does not hold, and two such stubs coupled 22.9% and 12.4%
+  of their capacitance to a passing wire (run 035). Each root buffer that a gate drives
+  alone is therefore moved to the middle of its loads, and at least 40 um from its gate,
+  before detailed placement, so that net is a ruled trunk.
 - The tree is built with leaf clusters of eight sinks, because the kit's Liberty allows a
   fanout of eight on clock nets too, and a skew target of 0.15 ns
   (``flow/cts.tcl``).
@@ -423,6 +433,86 @@ Clock tree
   width and four times the spacing on Metal2 to Metal5 (rule ``clock_space``), in place of
   the tree builder's own rule, which spaced half the levels. A glitch on such a net clocks
   every register below it. The leaf nets keep the default rule.
+
+Clock gates for power
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the queue storage, the queues' issue registers, the crossbar's compare and
+merged registers, the event counters, the configuration registers and the readout's data
+registers sat on the free clock behind load-enable muxes or loaded in every cycle. At the
+workload they drew 18.4 mW in their flops and leaf buffers at two lanes, of 41.58 mW (section
+Power). Each group now has its own gates. The registers keep their names inside a
+generate block where a gate serves one entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 36 20
+
+   * - Registers
+     - Gates
+     - Enable
+     - Kind
+   * - queue entries, ``g_queue[n].u_queue.g_slot[s].address`` and ``increment``
+     - 8 a bank, 64
+     - ``slot_write[s]``
+     - exact
+   * - queue issue register, ``issue_address`` and ``issue_increment``
+     - 1 a bank, 8
+     - ``issue``, the queue holds an update
+     - valid
+   * - crossbar lanes, ``u_crossbar.g_compare[i].bin`` and ``intensity``
+     - 1 a lane
+     - ``lane_valid[i]``
+     - valid
+   * - merged lanes, ``u_crossbar.g_sum[i].bin`` and ``sum_q``
+     - 1 a lane
+     - ``compare_first[i]``, the merged lane's valid
+     - valid
+   * - event counters, ``u_regs.g_counter[i].count``
+     - 13
+     - ``clear_counters``, or an event count that is not zero
+     - exact
+   * - configuration registers, ``u_regs.cfg_*``
+     - 11
+     - a register write to its own address
+     - exact
+   * - baseline write data, ``u_regs.bl_write_data``
+     - 1
+     - a write to ``BASELINE_HG`` or ``BASELINE_LG``
+     - exact
+   * - register read data, ``u_regs.read_data``
+     - 1
+     - ``access`` and not ``write``
+     - exact
+   * - readout buffer, ``u_readout.g_buffer[k].data`` and ``last``
+     - 4
+     - ``push`` into word ``k``
+     - exact
+   * - output word, ``spec_data`` and ``spec_last``
+     - 1
+     - ``out_free`` and (``pop`` or ``data_read``)
+     - exact
+
+- An exact enable is the register's old load condition, and the hold mux is gone. A gate
+  stuck open would reload the register with new data, so it shows at the ports.
+- A valid enable replaces a load in every cycle. The register keeps its last value while
+  its lane or queue is empty, where it used to take the head entry, zero or the lane's
+  bin. Every reader is qualified by the same valid (proved, section Verification and
+  sign-off).
+- The gates in front of registers with a reset, the counters, the configuration registers,
+  ``bl_write_data`` and the output word, are also open while the synchronized core reset is
+  low. A reset that is low from time zero has no edge, so a two-state simulation applies
+  it to a gated flop only on a clock edge, and the non-zero reset values (``SHOT_COUNT`` 1,
+  ``PEAK_THRESH`` 0x40 and the others) would be lost. This costs one inverter on the reset
+  tree, which is a load of the tree, and an OR term in each of these enables.
+- Valid bits, pointers, fill counts, the sequencer and the crossbar's event registers stay
+  on the clocks they had. So do capture, baselines, merge and peak detection behind the
+  front-end gate, because dead-time peaks are counted, and the bank pipelines behind the
+  bank gates.
+- No flop was added. The chains, their balance and the shift timing stay as they were.
+- Each enable is timed at the gate's own clock pin, which sits above the gated branch's
+  buffers and so sees the clock earlier than the flops. Slot writes come from the merged
+  lanes' registers through the queue's steering, the deepest of these paths.
 
 Reset and scan-enable trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,7 +531,10 @@ Reset and scan-enable trees
   it left a root stub of 3 to 4 um that lay almost all within the router's tapered pin
   accesses, where the rule's spacing does not hold, and a passing wire coupled 16.3% of it
   (runs 023 and 033). The core reset's source is a mux, which cannot drive the second
-  level, so its top buffer stands beside it and its root net is a stub of 6 to 8 um.
+  level, so it drives a top buffer that stands in the middle of the second level's
+  buffers, at least 40 um from the mux, and its root net is a ruled trunk of several
+  hundred microns. Release 1.2 had that buffer beside the mux, with a root stub of 6 to
+  8 um.
 - The tree buffers and nets are held against later repair. The root net, every trunk net
   and every leaf net longer than 300 um of half perimeter are routed at double width and
   four times the spacing on Metal2 to Metal5 (rule ``tree_space``). A glitch on the reset
@@ -678,9 +771,9 @@ The grid is built by ``flow/pdn.tcl`` at the end of the floorplan.
 
 - Metal1 rails (0.44 um) run horizontally with the rows and connect to vertical
   TopMetal1 straps (2.2 um, a ``VDD`` and ``VSS`` pair every 72 um) through via stacks of
-  three cuts a level from Via1 to Via4 and two TopVia1 cuts. The straps are placed so that
-  each stack is centred on a Metal2 and Metal4 track and blocks three of them (see Current
-  density).
+  four cuts a level from Via1 to Via4 and two TopVia1 cuts. The straps are placed so that
+  each stack is centred on Metal2 and Metal4 tracks (see Current density). Release 1.2 of
+  the two-lane block had three cuts a level.
 - Over each SRAM, horizontal Metal5 straps (3 um at a 20 um pitch) cross the macro's
   upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a grid of the macro's
   own, connect to them, and join the TopMetal1 straps above. This is why no macro is
@@ -763,6 +856,12 @@ give the same relief for the same stacks, and we chose the cuts:
 
 Three cuts keep the supply pins and the feed points where they were, save for a shift of
 0.24 um. A stack of three cuts centred between two tracks would block four of them.
+
+Release 1.3 takes both variants to four cuts a level. In the derivative three cuts gave
+84.1% (run 023). In the gated two-lane block they gave 83.2%, on a cut at the centre under
+three clock buffers of the tree's upper levels, which now has 64 buffers above the clock
+gates against 18 (run 035). With four cuts the worst cut is at 49.5% on a scratch layout of
+the same block.
 
 Metal fill
 ----------
@@ -980,6 +1079,244 @@ The port registers of each clock are kept within the skew that sign-off allows a
 registers, so the south capture flops share one balanced branch of the tree.
 
 
+Power
+-----
+
+The sign-off power is that of the final netlist with its extracted parasitics at the
+typical corner, with the activity of ``+test=workload`` simulated on the final netlist. Release 1.3
+must take it at least 20% below release 1.2's in each variant, to at most 33.26 mW for
+``plumbago`` (41.58 mW in run 034) and 40.84 mW for ``plumbago_four_lane`` (51.05 mW).
+These are the release's own targets and not limits of the specification.
+
+Measurement before the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_groups.py`` (``make power-groups``) splits a sign-off power report by unit
+and by register group. It traces every flop's clock pin through the routed netlist to its
+leaf buffer and shares each buffer's power among its sinks. It reads the workload's
+activity for the share of cycles in which each group's clock runs and in which its value
+changes. A flop whose clock runs while its data holds draws 5.15 uW at 120 MHz (43 fJ a
+cycle), the median over about 1,750 flops that never toggle. The gates' cost is the mean
+of the nine gates of release 1.2, 5.3 to 5.6 uW each. The table below is run 034's report
+at each lane count.
+
+.. list-table:: Register groups at the workload, release 1.2 (run 034), two lanes / four lanes
+   :header-rows: 1
+   :widths: 28 12 16 16 12 16
+
+   * - Group
+     - Flops
+     - Flops and leaf buffers (mW)
+     - A register changes in (share of cycles)
+     - Gate open (share of cycles)
+     - Recoverable (mW)
+   * - queue storage
+     - 1728 / 1792
+     - 11.02 / 11.22
+     - 0.006 / 0.012 to 0.019
+     - 0.006 / 0.012
+     - 10.58 / 10.72
+   * - queue issue registers
+     - 216 / 224
+     - 1.38 / 1.43
+     - 0.09 to 0.18 / 0.18 to 0.44
+     - 0.048 / 0.096
+     - 1.26 / 1.23
+   * - event counters
+     - 416
+     - 2.74 / 2.72
+     - 0.015 to 0.030
+     - at most 0.21
+     - 2.59 to 2.62 / 2.57 to 2.61
+   * - configuration registers
+     - 165
+     - 1.12 / 1.11
+     - below 0.0001
+     - at most 0.013
+     - 1.03 to 1.04 / 1.02 to 1.03
+   * - register read data
+     - 32
+     - 0.21 / 0.22
+     - below 0.004
+     - at most 0.013
+     - 0.20 / 0.21
+   * - readout data registers
+     - 164
+     - 1.08 / 1.08
+     - 0.005 to 0.019 / 0.007 to 0.033
+     - at most 0.38
+     - 0.97 / 0.97
+   * - crossbar compare and merged
+     - 117 / 237
+     - 0.87 / 1.79
+     - 0.38 to 1
+     - 0.19
+     - 0.60 / 1.20
+   * - all planned groups
+     - 2838 / 3030
+     - 18.41 / 19.58
+     -
+     -
+     - 17.23 to 17.29 / 17.92 to 17.97
+
+- A register's change share is a bound from its bits' toggle rates, at least the busiest
+  bit's and at most their sum. The gate's open share is its load condition's, exact where
+  the condition is a net of the netlist and otherwise the bound given.
+- The issue registers and the crossbar registers change more often than they are valid,
+  because they load in every cycle. Gating them by their valid is what saves their power.
+- The ceiling is 17.2 to 17.3 mW at two lanes against the 8.32 mW needed, and 17.9 to
+  18.0 mW at four lanes against 10.21 mW. Queue storage alone gives 10.6 and 10.7 mW, so
+  we gated every planned group and kept the exact enables throughout.
+- The plan counted about 21 fJ a cycle for a held flop, from the Liberty's clock pin
+  energy. The sign-off power charges twice that, so the saving is about twice the plan's
+  estimate. The target is on the sign-off figure.
+
+Power with the gates
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-before-after`` sets a gated run beside run 034. The figures below are the
+sign-off run 036's, on commit ef539c8.
+
+.. list-table:: Sign-off power at the workload, typical corner, in mW
+   :header-rows: 1
+
+   * - Kind
+     - ``plumbago`` run 034
+     - ``plumbago`` run 036
+     - ``plumbago_four_lane`` run 034
+     - ``plumbago_four_lane`` run 036
+   * - sequential cells
+     - 26.53
+     - 12.84
+     - 30.74
+     - 16.43
+   * - clock tree and gates
+     - 10.97
+     - 7.11
+     - 12.64
+     - 7.73
+   * - combinational cells
+     - 2.76
+     - 2.48
+     - 5.28
+     - 4.75
+   * - SRAMs
+     - 1.31
+     - 1.35
+     - 2.40
+     - 2.47
+   * - total
+     - 41.58
+     - 23.78 (-42.8%)
+     - 51.05
+     - 31.38 (-38.5%)
+   * - target
+     - 
+     - at most 33.26
+     - 
+     - at most 40.84
+
+.. list-table:: Flops and their leaf buffers by group, in mW, run 034 and run 036
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Clock runs in (share of cycles)
+     - ``plumbago``
+     - ``plumbago_four_lane``
+   * - queue storage
+     - 64
+     - 0.006 / 0.012
+     - 11.01 to 0.43
+     - 11.22 to 0.58
+   * - queue issue registers
+     - 8
+     - 0.048 / 0.096
+     - 1.38 to 0.14
+     - 1.43 to 0.25
+   * - event counters
+     - 13
+     - 0.016
+     - 2.74 to 0.14
+     - 2.72 to 0.14
+   * - configuration registers
+     - 12
+     - 0.002
+     - 1.12 to 0.09
+     - 1.11 to 0.11
+   * - register read data
+     - 1
+     - 0.013
+     - 0.21 to 0.01
+     - 0.22 to 0.01
+   * - readout data registers
+     - 5
+     - 0.077
+     - 1.08 to 0.12
+     - 1.09 to 0.13
+   * - crossbar compare and merged
+     - 4 / 8
+     - 0.19
+     - 0.87 to 0.25
+     - 1.79 to 0.61
+   * - front end, bank pipelines and the rest (ungated)
+     - 9
+     - 0.53 to 0.88
+     - 16.65 to 17.18
+     - 21.31 to 21.03
+   * - all flops
+     - 116 / 120
+     -
+     - 35.06 to 18.36
+     - 40.89 to 22.86
+
+- The gated groups lose 16.7 mW at two lanes and 18.0 mW at four, close to the measured
+  ceilings of 17.2 and 17.9 mW. Counted by cell, the clock tree's buffers lose 4.1 mW at
+  two lanes, since most branches now toggle only while their gate is open, and the 107 new
+  gates add 0.24 mW.
+- The ungated groups gain 0.5 mW at two lanes from the longer tree above the bank and
+  front-end gates.
+- The SRAMs at their data's energies, 36.0 pJ a read and 42.3 pJ a write at the workload's
+  0.77 reads and 1.15 writes a cycle (1.15 and 1.53 at four lanes), draw 9.16 mW and
+  12.76 mW (``make sram-energy``). In place of the sign-off power's SRAM figure this gives
+  31.58 mW at two lanes (49.42 mW in run 034) and 41.67 mW at four (61.41 mW), an
+  estimate.
+
+.. list-table:: Clock tree of ``core_clk``, run 034 and run 036
+   :header-rows: 1
+
+   * - Count
+     - ``plumbago``
+     - ``plumbago_four_lane``
+   * - clock gates
+     - 9 to 116
+     - 9 to 120
+   * - flops behind a gate
+     - 2544 to 5383
+     - 2744 to 5775
+   * - flops on the free clock
+     - 3391 to 552
+     - 3599 to 568
+   * - buffers above the gates
+     - 18 to 64
+     - 15 to 43
+   * - buffers below the gates
+     - 398 to 941
+     - 459 to 1004
+   * - buffers on free branches
+     - 526 to 127
+     - 649 to 125
+   * - buffers in all
+     - 942 to 1132
+     - 1123 to 1172
+
+The gates by kind at two lanes (four lanes where it differs), with the flops and buffers
+below them: queue slots 64 gates, 1728 flops (1792), 341 buffers; issue registers 8, 216
+(224), 42; crossbar compare 2 (4), 58 (116), 10 (25); crossbar merged 2 (4), 59 (121), 11
+(21); counters 13, 416, 72; configuration, baseline data and read data 13, 197, 36; readout
+buffer 4, 132, 24; readout output 1, 33, 6; bank pipelines 8, 1672 (1688), 267; front end
+1, 872 (1056), 132. The SRAMs' 16 clock pins stay on the free clock.
+
 Four-lane derivative
 --------------------
 
@@ -1153,10 +1490,11 @@ capacitance (run 029). On the router's extraction the fill costs the update loop
 Power grid
 ~~~~~~~~~~
 
-The grid is the released one, with one change. At the workload the banks see twice the
-updates, and with three cuts a level the worst rail stack cut carried 84.1% of the LEF's
-limit, over our margin of 80% (run 023). The derivative's rail stacks therefore take four
-cuts a level, which brings the worst cut to 65.3% (run 029). The straps, the supply pins
+The grid is the released one. At the workload the banks see twice the updates, and with
+three cuts a level the worst rail stack cut carried 84.1% of the LEF's limit, over our
+margin of 80% (run 023). The derivative's rail stacks therefore took four cuts a level from
+the start, which brought the worst cut to 65.3% (run 029), and since release 1.3 the
+released block's take four as well (62.8% and 50.8%, run 036). The straps, the supply pins
 and the feed points stay where they were, while a closer strap pitch would have moved the
 block's supply pins. The setting is ``PDN_RAIL_CUTS`` in the variant's settings. The drop is
 0.073% (0.88 mV) at 50.94 mW, within the block's 1.5%.
@@ -1278,11 +1616,25 @@ The project's own scripts cover what the command does not measure:
    * - ``scripts/layout_metrics.tcl``
      - utilization placed with scan flops and routed, skew at the port registers per
        interface, and clock insertion delay per clock and corner
-   * - ``tests/mutants/prove.sh``
-     - sign-off mutants that no port can show, proved equal to the RTL at the outputs of
-       the unit that hides them at the variant's lane count, with control mutants that must
-       differ (``make mutant-proofs``, also in CI). At two lanes these are mutants 30 and
-       104, at four lanes mutant 111.
+   * - ``tests/gates/prove.sh``
+     - every clock gate of release 1.3: the register file, the readout, the crossbar and
+       each queue with its bank, proved equal to release 1.2's copies in
+       ``tests/gates/reference`` at the variant's lane count, the crossbar's merged lanes
+       compared only while valid and the queue's reference fed zero on empty lanes, so
+       every reader of a register gated by its valid is shown to be qualified by it. A
+       narrowed enable of each unit must differ (``make gate-proofs``, also in CI)
+   * - ``tests/mutants/mutants.mk``
+     - the sign-off mutant that no port can show, which holds counter 9's gate open
+       (mutant 24 at two lanes, 25 at four), proved equal to the register file of release
+       1.2 on the gate proofs' miter, with a control that must differ (``make
+       mutant-proofs``, also in CI)
+   * - ``scripts/power_groups.py``
+     - power by unit and register group from a sign-off power report, the clock tree's
+       gates, sinks and buffers, and two runs side by side (``make power-groups``, ``make
+       power-before-after``, run on their own)
+   * - ``scripts/sram_energy.py``
+     - the SRAMs' power from their read and write energies at the workload's rates, and
+       the total with it, as an estimate (``make sram-energy``, run on its own)
    * - ``scripts/check_floorplan.tcl``
      - the placed design and the flow's settings against the floorplan and scan targets
        (utilization, keep-outs, pin sides and order, macro orientation, chains, routing
@@ -1305,7 +1657,7 @@ The project's own scripts cover what the command does not measure:
 CI runs, for each variant, the lock, design, bench, coverage and mutant checks of the
 command, the flow through global placement with an equivalence proof of its last netlist,
 the command's early check on the placed database, the floorplan and scan scripts, the
-mutant proofs and ``+test=late_shot_count``. ``make signoff`` rebuilds from a clean
+gate and mutant proofs and ``+test=late_shot_count``. ``make signoff`` rebuilds from a clean
 checkout to GDS and runs the command and the scripts, outside CI. Misses stand in
 ``signoff/pending`` with their figures until they are closed.
 
@@ -1324,6 +1676,12 @@ among the specification's limits since run 013. Release 1.0 is commit d9623c2 (r
 signed off unfilled. Release 1.1 adds the metal fill and the defined ``SHOT_COUNT`` write,
 with the same RTL (run 022). Release 1.2, commit c6c298a, holds both variants and the
 ``scan_en`` tree without a root stub (run 034).
+
+Release 1.3 changes the RTL after the freeze for a reason from a report: the sign-off power
+of run 034 spent most of 41.58 mW clocking registers that hold. Commit de272f5 puts clock
+gates on six units (section Clock gates for power) and leaves the ports, the pin order, the
+outline and the macros as they were. It adds no flop. The RTL is frozen again at that
+commit, before closure, and the testbench of release 1.2 is locked with it.
 
 The figures measured so far come from these runs:
 
@@ -1418,6 +1776,15 @@ The figures measured so far come from these runs:
    * - 034
      - release 1.2: both variants from a clean checkout at the release bars, hand-off sets
        and the kit's extra DRC rules
+   * - 035
+     - the power split by register group (ceilings of 17.2 and 17.9 mW), the gated RTL, both
+       variants signed off and recorded at 23.64 and 31.32 mW, the sign-off bench, coverage
+       and mutant checks on the first gated RTL, the gate proofs, and three own checks
+       failing
+   * - 036
+     - gated branches' root buffers and the core reset's top buffer off their drivers,
+       four-cut stacks in the two-lane block: both variants signed off and recorded at 23.78
+       and 31.38 mW, 13 of 13 steps, hand-off sets 3 of 3
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

@@ -5,8 +5,8 @@ digitizer. It takes eight samples per cycle from each of two gain channels, find
 centroids peaks, and sums them into a 4096-bin spectrum in eight two-port SRAM banks,
 which it streams out and clears after a programmed number of shots. It is hardened flat in
 IHP SG13G2 at 120 MHz with eight RM_IHPSG13_2P_512x32 SRAMs, in two variants from one
-repository: `plumbago`, with two peak lanes (about 36,000 logic cells), and the four-lane
-derivative `plumbago_four_lane` (about 42,400 logic cells).
+repository: `plumbago`, with two peak lanes (about 33,400 logic cells), and the four-lane
+derivative `plumbago_four_lane` (about 38,600 logic cells).
 
 ![Plumbago-PSA routed layout](doc/layout.png)
 
@@ -14,139 +14,179 @@ The picture shows the two-lane block's routed layout without its metal fill, and
 `doc/layout_plumbago_four_lane.png` the derivative's. `doc/fill.png` shows the fill of
 Metal2 and Metal3 over 80 by 40 um of the logic core.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit c6c298a, tagged v1.2. It holds both variants, each with its own
-sign-off configuration, record rows and hand-off set, and the cell name `plumbago` in both.
-Since release 1.1:
+Release 1.3 cuts the power of both variants by gating the clocks of registers that mostly
+hold, and leaves the function, the ports, the pin order, the outline and the macros as they
+were. The RTL changed after its freeze for this reason, given by the power report of run 034,
+and is frozen again at commit de272f5. Since release 1.2:
 
-- The four-lane derivative joins the release, with its outline fixed and its die area
-  among its locked limits (section Four-lane derivative).
-- The `scan_en` port buffer is now the top of the `scan_en` tree, so the tree has no root
-  stub, and both layouts moved with it (run 033).
-- `+test=late_shot_count` tests a `SHOT_COUNT` write over 2^20 cycles into a shot, past
-  the time base's stop, as its own step of `make signoff` and CI (run 032).
-- Each hand-off set carries `plumbago_set.txt`, which names its variant.
+- 107 clock gates at two lanes and 111 at four, each on `sg13g2_slgcp_1` with its test
+  enable on `scan_en`, clock the queue entries, the queues' issue registers, the crossbar's
+  lane registers, the event counters, the configuration registers, the read data and the
+  readout's words only when they load (specification, section Clock gates for power). No
+  flop was added, and the chains stay as they were.
+- `make gate-proofs` proves every gated unit equal to release 1.2's, with narrowed enables
+  that must differ, and `make mutant-proofs` proves the one surviving gate mutant equal.
+- The clock tree stage moves each gated branch's root buffer off its gate, and the core
+  reset's top buffer off its bypass mux, so neither root net is a stub.
+- The two-lane block's rail stacks take four cuts a level, as the derivative's do.
+- `make power-groups`, `make power-before-after` and `make sram-energy` split and compare
+  the sign-off power.
+- The testbench of release 1.2 is among the locked limits, unchanged.
 
-From a clean checkout of the release commit, each variant gave SIGNOFF PASS with
-`make signoff SIGNOFF_FLAGS=--release` (31 checks passed, record 24 of 24 against run 033)
-and passed 12 of 12 `make signoff` steps, the late `SHOT_COUNT` run among them. `make
-handoff` built each set in a folder of its own with 3 of 3 checks, and the kit's extra DRC
-rules passed on both filled GDS files (run 034). `.ci/run` passed on a fresh clone of the
-release commit with an empty HOME, 8 passed and 0 failed for each variant, in 13 min 34 s.
-The testbench of commit aa27455 and `rtl/plumbago.sv` of commit 2b81912 are left as they
-are, to join the locked limits after this release. Later commits change documents and run
-records only.
+Run 036 on commit ef539c8 gave SIGNOFF PASS for each variant with `--record` (30 checks) and
+passed 13 of 13 `make signoff` steps, and `make handoff` built each set with 3 of 3 checks.
 
-Release 1.1 is commit 848b897, tagged v1.1 (run 022), and release 1.0 is commit d9623c2,
-tagged v1.0 (run 016). The RTL units have not changed since release 1.0. The top file
-takes the lane count from a define, and the two-lane netlist is unchanged by it.
+### Power at the workload, typical corner
+
+The target is at least 20% below release 1.2's sign-off power in each variant. The last
+column takes the SRAMs at 36.0 pJ a read and 42.3 pJ a write, from the SRAM data, at the
+workload's rates (`make sram-energy`), in place of the 1.3 to 2.5 mW that the sign-off power
+books for them, and is an estimate.
+
+| Variant | Release 1.2 (run 034) | Release 1.3 (run 036) | Change | Target | With the SRAM data *(est.)* |
+|---|---|---|---|---|---|
+| `plumbago` | 41.58 mW | 23.78 mW | -42.8% | at most 33.26 mW | 31.58 mW (49.42 mW before) |
+| `plumbago_four_lane` | 51.05 mW | 31.38 mW | -38.5% | at most 40.84 mW | 41.67 mW (61.41 mW before) |
+
+| Group, flops and their leaf buffers | `plumbago` before, after (mW) | `plumbago_four_lane` before, after (mW) |
+|---|---|---|
+| Queue storage (64 gates) | 11.01, 0.43 | 11.22, 0.58 |
+| Queue issue registers (8) | 1.38, 0.14 | 1.43, 0.25 |
+| Event counters (13) | 2.74, 0.14 | 2.72, 0.14 |
+| Configuration registers (12) | 1.12, 0.09 | 1.11, 0.11 |
+| Register read data (1) | 0.21, 0.01 | 0.22, 0.01 |
+| Readout data registers (5) | 1.08, 0.12 | 1.09, 0.13 |
+| Crossbar compare and merged (4 and 8) | 0.87, 0.25 | 1.79, 0.61 |
+| Front end, bank pipelines and the rest | 16.65, 17.18 | 21.31, 21.03 |
+| Clock tree above the leaf buffers, gates included | 2.44, 1.59 | 2.49, 1.29 |
+| Combinational cells | 2.76, 2.48 | 5.28, 4.75 |
+| SRAMs | 1.31, 1.35 | 2.40, 2.47 |
+
+The specification (section Power) gives the split by unit and the clock tree's counts.
+
+Release 1.2 is commit c6c298a, tagged v1.2 (run 034), release 1.1 is commit 848b897, tagged
+v1.1 (run 022), and release 1.0 is commit d9623c2, tagged v1.0 (run 016).
 
 ## Targets and results
 
 Every figure is from the run and commit in its row. The sign-off extraction does not see
 the metal fill, so the timing figures are without it. The figures marked *est.* add the
 change that the fill makes on the router's extraction of the same layout (`make
-fill-timing`, run 033 on the layout that run 034 rebuilt) to the sign-off figure.
+fill-timing`) to the sign-off figure.
 
 ### `plumbago`, two lanes
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.761 ns; +0.741 ns with fill *(est., run 033)* | 034 | c6c298a |
-| Hold, every corner and mode | slack at least 0 | +0.295 ns slow, +0.060 ns fast; +0.075 ns fast with fill *(est., run 033)* | 034 | c6c298a |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 034 | c6c298a |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +21.01 ns setup, +0.060 ns hold; 9 chains shift clean | 034 | c6c298a |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 034 | c6c298a |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 034 | c6c298a |
-| Port-register skew | 3% of the period or 500 ps | 0.098 ns; 0.089 ns with fill *(est., run 033)* | 034 | c6c298a |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 034 | c6c298a |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 034 | c6c298a |
-| Utilization | about 53% | 53.6% placed, 54.3% routed | 034 | c6c298a |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 034 | c6c298a |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.076% (0.92 mV) at 41.58 mW | 034 | c6c298a |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 67.7% (a Via1 cut of `VSS`) | 034 | c6c298a |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 4.9% (sign-off extraction); `scan_en` root 0.0% | 034 | c6c298a |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.303 ns worst (bank 0); +1.201 ns with fill *(est., run 033)* | 034 | c6c298a |
-| SRAM read slack per bank | positive | +0.761 ns worst (bank 0); +0.741 ns with fill *(est., run 033)* | 034 | c6c298a |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 31.2%, highest Metal5 59.5%; TopMetal1 47.3% | 034 | c6c298a |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 034 | c6c298a |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 034 | c6c298a |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 034 | c6c298a |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 034 | c6c298a |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 034 | c6c298a |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 034 | c6c298a |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS | 034 | c6c298a |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.38 ps, LEF exact; +0.613 ns setup and +0.046 ns hold with Liberty 0.1.4 | 034 | c6c298a |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 12 of 12 `make signoff` steps | 034 | c6c298a |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 036 | ef539c8 |
+| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 036 | ef539c8 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 036 | ef539c8 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 036 | ef539c8 |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 036 | ef539c8 |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 036 | ef539c8 |
+| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 036 | ef539c8 |
+| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 036 | ef539c8 |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 036 | ef539c8 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 036 | ef539c8 |
+| Utilization | about 53% | 52.8% placed, 53.9% routed | 036 | ef539c8 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 036 | ef539c8 |
+| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 036 | ef539c8 |
+| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 036 | ef539c8 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 036 | ef539c8 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 036 | ef539c8 |
+| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 036 | ef539c8 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 036 | ef539c8 |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 036 | ef539c8 |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 036 | ef539c8 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 036 | ef539c8 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 036 | ef539c8 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 036 | ef539c8 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 036 | ef539c8 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 036 | ef539c8 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 036 | ef539c8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 30 checks passed; 13 of 13 `make signoff` steps | 036 | ef539c8 |
 
 ### `plumbago_four_lane`, four lanes
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.860 ns; +0.815 ns with fill *(est., run 033)* | 034 | c6c298a |
-| Hold, every corner and mode | slack at least 0 | +0.349 ns slow, +0.113 ns fast; +0.115 ns fast with fill *(est., run 033)* | 034 | c6c298a |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.95 ns setup, +0.113 ns hold; 9 chains shift clean | 034 | c6c298a |
-| Port-register skew | 3% of the period or 500 ps | 0.073 ns; 0.089 ns with fill *(est., run 033)* | 034 | c6c298a |
-| Cells | size bar 93,000 (1.5 times 62,000) | 46,407 synthesized, 42,361 logic cells | 034 | c6c298a |
-| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 034 | c6c298a |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 034 | c6c298a |
-| Utilization | about 53% | 53.4% placed, 54.2% routed | 034 | c6c298a |
-| Static IR drop | at most 1.5% per rail | 0.082% (0.98 mV) at 51.05 mW | 034 | c6c298a |
-| Grid current density | at most 80% of the LEF's limit | 58.4% (a Via1 cut of `VSS`), four cuts a level | 034 | c6c298a |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.8% (sign-off extraction); `scan_en` root 0.0% | 034 | c6c298a |
-| Update loop slack per bank | positive in all eight banks | +1.301 ns worst (bank 6); +1.218 ns with fill *(est., run 033)* | 034 | c6c298a |
-| SRAM read slack per bank | positive | +0.929 ns worst (bank 4); +0.908 ns with fill *(est., run 033)* | 034 | c6c298a |
-| Peak lanes | 4 | 4 (`INFO`) | 034 | c6c298a |
-| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 034 | c6c298a |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 034 | c6c298a |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 034 | c6c298a |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 034 | c6c298a |
-| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.8%, highest Metal5 58.6%; TopMetal1 47.3% | 034 | c6c298a |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 034 | c6c298a |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS | 034 | c6c298a |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.41 ps, LEF exact; +0.565 ns setup and +0.093 ns hold with Liberty 0.1.4 | 034 | c6c298a |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 12 of 12 `make signoff` steps | 034 | c6c298a |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.589 ns; +0.512 ns with fill *(est.)* | 036 | ef539c8 |
+| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 036 | ef539c8 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 036 | ef539c8 |
+| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 036 | ef539c8 |
+| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 036 | ef539c8 |
+| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 036 | ef539c8 |
+| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 036 | ef539c8 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 036 | ef539c8 |
+| Utilization | about 53% | 52.6% placed, 53.3% routed | 036 | ef539c8 |
+| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 036 | ef539c8 |
+| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 036 | ef539c8 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 036 | ef539c8 |
+| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 036 | ef539c8 |
+| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 036 | ef539c8 |
+| Peak lanes | 4 | 4 (`INFO`) | 036 | ef539c8 |
+| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 036 | ef539c8 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 036 | ef539c8 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 036 | ef539c8 |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 036 | ef539c8 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 036 | ef539c8 |
+| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 036 | ef539c8 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 036 | ef539c8 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 036 | ef539c8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 30 checks passed; 13 of 13 `make signoff` steps | 036 | ef539c8 |
 
 ## Open items
 
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted (design review,
   R11). The four-lane derivative has no such drop.
-- Over the block Activ is at 32.9% against the chip-wide 35% (33.0% in the derivative),
-  and TopMetal2 is empty. The chip must make these up (integration notes, Metal fill).
+- Over the block Activ is at 32.9% against the chip-wide 35% in both variants, and
+  TopMetal2 is empty. The chip must make these up (integration notes, Metal fill).
 - The timing figures with fill are estimates from the router's extraction, which counts
   the fill as grounded. The sign-off extraction does not read fill, and neither shows
   coupling through the floating fill. The fill keeps the trunks' spacing from them.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does at a
   release over 10,000 cells, and run on their own on each filled GDS.
 - Trunk coupling is judged on the sign-off extraction, whose rules count lateral coupling
-  only at minimum spacing. The router's extraction reads up to 40% on the same nets. A
-  lumped glitch estimate from it stays at 17.0% of VDD or less against a bound of 25%
-  (run 019), which is an estimate and not a noise sign-off.
-- The core reset tree's root net is a stub of 5.8 um (two lanes) and 7.7 um (four lanes)
-  from the reset synchronizer's bypass mux to the top tree buffer beside it, since a mux
-  cannot drive the tree's second level. It reads 0.0% coupled, but nothing holds its
-  neighbours away (run 033).
-- The global route leaves gcell edges 1 or 2 tracks over the derated capacity, 1 in the
-  two-lane block and 19 in the derivative, 7 of them where bank 3's pin edge meets the
-  centre, and detailed routing ends clean. Eight floorplan and placement changes moved
-  them but removed none, and the router stops once no edge is short of real tracks
-  (run 033).
+  only at minimum spacing. The router's extraction reads up to 41.1% on the same nets
+  (run 036). A lumped glitch estimate from it stayed at 17.0% of VDD or less against a
+  bound of 25% on release 1.0's layout (run 019). It is an estimate, not a noise sign-off,
+  and has not been repeated.
+- The global route leaves gcell edges 1 to 4 tracks over the derated capacity, 21 in the
+  two-lane block and 38 in the derivative, and detailed routing ends clean. Release 1.2 had
+  1 and 19. On a scratch layout without the moved root buffers the two-lane block had 18,
+  and with three-cut stacks as well 20, all in the logic centre where the gated branches'
+  buffers stand, so the gated clock tree brings them (run 036). Bank 3's channel mouth in
+  the derivative is as in run 033.
+- The bench runs take 53 s at two lanes and 62 s at four, against the 40 s that the sign-off
+  command advises, because the simulator evaluates each gated clock on both edges. Gate
+  simulation takes about 31 minutes in each variant against 19 in release 1.2 (run 036),
+  and CI is longer with them.
 - Mutant 93 survives at both lane counts: it moves the first word of a pass by one cycle,
-  which the interface leaves free. 30 and 104 are proved equal at two lanes and 111 at
-  four, but the sign-off command still counts them.
+  which the interface leaves free. Mutant 109 (control, four lanes) takes the reset off
+  `cycle_end`, whose reset value is 0, the value that the simulator starts every register
+  with, so no run can tell. Mutant 24 (25 at four lanes) holds a counter's gate open and is
+  proved equal, but the sign-off command still counts it.
+- The gate proofs run on Yosys and ABC. The equivalence checker fails the gated register
+  file and readout on the edge where the reset ends, which the synchronized reset rules
+  out, and gives no answer on the crossbar (run 035). The proofs hold `scan_en` low, and
+  leave the gates' timing and glitches to the sign-off timing.
 - At four lanes the peak detector's lane-drop branch cannot be reached, since the front
   end never finds more than four peaks in a cycle, so branch coverage is 98.7% there.
 - The late `SHOT_COUNT` write is tested at window start 0 and bin shift 0 only, and
   `make late-shot-count` runs outside the sign-off command's bench, so its coverage and
   gate-level runs are not taken (run 032).
-- The rtl check rests on 20,000 random cycles for 180 of 20,627 compare points (the
-  baselines' registers); the rest is proved.
+- The rtl check rests on 20,000 random cycles for 177 of 20,627 compare points at two lanes
+  (the baselines' registers) and 195 of 21,851 at four (the crossbar's merged sums); the
+  rest is proved.
 - Both variants were signed off with the flow platform's cell Liberty, revision 0.1.3.
-  The kit's release, 0.1.4, gives less slack and no negative slack (integration notes,
-  Hand-off views).
+  The kit's release, 0.1.4, gives less slack and no negative slack: +0.277 ns setup in the
+  derivative (integration notes, Hand-off views).
 - The SRAM's fast-corner Liberty is characterized at -55 C, not -40 C.
+- The sign-off power books 1.35 and 2.47 mW for the SRAMs, where their data give 9.16 and
+  12.76 mW at the workload. The target is on the sign-off figure.
 
 ## Four-lane derivative
 
@@ -156,8 +196,9 @@ updates per cycle and loses no peak to the lanes. The RTL differs only in the de
 both. It has its own sign-off configuration (`signoff/plumbago_four_lane.toml`), build
 folder and record rows, and `make ... VARIANT=plumbago_four_lane` builds it. Its outline
 is fixed from its placed area at 53%: a core of 2904.48 by 1311.66 um (200 um channels) in
-a die of 2944.80 by 1357.02 um, 3,996,152 um2, 2.17 to 1. Its rail stacks take four cuts a
-level, since three gave 84.1% current density (run 023). The derivation is in the
+a die of 2944.80 by 1357.02 um, 3,996,152 um2, 2.17 to 1. Its rail stacks took four cuts a
+level from the start, since three gave 84.1% current density (run 023), and the released
+block has taken four too since release 1.3. The derivation is in the
 specification (section Four-lane derivative), and its history in runs 023 to 031.
 
 ## Documents
@@ -191,7 +232,11 @@ design JSON from `design.json`.
 | `make fill-density` | the kit's density rules on the filled GDS, with the layer totals |
 | `make fill-timing` | per-bank slack, port skew and trunk coupling on the router's extraction without and with fill |
 | `make unit-report` | where each unit's cells stand on the placed layout, and its worst placed setup slack |
-| `make mutant-proofs` | equivalence proofs of the mutants that no port can show |
+| `make gate-proofs` | equivalence proofs of every clock gate against release 1.2, with narrowed enables that must differ |
+| `make mutant-proofs` | equivalence proof of the mutant that no port can show |
+| `make power-groups` | power by unit and register group from a sign-off run, with the clock tree's counts |
+| `make power-before-after` | the same for two runs side by side (`BEFORE_RUN=...`) |
+| `make sram-energy` | the SRAMs' power from their data at the workload's rates, an estimate |
 | `make late-shot-count` | the late `SHOT_COUNT` run in Verilator and the simulator, outside the sign-off bench |
 | `make trunk-glitch` | noise estimate on the clock, reset and scan-enable trunks |
 | `make ci` | the CI run |
@@ -199,7 +244,7 @@ design JSON from `design.json`.
 CI runs `make ci`, which for each variant runs the lock, design, bench, coverage and mutant
 checks, the flow through placement, equivalence of the placed netlist with the RTL, the
 early sign-off check on the placed layout, the floorplan check, the scan shift simulation,
-the mutant proofs and the late `SHOT_COUNT` run.
+the gate and mutant proofs and the late `SHOT_COUNT` run.
 
 ## Tools
 
