@@ -368,3 +368,14 @@ something is in the file named in the first column.
      - 21 and 38 edges
      - 0
      - 744,339 and 826,439
+   * - ``037_release_1_3``
+     - b21363c
+     - release 1.3: both variants from a clean checkout with ``--release``, SIGNOFF PASS for
+       each, record 24 of 24, 13 of 13 steps, hand-off sets 3 of 3, the kit's extra DRC
+       rules on both filled GDS files, CI passed
+     - \+0.913, +0.588
+     - 0
+     - \+0.080, +0.092
+     - 21 and 38 edges
+     - 0
+     - 744,339 and 826,439
