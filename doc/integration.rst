@@ -10,7 +10,9 @@ release 1.2. The two-lane outline is fixed: 2899.20 by 1311.66 um (2.21 to 1), a
 2858.88 by 1266.30 um inside a margin for the supply ring (run 006). The block sits behind
 the dual-gain ADC pair at the south of the die and is configured over APB from the north.
 These notes say what the chip gets, what it must supply, and what is still open. They give
-the two-lane block's figures, and the derivative's where they differ. The
+the two-lane block's figures, and the derivative's where they differ. Release 1.3 is commit
+b21363c, and its release run 037 rebuilt the layouts of run 036 byte for byte, so figures
+from analyses run only on run 036's layouts hold for the release as well. The
 block's behaviour is in *Plumbago-PSA interface*, and its structure and budgets in the
 block specification.
 
@@ -62,7 +64,7 @@ once the tree is built. In the hand-off SDC each delay is that budget with the a
 added, so it counts from the clock edge at the block's clock port. The head of each file
 gives the arrivals it used, per clock and corner.
 
-.. list-table:: Checks of the hand-off sets (run 036)
+.. list-table:: Checks of the hand-off sets (run 037)
    :header-rows: 1
 
    * - Check
@@ -90,11 +92,11 @@ Notes for the chip's timing:
 
 - Both variants were laid out and signed off with the cell Liberty of the flow's
   platform, revision 0.1.3. The kit's release in ``libs.ref`` is revision 0.1.4, with
-  different tables for some cells. Timed with 0.1.4 (run 036), the two-lane block loses
+  different tables for some cells. Timed with 0.1.4 (run 037), the two-lane block loses
   0.225 ns of setup at the slow corner and up to 0.028 ns of hold, and the derivative
   0.311 ns and up to 0.028 ns. Every slack stays positive. The two-lane block keeps
   +0.688 ns of setup at the slow corner and +0.064 ns of hold at the fast corner, and the
-  derivative +0.277 ns and +0.075 ns. The timing models are written with 0.1.3.
+  derivative +0.277 ns and +0.076 ns. The timing models are written with 0.1.3.
 - The models' clock-to-output arcs carry no derate. The chip must apply its on-chip
   variation derate to the block's instance as to its own cells. Without it they are
   optimistic by that derate, which is 5% in the block's own sign-off.
@@ -141,7 +143,7 @@ Supply
   ``VSS`` pins with the ring's). A 5 um ring on Metal5 and TopMetal1 surrounds the core
   inside the margin.
 - Every grid segment and via cut carries at most 50.8% of the technology LEF's current
-  density limit at the workload's power, and 62.8% in the derivative (run 036). The Metal1
+  density limit at the workload's power, and 62.8% in the derivative (run 037). The Metal1
   rails reach the straps through stacks of four cuts a level in both variants. Release 1.2
   of the two-lane block had three, and its straps, supply pins and feed points are
   unchanged.
@@ -164,7 +166,7 @@ The static drop of the block and that of the chip add, and together they must st
 1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
 sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
 half. The block's measured drop is 0.060% (0.72 mV) at 23.8 mW on the workload, and the
-derivative's 0.075% (0.90 mV) at 31.4 mW (run 036).
+derivative's 0.075% (0.90 mV) at 31.4 mW (run 037).
 
 
 Power
@@ -172,7 +174,7 @@ Power
 
 The sign-off run simulates the workload run of the testbench (``+test=workload``) on the
 final netlist and takes its activity for the power at the typical corner (1.20 V, 25 C)
-with the extracted parasitics. In the window of 34.2 us that it measures (run 036), the
+with the extracted parasitics. In the window of 34.2 us that it measures (run 037), the
 block takes two gain channels of samples every cycle, and the peaks arrive two in every
 second cycle, one per cycle on average, with bins spread evenly over the eight banks, which
 is the sustained rate. Glitches are not counted.
@@ -189,7 +191,7 @@ specification, Clock gates for power). Together with the front-end and bank gate
 
    * - Group
      - Release 1.2 (run 034)
-     - Release 1.3 (run 036)
+     - Release 1.3 (run 037)
    * - Sequential cells
      - 26.53
      - 12.84
@@ -266,7 +268,7 @@ Clocks and resets
 - Every APB transfer crosses into the core domain and back. The slave takes it from its
   setup phase, and it takes 5 or 6 ``apb_pclk`` cycles to ``apb_pready``.
 
-.. list-table:: Clock insertion delay in ns from the clock port, two-lane block (run 036)
+.. list-table:: Clock insertion delay in ns from the clock port, two-lane block (run 037)
    :header-rows: 1
 
    * - Clock
@@ -346,7 +348,7 @@ Scan
   as its test enable, so every scan flop shifts.
 - There is no at-speed capture mode, and no scan compression.
 - The shift of all nine chains was simulated on the final netlist at 40 ns, in both
-  variants, with no mismatch (run 036).
+  variants, with no mismatch (run 037).
 
 
 Memories
@@ -389,7 +391,7 @@ The block is handed over filled. Metal1 to Metal5 and TopMetal1 of the core carr
 fill on the kit's fill datatype, in the block's top cell (block specification, Metal fill).
 There is none between the die edge and the core, so the pins are reached from the die edge
 as before, and none on TopMetal2. The kit's density rules give on the hand-off GDS
-(``make fill-density``, run 036):
+(``make fill-density``, run 037):
 
 - Every 800 um window rule of Metal1 to Metal5 passes, at least 25% and at most 75%. In
   the two-lane block the lowest window is Metal5 at 31.6% in the centre, and the highest
@@ -400,7 +402,7 @@ as before, and none on TopMetal2. The kit's density rules give on the hand-off G
 The rules over the whole chip count the block as below. The chip must make up what the block
 lacks elsewhere on the die.
 
-.. list-table:: Layer totals over the two-lane block (run 036)
+.. list-table:: Layer totals over the two-lane block (run 037)
    :header-rows: 1
 
    * - Layer
@@ -448,7 +450,7 @@ Noise on the trunks
 The clock nets above the leaf buffers and the roots and trunks of the reset and ``scan_en``
 trees are routed at double width and four times the spacing. On the sign-off run's
 extraction none of them has more than 7.9% of its capacitance coupled to signal nets, and
-2.6% in the derivative (run 036, limit 10%). The nets from the clock gates to their
+2.6% in the derivative (run 037, limit 10%). The nets from the clock gates to their
 branches are among them. The kit's extraction rules count lateral coupling only at the
 minimum spacing, so this shows mainly that the rule's spacing was kept. The router's own
 extraction counts wider spacing too, and on the two-lane layout of release 1.3 it reads up
@@ -475,7 +477,7 @@ The chip tells them apart by:
 - the LEF's ``SIZE``, which differs between the two
 - in silicon, ``INFO``, which reads back the lane count
 
-.. list-table:: The two sets (run 036)
+.. list-table:: The two sets (run 037)
    :header-rows: 1
 
    * - Figure
@@ -516,7 +518,7 @@ The chip tells them apart by:
      - \+20.76 ns
    * - Setup and hold slack with the kit's Liberty 0.1.4 (hand-off replay)
      - \+0.688 ns, +0.064 ns
-     - \+0.277 ns, +0.075 ns
+     - \+0.277 ns, +0.076 ns
 
 Each set's pins are where they were, the two-lane block's since release 1.0 and the
 derivative's since its outline was fixed (run 023). Release 1.3 moved no pin. The pin
@@ -530,7 +532,7 @@ derivative's already did in release 1.2.
 
    * - Group
      - Release 1.2 (run 034)
-     - Release 1.3 (run 036)
+     - Release 1.3 (run 037)
    * - Sequential cells
      - 30.74
      - 16.43

@@ -1681,7 +1681,8 @@ Release 1.3 changes the RTL after the freeze for a reason from a report: the sig
 of run 034 spent most of 41.58 mW clocking registers that hold. Commit de272f5 puts clock
 gates on six units (section Clock gates for power) and leaves the ports, the pin order, the
 outline and the macros as they were. It adds no flop. The RTL is frozen again at that
-commit, before closure, and the testbench of release 1.2 is locked with it.
+commit, before closure, and the testbench of release 1.2 is locked with it. Release 1.3 is
+commit b21363c (run 037).
 
 The figures measured so far come from these runs:
 
@@ -1785,6 +1786,9 @@ The figures measured so far come from these runs:
      - gated branches' root buffers and the core reset's top buffer off their drivers,
        four-cut stacks in the two-lane block: both variants signed off and recorded at 23.78
        and 31.38 mW, 13 of 13 steps, hand-off sets 3 of 3
+   * - 037
+     - release 1.3: both variants from a clean checkout at the release bars, hand-off sets
+       and the kit's extra DRC rules
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

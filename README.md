@@ -16,7 +16,7 @@ Metal2 and Metal3 over 80 by 40 um of the logic core.
 
 ## Release 1.3
 
-Release 1.3 cuts the power of both variants by gating the clocks of registers that mostly
+Release 1.3 is commit b21363c, tagged v1.3. It cuts the power of both variants by gating the clocks of registers that mostly
 hold, and leaves the function, the ports, the pin order, the outline and the macros as they
 were. The RTL changed after its freeze for this reason, given by the power report of run 034,
 and is frozen again at commit de272f5. Since release 1.2:
@@ -35,8 +35,13 @@ and is frozen again at commit de272f5. Since release 1.2:
   the sign-off power.
 - The testbench of release 1.2 is among the locked limits, unchanged.
 
-Run 036 on commit ef539c8 gave SIGNOFF PASS for each variant with `--record` (30 checks) and
-passed 13 of 13 `make signoff` steps, and `make handoff` built each set with 3 of 3 checks.
+From a clean checkout of the release commit, each variant gave SIGNOFF PASS with
+`make signoff SIGNOFF_FLAGS=--release` (31 checks passed, record 24 of 24 against run 036)
+and passed 13 of 13 `make signoff` steps. `make handoff` built each set in a folder of its
+own with 3 of 3 checks, and the kit's extra DRC rules passed on both filled GDS files
+(run 037). The netlists and filled layouts are byte for byte those of run 036. `.ci/run`
+passed on a fresh clone of the release commit with an empty HOME, 9 passed and 0 failed
+for each variant, in 21 min 27 s. Later commits change documents and run records only.
 
 ### Power at the workload, typical corner
 
@@ -45,7 +50,7 @@ column takes the SRAMs at 36.0 pJ a read and 42.3 pJ a write, from the SRAM data
 workload's rates (`make sram-energy`), in place of the 1.3 to 2.5 mW that the sign-off power
 books for them, and is an estimate.
 
-| Variant | Release 1.2 (run 034) | Release 1.3 (run 036) | Change | Target | With the SRAM data *(est.)* |
+| Variant | Release 1.2 (run 034) | Release 1.3 (run 037) | Change | Target | With the SRAM data *(est.)* |
 |---|---|---|---|---|---|
 | `plumbago` | 41.58 mW | 23.78 mW | -42.8% | at most 33.26 mW | 31.58 mW (49.42 mW before) |
 | `plumbago_four_lane` | 51.05 mW | 31.38 mW | -38.5% | at most 40.84 mW | 41.67 mW (61.41 mW before) |
@@ -74,68 +79,70 @@ v1.1 (run 022), and release 1.0 is commit d9623c2, tagged v1.0 (run 016).
 Every figure is from the run and commit in its row. The sign-off extraction does not see
 the metal fill, so the timing figures are without it. The figures marked *est.* add the
 change that the fill makes on the router's extraction of the same layout (`make
-fill-timing`) to the sign-off figure.
+fill-timing`, run 036 on the layouts that run 037 rebuilt) to the sign-off figure.
 
 ### `plumbago`, two lanes
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 036 | ef539c8 |
-| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 036 | ef539c8 |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 036 | ef539c8 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 036 | ef539c8 |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 036 | ef539c8 |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 036 | ef539c8 |
-| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 036 | ef539c8 |
-| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 036 | ef539c8 |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 036 | ef539c8 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 036 | ef539c8 |
-| Utilization | about 53% | 52.8% placed, 53.9% routed | 036 | ef539c8 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 036 | ef539c8 |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 036 | ef539c8 |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 036 | ef539c8 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 036 | ef539c8 |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 036 | ef539c8 |
-| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 036 | ef539c8 |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 036 | ef539c8 |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 036 | ef539c8 |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 036 | ef539c8 |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 036 | ef539c8 |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 036 | ef539c8 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 036 | ef539c8 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 036 | ef539c8 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 036 | ef539c8 |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 036 | ef539c8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 30 checks passed; 13 of 13 `make signoff` steps | 036 | ef539c8 |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 037 | b21363c |
+| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 037 | b21363c |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 037 | b21363c |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 037 | b21363c |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 037 | b21363c |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 037 | b21363c |
+| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 037 | b21363c |
+| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 037 | b21363c |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 037 | b21363c |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 037 | b21363c |
+| Utilization | about 53% | 52.8% placed, 53.9% routed | 037 | b21363c |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 037 | b21363c |
+| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 037 | b21363c |
+| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 037 | b21363c |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 037 | b21363c |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 037 | b21363c |
+| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 037 | b21363c |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 037 | b21363c |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 037 | b21363c |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 037 | b21363c |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 037 | b21363c |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 037 | b21363c |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 037 | b21363c |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 037 | b21363c |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 037 | b21363c |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 037 | b21363c |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 037 | b21363c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 037 | b21363c |
 
 ### `plumbago_four_lane`, four lanes
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.589 ns; +0.512 ns with fill *(est.)* | 036 | ef539c8 |
-| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 036 | ef539c8 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 036 | ef539c8 |
-| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 036 | ef539c8 |
-| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 036 | ef539c8 |
-| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 036 | ef539c8 |
-| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 036 | ef539c8 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 036 | ef539c8 |
-| Utilization | about 53% | 52.6% placed, 53.3% routed | 036 | ef539c8 |
-| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 036 | ef539c8 |
-| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 036 | ef539c8 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 036 | ef539c8 |
-| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 036 | ef539c8 |
-| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 036 | ef539c8 |
-| Peak lanes | 4 | 4 (`INFO`) | 036 | ef539c8 |
-| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 036 | ef539c8 |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 036 | ef539c8 |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 036 | ef539c8 |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 036 | ef539c8 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 036 | ef539c8 |
-| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 036 | ef539c8 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 036 | ef539c8 |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 036 | ef539c8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 30 checks passed; 13 of 13 `make signoff` steps | 036 | ef539c8 |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.588 ns; +0.511 ns with fill *(est.)* | 037 | b21363c |
+| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 037 | b21363c |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 037 | b21363c |
+| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 037 | b21363c |
+| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 037 | b21363c |
+| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 037 | b21363c |
+| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 037 | b21363c |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 037 | b21363c |
+| Utilization | about 53% | 52.6% placed, 53.3% routed | 037 | b21363c |
+| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 037 | b21363c |
+| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 037 | b21363c |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 037 | b21363c |
+| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 037 | b21363c |
+| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 037 | b21363c |
+| Peak lanes | 4 | 4 (`INFO`) | 037 | b21363c |
+| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 037 | b21363c |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 037 | b21363c |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 037 | b21363c |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 037 | b21363c |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 037 | b21363c |
+| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 037 | b21363c |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 037 | b21363c |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 037 | b21363c |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 037 | b21363c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 037 | b21363c |
 
 ## Open items
 
