@@ -16,9 +16,9 @@ Metal2 and Metal3 over 80 by 40 um of the logic core.
 
 ## Release 1.3
 
-Release 1.3 is commit b21363c, tagged v1.3. It cuts the power of both variants by gating the clocks of registers that mostly
-hold, and leaves the function, the ports, the pin order, the outline and the macros as they
-were. The RTL changed after its freeze for this reason, given by the power report of run 034,
+Release 1.3 is commit b21363c, tagged v1.3. It cuts the power of both variants by gating
+the clocks of registers that mostly hold, and leaves the function, the ports, the pin order,
+the outline and the macros as they were. The RTL changed after its freeze for this reason, given by the power report of run 034,
 and is frozen again at commit de272f5. Since release 1.2:
 
 - 107 clock gates at two lanes and 111 at four, each on `sg13g2_slgcp_1` with its test
@@ -55,7 +55,7 @@ books for them, and is an estimate.
 | `plumbago` | 41.58 mW | 23.78 mW | -42.8% | at most 33.26 mW | 31.58 mW (49.42 mW before) |
 | `plumbago_four_lane` | 51.05 mW | 31.38 mW | -38.5% | at most 40.84 mW | 41.67 mW (61.41 mW before) |
 
-| Group, flops and their leaf buffers | `plumbago` before, after (mW) | `plumbago_four_lane` before, after (mW) |
+| Group, flops and their leaf buffers | `plumbago`, run 034 and run 036 (mW) | `plumbago_four_lane`, run 034 and run 036 (mW) |
 |---|---|---|
 | Queue storage (64 gates) | 11.01, 0.43 | 11.22, 0.58 |
 | Queue issue registers (8) | 1.38, 0.14 | 1.43, 0.25 |
