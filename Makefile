@@ -1,14 +1,22 @@
 # VARIANTS
-# The released two-lane block is the default, and VARIANT=plumbago_four_lane builds the
-# derivative. Each variant's settings are in flow/variants, and each builds in its own folder.
-# The top module is plumbago in both.
+# The released two-lane block is the default, VARIANT=plumbago_four_lane builds the four-lane
+# derivative and VARIANT=plumbago_140mhz the two-lane speed grade at 140 MHz. Each variant's
+# settings are in flow/variants, and each builds in its own folder. The top module is plumbago in
+# all three.
 VARIANT ?= plumbago
-VARIANTS := plumbago plumbago_four_lane
+VARIANTS := plumbago plumbago_four_lane plumbago_140mhz
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not '$(VARIANT)')
 endif
 DESIGN_DEFINES :=
+DESIGN_CORE_PERIOD := 8.333
+SRAM_CLOCK_LEAD := 0.3
 include flow/variants/$(VARIANT).mk
+
+# The functional constraints take the core period from the environment, and the released
+# 8.333 ns without it, so synthesis, the layout, the reports and the checks all read the
+# variant's period. The sign-off configuration sets it for its own run.
+export PLUMBAGO_CORE_PERIOD := $(DESIGN_CORE_PERIOD)
 
 DESIGN := plumbago
 BUILD := build/$(VARIANT)
@@ -38,14 +46,15 @@ endef
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.inputs: FORCE
-	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_RUN) $(SYNTH_VERSION))
+	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_RUN) $(SYNTH_VERSION) core period $(DESIGN_CORE_PERIOD))
 
 # DESIGN JSON OF A VARIANT
-# The derivative's design JSON is design.json with its defines. The sign-off configuration
-# compares the committed one with this, and make design-json renews the committed one.
+# A variant's design JSON is design.json with its defines and core period. Its sign-off
+# configuration compares the committed one with this, and make design-json renews the committed one.
 $(BUILD)/design.json: design.json scripts/variant_design.py flow/variants/$(VARIANT).mk
 	@mkdir -p $(@D)
-	python3 scripts/variant_design.py --base design.json $(addprefix --define ,$(DESIGN_DEFINES)) --out $@
+	python3 scripts/variant_design.py --base design.json $(addprefix --define ,$(DESIGN_DEFINES)) \
+	  --clock core_clk=$(DESIGN_CORE_PERIOD) --out $@
 
 design-json: $(BUILD)/design.json
 	@if [ "$(DESIGN_JSON)" = design.json ]; then echo "design-json: $(VARIANT) reads design.json itself"; exit 1; fi
@@ -100,7 +109,7 @@ signoff: fill
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
 
 .PHONY: $(SIGNOFF_STEPS)
-signoff-run: $(BUILD)/power_sources.toml $(if $(DESIGN_DEFINES),$(BUILD)/design.json)
+signoff-run: $(BUILD)/power_sources.toml $(if $(filter-out design.json,$(DESIGN_JSON)),$(BUILD)/design.json)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-xcheck:

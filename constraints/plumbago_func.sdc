@@ -1,5 +1,12 @@
 # CLOCKS
-set core_period 8.333
+# The core period is the configuration's: PLUMBAGO_CORE_PERIOD gives it in ns (7.143 for the
+# 140 MHz speed grade), and the released blocks' 8.333 ns stands without it. The crossing bound
+# and the scan port delays follow it.
+if {[info exists ::env(PLUMBAGO_CORE_PERIOD)]} {
+  set core_period $::env(PLUMBAGO_CORE_PERIOD)
+} else {
+  set core_period 8.333
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]

@@ -56,11 +56,12 @@ foreach net [$block getNets] {
 puts "cts: $trunk_nets clock nets above the leaf buffers take the trunk rule"
 
 # EARLY SRAM CLOCKS
-# Each SRAM takes its clock about 0.3 ns ahead of its bank's flops, from a buffer of its own at
-# its clock pins. The read's clock-to-output sets the loop, each 0.1 ns of clock slew costs about
-# 0.04 ns of it, and the SRAM inputs have setup slack to give. The buffer hangs on the nearest
-# net up the tree whose arrival leaves that lead.
-set sram_lead 0.3
+# Each SRAM takes its clock ahead of its bank's flops, from a buffer of its own at its clock
+# pins. The read's clock-to-output sets the loop, each 0.1 ns of clock slew costs about 0.04 ns
+# of it, and the SRAM inputs have setup slack to give. The buffer hangs on the nearest net up the
+# tree whose arrival leaves that lead. The lead is the variant's: 0.3 ns at 120 MHz, 0.8 ns at
+# 140 MHz, where the read alone takes about 7.5 ns at the slow corner.
+set sram_lead $::env(SRAM_CLOCK_LEAD)
 set buffer_delay 0.12
 
 # A net takes the buffer only if its loads, less the SRAM's own clock pins, stay under the

@@ -5,7 +5,7 @@ LAYOUT_THREADS := 8
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(FLOW_SDC) \
              LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_PARASITICS) \
              FLOORPLAN_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) FLOORPLAN_CORE_WIDTH=$(FLOORPLAN_CORE_WIDTH) \
-             PDN_RAIL_CUTS=$(PDN_RAIL_CUTS)
+             PDN_RAIL_CUTS=$(PDN_RAIL_CUTS) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
 PLACED_DEF := $(BUILD)/2_place.def
 PLACED_NETLIST := $(BUILD)/2_place.v
@@ -47,7 +47,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(BUILD)/2_place.odb
 
 # CLOCK TREE
 $(BUILD)/3_cts.inputs: $(BUILD)/2_place.odb FORCE
-	$(call stamp,$(BUILD)/2_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/fanout_trees.tcl,$(PNR) $(LAYOUT_THREADS))
+	$(call stamp,$(BUILD)/2_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/fanout_trees.tcl,$(PNR) $(LAYOUT_THREADS) $(SRAM_CLOCK_LEAD))
 
 $(BUILD)/3_cts.odb: $(BUILD)/3_cts.inputs
 	$(call layout_run,3_cts,cts)
@@ -138,13 +138,20 @@ REPORT_PARASITICS ?=
 REPORT_SPEF = $(if $(REPORT_PARASITICS),$(REPORT_PARASITICS)/slow_1p08V_125C.spef,$(basename $(REPORT_DEF)).spef)
 REPORTS := $(BUILD)/reports
 .PHONY: bank-slack layout-metrics
+# The bank report is setup at the slow corner and hold at the fast one, each timed alone.
+REPORT_SPEF_FAST = $(if $(REPORT_PARASITICS),$(REPORT_PARASITICS)/fast_1p32V_m40C.spef,$(basename $(REPORT_DEF)).spef)
 bank-slack: $(REPORT_DEF)
 	@mkdir -p $(REPORTS)
-	@rm -f $(REPORTS)/bank_slack.txt
-	@BANK_DEF=$(REPORT_DEF) BANK_SPEF=$(REPORT_SPEF) BANK_REPORT=$(REPORTS)/bank_slack.txt \
-	  $(OPENROAD) scripts/bank_slack.tcl > $(REPORTS)/bank_slack.log 2>&1; status=$$?; \
-	  cat $(REPORTS)/bank_slack.txt 2>/dev/null || grep '^bank_slack:' $(REPORTS)/bank_slack.log; \
-	  exit $$status
+	@rm -f $(REPORTS)/bank_slack.txt $(REPORTS)/bank_slack_slow.txt $(REPORTS)/bank_slack_fast.txt
+	@status=0; for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo $(REPORT_SPEF) || echo $(REPORT_SPEF_FAST)); \
+	  BANK_CORNER=$$corner BANK_DEF=$(REPORT_DEF) BANK_SPEF=$$spef BANK_REPORT=$(REPORTS)/bank_slack_$$corner.txt \
+	    $(OPENROAD) scripts/bank_slack.tcl > $(REPORTS)/bank_slack_$$corner.log 2>&1 || status=1; \
+	  cat $(REPORTS)/bank_slack_$$corner.txt 2>/dev/null || { grep '^bank_slack:' $(REPORTS)/bank_slack_$$corner.log; status=1; }; \
+	  echo; \
+	done; \
+	cat $(REPORTS)/bank_slack_slow.txt $(REPORTS)/bank_slack_fast.txt > $(REPORTS)/bank_slack.txt 2>/dev/null || status=1; \
+	exit $$status
 
 layout-metrics: $(PLACED_DEF) $(REPORT_DEF)
 	@mkdir -p $(REPORTS)
@@ -154,6 +161,19 @@ layout-metrics: $(PLACED_DEF) $(REPORT_DEF)
 	  $(OPENROAD) scripts/layout_metrics.tcl > $(REPORTS)/layout_metrics.log 2>&1; status=$$?; \
 	  cat $(REPORTS)/layout_metrics.txt 2>/dev/null || grep '^layout_metrics:' $(REPORTS)/layout_metrics.log; \
 	  exit $$status
+
+# UNIT TABLE
+# Each unit's worst setup slack at the slow corner and hold slack at the fast one, after the clock
+# tree with the clocks propagated and the placement's parasitic estimate, with per-bank figures.
+.PHONY: unit-table
+unit-table: $(BUILD)/3_cts.odb
+	@mkdir -p $(REPORTS)
+	@status=0; for corner in slow fast; do \
+	  UNIT_DEF=$(BUILD)/3_cts.def UNIT_SPEF= UNIT_CORNER=$$corner UNIT_REPORT=$(REPORTS)/unit_table_$$corner.txt \
+	    $(OPENROAD) scripts/unit_table.tcl > $(REPORTS)/unit_table_$$corner.log 2>&1 || status=1; \
+	  cat $(REPORTS)/unit_table_$$corner.txt 2>/dev/null || { tail -n 5 $(REPORTS)/unit_table_$$corner.log; status=1; }; \
+	  echo; \
+	done; exit $$status
 
 # UNITS AT PLACEMENT
 # Where each unit's cells stand and its worst setup slack, on the placed layout.

@@ -28,8 +28,8 @@ HANDOFF_LIBERTY_TOLERANCE_PS := 10
 # Ports that the constraints bound by a maximum delay from no clock, which the model leaves out.
 HANDOFF_UNBOUNDED_PORTS := core_rst_n apb_presetn
 
-# Both variants' sets carry the cell name plumbago. The set's own file names the variant, its
-# lane count, size and commit, and the checksum of every view.
+# Every variant's set carries the cell name plumbago. The set's own file names the variant, its
+# lane count, core period, size and commit, and the checksum of every view.
 HANDOFF_LANES := $(or $(patsubst PLUMBAGO_PEAK_LANES=%,%,$(filter PLUMBAGO_PEAK_LANES=%,$(DESIGN_DEFINES))),2)
 
 handoff_mode = $(firstword $(subst _, ,$(1)))
@@ -63,7 +63,7 @@ handoff-views:
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) \
 	  $(foreach mode,$(HANDOFF_MODES),$(call handoff_records,$(mode)))
 	@for mode in $(HANDOFF_MODES); do \
-	  python3 scripts/handoff_sdc.py --mode $$mode --sdc constraints/$(DESIGN)_$$mode.sdc \
+	  python3 scripts/handoff_sdc.py --mode $$mode --sdc constraints/$(DESIGN)_$$mode.sdc --core-period $(DESIGN_CORE_PERIOD) \
 	    --records $(call handoff_records,$${mode}) --out $(HANDOFF)/sdc/$(DESIGN)_$$mode.sdc || exit 1; \
 	done
 	cp $(filter-out $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN)_$(mode).sdc),$(SDC)) $(HANDOFF)/sdc/
@@ -88,10 +88,11 @@ handoff-views:
 	@{ echo "variant $(VARIANT)"; \
 	   echo "cell $(DESIGN)"; \
 	   echo "peak_lanes $(HANDOFF_LANES)"; \
+	   echo "core_period_ns $(DESIGN_CORE_PERIOD)"; \
 	   echo "size_um $$(awk '/^ *SIZE /{print $$2, $$4; exit}' $(HANDOFF)/$(DESIGN).lef)"; \
 	   echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with changes')"; \
 	   cd $(HANDOFF) && find . -type f ! -name $(DESIGN)_set.txt | sort | xargs sha256sum; } > $(HANDOFF)/$(DESIGN)_set.txt
-	@head -n 5 $(HANDOFF)/$(DESIGN)_set.txt
+	@head -n 6 $(HANDOFF)/$(DESIGN)_set.txt
 
 # Clock arrivals and port delays of one mode and corner, on the final layout.
 $(HANDOFF_WORK)/clocks_%.tsv:

@@ -8,6 +8,11 @@ from pathlib import Path
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 HELPER_LINE = re.compile(r"^[ \t]*source\s+\S*/opt/signoff/sdc\.tcl[ \t]*\n", re.MULTILINE)
 HELPER_CALL = re.compile(r"\[at_mean_arrival\s+(\w+)\]")
+# The functional constraints take the core period from the environment; the hand-off set states
+# its own period instead, since the chip's session has no such variable.
+# The block is its comment and the if/else that reads the variable.
+PERIOD_BLOCK = re.compile(r"^# The core period is the configuration's.*?^if \{\[info exists ::env\(PLUMBAGO_CORE_PERIOD\)\]\} \{\n.*?^\}\n",
+                          re.MULTILINE | re.DOTALL)
 
 
 def fail(message):
@@ -62,6 +67,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", required=True)
     parser.add_argument("--sdc", required=True, help="the mode's committed constraints")
+    parser.add_argument("--core-period", type=float, help="the variant's core period in ns, written into the set")
     parser.add_argument("--records", required=True, nargs=3, help="clock records, one per corner, in corner order")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -147,13 +153,20 @@ def main():
         "set_propagated_clock [all_clocks]",
         "",
     ])
+    blocks = PERIOD_BLOCK.findall(text)
+    if blocks or "PLUMBAGO_CORE_PERIOD" in text:
+        if len(blocks) != 1 or "set core_period" not in blocks[0]:
+            fail(f"{source} has {len(blocks)} core period blocks, one expected")
+        if arguments.core_period is None or arguments.core_period <= 0:
+            fail(f"{source} takes the core period from the environment, and no --core-period was given")
+        text = PERIOD_BLOCK.sub(f"# The core period of this set, in ns.\nset core_period {arguments.core_period:g}\n", text)
     text, count = HELPER_LINE.subn(statement, text)
     if count != 1:
         fail(f"{source} does not source the arrival helper exactly once")
     text, count = HELPER_CALL.subn(r"[list -clock \1]", text)
     if count == 0:
         fail(f"{source} asks for no mean arrival")
-    for word in ("/opt/", "at_mean_arrival", "mean_clock_arrival", "clock_tree_built"):
+    for word in ("/opt/", "at_mean_arrival", "mean_clock_arrival", "clock_tree_built", "PLUMBAGO_CORE_PERIOD"):
         if word in text:
             fail(f"the hand-off constraints still name {word}")
 

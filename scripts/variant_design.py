@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Writes a variant's design JSON: the released design.json with the variant's defines.
+"""Writes a variant's design JSON: the released design.json with the variant's defines and clocks.
 
 JSON holds no comment, so the variant's make settings and sign-off configuration say that the
 file is generated here.
 
-Every key but "defines" is the released design's, so both variants read the same RTL files,
-bench runs, clocks and resets. The committed copy is compared with this output by the
+Every key but "defines" and the periods given by --clock is the released design's, so all
+variants read the same RTL files, bench runs and resets. The committed copy is compared with this output by the
 variant's sign-off configuration ([[rebuilt]]), and make design-json renews it.
 """
 import argparse
@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--base", required=True, help="the released design JSON")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
                         help="a design define of the variant (repeat for more)")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD_NS",
+                        help="a clock whose period and target the variant sets (repeat for more)")
     parser.add_argument("--out", required=True, help="the variant's design JSON")
     args = parser.parse_args()
 
@@ -29,11 +31,24 @@ def main():
         name, _, value = define.partition("=")
         if not name.isidentifier() or not value:
             sys.exit(f"variant_design: '{define}' is not NAME=VALUE")
-    design["defines"] = list(args.define)
+    if args.define:
+        design["defines"] = list(args.define)
+    for clock in args.clock:
+        port, _, period = clock.partition("=")
+        try:
+            period_ns = float(period)
+        except ValueError:
+            sys.exit(f"variant_design: '{clock}' is not PORT=PERIOD_NS")
+        entries = [entry for entry in design["clocks"] if entry["port"] == port]
+        if len(entries) != 1 or period_ns <= 0:
+            sys.exit(f"variant_design: '{clock}' names no single clock of {args.base} with a positive period")
+        entries[0]["period_ns"] = period_ns
+        entries[0]["target_ns"] = period_ns
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"variant_design: {args.out} is {args.base} with defines {design['defines']}")
+    print(f"variant_design: {args.out} is {args.base} with defines {design.get('defines', [])}"
+          f" and clocks {[(entry['port'], entry['period_ns']) for entry in design['clocks']]}")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,17 @@
 include = ["signoff/plumbago.limits.toml", "signoff/plumbago_sources.toml", "signoff/plumbago_common.toml"]
 design = "design.json"
 
+# MODES
+# The functional constraints take the core period from this variable: 120 MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/plumbago_func.sdc"]
+vars = { PLUMBAGO_CORE_PERIOD = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plumbago_shift.sdc"]
+
 [files]
 synth = "build/plumbago/synth.v"
 def = "build/plumbago/7_fill.def"

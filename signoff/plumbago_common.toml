@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/plumbago_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/plumbago_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
