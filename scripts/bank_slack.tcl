@@ -10,13 +10,14 @@ proc finish {} {
     puts "bank_slack: $faults faults"
     exit 1
   }
-  puts "bank_slack: every bank's update loop has positive slack"
+  puts "bank_slack: every bank's paths have positive slack"
   exit 0
 }
 
 # INPUTS
-# The routed DEF, its parasitics (the sign-off run's slow-corner extraction or the flow's own)
-# and the functional constraints, at the slow corner alone.
+# The routed DEF, its parasitics (the sign-off run's extraction of the corner or the flow's own)
+# and the functional constraints, at one corner: setup at the slow corner (BANK_CORNER=slow, the
+# default), hold at the fast one (BANK_CORNER=fast).
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -24,8 +25,19 @@ set def_file [expr {[info exists ::env(BANK_DEF)] ? $::env(BANK_DEF) : ""}]
 set spef_file [expr {[info exists ::env(BANK_SPEF)] ? $::env(BANK_SPEF) : ""}]
 set sdc_file [expr {[info exists ::env(BANK_SDC)] ? $::env(BANK_SDC) : "constraints/plumbago_func.sdc"}]
 set report_file [expr {[info exists ::env(BANK_REPORT)] ? $::env(BANK_REPORT) : ""}]
+set corner [expr {[info exists ::env(BANK_CORNER)] ? $::env(BANK_CORNER) : "slow"}]
+array set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C "slow corner (1.08 V, 125 C)"}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C "fast corner (1.32 V, -40 C; SRAM at -55 C)"}
+}
+if {![info exists corner_libs($corner)]} {
+  fault "BANK_CORNER is '$corner', not slow or fast"
+  finish
+}
+lassign $corner_libs($corner) stdcell_lib sram_lib corner_text
+set setup [expr {$corner == "slow"}]
 set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_master.lef]
-set libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set libs [list $platform_dir/lib/$stdcell_lib.lib $sram_dir/lib/${sram_master}_$sram_lib.lib]
 foreach input [concat $lefs $libs [list $def_file $spef_file $sdc_file]] {
   if {$input == "" || ![file readable $input]} {
     fault "input '$input' is missing"
@@ -76,13 +88,22 @@ if {$unannotated > 5} {
   fault "$unannotated driven nets have no parasitics in all"
 }
 
-# Worst setup path between two pin sets, as {slack startpoint endpoint}, or empty.
+# Worst setup (slow) or hold (fast) path between two pin sets, as {slack startpoint endpoint},
+# or empty; with no start pins, from anywhere.
 proc worst_path {from to} {
-  if {[llength $from] == 0 || [llength $to] == 0} {
+  global setup
+  if {[llength $to] == 0} {
     return {}
   }
+  set options [list -to $to -path_delay [expr {$setup ? "max" : "min"}] -group_path_count 1]
+  if {$from != "any"} {
+    if {[llength $from] == 0} {
+      return {}
+    }
+    lappend options -from $from
+  }
   set worst {}
-  foreach path_end [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] {
+  foreach path_end [find_timing_paths {*}$options] {
     set slack [get_property $path_end slack]
     if {$worst == {} || $slack < [lindex $worst 0]} {
       set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
@@ -95,12 +116,22 @@ proc worst_path {from to} {
 # BANKS
 # Names hold brackets, which patterns take as any one character.
 # update loop: wr_q, the forwarded sum and its selects, and rd_q into wr_q
-# SRAM read: the macro's clock through its read data into rd_q
-# address: the bank queue's registers into the macro's read address
-set sections {loop "update loop" read "SRAM read" address "queue head to read address"}
+# SRAM read: the macro's clock through its read data into rd_q (setup only)
+# SRAM inputs: every input pin of the macro but its clocks, from any register
+# address: the bank queue's registers into the macro's read address (setup only)
+# The SRAM clock lead is the mean clock arrival at the bank's registers less the arrival at the
+# SRAM's clock pin, at this corner with OCV (late arrivals).
+set sram_inputs {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN B_ADDR* B_DIN* B_BM* B_MEN B_WEN B_REN}
+if {$setup} {
+  set sections {loop "update loop" read "SRAM read" inputs "SRAM inputs" address "queue head to read address"}
+} else {
+  set sections {loop "update loop" inputs "SRAM inputs"}
+}
+set registers [get_cells -quiet -filter "ref_name != $sram_master" [all_registers -cells]]
+set register_names [lmap cell $registers {get_full_name $cell}]
 set rows {}
 set details {}
-set worst_loop {}
+set worst [dict create]
 for {set bank 0} {$bank < 8} {incr bank} {
   set prefix "u_backend.g_bank?$bank?.u_bank"
   set macro [get_cells -quiet $prefix.u_sram.u_macro]
@@ -109,16 +140,34 @@ for {set bank 0} {$bank < 8} {incr bank} {
     fault "bank $bank is missing: [llength $macro] SRAMs and [llength $wr_q] wr_q bits found"
     continue
   }
+  set macro_name [get_full_name $macro]
+  set arrivals [lmap name [lsearch -all -inline -glob $register_names "$prefix.*"] {
+    get_property [get_pins $name/CLK] arrival_max_rise
+  }]
+  if {[llength $arrivals] == 0} {
+    fault "bank $bank has no clocked register"
+    continue
+  }
+  set lead [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] \
+    - [get_property [get_pins $macro_name/A_CLK] arrival_max_rise]}]
+  set input_pins {}
+  foreach name $sram_inputs {
+    lappend input_pins {*}[get_pins -quiet $macro_name/$name]
+  }
   set loop_from [get_pins -quiet [list $prefix.wr_q*/CLK $prefix.forward_q*/CLK $prefix.rd_q*/CLK $prefix.take_*/CLK]]
-  set paths [dict create \
-    loop [worst_path $loop_from $wr_q] \
-    read [worst_path $macro [get_pins -quiet $prefix.rd_q*/D]] \
-    address [worst_path [get_pins -quiet "u_backend.g_queue?$bank?.u_queue.*/CLK"] \
-      [get_pins -quiet [get_full_name $macro]/A_ADDR*]]]
-  set row [list $bank]
+  set paths [dict create loop [worst_path $loop_from $wr_q]]
+  if {$setup} {
+    dict set paths read [worst_path $macro [get_pins -quiet $prefix.rd_q*/D]]
+  }
+  dict set paths inputs [worst_path any $input_pins]
+  if {$setup} {
+    dict set paths address [worst_path [get_pins -quiet "u_backend.g_queue?$bank?.u_queue.*/CLK"] \
+      [get_pins -quiet $macro_name/A_ADDR*]]
+  }
+  set row [list $bank [format %.3f $lead]]
   dict for {section path} $paths {
     if {$path == {}} {
-      fault "bank $bank has no $section path"
+      fault "bank $bank has no [dict get $sections $section] path"
       lappend row "-"
       continue
     }
@@ -126,34 +175,43 @@ for {set bank 0} {$bank < 8} {incr bank} {
     lappend row [format %+.3f $slack]
     lappend details [format "  bank %d %-27s %+.3f ns  %s -> %s" $bank [dict get $sections $section] \
       $slack $startpoint $endpoint]
+    if {$slack < 0 && $section != "address"} {
+      fault [format "bank %d %s slack %+.3f ns" $bank [dict get $sections $section] $slack]
+    }
+    if {![dict exists $worst $section] || $slack < [lindex [dict get $worst $section] 0]} {
+      dict set worst $section [list $slack $bank]
+    }
   }
   lappend rows $row
-  set loop_slack [lindex [dict get $paths loop] 0]
-  if {$loop_slack != "" && $loop_slack < 0} {
-    fault [format "bank %d update loop slack %+.3f ns" $bank $loop_slack]
-  }
-  if {$loop_slack != "" && ($worst_loop == {} || $loop_slack < [lindex $worst_loop 0])} {
-    set worst_loop [list $loop_slack $bank]
-  }
 }
 
 # REPORT
+set period [get_property [get_clocks core_clk] period]
+if {$setup} {
+  set row_format "%-6s %10s %12s %10s %12s %28s"
+  set heading [format $row_format Bank "SRAM lead" "Update loop" "SRAM read" "SRAM inputs" "Queue head to read address"]
+} else {
+  set row_format "%-6s %10s %12s %12s"
+  set heading [format $row_format Bank "SRAM lead" "Update loop" "SRAM inputs"]
+}
 set lines [list \
-  "Worst setup slack per bank in ns, slow corner (1.08 V, 125 C) with 5% OCV, functional mode" \
+  "Worst [expr {$setup ? "setup" : "hold"}] slack per bank in ns, $corner_text with 5% OCV, functional mode," \
+  "core period [format %.3f $period] ns. The SRAM lead is how far its clock pin leads the mean arrival at the" \
+  "bank's registers, in ns at this corner." \
   "" \
   "Layout       $def_file" \
   "Parasitics   $spef_file" \
   "Constraints  $sdc_file" \
   "" \
-  [format "%-6s %14s %14s %28s" Bank "Update loop" "SRAM read" "Queue head to read address"]]
+  $heading]
 foreach row $rows {
-  lappend lines [format "%-6s %14s %14s %28s" {*}$row]
+  lappend lines [format $row_format {*}$row]
 }
 lappend lines "" "Worst path of each section" {*}$details ""
-if {$worst_loop != {}} {
-  lappend lines [format "Worst update loop %+.3f ns in bank %d." {*}$worst_loop]
+dict for {section entry} $worst {
+  lappend lines [format "Worst %s %+.3f ns in bank %d." [dict get $sections $section] {*}$entry]
 }
-lappend lines [expr {$faults > 0 ? "Result: FAIL, $faults faults" : "Result: PASS, every bank's update loop has positive slack"}]
+lappend lines [expr {$faults > 0 ? "Result: FAIL, $faults faults" : "Result: PASS, every bank's update loop, SRAM read and SRAM inputs have positive slack"}]
 file mkdir [file dirname $report_file]
 set channel [open $report_file w]
 puts $channel [join $lines \n]
