@@ -11,6 +11,7 @@ endif
 DESIGN_DEFINES :=
 DESIGN_CORE_PERIOD := 8.333
 SRAM_CLOCK_LEAD := 0.3
+CI_RTL_OF :=
 include flow/variants/$(VARIANT).mk
 
 # The functional constraints take the core period from the environment, and the released
@@ -136,22 +137,41 @@ early: $(PLACED_DEF)
 # For each variant: lock, design, bench, coverage and mutant checks, the flow through global
 # placement with its own checks, the placed netlist proved equal to the RTL, the early sign-off
 # on the placed layout, the floorplan check, and the scan shift simulation on the placed netlist.
+# A variant whose RTL and bench are another's (CI_RTL_OF in its settings) leaves the bench,
+# coverage, mutants and the RTL's own proofs and long run to that variant, and runs the lock and
+# design checks in their place. The variants run side by side, each into its own log, which is
+# printed whole once all have ended.
 CI_STEPS := ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-scan
-.PHONY: ci-variant
+CI_RTL_STEPS := ci-signoff gate-proofs mutant-proofs late-shot-count
+CI_LOGS := build/ci
+.PHONY: ci-variant ci-design
 ci:
-	@failed=; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	for variant in $(VARIANTS); do \
+	  { $(MAKE) --no-print-directory ci-variant VARIANT=$$variant > $(CI_LOGS)/$$variant.log 2>&1; \
+	    echo $$? > $(CI_LOGS)/$$variant.status; } & \
+	done; \
+	wait; \
+	failed=; \
 	for variant in $(VARIANTS); do \
 	  echo "=== variant $$variant"; \
-	  $(MAKE) --no-print-directory ci-variant VARIANT=$$variant || failed="$$failed $$variant"; \
+	  cat $(CI_LOGS)/$$variant.log; \
+	  [ "$$(cat $(CI_LOGS)/$$variant.status 2>/dev/null)" = 0 ] || failed="$$failed $$variant"; \
 	done; \
-	[ -z "$$failed" ] || { echo "ci: failed for$$failed"; exit 1; }
+	[ -z "$$failed" ] || { echo "ci: failed for$$failed"; exit 1; }; \
+	echo "ci: passed for $(VARIANTS)"
 
 ci-variant:
-	@$(MAKE) --no-print-directory steps STEPS="$(CI_STEPS)"
+	@$(MAKE) --no-print-directory steps \
+	  STEPS="$(if $(CI_RTL_OF),ci-design $(filter-out $(CI_RTL_STEPS),$(CI_STEPS)),$(CI_STEPS))"
 
 .PHONY: $(CI_STEPS)
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(VARIANT)_ci
+
+ci-design:
+	@echo "ci: $(VARIANT) has the RTL and bench of $(CI_RTL_OF), whose CI runs them"
+	signoff run $(CONFIG) --only lock,design --out build/signoff/$(VARIANT)_ci
 
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 

@@ -9,3 +9,5 @@ FLOORPLAN_CHANNEL_HEIGHT := 180.0
 FLOORPLAN_CORE_WIDTH := 2858.88
 PDN_RAIL_CUTS := 4
 SRAM_CLOCK_LEAD := 0.8
+# Its RTL and bench are the released block's, so CI runs the bench, coverage and mutants there.
+CI_RTL_OF := plumbago
