@@ -13,6 +13,8 @@ DESIGN_CORE_PERIOD := 8.333
 SRAM_CLOCK_LEAD := 0.3
 CI_RTL_OF :=
 include flow/variants/$(VARIANT).mk
+# The lane count that the variant's defines give, 2 without the define, as the RTL takes it.
+DESIGN_PEAK_LANES := $(or $(patsubst PLUMBAGO_PEAK_LANES=%,%,$(filter PLUMBAGO_PEAK_LANES=%,$(DESIGN_DEFINES))),2)
 
 # The functional constraints take the core period from the environment, and the released
 # 8.333 ns without it, so synthesis, the layout, the reports and the checks all read the

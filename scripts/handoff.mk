@@ -30,7 +30,7 @@ HANDOFF_UNBOUNDED_PORTS := core_rst_n apb_presetn
 
 # Every variant's set carries the cell name plumbago. The set's own file names the variant, its
 # lane count, core period, size and commit, and the checksum of every view.
-HANDOFF_LANES := $(or $(patsubst PLUMBAGO_PEAK_LANES=%,%,$(filter PLUMBAGO_PEAK_LANES=%,$(DESIGN_DEFINES))),2)
+HANDOFF_LANES := $(DESIGN_PEAK_LANES)
 
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_rest = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))

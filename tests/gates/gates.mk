@@ -6,9 +6,7 @@
 GATE_OUT := $(BUILD)/gates
 GATE_BANKS := 0 1 2 3 4 5 6 7
 
-GATE_LANES_plumbago := 2
-GATE_LANES_plumbago_four_lane := 4
-GATE_LANES := $(GATE_LANES_$(VARIANT))
+GATE_LANES := $(DESIGN_PEAK_LANES)
 
 GATE_PROOFS := regs::gated:equal \
                readout::gated:equal \
