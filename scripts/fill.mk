@@ -38,7 +38,7 @@ fill-timing: $(FINAL).odb
 	    --clock core_clk --clock apb_pclk --tree core_reset --tree scan_enable \
 	    > $$out/trunk_coupling.txt 2>&1; \
 	  echo "fill timing: $$state fill"; \
-	  grep -E '^(bank|worst|Result)|skew' $$out/bank_slack.txt $$out/layout_metrics.txt | sed 's/^/  /'; \
+	  grep -E '^(Worst|Result)|skew' $$out/bank_slack.txt $$out/layout_metrics.txt | sed 's/^/  /'; \
 	  grep -E '^trunk coupling|^corner' $$out/trunk_coupling.txt | sed 's/^/  /'; \
 	done
 
