@@ -379,3 +379,23 @@ something is in the file named in the first column.
      - 21 and 38 edges
      - 0
      - 744,339 and 826,439
+   * - ``038_speed_grade_measurement``
+     - 214128d, 923dd77
+     - the released RTL at 7.143 ns (``plumbago_140mhz``) through fill, a partial sign-off,
+       the unit table and bank report; four scratch layouts for the global-route overflow
+     - \+0.492
+     - 0
+     - \+0.128
+     - 26 edges
+     - 0 (router)
+     - 742,133
+   * - ``039_speed_grade_record``
+     - 923dd77, 3659597
+     - ``plumbago_140mhz`` from a clean clone: SIGNOFF PASS with ``--record``, 13 of 13 own
+       steps (two after a fix), hand-off set 3 of 3
+     - \+0.492
+     - 0
+     - \+0.128
+     - 26 edges
+     - 0
+     - 742,133

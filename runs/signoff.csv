@@ -21,6 +21,28 @@ plumbago,synth_cells,35809
 plumbago,timed_endpoints,27995
 plumbago,update_rate_margin,0
 plumbago,wire_length_um,2.84162e+06
+plumbago_140mhz,bench_cycles,10973
+plumbago_140mhz,bench_peak_lanes,2
+plumbago_140mhz,bench_readout_cycles,4096
+plumbago_140mhz,bench_sustained_updates_per_kcycle,1000
+plumbago_140mhz,bench_workload_dropped_peaks,0
+plumbago_140mhz,bench_workload_end_ns,45318
+plumbago_140mhz,bench_workload_start_ns,16020
+plumbago_140mhz,cell_area_um2,742133
+plumbago_140mhz,core_area_um2,3.6202e+06
+plumbago_140mhz,die_area_um2,3.80276e+06
+plumbago_140mhz,excepted_endpoints,5478
+plumbago_140mhz,exceptions,14
+plumbago_140mhz,hold_slack_ns,0.127949
+plumbago_140mhz,max_delays_ns,47.143
+plumbago_140mhz,outline_aspect,2.21033
+plumbago_140mhz,period_ns,7.143
+plumbago_140mhz,power_mw,26.7632
+plumbago_140mhz,setup_slack_ns,0.492038
+plumbago_140mhz,synth_cells,35831
+plumbago_140mhz,timed_endpoints,27995
+plumbago_140mhz,update_rate_margin,0
+plumbago_140mhz,wire_length_um,2.90329e+06
 plumbago_four_lane,bench_cycles,10677
 plumbago_four_lane,bench_peak_lanes,4
 plumbago_four_lane,bench_readout_cycles,4096
