@@ -473,3 +473,82 @@ serious and four minor faults, all taken into the plan.
      - The target stays on the sign-off figure, and the README gives a total with the
        SRAMs at their data's energies beside it, as an estimate.
      - the README's power table (``scripts/sram_energy.py``)
+
+Review of the plan for release 1.4
+----------------------------------
+
+The plan for release 1.4 closes the two-lane block at 140 MHz as a third configuration,
+``plumbago_140mhz``, with the released outline, pins, macros and grid (block specification,
+section 140 MHz speed grade). Its review worked cases through the plan against the
+released RTL, testbench, constraints, scripts and run records, the SRAM's Liberty and the
+sign-off command's help, with nothing run. It found three serious and three minor faults,
+all taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A shot start at the pins reaches the acquisition state machine on the fifth core
+       edge, and the locked shot-count test counts a shot only if a ``SHOT_COUNT`` write
+       lands more than two cycles after it. A stage added in the merge or the peak
+       detector moves the shot to the sixth edge, after the write, so ``STATUS.SHOTS``
+       reads 3 for 4 and the bench fails in all three configurations. The plan held the
+       front end's latency to be invisible at the ports.
+     - serious
+     - A stage added ahead of the state machine is bypassed by the shot flag, with the
+       cycle marks delayed by the same count; the baseline recurrence stays one cycle.
+     - The unit table showed no front-end unit short at 7.143 ns, so no stage was added
+       and the RTL is that of release 1.3 (run 038). The locked bench, whose
+       ``+test=stop`` run holds the shot-count test, passes at 7.143 ns in the speed
+       grade's sign-off runs and at 8.333 ns in the released block's (runs 039 and 040).
+   * - S2
+     - The released bank already registers the forwarding compare as one-hot selects, so
+       the plan's loop measure gains nothing. The worst loop (bank 6) was estimated at
+       +0.108 ns at 7.143 ns, +0.037 ns with fill, below the plan's 0.2 ns at placement.
+     - serious
+     - The loop's cell and wire split at 7.143 ns decides the change; the target is
+       0.27 ns at placement in every bank and positive at sign-off.
+     - ``make unit-table``: loop slack +0.617 ns or more in every bank after the tree at
+       placement, 5.31 to 5.69 ns of cells and 0.01 to 0.15 ns of wire (run 038);
+       ``make bank-slack`` on the sign-off extraction: +0.845 ns worst (bank 2, runs 039
+       and 040). The RTL did not change.
+   * - S3
+     - A table taken at placement with ideal clocks on register data pins alone reads the
+       bank pipelines at -0.526 ns whatever the SRAM clock lead, and would send registers
+       into the read path, where one more stage makes the readout's credit round trip six
+       cycles against five credits. The gates' enable pins, which lose about 0.55 ns once
+       the tree exists, were missing.
+     - serious
+     - The table is taken after the tree with propagated clocks, and includes the gate
+       enable and SRAM input pins and the output ports. The bank pipelines and the
+       readout take no added stage.
+     - ``scripts/unit_table.tcl`` through ``make unit-table`` (specification, section
+       140 MHz speed grade; run 038)
+   * - S4
+     - CI took 21 min 27 s for two configurations, and each CI step ran once per
+       configuration, so a third adds synthesis, placement, the early check and the
+       equivalence proof. The plan's 20 minutes was not backed by a measurement.
+     - minor
+     - The speed grade runs only its flow through placement, its early check, its
+       equivalence proof, the floorplan check and the scan shift, since its RTL and bench
+       are the released block's; the three configurations run side by side.
+     - ``.ci/run`` on a fresh clone with an empty HOME (runs 039 and 040)
+   * - S5
+     - The floorplan check fails outside 53 +- 2% utilization, and the plan left the speed
+       grade's utilization open.
+     - minor
+     - The speed grade keeps 53 +- 2%, about 79,600 um2 for added registers and upsizing.
+     - ``make check-floorplan VARIANT=plumbago_140mhz``, in CI: 52.8% placed (run 038)
+   * - S6
+     - The functional constraints set the core period to 8.333 ns themselves, so the
+       sign-off ``sdc`` check would fail against 7.143 ns.
+     - minor
+     - The constraints take the period from ``PLUMBAGO_CORE_PERIOD``, 8.333 ns without it,
+       and the crossing bound and scan port delays follow it; each configuration sets it.
+     - the ``sdc`` check of all three configurations (runs 038 to 040)

@@ -2,17 +2,20 @@ Plumbago-PSA integration notes
 ==============================
 
 Plumbago-PSA is delivered to the chip as a hardened block, ``plumbago``, in IHP SG13G2,
-with its eight SRAMs inside. Release 1.3 holds two variants of it, the two-lane block and
-the four-lane derivative, each with a hand-off set of its own, and a chip takes one of them
-(section Two hand-off sets). Release 1.3 adds clock gates that stop the clock of most
-registers while they hold, to cut power. Its ports, pins, outline and SRAMs are those of
-release 1.2. The two-lane outline is fixed: 2899.20 by 1311.66 um (2.21 to 1), a core of
+with its eight SRAMs inside. Release 1.4 holds three configurations of it, the two-lane
+block and the four-lane derivative at 120 MHz and the two-lane block at 140 MHz
+(``plumbago_140mhz``), each with a hand-off set of its own, and a chip takes one of them
+(section Three hand-off sets). The speed grade has the two-lane block's RTL, ports, pins,
+outline, SRAMs and grid, closed at a core clock of 7.143 ns. Release 1.3 added clock gates
+that stop the clock of most registers while they hold, to cut power. The ports, pins,
+outline and SRAMs are those of release 1.2. The two-lane outline is fixed: 2899.20 by 1311.66 um (2.21 to 1), a core of
 2858.88 by 1266.30 um inside a margin for the supply ring (run 006). The block sits behind
 the dual-gain ADC pair at the south of the die and is configured over APB from the north.
 These notes say what the chip gets, what it must supply, and what is still open. They give
-the two-lane block's figures, and the derivative's where they differ. Release 1.3 is commit
-b21363c, and its release run 037 rebuilt the layouts of run 036 byte for byte, so figures
-from analyses run only on run 036's layouts hold for the release as well. The
+the two-lane block's figures, and the other sets' where they differ. The 120 MHz layouts of
+release 1.4 are those of release 1.3 (commit b21363c) byte for byte, and release 1.3's run
+037 rebuilt the layouts of run 036 byte for byte, so figures from analyses run only on run
+036's layouts hold for them as well. The speed grade's figures are from run 039. The
 block's behaviour is in *Plumbago-PSA interface*, and its structure and budgets in the
 block specification.
 
@@ -22,7 +25,8 @@ Hand-off views
 
 ``make handoff`` builds every view from the routed database and the sign-off run of the
 same layout, and collects them under ``build/handoff/plumbago/`` (``make handoff
-VARIANT=plumbago_four_lane``: ``build/handoff/plumbago_four_lane/``). It stops if the run
+VARIANT=plumbago_four_lane``: ``build/handoff/plumbago_four_lane/``; ``VARIANT=plumbago_140mhz``:
+``build/handoff/plumbago_140mhz/``). It stops if the run
 was made on another DEF or GDS. None of the views is committed. Each view stands on its own, and three
 checks run on them before the target passes.
 
@@ -47,7 +51,8 @@ checks run on them before the target passes.
    * - SPEF
      - the sign-off run's extracted parasitics for each corner
    * - SDC
-     - one file per mode (``func``, ``shift``) and the crossings file they read. The port
+     - one file per mode (``func``, ``shift``) and the crossings file they read. The core
+       period is the set's own (``set core_period 8.333`` or ``7.143``). The port
        delays are numbers, one per corner, picked by the Tcl variable
        ``plumbago_corner``, which must be set before the file is read.
    * - Pin order
@@ -56,47 +61,53 @@ checks run on them before the target passes.
      - the five worst paths of each path group per mode and corner, the per-bank loop
        and read path report, the layout figures, the clock report, and the three checks
    * - Set file
-     - ``plumbago_set.txt``: the variant, cell name, lane count, size and commit, and the
-       SHA-256 of every view
+     - ``plumbago_set.txt``: the variant, cell name, lane count, core period, size and
+       commit, and the SHA-256 of every view
 
 The port delays in our constraints count from the mean clock arrival at the registers
 once the tree is built. In the hand-off SDC each delay is that budget with the arrival
 added, so it counts from the clock edge at the block's clock port. The head of each file
 gives the arrivals it used, per clock and corner.
 
-.. list-table:: Checks of the hand-off sets (run 037)
+.. list-table:: Checks of the hand-off sets (runs 037 and 039)
    :header-rows: 1
 
    * - Check
      - Tolerance
      - ``plumbago``
      - ``plumbago_four_lane``
+     - ``plumbago_140mhz``
    * - Timing of the hand-off set alone (netlist, SPEF, SDC, the kit's Liberty) in
        OpenSTA, against the sign-off run, every mode, corner and endpoint
      - 5 ps
      - 0.05 ps at most
      - 0.04 ps at most
+     - 0.05 ps at most
    * - Each corner's timing model against flat timing at every port (input setup and
        hold, clock to output)
      - 10 ps, for the interpolation between characterized slews and loads and for ports
        that share one arc
      - 4.82 ps at most (``apb_pwdata`` input hold, where the model is pessimistic)
      - 8.33 ps at most (``apb_pwdata`` input hold, where the model is pessimistic)
+     - 7.53 ps at most (``apb_pwdata`` input hold, where the model is pessimistic)
    * - LEF read into a fresh session with the kit's technology LEF: pins, sides and layers
        against the pin table, supply pins against the straps, TopMetal2 free
      - exact
      - 333 signal pins, 42 ``VDD`` and 41 ``VSS`` straps, nothing on TopMetal2
      - 333 signal pins, 43 ``VDD`` and 42 ``VSS`` straps, nothing on TopMetal2
+     - 333 signal pins, 42 ``VDD`` and 41 ``VSS`` straps, nothing on TopMetal2
 
 Notes for the chip's timing:
 
-- Both variants were laid out and signed off with the cell Liberty of the flow's
+- All three sets were laid out and signed off with the cell Liberty of the flow's
   platform, revision 0.1.3. The kit's release in ``libs.ref`` is revision 0.1.4, with
   different tables for some cells. Timed with 0.1.4 (run 037), the two-lane block loses
   0.225 ns of setup at the slow corner and up to 0.028 ns of hold, and the derivative
   0.311 ns and up to 0.028 ns. Every slack stays positive. The two-lane block keeps
   +0.688 ns of setup at the slow corner and +0.064 ns of hold at the fast corner, and the
-  derivative +0.277 ns and +0.076 ns. The timing models are written with 0.1.3.
+  derivative +0.277 ns and +0.076 ns. The speed grade loses 0.088 ns of setup and
+  0.025 ns of hold, and keeps +0.405 ns and +0.103 ns (run 039). The timing models are
+  written with 0.1.3.
 - The models' clock-to-output arcs carry no derate. The chip must apply its on-chip
   variation derate to the block's instance as to its own cells. Without it they are
   optimistic by that derate, which is 5% in the block's own sign-off.
@@ -106,7 +117,9 @@ Notes for the chip's timing:
   corner (0.54 ns for one of them in run 035). Its enable is timed as a clock gating check
   against that earlier edge. The 3.8 ns budget of ``spec_ready`` still holds. At the slow
   corner its worst setup slack is +1.357 ns at a register and +1.824 ns at a gate in the
-  two-lane block, and +1.291 ns and +1.881 ns in the derivative (run 036). The timing
+  two-lane block, and +1.291 ns and +1.881 ns in the derivative (run 036). At 140 MHz
+  the speed grade keeps +0.697 ns at a register and +0.845 ns at a gate, on run 039's
+  sign-off extraction. The timing
   models' ``spec_ready`` arcs agree with flat timing, gating checks included, within 0.8 ps
   (run 036). No other clock gate is on a port path.
 - The models cover functional mode only. Scan shift is timed in the block.
@@ -143,8 +156,9 @@ Supply
   ``VSS`` pins with the ring's). A 5 um ring on Metal5 and TopMetal1 surrounds the core
   inside the margin.
 - Every grid segment and via cut carries at most 50.8% of the technology LEF's current
-  density limit at the workload's power, and 62.8% in the derivative (run 037). The Metal1
-  rails reach the straps through stacks of four cuts a level in both variants. Release 1.2
+  density limit at the workload's power, 62.8% in the derivative (run 037) and 66.8% in the
+  speed grade (run 039). The Metal1 rails reach the straps through stacks of four cuts a
+  level in all three sets. Release 1.2
   of the two-lane block had three, and its straps, supply pins and feed points are
   unchanged.
 - The SRAMs' own supply pins are joined to ``VDD`` and ``VSS`` inside the block. There is
@@ -153,8 +167,9 @@ Supply
   the block's TopMetal1 straps and connect to them with TopVia2.
 - The block's IR-drop figure assumes chip TopMetal2 straps at a pitch of 150 um or less
   for each net, with a feed at every crossing. A wider pitch invalidates it. The assumed
-  feed points are listed in ``signoff/plumbago_sources.toml``, written from the floorplan
-  by ``scripts/power_sources.tcl``.
+  feed points are listed in ``signoff/plumbago_sources.toml`` (and the same points in
+  ``signoff/plumbago_140mhz_sources.toml``), written from the floorplan by
+  ``scripts/power_sources.tcl``.
 - Signals use Metal1 to Metal5 only, and nothing of the block is drawn on TopMetal2.
 
 
@@ -166,7 +181,8 @@ The static drop of the block and that of the chip add, and together they must st
 1.5% (18 mV), measured from its TopMetal1 feed points to the cell and SRAM pins, and its
 sign-off limit is set to that share. The chip's TopMetal2, pads and package take the other
 half. The block's measured drop is 0.060% (0.72 mV) at 23.8 mW on the workload, and the
-derivative's 0.075% (0.90 mV) at 31.4 mW (run 037).
+derivative's 0.075% (0.90 mV) at 31.4 mW (run 037), and the speed grade's 0.095%
+(1.14 mV) at 26.8 mW (run 039).
 
 
 Power
@@ -174,10 +190,13 @@ Power
 
 The sign-off run simulates the workload run of the testbench (``+test=workload``) on the
 final netlist and takes its activity for the power at the typical corner (1.20 V, 25 C)
-with the extracted parasitics. In the window of 34.2 us that it measures (run 037), the
-block takes two gain channels of samples every cycle, and the peaks arrive two in every
-second cycle, one per cycle on average, with bins spread evenly over the eight banks, which
-is the sustained rate. Glitches are not counted.
+with the extracted parasitics. The figure is the average over the whole run, 89.0 us at
+120 MHz (run 037) and 78.4 us at 140 MHz (run 039), reset, bank clear and configuration
+over APB included. In its window of 34.2 us (29.3 us at 140 MHz) the block takes two gain
+channels of samples every cycle, and the peaks arrive two in every second cycle, one per
+cycle on average, with bins spread evenly over the eight banks, which is the sustained rate.
+Glitches are not counted. (Release 1.3's notes said the power was measured in that window;
+it is the whole run's, as the run's energy over its length shows.)
 
 Release 1.3 stops the clock of most registers while they hold. Clock gates now stand in
 front of the queue entries and issue registers, the crossbar's lane registers, the event
@@ -254,8 +273,8 @@ and out. Every input is assumed driven by ``sg13g2_buf_4`` and every output load
 Clocks and resets
 -----------------
 
-- ``core_clk`` is 120 MHz, the sample rate over 8, and the sample inputs are timed
-  against it. ``apb_pclk`` is 50 MHz and asynchronous to it. No phase relation
+- ``core_clk`` is 120 MHz, the sample rate over 8, in the 120 MHz sets and 140 MHz in the
+  speed grade, and the sample inputs are timed against it. ``apb_pclk`` is 50 MHz and asynchronous to it. No phase relation
   between them is assumed.
 - Every clock net above the leaf buffers, and every trunk of the reset and ``scan_en``
   trees, is routed at double width and four times the spacing.
@@ -314,6 +333,42 @@ path, against a limit of 0.5 ns (``core_clk``) and 0.6 ns (``apb_pclk``). Clock 
 not counted among these registers, and the readout's gates on the ``spec_ready`` paths are
 covered in section Hand-off views. ``build/handoff/plumbago/reports/clocks.txt`` has the
 full report, and ``build/handoff/plumbago_four_lane/reports/clocks.txt`` the derivative's.
+
+The speed grade's tree is deeper and its SRAMs are clocked further ahead of their banks'
+flops, by design (block specification, section 140 MHz speed grade). From its hand-off
+clock report (run 039), in ns:
+
+.. list-table:: Clock insertion delay in ns from the clock port, ``plumbago_140mhz`` (run 039)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers min / mean / max
+     - SRAM clock pins min / mean / max
+     - Port-register skew
+   * - ``core_clk``
+     - slow
+     - 2.134 / 2.294 / 2.452
+     - 0.730 / 1.256 / 1.463
+     - 0.126
+   * - ``core_clk``
+     - typical
+     - 1.335 / 1.439 / 1.535
+     - 0.490 / 0.807 / 0.917
+     - 0.073
+   * - ``core_clk``
+     - fast
+     - 0.900 / 0.965 / 1.030
+     - 0.351 / 0.559 / 0.623
+     - 0.049
+   * - ``apb_pclk``
+     - slow
+     - 0.595 / 0.600 / 0.606
+     - none
+     - 0.005
+
+The chip's clock tree must allow for the speed grade's latency of 2.29 ns at the slow
+corner, 0.48 ns more than the two-lane block's at 120 MHz.
 
 Reset order
 ~~~~~~~~~~~
@@ -462,70 +517,97 @@ timing windows, and the chip's noise analysis should include these nets. The met
 fill keeps at least the trunks' spacing from them.
 
 
-Two hand-off sets
------------------
+Three hand-off sets
+-------------------
 
-Release 1.3 holds two hand-off sets of the block, built from one repository (block
-specification, section Four-lane derivative). A chip takes one of them. Both have the cell
-name ``plumbago`` and the same ports, pin order, pin edges, clocks, modes, port budgets, scan
-chains and supply pins on TopMetal1, so either set's views drop into the same chip netlist.
-The chip tells them apart by:
+Release 1.4 holds three hand-off sets of the block, built from one repository (block
+specification, sections Four-lane derivative and 140 MHz speed grade). A chip takes one of
+them. All have the cell name ``plumbago`` and the same ports, pin order, pin edges, clocks,
+modes, port budgets, scan chains and supply pins on TopMetal1, so any set's views drop into
+the same chip netlist. The chip tells them apart by:
 
-- the folder, ``build/handoff/plumbago/`` or ``build/handoff/plumbago_four_lane/``
-- ``plumbago_set.txt`` in the set, which names the variant, the lane count, the size and
-  the commit, with the SHA-256 of every view
-- the LEF's ``SIZE``, which differs between the two
-- in silicon, ``INFO``, which reads back the lane count
+- the folder, ``build/handoff/plumbago/``, ``build/handoff/plumbago_four_lane/`` or
+  ``build/handoff/plumbago_140mhz/``
+- ``plumbago_set.txt`` in the set, which names the variant, the lane count, the core period
+  (8.333 or 7.143 ns), the size and the commit, with the SHA-256 of every view
+- the functional SDC's ``set core_period`` line and the Liberty models' timing, which
+  differ between the two two-lane sets
+- the LEF's ``SIZE``, which tells the derivative from the two two-lane sets, but not those
+  two apart: the speed grade has the released outline on purpose
+- in silicon, ``INFO``, which reads back the lane count. The two two-lane sets have the same
+  RTL and function, so no register tells them apart; only their timing differs, and a chip
+  must keep the set it was closed with.
 
-.. list-table:: The two sets (run 037)
+.. list-table:: The three sets (runs 037 and 039)
    :header-rows: 1
 
    * - Figure
      - ``plumbago``
      - ``plumbago_four_lane``
+     - ``plumbago_140mhz``
+   * - Core clock
+     - 120 MHz (8.333 ns)
+     - 120 MHz (8.333 ns)
+     - 140 MHz (7.143 ns)
    * - Peak lanes, sustained updates per cycle with bins spread evenly
      - 2, 1
      - 4, 2
+     - 2, 1
    * - Size (LEF ``SIZE``)
      - 2899.20 by 1311.66 um, 3,802,765 um2
      - 2944.80 by 1357.02 um, 3,996,152 um2
+     - 2899.20 by 1311.66 um, 3,802,765 um2
    * - Core
      - 2858.88 by 1266.30 um at (20.16, 22.68) um
      - 2904.48 by 1311.66 um at (20.16, 22.68) um
+     - 2858.88 by 1266.30 um at (20.16, 22.68) um
    * - Pins
      - 333 on Metal2; south pitch 5.28 um, north 10.08 um
      - 333 on Metal2; south pitch 5.76 um, north 10.56 um
+     - those of ``plumbago``
    * - Clock gates
      - 116
      - 120
+     - 116
    * - Power at the workload, typical corner
      - 23.78 mW (one peak per cycle on average)
      - 31.38 mW (two peaks per cycle on average)
+     - 26.76 mW (one peak per cycle on average)
    * - Static IR drop per rail
      - 0.060% (0.72 mV)
      - 0.075% (0.90 mV)
+     - 0.095% (1.14 mV)
    * - Grid current density, worst cut
      - 50.8%
      - 62.8%
+     - 66.8%
    * - Setup slack, slow corner with 5% OCV
      - \+0.913 ns
      - \+0.588 ns
+     - \+0.492 ns
    * - Hold slack, worst corner (fast)
      - \+0.080 ns
      - \+0.092 ns
+     - \+0.128 ns
    * - Scan shift setup slack at 25 MHz
      - \+20.82 ns
      - \+20.76 ns
+     - \+21.34 ns
+   * - Clock latency at the registers, slow corner, mean
+     - 1.82 ns
+     - 1.86 ns
+     - 2.29 ns
    * - Setup and hold slack with the kit's Liberty 0.1.4 (hand-off replay)
      - \+0.688 ns, +0.064 ns
      - \+0.277 ns, +0.076 ns
+     - \+0.405 ns, +0.103 ns
 
 Each set's pins are where they were, the two-lane block's since release 1.0 and the
 derivative's since its outline was fixed (run 023). Release 1.3 moved no pin. The pin
 pitches differ because the derivative's span between the SRAM columns is wider, so its
 pin positions are its own and its LEF gives them. The section Pin order above lists the
-two-lane block's. Both variants' rail stacks now take four cuts a level, as the
-derivative's already did in release 1.2.
+two-lane block's, which the speed grade shares. All three sets' rail stacks take four cuts
+a level, as the derivative's already did in release 1.2.
 
 .. list-table:: Power of the derivative at its workload, in mW
    :header-rows: 1
@@ -555,6 +637,37 @@ derivative's already did in release 1.2.
 The derivative's total falls by 19.7 mW (38.5%), 14.3 mW of it in the sequential cells and
 4.9 mW in the clock network.
 
+.. list-table:: Power of the speed grade at the workload, in mW (run 039)
+   :header-rows: 1
+
+   * - Group
+     - ``plumbago`` at 120 MHz (run 037)
+     - ``plumbago_140mhz``
+   * - Sequential cells
+     - 12.84
+     - 14.72
+   * - Clock network
+     - 7.11
+     - 7.65
+   * - Combinational cells
+     - 2.48
+     - 2.89
+   * - SRAMs
+     - 1.35
+     - 1.50
+   * - Total
+     - 23.78
+     - 26.76
+   * - Internal, switching, leakage
+     - 18.37, 5.39, 0.01
+     - 20.57, 6.18, 0.01
+
+The speed grade draws 12.5% more for a clock 16.7% faster. Its run has more core cycles for
+the same APB accesses, which take the same time in nanoseconds, so its average includes more
+idle cycles (block specification, section 140 MHz speed grade). With the SRAMs at their
+data's energies (10.39 mW in place of 1.50) it takes 35.66 mW, an estimate (``make
+sram-energy``).
+
 
 Open items
 ----------
@@ -562,8 +675,8 @@ Open items
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted in ``LANE_DROPS``.
 - The kit's extra DRC rules are left out of the sign-off run, as the command does in a
-  design of over 10,000 cells. Run on their own, they passed on both variants' filled GDS
-  of release 1.2 (run 034). They have not been run on release 1.3's.
+  design of over 10,000 cells. They are run on their own on each set's filled GDS at the
+  release.
 - Over the block Activ is at 32.9% against the chip-wide 35%, and TopMetal2 is empty. The
   chip must make these up elsewhere (section Metal fill).
 - The timing figures with fill are estimates from the router's extraction, since the
@@ -575,9 +688,11 @@ Open items
 - The sign-off power books far less for the SRAMs than their data give, and the totals
   with the data's energies are estimates (section Power). Every power figure holds at the
   workload's traffic only.
-- Both variants were signed off with the flow platform's cell Liberty, revision 0.1.3.
+- All three sets were signed off with the flow platform's cell Liberty, revision 0.1.3.
   The kit's release, 0.1.4, gives less slack but no negative slack (section Hand-off
   views).
+- The two two-lane sets cannot be told apart in silicon, since they share the RTL; the chip
+  must keep track of the set it was closed with (section Three hand-off sets).
 - The SRAM's fast-corner Liberty is characterized at -55 C, not at the kit's -40 C, so
   the block's fast-corner figures for the SRAM paths are estimates.
 - A read and a write of one SRAM address on the same edge give undefined data in

@@ -6,8 +6,9 @@ takes eight samples per cycle from each of the two gain channels, removes a base
 merges the channels, finds and centroids peaks, and sums their intensities into a
 4096-bin spectrum held in eight two-port SRAM banks. After a programmed number of shots
 the spectrum is streamed out on a 32-bit link and cleared. The block is hardened flat in
-IHP SG13G2 at 120 MHz. There is one level, ``plumbago``, which is the top module, the
-layout and the sign-off name.
+IHP SG13G2 at 120 MHz, and at 140 MHz as the speed grade ``plumbago_140mhz`` (section
+140 MHz speed grade). There is one level, ``plumbago``, which is the top module and the
+layout; the sign-off names are ``plumbago``, ``plumbago_four_lane`` and ``plumbago_140mhz``.
 
 The ports, the arithmetic, the queue rules, the states, the registers and the reset
 behaviour are defined in *Plumbago-PSA interface* and are not repeated here. This note
@@ -422,7 +423,8 @@ Clock tree
   (``flow/cts.tcl``).
 - Each SRAM's two clock pins then get a buffer of their own (``sg13g2_buf_8``), hung on
   the nearest net up the tree whose arrival puts them about 0.3 ns ahead of the mean
-  arrival at the bank's flops. A buffer whose SRAM still falls short of the lead moves
+  arrival at the bank's flops (0.8 ns in the 140 MHz speed grade, ``SRAM_CLOCK_LEAD`` in
+  the variant's settings). A buffer whose SRAM still falls short of the lead moves
   one level further up, for at most three rounds. The leaves that drove the SRAM clock
   pins before are removed, with any buffer above them left without loads. Both the early
   clock and the sharp edge serve the read path (see Timing budgets).
@@ -1500,6 +1502,391 @@ block's supply pins. The setting is ``PDN_RAIL_CUTS`` in the variant's settings.
 0.073% (0.88 mV) at 50.94 mW, within the block's 1.5%.
 
 
+140 MHz speed grade
+-------------------
+
+``plumbago_140mhz`` is the released two-lane block closed with the core clock at 7.143 ns
+(140 MHz), for a 1.12 GS/s converter pair. It has the released RTL, outline, pin order,
+macros and power grid, so it drops into the released block's place. The APB clock
+(50 MHz), the scan shift clock (25 MHz), the uncertainties and the port delays in
+nanoseconds are those of the 120 MHz block. The two 120 MHz configurations stay the default
+builds.
+
+Configuration
+~~~~~~~~~~~~~
+
+- The functional constraints take the core period from ``PLUMBAGO_CORE_PERIOD``, and the
+  released 8.333 ns without it. Each sign-off configuration sets it on its ``func`` mode,
+  and make exports the variant's period, so synthesis, the layout, the reports and the own
+  checks read the same one. The crossing bound (one core period) and the core scan port
+  delays (40% of the core period) follow it (design review, S6). The hand-off constraints
+  state the set's own period.
+- ``flow/variants/plumbago_140mhz.mk`` gives the period, the design JSON
+  (``designs/plumbago_140mhz.json``: ``design.json`` with the core clock at 7.143 ns, written
+  by ``scripts/variant_design.py``, so the bench runs at that period), the released outline,
+  channels and four-cut rail stacks, and an SRAM clock lead of 0.8 ns.
+- ``signoff/plumbago_140mhz.toml`` includes the speed grade's locked limits, its IR-drop
+  feed points (those of the released block, from the same floorplan) and the common
+  settings. The speed grade has its own build folder and record rows.
+- Synthesis reads the same constraints, so the speed grade's netlist is synthesized at
+  7.143 ns: 35,831 cells against the released block's 35,809.
+
+Unit table at 7.143 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table was taken first, on the released RTL and floorplan at 7.143 ns, to decide which
+units change (design review, S3). It is timed after the clock tree and the tree stage's
+repair, with the clocks propagated through the built tree, the placement's parasitic
+estimate, scan flops, clock gates, 5% OCV and 0.25 ns of setup uncertainty, one corner a
+session (``make unit-table VARIANT=plumbago_140mhz``, run 038). Its endpoints are the
+register data pins, the clock gates' enable pins, the SRAM input pins and the output ports,
+and 6,021 of the design's 6,021 register data pins fall in a unit.
+
+.. list-table:: Worst setup slack per unit after the tree, slow corner, 7.143 ns (run 038)
+   :header-rows: 1
+
+   * - Unit
+     - Register data pins (ns)
+     - Clock gate enables (ns)
+     - SRAM inputs (ns)
+     - Worst endpoint
+   * - capture
+     - +2.520
+     - 
+     - 
+     - ``lg_sample`` from the ports
+   * - baselines
+     - +0.337
+     - 
+     - 
+     - ``baseline`` from the captured samples
+   * - merge
+     - +0.246
+     - 
+     - 
+     - ``lg_rounded`` from ``ratio``
+   * - peak detection
+     - +0.527
+     - 
+     - 
+     - ``lane_sum`` from ``merged``
+   * - peak figures
+     - +1.222
+     - 
+     - 
+     - ``figure_offset``
+   * - binning
+     - +1.061
+     - 
+     - 
+     - ``lane_intensity``
+   * - acquisition
+     - +1.578
+     - +4.820
+     - 
+     - ``shots``; the front-end gate's enable
+   * - crossbar
+     - +0.777
+     - +5.490
+     - 
+     - ``ev_queue_drop``
+   * - bank queues
+     - +1.433
+     - +1.783
+     - 
+     - a queue entry's ``increment``
+   * - bank pipelines
+     - +0.328
+     - +2.496
+     - +1.959
+     - ``rd_q`` from the SRAM's ``A_DOUT`` (the read)
+   * - readout
+     - +0.470
+     - +0.642
+     - 
+     - ``spec_data`` from ``spec_ready``
+   * - registers
+     - +0.692
+     - +1.929
+     - 
+     - an event counter
+   * - APB and reset synchronizers
+     - +5.826
+     - 
+     - 
+     - ``apb_prdata``
+   * - output ports
+     - +1.775
+     - 
+     - 
+     - ``spec_last``
+
+.. list-table:: Per bank after the tree, slow corner, 7.143 ns (run 038)
+   :header-rows: 1
+
+   * - Bank
+     - SRAM clock lead (ns)
+     - Read (ns)
+     - SRAM inputs (ns)
+     - Update loop (ns)
+     - Loop cells, wire (ns)
+   * - 0
+     - 0.933
+     - +0.396
+     - +2.092
+     - +0.845
+     - 5.418, 0.131
+   * - 1
+     - 0.925
+     - +0.336
+     - +2.563
+     - +1.103
+     - 5.394, 0.026
+   * - 2
+     - 0.810
+     - +0.343
+     - +2.153
+     - +0.617
+     - 5.676, 0.137
+   * - 3
+     - 0.881
+     - +0.328
+     - +2.709
+     - +0.826
+     - 5.688, 0.012
+   * - 4
+     - 0.950
+     - +0.404
+     - +2.267
+     - +0.933
+     - 5.451, 0.149
+   * - 5
+     - 0.910
+     - +0.365
+     - +2.743
+     - +0.851
+     - 5.613, 0.010
+   * - 6
+     - 1.231
+     - +0.697
+     - +1.959
+     - +0.991
+     - 5.314, 0.131
+   * - 7
+     - 1.602
+     - +1.035
+     - +2.014
+     - +0.978
+     - 5.537, 0.014
+
+At the fast corner the same table gives hold slack of +0.041 ns or more at every unit's
+endpoints, the SRAM inputs included, before routing and the routed stages' repair.
+
+Decision
+~~~~~~~~
+
+No unit is short at 7.143 ns once the tree stands, so the RTL does not change, and stays
+frozen at commit de272f5 of release 1.3.
+
+- The plan's figures for the merge (+0.78 ns), the peak detector (+1.04 ns) and the binning
+  (+1.13 ns) less 1.19 ns came from placement at 120 MHz with ideal clocks and before the
+  tree stage's repair. Synthesized and repaired at 7.143 ns they keep +0.246, +0.527 and
+  +1.061 ns, and +0.098 ns hold or more at the fast corner.
+- The update loop keeps +0.617 ns or more in every bank at placement, above the 0.27 ns
+  target (design review, S2). Its data path is 5.31 to 5.69 ns of cells and 0.01 to
+  0.15 ns of wire: the loop is placed tight already, and any further gain would have to
+  come from its logic (the candidate sums added in parallel and selected after the add),
+  which is not needed.
+- The read is met by the SRAM clock lead alone (below). The bank pipelines and the readout
+  keep their stages, so the readout's credit loop is unchanged.
+- With the RTL unchanged, no stage enters the front end, the shot start still reaches the
+  acquisition state machine on the fifth core edge, and the bench, coverage and mutant
+  results of release 1.3 stand for the RTL. The locked bench runs at 7.143 ns in the speed
+  grade's sign-off run and at 8.333 ns in the released block's. The two 120 MHz
+  configurations rebuild byte for byte as in release 1.3: same netlists and filled DEFs
+  (runs 038 and 040).
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At the slow corner the SRAM's clock-to-``DOUT`` with the 5% late derate is about 6.95 ns,
+and with 0.25 ns of uncertainty and the ``rd_q`` setup the read alone needs about 7.5 ns.
+The SRAM clock pins therefore lead the bank's flops by design. The speed grade asks the
+clock tree stage for 0.8 ns (``SRAM_CLOCK_LEAD``): each SRAM's clock buffer hangs on the
+nearest net up the tree whose arrival leaves that lead, and drives the two clock pins with a
+sharp edge. The tree's levels are coarse, so the lead comes out between 0.8 and 1.6 ns.
+
+The SRAM input paths pay the lead against the SRAM's setup, and hold at the SRAM inputs
+gains it. ``make bank-slack`` gives, per bank, the lead, the read, the worst SRAM input
+setup and the SRAM input hold at the fast corner, each corner timed alone on the sign-off
+run's extraction:
+
+.. list-table:: Per bank on the sign-off extraction, 7.143 ns (run 039)
+   :header-rows: 1
+
+   * - Bank
+     - Lead, slow (ns)
+     - Read (ns)
+     - SRAM input setup (ns)
+     - Update loop (ns)
+     - Lead, fast (ns)
+     - SRAM input hold, fast (ns)
+   * - 0
+     - 0.998
+     - +0.505
+     - +2.300
+     - +1.665
+     - 0.410
+     - +0.171
+   * - 1
+     - 1.041
+     - +0.493
+     - +2.860
+     - +1.131
+     - 0.399
+     - +0.169
+   * - 2
+     - 0.992
+     - +0.518
+     - +2.148
+     - +0.845
+     - 0.370
+     - +0.165
+   * - 3
+     - 1.020
+     - +0.500
+     - +3.033
+     - +1.392
+     - 0.392
+     - +0.179
+   * - 4
+     - 1.011
+     - +0.492
+     - +2.388
+     - +0.877
+     - 0.418
+     - +0.201
+   * - 5
+     - 1.023
+     - +0.500
+     - +2.910
+     - +1.172
+     - 0.382
+     - +0.150
+   * - 6
+     - 1.250
+     - +0.720
+     - +1.811
+     - +1.073
+     - 0.509
+     - +0.268
+   * - 7
+     - 1.584
+     - +1.040
+     - +2.138
+     - +1.004
+     - 0.629
+     - +0.392
+
+Size
+~~~~
+
+The speed grade keeps the released floorplan at 52.8% utilization placed, within the
+floorplan check's 53 +- 2% (design review, S5; run 038). Synthesis and the repairs at
+7.143 ns added little: 35,831 synthesized cells against 35,809, and 742,133 um2 of cells
+after routing against 744,339 um2, 53.8% routed. None of the 79,600 um2 that the
+floorplan's band leaves is used.
+
+Global-route overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's global route leaves 26 gcell edges over the derated capacity by 38
+tracks, against 21 edges in the released block, and detailed routing ends clean. The
+router's congestion report names the gated branches' ruled trunks and the gate outputs
+in every edge but a few: several gates stand close together in the logic centre, and each
+of their trunk nets takes double width and four times the spacing. Four scratch layouts of
+the speed grade, each through routing (run 038):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Edges over, tracks over
+     - Setup after routing (router's extraction)
+   * - as built: trunk rule at four times the spacing, clocks on Metal2 to Metal5
+     - 26, 38
+     - +0.512 ns
+   * - trunk rule at three times the spacing
+     - 11, 14
+     - +0.516 ns
+   * - clock nets on Metal3 to Metal5
+     - 20, 27
+     - +0.480 ns
+   * - both
+     - 10, 11
+     - +0.515 ns
+   * - as built, with 24 sites of padding on each side of every clock gate before the
+       tree stage's last legalization
+     - 13, 16
+     - +0.512 ns
+
+The counts are those of the route stage's last global route, after antenna repair. None
+reached zero. The trunk rule stays as released: the narrower spacing would change the
+trunks' coupling margin and the 120 MHz layouts, whose release 1.3 figures this release
+holds, and the edges that remain are 1 or 2 tracks over a derated capacity that detailed
+routing does not need. It is listed as open.
+
+Closure
+~~~~~~~
+
+Placed timing, before routing: -0.442 ns at placement with ideal clocks (TNS -85.9 ns), and
++0.006 ns after the tree and its repair, with the router's estimate, within the 5% of the
+period (0.36 ns) that routing may start from (run 038). The routed stages and the ECO found
+nothing to repair.
+
+.. list-table:: ``plumbago_140mhz`` at sign-off (run 039)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup, slow corner with 5% OCV, 7.143 ns
+     - +0.492 ns
+   * - Hold, slow and fast
+     - +0.372 ns, +0.128 ns
+   * - Scan shift at 25 MHz
+     - +21.34 ns setup
+   * - Port-register skew (own check, slow corner)
+     - 0.115 ns, limit 0.500 ns
+   * - Clock tree
+     - 1,227 buffers, 8 SRAM clock buffers, 116 gates; insertion 2.40 ns mean at the slow
+       corner (0.77 to 2.58 ns), skew 0.318 ns, slew 55.5 ps at typical
+   * - Power at the workload, typical corner
+     - 26.76 mW (sequential 14.72, clock network 7.65, combinational 2.89, SRAMs 1.50)
+   * - Static IR drop
+     - 0.095% (1.14 mV), limit 1.5%
+   * - Grid current density
+     - 66.8% (a Via1 cut of ``VDD``), limit 80%
+   * - Trunk coupling
+     - 3.9% worst, limit 10%; roots as ruled trunks
+   * - Worst update loop, SRAM read, SRAM input setup
+     - +0.845 ns (bank 2), +0.492 ns (bank 4), +1.811 ns (bank 6)
+   * - Worst SRAM input hold, fast corner
+     - +0.150 ns (bank 5)
+   * - Utilization
+     - 52.8% placed, 53.8% routed
+   * - Coverage, mutants
+     - 99.7% lines, 99.1% branches; 29 of 30, 19 of 20 (survivors 24 and 93, as in the
+       released block)
+   * - Hand-off set
+     - 3 of 3 checks; +0.405 ns setup and +0.103 ns hold with Liberty 0.1.4
+
+The power grows from 23.78 mW at 120 MHz to 26.76 mW, 12.5% for a clock 16.7% faster. The
+sign-off power averages the whole workload run, whose APB accesses take the same time in
+nanoseconds and so more core cycles, mostly idle ones, at 140 MHz: 2,098 nJ over 10,975
+cycles against 2,116 nJ over 10,679, or 0.191 against 0.198 nJ a cycle (runs 037 and 039).
+The plan's estimate was about 28 to 30 mW.
+
+
 Verification and sign-off
 -------------------------
 
@@ -1684,6 +2071,12 @@ outline and the macros as they were. It adds no flop. The RTL is frozen again at
 commit, before closure, and the testbench of release 1.2 is locked with it. Release 1.3 is
 commit b21363c (run 037).
 
+Release 1.4 adds the 140 MHz speed grade ``plumbago_140mhz`` (section 140 MHz speed grade)
+and changes no RTL: the unit table at 7.143 ns showed no unit short (run 038), so the RTL
+stays frozen at commit de272f5, and the two 120 MHz configurations keep their netlists and
+layouts byte for byte. The speed grade was signed off and recorded in run 039. Release 1.4
+is the commit tagged ``v1.4`` (run 040).
+
 The figures measured so far come from these runs:
 
 .. list-table::
@@ -1789,6 +2182,16 @@ The figures measured so far come from these runs:
    * - 037
      - release 1.3: both variants from a clean checkout at the release bars, hand-off sets
        and the kit's extra DRC rules
+   * - 038
+     - the released RTL at 7.143 ns: the unit table (no unit short, the RTL unchanged), the
+       SRAM clock lead, a partial sign-off at +0.492 ns setup, four attempts at the
+       global-route overflow
+   * - 039
+     - the speed grade signed off and recorded from a clean clone: +0.492 ns setup,
+       +0.128 ns hold, 26.76 mW, hand-off set 3 of 3
+   * - 040
+     - release 1.4: the three configurations from a clean checkout at the release bars,
+       hand-off sets and the kit's extra DRC rules
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

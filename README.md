@@ -4,15 +4,233 @@ Plumbago-PSA is the peak-detecting spectrum averager of a time-of-flight mass sp
 digitizer. It takes eight samples per cycle from each of two gain channels, finds and
 centroids peaks, and sums them into a 4096-bin spectrum in eight two-port SRAM banks,
 which it streams out and clears after a programmed number of shots. It is hardened flat in
-IHP SG13G2 at 120 MHz with eight RM_IHPSG13_2P_512x32 SRAMs, in two variants from one
-repository: `plumbago`, with two peak lanes (about 33,400 logic cells), and the four-lane
-derivative `plumbago_four_lane` (about 38,600 logic cells).
+IHP SG13G2 with eight RM_IHPSG13_2P_512x32 SRAMs, in three configurations from one
+repository and one RTL: `plumbago`, with two peak lanes (about 33,400 logic cells) at
+120 MHz; the four-lane derivative `plumbago_four_lane` (about 38,600 logic cells) at
+120 MHz; and `plumbago_140mhz`, the two-lane block at 140 MHz in the released block's
+outline.
 
 ![Plumbago-PSA routed layout](doc/layout.png)
 
-The picture shows the two-lane block's routed layout without its metal fill, and
-`doc/layout_plumbago_four_lane.png` the derivative's. `doc/fill.png` shows the fill of
-Metal2 and Metal3 over 80 by 40 um of the logic core.
+The picture shows the two-lane block's routed layout without its metal fill,
+`doc/layout_plumbago_140mhz.png` the speed grade's and `doc/layout_plumbago_four_lane.png`
+the derivative's. `doc/fill.png` shows the fill of Metal2 and Metal3 over 80 by 40 um of the
+logic core.
+
+## Release 1.4
+
+Release 1.4 is the commit tagged v1.4. It adds `plumbago_140mhz`, a 140 MHz speed grade of
+the two-lane block for a 1.12 GS/s converter pair, as a drop-in with the released outline,
+pin order, macros and power grid, and keeps both 120 MHz configurations signed off. The
+APB clock (50 MHz), the scan shift clock (25 MHz), the uncertainties and the port delays in
+nanoseconds are unchanged. Since release 1.3:
+
+- The functional constraints take the core period from the configuration
+  (`PLUMBAGO_CORE_PERIOD`, 8.333 ns without it), with the crossing bound and the scan port
+  delays following it. Each sign-off configuration sets it, and the hand-off constraints
+  state the set's own period.
+- `make ... VARIANT=plumbago_140mhz` builds the speed grade, with its own sign-off
+  configuration, design JSON, settings, build folder and record rows. Its SRAM clock pins
+  lead their banks' flops by a design lead of 0.8 ns asked of the clock tree stage
+  (0.99 to 1.58 ns as built), since the read alone needs about 7.5 ns at the slow corner.
+- The RTL did not change. `make unit-table` timed every unit of the released RTL at
+  7.143 ns after the clock tree, with the clock gates' enables, the SRAM inputs and the
+  output ports: every unit had positive slack, the update loop +0.617 ns or more in every
+  bank (run 038). The RTL stays frozen at de272f5, and both 120 MHz configurations rebuild
+  byte for byte as in release 1.3.
+- `make bank-slack` adds the SRAM clock lead and the SRAM input setup at the slow corner,
+  and a hold table at the fast corner, each corner timed alone.
+- CI runs the three configurations side by side. The speed grade, whose RTL and bench are
+  the released block's, runs its flow through placement, early check, equivalence proof,
+  floorplan check and scan shift, and leaves the bench, coverage and mutants to `plumbago`.
+
+`plumbago_140mhz` gave SIGNOFF PASS with `--record` from a clean clone (run 039), 13 of 13
+`make signoff` steps (two of them after a fix of their lane count) and a hand-off set with 3
+of 3 checks. The release run, all three configurations from a clean checkout of the tagged
+commit with `make signoff SIGNOFF_FLAGS=--release`, their hand-off sets, the kit's extra
+DRC rules on each filled GDS and CI on a fresh clone, is run 040 (`runs/index.rst`).
+
+### Power at the workload, typical corner
+
+| Configuration | Sign-off power | Target | With the SRAM data *(est.)* | Run |
+|---|---|---|---|---|
+| `plumbago_140mhz` | 26.76 mW | none set | 35.66 mW | 039 |
+| `plumbago` | 23.78 mW | at most 33.26 mW | 31.58 mW | 037 |
+| `plumbago_four_lane` | 31.38 mW | at most 40.84 mW | 41.67 mW | 037 |
+
+The last column takes the SRAMs at 36.0 pJ a read and 42.3 pJ a write, from the SRAM data,
+at the workload's rates (`make sram-energy`), in place of the 1.35 to 2.47 mW that the
+sign-off power books for them, and is an estimate. Release 1.3's split by group is in the
+specification (section Power).
+
+## Targets and results
+
+Every figure is from the run and commit in its row. The sign-off extraction does not see
+the metal fill, so the timing figures are without it. The figures marked *est.* add the
+change that the fill makes on the router's extraction of the same layout (`make
+fill-timing`: run 036 on the 120 MHz layouts that runs 037 and 040 rebuilt, run 039's
+layout for the speed grade) to the sign-off figure.
+
+### `plumbago_140mhz`, two lanes at 140 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 7.143 ns, slack at least 0 | +0.492 ns; +0.492 ns with fill *(est.)* | 039 | 923dd77 |
+| Hold, every corner and mode | slack at least 0 | +0.372 ns slow, +0.128 ns fast; +0.124 ns fast with fill *(est.)* | 039 | 923dd77 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 039 | 923dd77 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +21.34 ns setup, +0.128 ns hold; 9 chains shift clean | 039 | 923dd77 |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 039 | 923dd77 |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns, scan 40% of the period | as specified, `sdc` check passes | 039 | 923dd77 |
+| Port-register skew | 3% of the period or 500 ps | 0.126 ns (sign-off), 0.115 ns (own check); 0.161 ns with fill *(est.)* | 039 | 923dd77 |
+| Power at the workload, typical corner | none set | 26.76 mW | 039 | 923dd77 |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um), the released outline | 039 | 923dd77 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 039 | 923dd77 |
+| Utilization | 53 +- 2% | 52.8% placed, 53.8% routed | 039 | 923dd77 |
+| Static IR drop | at most 1.5% per rail | 0.095% (1.14 mV) at 26.76 mW | 039 | 923dd77 |
+| Grid current density | at most 80% of the LEF's limit | 66.8% (a Via1 cut of `VDD`), four cuts a level | 039 | 923dd77 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 3.9% (sign-off extraction), roots as ruled trunks | 039 | 923dd77 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks; at least 0.27 ns at placement | +0.845 ns worst (bank 2); +0.811 ns with fill *(est.)*; +0.617 ns at placement | 039, 038 | 923dd77 |
+| SRAM read slack per bank | positive | +0.492 ns worst (bank 4), SRAM clock lead 0.99 to 1.58 ns | 039 | 923dd77 |
+| SRAM input setup and hold per bank | positive | +1.811 ns setup (bank 6), +0.150 ns hold at the fast corner (bank 5) | 039 | 923dd77 |
+| Peak lanes, sustained rate | 2; 1000 updates per 1000 cycles, no drop | 2; 1000, 0 dropped | 039 | 923dd77 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes at 7.143 ns (`make late-shot-count`) | 039 | 923dd77 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ | 039 | 3659597 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 039 | 923dd77 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 039 | 923dd77 |
+| Metal density, kit's window rules | as for the two-lane block | all pass | 039 | 923dd77 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 039 | 923dd77 |
+| DRC, the kit's extra rules | no marker | run on its own at the release | 040 | |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.53 ps, LEF exact; +0.405 ns setup and +0.103 ns hold with Liberty 0.1.4 | 039 | 3659597 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` from a clean clone, 30 checks passed; 13 of 13 `make signoff` steps | 039 | 923dd77, 3659597 |
+
+### `plumbago`, two lanes at 120 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 037 | b21363c |
+| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 037 | b21363c |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 037 | b21363c |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 037 | b21363c |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 037 | b21363c |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 037 | b21363c |
+| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 037 | b21363c |
+| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 037 | b21363c |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 037 | b21363c |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 037 | b21363c |
+| Utilization | about 53% | 52.8% placed, 53.9% routed | 037 | b21363c |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 037 | b21363c |
+| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 037 | b21363c |
+| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 037 | b21363c |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 037 | b21363c |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 037 | b21363c |
+| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 037 | b21363c |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 037 | b21363c |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 037 | b21363c |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 037 | b21363c |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 037 | b21363c |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 037 | b21363c |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 037 | b21363c |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 037 | b21363c |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 037 | b21363c |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 037 | b21363c |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 037 | b21363c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 037 | b21363c |
+
+### `plumbago_four_lane`, four lanes at 120 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.588 ns; +0.511 ns with fill *(est.)* | 037 | b21363c |
+| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 037 | b21363c |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 037 | b21363c |
+| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 037 | b21363c |
+| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 037 | b21363c |
+| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 037 | b21363c |
+| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 037 | b21363c |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 037 | b21363c |
+| Utilization | about 53% | 52.6% placed, 53.3% routed | 037 | b21363c |
+| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 037 | b21363c |
+| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 037 | b21363c |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 037 | b21363c |
+| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 037 | b21363c |
+| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 037 | b21363c |
+| Peak lanes | 4 | 4 (`INFO`) | 037 | b21363c |
+| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 037 | b21363c |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 037 | b21363c |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 037 | b21363c |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 037 | b21363c |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 037 | b21363c |
+| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 037 | b21363c |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 037 | b21363c |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 037 | b21363c |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 037 | b21363c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 037 | b21363c |
+
+## Open items
+
+- Two peak lanes sustain one update per cycle only while no cycle holds more than two
+  peaks. The third and fourth peaks of a cycle are dropped and counted (design review,
+  R11). The four-lane derivative has no such drop.
+- Over the block Activ is at 32.9% against the chip-wide 35% in all three
+  configurations, and TopMetal2 is empty. The chip must make these up (integration notes, Metal fill).
+- The timing figures with fill are estimates from the router's extraction, which counts
+  the fill as grounded. The sign-off extraction does not read fill, and neither shows
+  coupling through the floating fill. The fill keeps the trunks' spacing from them.
+- The kit's extra DRC rules are left out of the sign-off run, as the command does at a
+  release over 10,000 cells, and run on their own on each filled GDS.
+- Trunk coupling is judged on the sign-off extraction, whose rules count lateral coupling
+  only at minimum spacing. The router's extraction reads up to 41.1% on the same nets
+  (run 036), and 44.1% in the speed grade (run 039's layout). A lumped glitch estimate from it stayed at 17.0% of VDD or less against a
+  bound of 25% on release 1.0's layout (run 019). It is an estimate, not a noise sign-off,
+  and has not been repeated.
+- The global route leaves gcell edges 1 to 4 tracks over the derated capacity, 21 in the
+  two-lane block, 38 in the derivative and 26 in the speed grade, and detailed routing ends
+  clean. Release 1.2 had 1 and 19. On a scratch layout without the moved root buffers the
+  two-lane block had 18, and with three-cut stacks as well 20, all in the logic centre where
+  the gated branches' buffers stand, so the gated clock tree brings them (run 036). On the
+  speed grade, the trunk rule at three times the spacing gave 11 edges, clocks kept off
+  Metal2 20, both 10, and padding around the clock gates 13; none reached zero and none was
+  kept, since each also moves the 120 MHz layouts (run 038; specification, section 140 MHz
+  speed grade). Bank 3's channel mouth in the derivative is as in run 033.
+- The bench runs take 53 s at two lanes and 62 s at four, against the 40 s that the sign-off
+  command advises, because the simulator evaluates each gated clock on both edges. Gate
+  simulation takes about 31 minutes in each 120 MHz configuration against 19 in release 1.2
+  (run 036), and 28 minutes in the speed grade (run 039).
+- Mutant 93 survives at both lane counts: it moves the first word of a pass by one cycle,
+  which the interface leaves free. Mutant 109 (control, four lanes) takes the reset off
+  `cycle_end`, whose reset value is 0, the value that the simulator starts every register
+  with, so no run can tell. Mutant 24 (25 at four lanes) holds a counter's gate open and is
+  proved equal, but the sign-off command still counts it.
+- The gate proofs run on Yosys and ABC. The equivalence checker fails the gated register
+  file and readout on the edge where the reset ends, which the synchronized reset rules
+  out, and gives no answer on the crossbar (run 035). The proofs hold `scan_en` low, and
+  leave the gates' timing and glitches to the sign-off timing.
+- At four lanes the peak detector's lane-drop branch cannot be reached, since the front
+  end never finds more than four peaks in a cycle, so branch coverage is 98.7% there.
+- The late `SHOT_COUNT` write is tested at window start 0 and bin shift 0 only, and
+  `make late-shot-count` runs outside the sign-off command's bench, so its coverage and
+  gate-level runs are not taken (run 032).
+- The rtl check rests on 20,000 random cycles for 177 of 20,627 compare points at two lanes
+  (the baselines' registers) and 195 of 21,851 at four (the crossbar's merged sums); the
+  rest is proved.
+- All three configurations were signed off with the flow platform's cell Liberty,
+  revision 0.1.3. The kit's release, 0.1.4, gives less slack and no negative slack:
+  +0.277 ns setup in the derivative and +0.405 ns in the speed grade (integration notes,
+  Hand-off views).
+- The SRAM's fast-corner Liberty is characterized at -55 C, not -40 C.
+- The sign-off power books 1.35, 2.47 and 1.50 mW for the SRAMs, where their data give
+  9.16, 12.76 and 10.39 mW at the workload. The targets are on the sign-off figure. The
+  speed grade has no power target.
+- At 7.143 ns the timer finds no common period of `core_clk` and `apb_pclk` within its
+  search and says so (STA-1010). Every path between the two clocks is bounded by a maximum
+  delay in the crossings constraints, and the `constrained` check passes (run 038).
+- The speed grade's SRAM clock lead comes out at 0.99 to 1.58 ns for a requested 0.8 ns,
+  because the tree's levels are coarse. Its SRAM inputs keep +1.81 ns of setup, and the
+  lead is not tuned further.
+- Three of the speed grade's 13 own steps (the gate and mutant proofs and the late
+  `SHOT_COUNT` run) test the RTL that it shares with `plumbago`. Its CI leaves the
+  bench, coverage, mutants and those proofs to `plumbago`'s CI, which runs the same RTL and
+  bench at 8.333 ns; the sign-off run runs them at 7.143 ns.
 
 ## Release 1.3
 
@@ -74,127 +292,6 @@ The specification (section Power) gives the split by unit and the clock tree's c
 Release 1.2 is commit c6c298a, tagged v1.2 (run 034), release 1.1 is commit 848b897, tagged
 v1.1 (run 022), and release 1.0 is commit d9623c2, tagged v1.0 (run 016).
 
-## Targets and results
-
-Every figure is from the run and commit in its row. The sign-off extraction does not see
-the metal fill, so the timing figures are without it. The figures marked *est.* add the
-change that the fill makes on the router's extraction of the same layout (`make
-fill-timing`, run 036 on the layouts that run 037 rebuilt) to the sign-off figure.
-
-### `plumbago`, two lanes
-
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 037 | b21363c |
-| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 037 | b21363c |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 037 | b21363c |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 037 | b21363c |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 037 | b21363c |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 037 | b21363c |
-| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 037 | b21363c |
-| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 037 | b21363c |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 037 | b21363c |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 037 | b21363c |
-| Utilization | about 53% | 52.8% placed, 53.9% routed | 037 | b21363c |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 037 | b21363c |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 037 | b21363c |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 037 | b21363c |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 037 | b21363c |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 037 | b21363c |
-| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 037 | b21363c |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 037 | b21363c |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 037 | b21363c |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 037 | b21363c |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 037 | b21363c |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 037 | b21363c |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 037 | b21363c |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 037 | b21363c |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 037 | b21363c |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 037 | b21363c |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 037 | b21363c |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 037 | b21363c |
-
-### `plumbago_four_lane`, four lanes
-
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.588 ns; +0.511 ns with fill *(est.)* | 037 | b21363c |
-| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 037 | b21363c |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 037 | b21363c |
-| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 037 | b21363c |
-| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 037 | b21363c |
-| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 037 | b21363c |
-| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 037 | b21363c |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 037 | b21363c |
-| Utilization | about 53% | 52.6% placed, 53.3% routed | 037 | b21363c |
-| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 037 | b21363c |
-| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 037 | b21363c |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 037 | b21363c |
-| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 037 | b21363c |
-| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 037 | b21363c |
-| Peak lanes | 4 | 4 (`INFO`) | 037 | b21363c |
-| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 037 | b21363c |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 037 | b21363c |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 037 | b21363c |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 037 | b21363c |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 037 | b21363c |
-| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 037 | b21363c |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 037 | b21363c |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 037 | b21363c |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 037 | b21363c |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 037 | b21363c |
-
-## Open items
-
-- Two peak lanes sustain one update per cycle only while no cycle holds more than two
-  peaks. The third and fourth peaks of a cycle are dropped and counted (design review,
-  R11). The four-lane derivative has no such drop.
-- Over the block Activ is at 32.9% against the chip-wide 35% in both variants, and
-  TopMetal2 is empty. The chip must make these up (integration notes, Metal fill).
-- The timing figures with fill are estimates from the router's extraction, which counts
-  the fill as grounded. The sign-off extraction does not read fill, and neither shows
-  coupling through the floating fill. The fill keeps the trunks' spacing from them.
-- The kit's extra DRC rules are left out of the sign-off run, as the command does at a
-  release over 10,000 cells, and run on their own on each filled GDS.
-- Trunk coupling is judged on the sign-off extraction, whose rules count lateral coupling
-  only at minimum spacing. The router's extraction reads up to 41.1% on the same nets
-  (run 036). A lumped glitch estimate from it stayed at 17.0% of VDD or less against a
-  bound of 25% on release 1.0's layout (run 019). It is an estimate, not a noise sign-off,
-  and has not been repeated.
-- The global route leaves gcell edges 1 to 4 tracks over the derated capacity, 21 in the
-  two-lane block and 38 in the derivative, and detailed routing ends clean. Release 1.2 had
-  1 and 19. On a scratch layout without the moved root buffers the two-lane block had 18,
-  and with three-cut stacks as well 20, all in the logic centre where the gated branches'
-  buffers stand, so the gated clock tree brings them (run 036). Bank 3's channel mouth in
-  the derivative is as in run 033.
-- The bench runs take 53 s at two lanes and 62 s at four, against the 40 s that the sign-off
-  command advises, because the simulator evaluates each gated clock on both edges. Gate
-  simulation takes about 31 minutes in each variant against 19 in release 1.2 (run 036),
-  and CI is longer with them.
-- Mutant 93 survives at both lane counts: it moves the first word of a pass by one cycle,
-  which the interface leaves free. Mutant 109 (control, four lanes) takes the reset off
-  `cycle_end`, whose reset value is 0, the value that the simulator starts every register
-  with, so no run can tell. Mutant 24 (25 at four lanes) holds a counter's gate open and is
-  proved equal, but the sign-off command still counts it.
-- The gate proofs run on Yosys and ABC. The equivalence checker fails the gated register
-  file and readout on the edge where the reset ends, which the synchronized reset rules
-  out, and gives no answer on the crossbar (run 035). The proofs hold `scan_en` low, and
-  leave the gates' timing and glitches to the sign-off timing.
-- At four lanes the peak detector's lane-drop branch cannot be reached, since the front
-  end never finds more than four peaks in a cycle, so branch coverage is 98.7% there.
-- The late `SHOT_COUNT` write is tested at window start 0 and bin shift 0 only, and
-  `make late-shot-count` runs outside the sign-off command's bench, so its coverage and
-  gate-level runs are not taken (run 032).
-- The rtl check rests on 20,000 random cycles for 177 of 20,627 compare points at two lanes
-  (the baselines' registers) and 195 of 21,851 at four (the crossbar's merged sums); the
-  rest is proved.
-- Both variants were signed off with the flow platform's cell Liberty, revision 0.1.3.
-  The kit's release, 0.1.4, gives less slack and no negative slack: +0.277 ns setup in the
-  derivative (integration notes, Hand-off views).
-- The SRAM's fast-corner Liberty is characterized at -55 C, not -40 C.
-- The sign-off power books 1.35 and 2.47 mW for the SRAMs, where their data give 9.16 and
-  12.76 mW at the workload. The target is on the sign-off figure.
-
 ## Four-lane derivative
 
 `plumbago_four_lane` is the released design with four peak lanes, so it sustains two
@@ -208,6 +305,17 @@ level from the start, since three gave 84.1% current density (run 023), and the 
 block has taken four too since release 1.3. The derivation is in the
 specification (section Four-lane derivative), and its history in runs 023 to 031.
 
+## 140 MHz speed grade
+
+`plumbago_140mhz` is the released two-lane block at a core period of 7.143 ns: the same
+RTL, outline, pins, macros, grid and flow, with the core period and an SRAM clock lead of
+0.8 ns set in `flow/variants/plumbago_140mhz.mk`. Its design JSON
+(`designs/plumbago_140mhz.json`) is `design.json` with that period, so the bench runs at
+it, and its sign-off configuration (`signoff/plumbago_140mhz.toml`) sets the period on the
+functional mode. The unit table that showed the RTL needs no change, the SRAM clock lead
+and the four attempts at its global-route overflow are in the specification (section
+140 MHz speed grade), and its history in runs 038 and 039.
+
 ## Documents
 
 - `doc/specification.rst`: the block specification, with floorplan, clocking and budgets
@@ -219,8 +327,8 @@ specification (section Four-lane derivative), and its history in runs 023 to 031
 ## Build and test
 
 The targets write under `build/VARIANT/`, which is never committed. `VARIANT` is
-`plumbago` (the released block, the default) or `plumbago_four_lane`, whose settings are in
-`flow/variants/`. `make design-json VARIANT=plumbago_four_lane` writes the derivative's
+`plumbago` (the released block, the default), `plumbago_four_lane` or `plumbago_140mhz`,
+whose settings are in `flow/variants/`. `make design-json VARIANT=...` writes a variant's
 design JSON from `design.json`.
 
 | Target | Does |
@@ -239,6 +347,8 @@ design JSON from `design.json`.
 | `make fill-density` | the kit's density rules on the filled GDS, with the layer totals |
 | `make fill-timing` | per-bank slack, port skew and trunk coupling on the router's extraction without and with fill |
 | `make unit-report` | where each unit's cells stand on the placed layout, and its worst placed setup slack |
+| `make unit-table` | each unit's worst setup and hold slack after the clock tree, with gate enables, SRAM inputs, outputs, and per-bank lead, read, loop (cells and wire) |
+| `make bank-slack` | per bank on the final layout: SRAM clock lead, update loop, read, SRAM input setup (slow) and hold (fast) |
 | `make gate-proofs` | equivalence proofs of every clock gate against release 1.2, with narrowed enables that must differ |
 | `make mutant-proofs` | equivalence proof of the mutant that no port can show |
 | `make power-groups` | power by unit and register group from a sign-off run, with the clock tree's counts |
@@ -248,10 +358,22 @@ design JSON from `design.json`.
 | `make trunk-glitch` | noise estimate on the clock, reset and scan-enable trunks |
 | `make ci` | the CI run |
 
-CI runs `make ci`, which for each variant runs the lock, design, bench, coverage and mutant
-checks, the flow through placement, equivalence of the placed netlist with the RTL, the
-early sign-off check on the placed layout, the floorplan check, the scan shift simulation,
-the gate and mutant proofs and the late `SHOT_COUNT` run.
+CI runs `make ci`, which runs the three configurations side by side, each into its own log
+(`build/ci/`), and prints the logs in order once all have ended. Each step covers:
+
+| CI step | Covers | `plumbago` | `plumbago_four_lane` | `plumbago_140mhz` |
+|---|---|---|---|---|
+| `ci-signoff` | the sign-off command's lock, design, bench, coverage and mutant checks on the RTL | yes | yes | no: `ci-design`, lock and design only, since its RTL and bench are `plumbago`'s |
+| `ci-place` | synthesis and the flow through placement, with the floorplan's, placement's and trees' own checks | yes | yes | yes |
+| `ci-equiv` | the placed netlist proved equal to the RTL | yes | yes | yes |
+| `ci-early` | the sign-off command's early checks on the placed layout (`constrained`, `sdc`, `exceptions`) | yes | yes | yes |
+| `ci-floorplan` | the floorplan check: macros, keep-outs, utilization 53 +- 2%, pin order, chains | yes | yes | yes |
+| `ci-scan` | the scan shift simulation of the placed netlist, every chain | yes | yes | yes |
+| `gate-proofs`, `mutant-proofs` | the clock gates against release 1.2, and the surviving gate mutant | yes | yes | no, `plumbago`'s |
+| `late-shot-count` | the late `SHOT_COUNT` run in Verilator and the simulator | yes | yes | no, `plumbago`'s |
+
+Layout beyond placement, the sign-off run and the other own checks are in `make signoff`,
+not in CI.
 
 ## Tools
 
