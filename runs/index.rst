@@ -399,3 +399,14 @@ something is in the file named in the first column.
      - 26 edges
      - 0
      - 742,133
+   * - ``040_release_1_4``
+     - d47ef31
+     - release 1.4: the three configurations from a clean checkout with ``--release``, SIGNOFF
+       PASS for each, record 24 of 24, 13 of 13 steps, hand-off sets 3 of 3, the kit's extra
+       DRC rules on each filled GDS, CI passed
+     - \+0.913, +0.588, +0.492
+     - 0
+     - \+0.080, +0.092, +0.128
+     - 21, 38 and 26 edges
+     - 0
+     - 744,339, 826,439 and 742,133
