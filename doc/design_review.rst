@@ -538,7 +538,8 @@ all taken into the plan.
      - The speed grade runs only its flow through placement, its early check, its
        equivalence proof, the floorplan check and the scan shift, since its RTL and bench
        are the released block's; the three configurations run side by side.
-     - ``.ci/run`` on a fresh clone with an empty HOME (runs 039 and 040)
+     - ``.ci/run`` on a fresh clone with an empty HOME: 10 min 30 s (run 038) and
+       11 min 43 s on the release commit (run 040), three configurations
    * - S5
      - The floorplan check fails outside 53 +- 2% utilization, and the plan left the speed
        grade's utilization open.

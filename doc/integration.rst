@@ -15,7 +15,8 @@ These notes say what the chip gets, what it must supply, and what is still open.
 the two-lane block's figures, and the other sets' where they differ. The 120 MHz layouts of
 release 1.4 are those of release 1.3 (commit b21363c) byte for byte, and release 1.3's run
 037 rebuilt the layouts of run 036 byte for byte, so figures from analyses run only on run
-036's layouts hold for them as well. The speed grade's figures are from run 039. The
+036's layouts hold for them as well. The speed grade's figures are from run 039, whose
+layout the release run 040 rebuilt byte for byte. Release 1.4 is commit d47ef31. The
 block's behaviour is in *Plumbago-PSA interface*, and its structure and budgets in the
 block specification.
 

@@ -1717,7 +1717,7 @@ nearest net up the tree whose arrival leaves that lead, and drives the two clock
 sharp edge. The tree's levels are coarse, so the lead comes out between 0.8 and 1.6 ns.
 
 The SRAM input paths pay the lead against the SRAM's setup, and hold at the SRAM inputs
-gains it. ``make bank-slack`` gives, per bank, the lead, the read, the worst SRAM input
+gains it: the lead at the fast corner is what the hold slack there gains. ``make bank-slack`` gives, per bank, the lead, the read, the worst SRAM input
 setup and the SRAM input hold at the fast corner, each corner timed alone on the sign-off
 run's extraction:
 
@@ -1844,7 +1844,7 @@ Placed timing, before routing: -0.442 ns at placement with ideal clocks (TNS -85
 period (0.36 ns) that routing may start from (run 038). The routed stages and the ECO found
 nothing to repair.
 
-.. list-table:: ``plumbago_140mhz`` at sign-off (run 039)
+.. list-table:: ``plumbago_140mhz`` at sign-off (run 039; the release run 040 gave the same figures on the same layout)
    :header-rows: 1
 
    * - Figure
@@ -2075,7 +2075,8 @@ Release 1.4 adds the 140 MHz speed grade ``plumbago_140mhz`` (section 140 MHz sp
 and changes no RTL: the unit table at 7.143 ns showed no unit short (run 038), so the RTL
 stays frozen at commit de272f5, and the two 120 MHz configurations keep their netlists and
 layouts byte for byte. The speed grade was signed off and recorded in run 039. Release 1.4
-is the commit tagged ``v1.4`` (run 040).
+is commit d47ef31, tagged ``v1.4``, and all three configurations gave SIGNOFF PASS with
+``--release`` from a clean checkout of it (run 040).
 
 The figures measured so far come from these runs:
 

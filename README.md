@@ -19,7 +19,7 @@ logic core.
 
 ## Release 1.4
 
-Release 1.4 is the commit tagged v1.4. It adds `plumbago_140mhz`, a 140 MHz speed grade of
+Release 1.4 is commit d47ef31, tagged v1.4. It adds `plumbago_140mhz`, a 140 MHz speed grade of
 the two-lane block for a 1.12 GS/s converter pair, as a drop-in with the released outline,
 pin order, macros and power grid, and keeps both 120 MHz configurations signed off. The
 APB clock (50 MHz), the scan shift clock (25 MHz), the uncertainties and the port delays in
@@ -44,19 +44,23 @@ nanoseconds are unchanged. Since release 1.3:
   the released block's, runs its flow through placement, early check, equivalence proof,
   floorplan check and scan shift, and leaves the bench, coverage and mutants to `plumbago`.
 
-`plumbago_140mhz` gave SIGNOFF PASS with `--record` from a clean clone (run 039), 13 of 13
-`make signoff` steps (two of them after a fix of their lane count) and a hand-off set with 3
-of 3 checks. The release run, all three configurations from a clean checkout of the tagged
-commit with `make signoff SIGNOFF_FLAGS=--release`, their hand-off sets, the kit's extra
-DRC rules on each filled GDS and CI on a fresh clone, is run 040 (`runs/index.rst`).
+`plumbago_140mhz` was first signed off and recorded from a clean clone (run 039). From a
+clean checkout of the release commit, each of the three configurations gave SIGNOFF PASS with
+`make signoff SIGNOFF_FLAGS=--release` (31 checks passed, record 24 of 24 against runs 036
+and 039) and passed 13 of 13 `make signoff` steps. `make handoff` built each set in a folder
+of its own with 3 of 3 checks, and the kit's extra DRC rules passed on all three filled GDS files (run 040). The netlists and filled layouts are
+byte for byte those of run 037 for the 120 MHz configurations and of run 039 for the speed
+grade. `.ci/run` passed on a fresh clone of the release commit with an empty HOME: 9, 9 and
+6 steps passed for the three configurations, side by side, in 11 min 43 s, while the three
+extra DRC runs shared the machine. Later commits change documents and run records only.
 
 ### Power at the workload, typical corner
 
 | Configuration | Sign-off power | Target | With the SRAM data *(est.)* | Run |
 |---|---|---|---|---|
-| `plumbago_140mhz` | 26.76 mW | none set | 35.66 mW | 039 |
-| `plumbago` | 23.78 mW | at most 33.26 mW | 31.58 mW | 037 |
-| `plumbago_four_lane` | 31.38 mW | at most 40.84 mW | 41.67 mW | 037 |
+| `plumbago_140mhz` | 26.76 mW | none set | 35.66 mW | 040 (estimate on run 039) |
+| `plumbago` | 23.78 mW | at most 33.26 mW | 31.58 mW | 040 (estimate on run 036) |
+| `plumbago_four_lane` | 31.38 mW | at most 40.84 mW | 41.67 mW | 040 (estimate on run 036) |
 
 The last column takes the SRAMs at 36.0 pJ a read and 42.3 pJ a write, from the SRAM data,
 at the workload's rates (`make sram-energy`), in place of the 1.35 to 2.47 mW that the
@@ -75,96 +79,96 @@ layout for the speed grade) to the sign-off figure.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 7.143 ns, slack at least 0 | +0.492 ns; +0.492 ns with fill *(est.)* | 039 | 923dd77 |
-| Hold, every corner and mode | slack at least 0 | +0.372 ns slow, +0.128 ns fast; +0.124 ns fast with fill *(est.)* | 039 | 923dd77 |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 039 | 923dd77 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +21.34 ns setup, +0.128 ns hold; 9 chains shift clean | 039 | 923dd77 |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 039 | 923dd77 |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns, scan 40% of the period | as specified, `sdc` check passes | 039 | 923dd77 |
-| Port-register skew | 3% of the period or 500 ps | 0.126 ns (sign-off), 0.115 ns (own check); 0.161 ns with fill *(est.)* | 039 | 923dd77 |
-| Power at the workload, typical corner | none set | 26.76 mW | 039 | 923dd77 |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um), the released outline | 039 | 923dd77 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 039 | 923dd77 |
-| Utilization | 53 +- 2% | 52.8% placed, 53.8% routed | 039 | 923dd77 |
-| Static IR drop | at most 1.5% per rail | 0.095% (1.14 mV) at 26.76 mW | 039 | 923dd77 |
-| Grid current density | at most 80% of the LEF's limit | 66.8% (a Via1 cut of `VDD`), four cuts a level | 039 | 923dd77 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 3.9% (sign-off extraction), roots as ruled trunks | 039 | 923dd77 |
-| Update loop slack per bank, slow with OCV | positive in all eight banks; at least 0.27 ns at placement | +0.845 ns worst (bank 2); +0.811 ns with fill *(est.)*; +0.617 ns at placement | 039, 038 | 923dd77 |
-| SRAM read slack per bank | positive | +0.492 ns worst (bank 4), SRAM clock lead 0.99 to 1.58 ns | 039 | 923dd77 |
-| SRAM input setup and hold per bank | positive | +1.811 ns setup (bank 6), +0.150 ns hold at the fast corner (bank 5) | 039 | 923dd77 |
-| Peak lanes, sustained rate | 2; 1000 updates per 1000 cycles, no drop | 2; 1000, 0 dropped | 039 | 923dd77 |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes at 7.143 ns (`make late-shot-count`) | 039 | 923dd77 |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ | 039 | 3659597 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 039 | 923dd77 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 039 | 923dd77 |
-| Metal density, kit's window rules | as for the two-lane block | all pass | 039 | 923dd77 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 039 | 923dd77 |
-| DRC, the kit's extra rules | no marker | run on its own at the release | 040 | |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.53 ps, LEF exact; +0.405 ns setup and +0.103 ns hold with Liberty 0.1.4 | 039 | 3659597 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record` from a clean clone, 30 checks passed; 13 of 13 `make signoff` steps | 039 | 923dd77, 3659597 |
+| Core clock setup, slow corner with 5% OCV | 7.143 ns, slack at least 0 | +0.492 ns; +0.492 ns with fill *(est.)* | 040 | d47ef31 |
+| Hold, every corner and mode | slack at least 0 | +0.372 ns slow, +0.128 ns fast; +0.124 ns fast with fill *(est.)* | 040 | d47ef31 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 040 | d47ef31 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +21.34 ns setup, +0.128 ns hold; 9 chains shift clean | 040 | d47ef31 |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 040 | d47ef31 |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns, scan 40% of the period | as specified, `sdc` check passes | 040 | d47ef31 |
+| Port-register skew | 3% of the period or 500 ps | 0.126 ns (sign-off), 0.115 ns (own check); 0.134 ns with fill *(est.)* | 040 | d47ef31 |
+| Power at the workload, typical corner | none set | 26.76 mW | 040 | d47ef31 |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um), the released outline | 040 | d47ef31 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 040 | d47ef31 |
+| Utilization | 53 +- 2% | 52.8% placed, 53.8% routed | 040 | d47ef31 |
+| Static IR drop | at most 1.5% per rail | 0.095% (1.14 mV) at 26.76 mW | 040 | d47ef31 |
+| Grid current density | at most 80% of the LEF's limit | 66.8% (a Via1 cut of `VDD`), four cuts a level | 040 | d47ef31 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 3.9% (sign-off extraction), roots as ruled trunks | 040 | d47ef31 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks; at least 0.27 ns at placement | +0.845 ns worst (bank 2); +0.811 ns with fill *(est.)*; +0.617 ns at placement | 040, 038 | d47ef31 |
+| SRAM read slack per bank | positive | +0.492 ns worst (bank 4); +0.510 ns with fill *(est.)*; SRAM clock lead 0.99 to 1.58 ns | 040 | d47ef31 |
+| SRAM input setup and hold per bank | positive | +1.811 ns setup (bank 6), +0.150 ns hold at the fast corner (bank 5) | 040 | d47ef31 |
+| Peak lanes, sustained rate | 2; 1000 updates per 1000 cycles, no drop | 2; 1000, 0 dropped | 040 | d47ef31 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes at 7.143 ns (`make late-shot-count`) | 040 | d47ef31 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ | 040 | d47ef31 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 040 | d47ef31 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 040 | d47ef31 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 29.6%, highest Metal5 59.2%; TopMetal1 47.3% | 040 | d47ef31 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.53 ps, LEF exact; +0.405 ns setup and +0.103 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24 against run 039; 13 of 13 `make signoff` steps | 040 | d47ef31 |
 
 ### `plumbago`, two lanes at 120 MHz
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 037 | b21363c |
-| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 037 | b21363c |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 037 | b21363c |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 037 | b21363c |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 037 | b21363c |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 037 | b21363c |
-| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 037 | b21363c |
-| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 037 | b21363c |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 037 | b21363c |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 037 | b21363c |
-| Utilization | about 53% | 52.8% placed, 53.9% routed | 037 | b21363c |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 037 | b21363c |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 037 | b21363c |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 037 | b21363c |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 037 | b21363c |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 037 | b21363c |
-| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 037 | b21363c |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 037 | b21363c |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 037 | b21363c |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 037 | b21363c |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 037 | b21363c |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 037 | b21363c |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 037 | b21363c |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 037 | b21363c |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 037 | b21363c |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 037 | b21363c |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 037 | b21363c |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 037 | b21363c |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 040 | d47ef31 |
+| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 040 | d47ef31 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 040 | d47ef31 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 040 | d47ef31 |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 040 | d47ef31 |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 040 | d47ef31 |
+| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 040 | d47ef31 |
+| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 040 | d47ef31 |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 040 | d47ef31 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 040 | d47ef31 |
+| Utilization | about 53% | 52.8% placed, 53.9% routed | 040 | d47ef31 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 040 | d47ef31 |
+| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 040 | d47ef31 |
+| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 040 | d47ef31 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 040 | d47ef31 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 040 | d47ef31 |
+| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 040 | d47ef31 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 040 | d47ef31 |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 040 | d47ef31 |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 040 | d47ef31 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 040 | d47ef31 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 040 | d47ef31 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 040 | d47ef31 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 040 | d47ef31 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 040 | d47ef31 |
 
 ### `plumbago_four_lane`, four lanes at 120 MHz
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.588 ns; +0.511 ns with fill *(est.)* | 037 | b21363c |
-| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 037 | b21363c |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 037 | b21363c |
-| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 037 | b21363c |
-| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 037 | b21363c |
-| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 037 | b21363c |
-| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 037 | b21363c |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 037 | b21363c |
-| Utilization | about 53% | 52.6% placed, 53.3% routed | 037 | b21363c |
-| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 037 | b21363c |
-| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 037 | b21363c |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 037 | b21363c |
-| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 037 | b21363c |
-| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 037 | b21363c |
-| Peak lanes | 4 | 4 (`INFO`) | 037 | b21363c |
-| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 037 | b21363c |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 037 | b21363c |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 037 | b21363c |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 037 | b21363c |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 037 | b21363c |
-| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 037 | b21363c |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 037 | b21363c |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 037 | b21363c |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 037 | b21363c |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 037 | b21363c |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.588 ns; +0.511 ns with fill *(est.)* | 040 | d47ef31 |
+| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 040 | d47ef31 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 040 | d47ef31 |
+| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 040 | d47ef31 |
+| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 040 | d47ef31 |
+| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 040 | d47ef31 |
+| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 040 | d47ef31 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 040 | d47ef31 |
+| Utilization | about 53% | 52.6% placed, 53.3% routed | 040 | d47ef31 |
+| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 040 | d47ef31 |
+| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 040 | d47ef31 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 040 | d47ef31 |
+| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 040 | d47ef31 |
+| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 040 | d47ef31 |
+| Peak lanes | 4 | 4 (`INFO`) | 040 | d47ef31 |
+| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 040 | d47ef31 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 040 | d47ef31 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 040 | d47ef31 |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 040 | d47ef31 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 040 | d47ef31 |
+| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 040 | d47ef31 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 040 | d47ef31 |
 
 ## Open items
 
