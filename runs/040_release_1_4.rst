@@ -66,4 +66,6 @@ set's file names its variant, lane count and core period, and the commit d47ef31
 plumbago_four_lane plumbago_140mhz``, 9, 9 and 6 steps passed, the three configurations side
 by side, in 11 min 43 s. The three extra DRC runs shared the machine for all of it. Release
 1.3's CI, one configuration after the other, took 21 min 27 s for two (run 037); run 038's
-took 10 min 30 s beside a sign-off run.
+took 10 min 30 s beside a sign-off run. On 2fbadab, which changes only documents and records
+after the release commit, ``.ci/run`` passed again on a fresh clone with an empty HOME, with
+the machine otherwise idle, in 8 min 58 s.

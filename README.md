@@ -52,7 +52,8 @@ of its own with 3 of 3 checks, and the kit's extra DRC rules passed on all three
 byte for byte those of run 037 for the 120 MHz configurations and of run 039 for the speed
 grade. `.ci/run` passed on a fresh clone of the release commit with an empty HOME: 9, 9 and
 6 steps passed for the three configurations, side by side, in 11 min 43 s, while the three
-extra DRC runs shared the machine. Later commits change documents and run records only.
+extra DRC runs shared the machine, and again on 2fbadab in 8 min 58 s on an otherwise idle
+machine. Later commits change documents and run records only.
 
 ### Power at the workload, typical corner
 
