@@ -1717,9 +1717,9 @@ nearest net up the tree whose arrival leaves that lead, and drives the two clock
 sharp edge. The tree's levels are coarse, so the lead comes out between 0.8 and 1.6 ns.
 
 The SRAM input paths pay the lead against the SRAM's setup, and hold at the SRAM inputs
-gains it: the lead at the fast corner is what the hold slack there gains. ``make bank-slack`` gives, per bank, the lead, the read, the worst SRAM input
-setup and the SRAM input hold at the fast corner, each corner timed alone on the sign-off
-run's extraction:
+gains it: the lead at the fast corner is what the hold slack there gains. ``make
+bank-slack`` gives, per bank, the lead, the read, the worst SRAM input setup and the SRAM
+input hold at the fast corner, each corner timed alone on the sign-off run's extraction:
 
 .. list-table:: Per bank on the sign-off extraction, 7.143 ns (run 039)
    :header-rows: 1
