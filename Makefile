@@ -2,9 +2,12 @@
 # The released two-lane block is the default, VARIANT=plumbago_four_lane builds the four-lane
 # derivative and VARIANT=plumbago_140mhz the two-lane speed grade at 140 MHz. Each variant's
 # settings are in flow/variants, and each builds in its own folder. The top module is plumbago in
-# all three.
+# all of them. The three sets of release 1.5 are the ECO eco1 on each of these three layouts,
+# VARIANT=SET_eco1, made by eco/eco1.mk on top of the set's own build, its base.
 VARIANT ?= plumbago
-VARIANTS := plumbago plumbago_four_lane plumbago_140mhz
+BASE_VARIANTS := plumbago plumbago_four_lane plumbago_140mhz
+ECO_VARIANTS := $(addsuffix _eco1,$(BASE_VARIANTS))
+VARIANTS := $(BASE_VARIANTS) $(ECO_VARIANTS)
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not '$(VARIANT)')
 endif
@@ -12,6 +15,7 @@ DESIGN_DEFINES :=
 DESIGN_CORE_PERIOD := 8.333
 SRAM_CLOCK_LEAD := 0.3
 CI_RTL_OF :=
+ECO_BASE :=
 include flow/variants/$(VARIANT).mk
 # The lane count that the variant's defines give, 2 without the define, as the RTL takes it.
 DESIGN_PEAK_LANES := $(or $(patsubst PLUMBAGO_PEAK_LANES=%,%,$(filter PLUMBAGO_PEAK_LANES=%,$(DESIGN_DEFINES))),2)
@@ -57,7 +61,8 @@ $(BUILD)/synth.inputs: FORCE
 $(BUILD)/design.json: design.json scripts/variant_design.py flow/variants/$(VARIANT).mk
 	@mkdir -p $(@D)
 	python3 scripts/variant_design.py --base design.json $(addprefix --define ,$(DESIGN_DEFINES)) \
-	  --clock core_clk=$(DESIGN_CORE_PERIOD) --out $@
+	  --clock core_clk=$(DESIGN_CORE_PERIOD) \
+	  $(if $(ECO_BASE),--copy $(ECO_COPY) $(addprefix --add-file ,$(ECO_ADDED_FILES))) --out $@
 
 design-json: $(BUILD)/design.json
 	@if [ "$(DESIGN_JSON)" = design.json ]; then echo "design-json: $(VARIANT) reads design.json itself"; exit 1; fi
@@ -67,6 +72,12 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@echo "synthesis: $@"
 	@$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -n 20 $(BUILD)/synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_count.txt
+
+# ECO
+# An ECO variant's copy, base, ECO stage and own checks.
+ifneq ($(ECO_BASE),)
+include eco/eco1.mk
+endif
 
 # LAYOUT
 include flow/layout.mk
@@ -88,6 +99,8 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
 # The sign-off configuration includes the committed list, and its rebuilt check compares it with
 # the one from this floorplan; make power-sources renews the committed one.
 POWER_SOURCES := signoff/$(VARIANT)_sources.toml
+# An ECO variant's are its base's (eco/eco1.mk).
+POWER_SOURCES_BUILT ?= $(BUILD)/power_sources.toml
 .PHONY: power-sources
 power-sources: $(BUILD)/power_sources.toml
 	cp $< $(POWER_SOURCES)
@@ -99,8 +112,10 @@ $(BUILD)/power_sources.toml: $(BUILD)/1_floorplan.odb scripts/power_sources.tcl
 
 # BENCH
 # Every run of the testbench on the RTL, in Verilator as sign-off runs it and in the simulator.
-bench:
-	BENCH_DESIGN=$(DESIGN_JSON) BENCH_OUT=$(abspath $(BUILD))/tb scripts/bench.sh
+# An ECO variant's bench is the copy's (BENCH_TB_ROOT).
+BENCH_TB_ROOT ?=
+bench: $(if $(ECO_BASE),$(ECO_COPY)/applied)
+	BENCH_DESIGN=$(DESIGN_JSON) BENCH_OUT=$(abspath $(BUILD))/tb BENCH_TB_ROOT=$(BENCH_TB_ROOT) scripts/bench.sh
 
 # SIGN-OFF
 # Every stage from the RTL to the filled GDS, the sign-off run, then the checks that the sign-off
@@ -112,11 +127,12 @@ signoff: fill
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
 
 .PHONY: $(SIGNOFF_STEPS)
-signoff-run: $(BUILD)/power_sources.toml $(if $(filter-out design.json,$(DESIGN_JSON)),$(BUILD)/design.json)
+signoff-run: $(POWER_SOURCES_BUILT) $(if $(filter-out design.json,$(DESIGN_JSON)),$(BUILD)/design.json)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-xcheck:
-	XCHECK_DESIGN=$(DESIGN_JSON) XCHECK_OUT=$(abspath $(BUILD))/xcheck scripts/xcheck_reset.sh
+XCHECK_TB_ROOT ?=
+signoff-xcheck: $(if $(ECO_BASE),$(ECO_COPY)/applied)
+	XCHECK_DESIGN=$(DESIGN_JSON) XCHECK_OUT=$(abspath $(BUILD))/xcheck XCHECK_TB_ROOT=$(XCHECK_TB_ROOT) scripts/xcheck_reset.sh
 
 signoff-floorplan: check-floorplan
 
@@ -141,8 +157,9 @@ early: $(PLACED_DEF)
 # on the placed layout, the floorplan check, and the scan shift simulation on the placed netlist.
 # A variant whose RTL and bench are another's (CI_RTL_OF in its settings) leaves the bench,
 # coverage, mutants and the RTL's own proofs and long run to that variant, and runs the lock and
-# design checks in their place. The variants run side by side, each into its own log, which is
-# printed whole once all have ended.
+# design checks in their place. An ECO variant runs the lock, design and bench checks of its
+# configuration on its patched copy, so that every set's BLOCK_ID is simulated. The variants run
+# side by side, each into its own log, which is printed whole once all have ended.
 CI_STEPS := ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-scan
 CI_RTL_STEPS := ci-signoff gate-proofs mutant-proofs late-shot-count
 CI_LOGS := build/ci
@@ -165,7 +182,7 @@ ci:
 
 ci-variant:
 	@$(MAKE) --no-print-directory steps \
-	  STEPS="$(if $(CI_RTL_OF),ci-design $(filter-out $(CI_RTL_STEPS),$(CI_STEPS)),$(CI_STEPS))"
+	  STEPS="$(if $(ECO_BASE),ci-eco,$(if $(CI_RTL_OF),ci-design $(filter-out $(CI_RTL_STEPS),$(CI_STEPS)),$(CI_STEPS)))"
 
 .PHONY: $(CI_STEPS)
 ci-signoff:

@@ -7,8 +7,9 @@ LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(F
              FLOORPLAN_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) FLOORPLAN_CORE_WIDTH=$(FLOORPLAN_CORE_WIDTH) \
              PDN_RAIL_CUTS=$(PDN_RAIL_CUTS) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
-PLACED_DEF := $(BUILD)/2_place.def
-PLACED_NETLIST := $(BUILD)/2_place.v
+# An ECO variant's placed layout is its base's (eco/eco1.mk).
+PLACED_DEF ?= $(BUILD)/2_place.def
+PLACED_NETLIST ?= $(BUILD)/2_place.v
 # Sign-off, the checks and the hand-off read the filled layout.
 FINAL := $(BUILD)/7_fill
 FINAL_DEF := $(FINAL).def
@@ -74,9 +75,11 @@ $(BUILD)/5_final.odb: $(BUILD)/5_final.inputs
 # or with the sign-off run's when ECO_PARASITICS names its parasitics folder, which must then be
 # that of this very 5_final layout. Sign-off reads 5_final until its configuration's [files]
 # name 6_eco.def and 6_eco.gds, and the netlist for equivalence and hand-off is then 6_eco.v.
+# An ECO variant's 6_eco is its functional ECO instead (eco/eco1.mk).
 ECO_PARASITICS ?=
 eco: $(BUILD)/6_eco.odb
 
+ifeq ($(ECO_BASE),)
 $(BUILD)/6_eco.inputs: $(BUILD)/5_final.odb FORCE
 	$(call stamp,$(BUILD)/5_final.odb $(LAYOUT_SETUP) flow/eco.tcl scripts/merge_gds.py scripts/scale_spef.py,$(PNR) $(LAYOUT_THREADS) $(ECO_PARASITICS))
 
@@ -85,6 +88,7 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_eco.inputs
 	@grep '^eco:' $(BUILD)/6_eco.log
 
 $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds $(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb
+endif
 
 # METAL FILL
 # Fills Metal1 to Metal5 and TopMetal1 of the ECO's layout for the density rules, writes
@@ -124,8 +128,9 @@ readme-picture: $(FINAL_DEF)
 	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_VIEW=summary PICTURE_WIDTH=800 \
 	PICTURE_PNG=$(abspath $(README_PICTURE)) $(OPENROAD) scripts/layout_picture.tcl
 
-check-floorplan: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN_DEF ?= $(PLACED_DEF)
+check-floorplan: $(CHECK_FLOORPLAN_DEF)
+	CHECK_DEF=$(CHECK_FLOORPLAN_DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 # REPORTS ON THE ROUTED LAYOUT
 # Per-bank slack and the layout metrics, timed in the open-source OpenROAD from the routed DEF

@@ -6,6 +6,8 @@ engine=${1:-both}
 shift || true
 design=${BENCH_DESIGN:-design.json}
 out=${BENCH_OUT:-$root/build/tb}
+# The folder whose tb/plumbago_tb.f and bench files are used: the project's, or an ECO's copy.
+tb_root=${BENCH_TB_ROOT:-$root}
 threads=${BENCH_THREADS:-4}
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -23,6 +25,7 @@ cd "$root" || fail "no project root"
 mkdir -p "$out" || fail "cannot make $out"
 
 [ -f "$design" ] || fail "no design JSON $design"
+[ -f "$tb_root/tb/plumbago_tb.f" ] || fail "no bench file list $tb_root/tb/plumbago_tb.f"
 
 # RUNS AND CLOCK
 # The runs are the bench entry of the design JSON (BENCH_DESIGN, design.json by default), with
@@ -57,7 +60,7 @@ done
   for file in $rtl; do
     echo "$root/$file"
   done
-  sed -e '/^#/d' -e '/^$/d' -e "s#^#$root/#" tb/plumbago_tb.f
+  sed -e '/^#/d' -e '/^$/d' -e "s#^#$tb_root/#" "$tb_root/tb/plumbago_tb.f"
 } > "$out/files.f"
 
 status=0

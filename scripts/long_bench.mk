@@ -8,4 +8,5 @@ CI_STEPS += late-shot-count
 
 .PHONY: late-shot-count
 late-shot-count:
-	BENCH_DESIGN=$(DESIGN_JSON) BENCH_OUT=$(LATE_SHOT_COUNT_OUT) scripts/bench.sh both late_shot_count
+	BENCH_DESIGN=$(DESIGN_JSON) BENCH_OUT=$(LATE_SHOT_COUNT_OUT) BENCH_TB_ROOT=$(BENCH_TB_ROOT) \
+	  scripts/bench.sh both late_shot_count

@@ -5,7 +5,8 @@ JSON holds no comment, so the variant's make settings and sign-off configuration
 file is generated here.
 
 Every key but "defines" and the periods given by --clock is the released design's, so all
-variants read the same RTL files, bench runs and resets. The committed copy is compared with this output by the
+variants read the same RTL files, bench runs and resets. An ECO's design JSON (--copy) reads
+them from the ECO's patched copy instead, with the files that only the copy has. The committed copy is compared with this output by the
 variant's sign-off configuration ([[rebuilt]]), and make design-json renews it.
 """
 import argparse
@@ -20,6 +21,12 @@ def main():
                         help="a design define of the variant (repeat for more)")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD_NS",
                         help="a clock whose period and target the variant sets (repeat for more)")
+    parser.add_argument("--copy", metavar="DIR",
+                        help="a folder that holds a patched copy of rtl/ and tb/ (an ECO's): the RTL"
+                             " files, the bench files and the model are read from there")
+    parser.add_argument("--add-file", action="append", default=[], metavar="NEW:BEFORE",
+                        help="an RTL file that only the copy has, listed before the file BEFORE"
+                             " (repeat for more)")
     parser.add_argument("--out", required=True, help="the variant's design JSON")
     args = parser.parse_args()
 
@@ -33,6 +40,16 @@ def main():
             sys.exit(f"variant_design: '{define}' is not NAME=VALUE")
     if args.define:
         design["defines"] = list(args.define)
+    for added in args.add_file:
+        new, _, before = added.partition(":")
+        if not args.copy or not new or before not in design["files"] or new in design["files"]:
+            sys.exit(f"variant_design: '{added}' is not NEW:BEFORE with BEFORE among the files and a --copy")
+        design["files"].insert(design["files"].index(before), new)
+    if args.copy:
+        prefix = args.copy.rstrip("/") + "/"
+        design["files"] = [prefix + name for name in design["files"]]
+        design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
+        design["model"] = prefix + design["model"]
     for clock in args.clock:
         port, _, period = clock.partition("=")
         try:
@@ -48,7 +65,8 @@ def main():
         json.dump(design, handle, indent=2)
         handle.write("\n")
     print(f"variant_design: {args.out} is {args.base} with defines {design.get('defines', [])}"
-          f" and clocks {[(entry['port'], entry['period_ns']) for entry in design['clocks']]}")
+          f" and clocks {[(entry['port'], entry['period_ns']) for entry in design['clocks']]}"
+          + (f", its sources in {args.copy}" if args.copy else ""))
 
 
 if __name__ == "__main__":

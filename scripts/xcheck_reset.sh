@@ -5,6 +5,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 seed=${XCHECK_SEED:-1}
 design=${XCHECK_DESIGN:-design.json}
 out=${XCHECK_OUT:-$root/build/xcheck}
+# The folder whose cell models and X-check bench are used: the project's, or an ECO's copy.
+tb_root=${XCHECK_TB_ROOT:-$root}
 limit_s=${XCHECK_TIMEOUT_S:-1200}
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -22,6 +24,7 @@ sim=$(make -s -f tools/sim.mk sim-command) || fail "no simulator command from to
 
 # file list and defines
 [ -f "$design" ] || fail "no design JSON $design"
+[ -f "$tb_root/tb/cells/sg13g2_slgcp_1.v" ] || fail "no clock gate model in $tb_root/tb/cells"
 rtl=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))') \
   || fail "cannot read the RTL files from $design"
 defines=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'")).get("defines") or []))') \
@@ -37,11 +40,13 @@ done
   echo "--timescale 1ns/1ps"
   echo "$sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
   echo "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  echo "$root/tb/cells/sg13g2_slgcp_1.v"
+  for model in "$tb_root"/tb/cells/*.v; do
+    echo "$model"
+  done
   for file in $rtl; do
     echo "$root/$file"
   done
-  echo "$root/tests/xcheck/plumbago_xcheck_tb.sv"
+  echo "$tb_root/tests/xcheck/plumbago_xcheck_tb.sv"
 } > "$out/files.f"
 
 # run

@@ -3,6 +3,8 @@
 # lane count. UNIT:BANK:CHANGE:EXPECT, where CHANGE is gated for the RTL as it stands or a
 # change of tests/gates/narrow.tcl. The narrowed controls must differ, so that a miter that
 # sees too little fails.
+# An ECO variant runs its copy's script on its copy (eco/eco1.mk).
+GATE_SCRIPT ?= tests/gates/prove.sh
 GATE_OUT := $(BUILD)/gates
 GATE_BANKS := 0 1 2 3 4 5 6 7
 
@@ -25,4 +27,4 @@ CI_STEPS += gate-proofs
 
 .PHONY: gate-proofs
 gate-proofs:
-	tests/gates/prove.sh $(GATE_OUT) $(GATE_LANES) $(GATE_PROOFS)
+	$(GATE_SCRIPT) $(GATE_OUT) $(GATE_LANES) $(GATE_PROOFS)

@@ -12,4 +12,4 @@ CI_STEPS += mutant-proofs
 
 .PHONY: mutant-proofs
 mutant-proofs:
-	tests/gates/prove.sh $(MUTANT_OUT) $(GATE_LANES) $(MUTANT_PROOFS)
+	$(GATE_SCRIPT) $(MUTANT_OUT) $(GATE_LANES) $(MUTANT_PROOFS)
