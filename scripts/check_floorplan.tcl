@@ -309,15 +309,27 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Spare cells, named spare_*, stay out of the chains with their inputs tied: they are skipped
+# by name, and a chain that passes one fails as passing no scan flop.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    if {[$inst findITerm SCD] != "NULL"} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[$inst findITerm SCD] != "NULL"} {
     dict set scan_flops [$inst getName] 0
   }
 }
+if {$spare_flops > 0} {
+  puts "check_floorplan:      $spare_flops spare flops skipped by name"
+}
 set plain_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr plain_flops
   }
 }

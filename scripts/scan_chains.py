@@ -14,6 +14,9 @@ OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 REPEATERS = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTERS = re.compile(r"^sg13g2_inv")
 
+# The name prefix of spare cells, which the chains leave out.
+SPARE_PREFIX = "spare_"
+
 
 def tokens(text):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
@@ -94,7 +97,11 @@ def main():
         for pin, net in pins.items():
             if pin in OUTPUT_PINS and net is not None:
                 drivers[net] = name
-    scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
+    # Spare flops, named spare_*, stay out of the chains with their inputs tied.
+    scan_flops = {name for name, (cell, pins) in instances.items()
+                  if "SCD" in pins and not name.startswith(SPARE_PREFIX)}
+    spare_flops = sum(1 for name, (cell, pins) in instances.items()
+                      if "SCD" in pins and name.startswith(SPARE_PREFIX))
 
     def clock_port(net):
         for _ in range(64):
@@ -173,7 +180,11 @@ def main():
     unchained = sorted(scan_flops - set(owner))
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, {unchained[0]} first")
-    print(f"scan_chains: {len(scan_flops)} scan flops, {len(owner)} on the chains")
+    spare_owned = sorted(name for name in owner if name.startswith(SPARE_PREFIX))
+    if spare_owned:
+        faults.append(f"{len(spare_owned)} spare flops are on a chain, {spare_owned[0]} first")
+    print(f"scan_chains: {len(scan_flops)} scan flops, {len(owner)} on the chains, "
+          f"{spare_flops} spare flops left out by name")
 
     outputs = [net for name, (cell, pins) in instances.items() for pin, net in pins.items()
                if net is not None and re.fullmatch(r"scan_out\[\d+\]", net) and pin in OUTPUT_PINS]

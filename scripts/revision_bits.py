@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Traces each metal revision bit of BLOCK_ID in a final netlist to its own tie cell.
+
+Equivalence cannot tell a connected revision bit from the constant 0 that the register read
+before, since the kit models a tie-low cell as that constant. So for each of the four bits this
+check follows the fan-in of the read_data register's D input, through logic and up to registers,
+and holds it to these rules:
+- the tie cell of the bit's own wrapper, of the value that the revision gives, is in that fan-in,
+  and no other revision bit's tie cell is;
+- the other cell of the pair is in the netlist with its output driving nothing, and it is placed
+  beside the first (within --beside um, centre to centre, in the DEF).
+Exits 1 on any fault, also on a missing input or a name that is not found.
+"""
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import OUTPUT_PINS, read_netlist  # noqa: E402
+
+WRAPPER = "u_regs.g_metal_revision[{bit}].u_bit.u_tie_{side}"
+TIE_PIN = {"hi": "L_HI", "lo": "L_LO"}
+TIE_CELL = {"hi": "sg13g2_tiehi", "lo": "sg13g2_tielo"}
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_def(path):
+    """Returns the DEF's units per micron and {instance: (cell, x, y)} of placed components."""
+    units = None
+    places = {}
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                in_components = False
+            elif in_components:
+                match = COMPONENT.match(line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    places[name] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    if units is None:
+        raise ValueError(f"{path} gives no units")
+    return units, places
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--netlist", required=True, help="the final netlist")
+    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
+    parser.add_argument("--revision", type=int, required=True, help="the metal revision, 0 to 15")
+    parser.add_argument("--beside", type=float, default=20.0, help="the farthest the pair may stand apart, um")
+    options = parser.parse_args()
+    faults = []
+
+    def fault(message):
+        faults.append(message)
+        print(f"revision bits: FAIL {message}")
+
+    if not 0 <= options.revision <= 15:
+        sys.exit(f"revision bits: FAIL revision {options.revision} is not 0 to 15")
+    for path in (options.netlist, options.def_file):
+        if not os.path.isfile(path):
+            sys.exit(f"revision bits: FAIL no file {path}")
+    instances = read_netlist(options.netlist)
+    # Cells with no pin connected, such as the open cell of a pair, are written as 'cell name ();'.
+    with open(options.netlist) as handle:
+        for match in re.finditer(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\(\s*\)\s*;", handle.read(), flags=re.M):
+            instances.setdefault(match.group(2), (match.group(1), {}))
+    units, places = read_def(options.def_file)
+    drivers = {}
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+            else:
+                loads.setdefault(net, []).append(name)
+
+    def is_register(cell_pins):
+        return "CLK" in cell_pins and "D" in cell_pins
+
+    def fan_in(net):
+        """The cells that reach NET through logic, registers and ports ending the search."""
+        seen = set()
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            name = drivers.get(current)
+            if name is None or name in seen:
+                continue
+            seen.add(name)
+            cell, pins = instances[name]
+            if is_register(pins):
+                continue
+            queue.extend(other for pin, other in pins.items() if pin not in OUTPUT_PINS and other is not None)
+        return seen
+
+    wrappers = {WRAPPER.format(bit=bit, side=side) for bit in range(4) for side in ("hi", "lo")}
+    for bit in range(4):
+        side = "hi" if (options.revision >> bit) & 1 else "lo"
+        other_side = "lo" if side == "hi" else "hi"
+        own = WRAPPER.format(bit=bit, side=side)
+        other = WRAPPER.format(bit=bit, side=other_side)
+        register_net = f"u_regs.read_data[{bit}]"
+        register = drivers.get(register_net)
+        if register is None or not is_register(instances[register][1]):
+            fault(f"bit {bit}: no register drives {register_net}")
+            continue
+        d_net = instances[register][1].get("D")
+        if d_net is None:
+            fault(f"bit {bit}: {register} has no D net")
+            continue
+        cone = fan_in(d_net)
+        reached = sorted(cone & wrappers)
+        if own not in instances:
+            fault(f"bit {bit}: no cell {own} in the netlist")
+        elif instances[own][0] != TIE_CELL[side]:
+            fault(f"bit {bit}: {own} is a {instances[own][0]}, not a {TIE_CELL[side]}")
+        elif own not in cone:
+            fault(f"bit {bit}: {register}'s D input does not reach {own} (revision tie cells reached: {reached or 'none'})")
+        if [name for name in reached if name != own]:
+            fault(f"bit {bit}: {register}'s D input also reaches {[name for name in reached if name != own]}")
+        if other not in instances:
+            fault(f"bit {bit}: no cell {other}, the other of the pair, in the netlist")
+            continue
+        other_net = instances[other][1].get(TIE_PIN[other_side])
+        if other_net is not None and loads.get(other_net):
+            fault(f"bit {bit}: {other} drives {other_net}, which {len(loads[other_net])} pins read")
+        if own not in places or other not in places:
+            fault(f"bit {bit}: {own if own not in places else other} is not placed in the DEF")
+            continue
+        distance = ((places[own][1] - places[other][1]) ** 2 + (places[own][2] - places[other][2]) ** 2) ** 0.5 / units
+        if distance > options.beside:
+            fault(f"bit {bit}: {other} stands {distance:.1f} um from {own}, more than {options.beside:g}")
+        if not [message for message in faults if message.startswith(f"bit {bit}:")]:
+            print(f"revision bits: ok   bit {bit}: {register} D reaches {own} ({len(cone)} cells in its fan-in); "
+                  f"{other} open, {distance:.1f} um away")
+    if faults:
+        print(f"revision bits: FAIL, {len(faults)} faults in {options.netlist}")
+        sys.exit(1)
+    print(f"revision bits: PASS, the four bits of revision {options.revision} each reach their own tie cell")
+
+
+if __name__ == "__main__":
+    main()
