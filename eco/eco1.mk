@@ -118,3 +118,12 @@ revision-bits-fault: $(BUILD)/7_fill.odb
 	if [ $$status -ne 0 ] && grep -q '^revision bits: FAIL bit 2:' $(BUILD)/reports/revision_bits_fault.txt; then \
 	  echo "revision bits fault: PASS, the check fails on the netlist with bit 2 cut"; \
 	else echo "revision bits fault: FAIL, the check did not fail on bit 2"; exit 1; fi
+
+# PICTURE
+# The final layout without fill, the ECO's cells ringed in red and the spare groups in blue,
+# written into doc/ and committed (doc/layout_eco1.png for the two-lane block).
+ECO_PICTURE := doc/layout_$(if $(filter-out plumbago,$(ECO_BASE)),$(ECO_BASE)_)eco1.png
+.PHONY: eco-picture
+eco-picture: $(BUILD)/7_fill.odb
+	python3 scripts/eco_picture.py --def $(BUILD)/7_fill.def --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
+	  --out $(ECO_PICTURE) --width 1200 --ring 15

@@ -207,7 +207,8 @@ set netlist_text [read [open $::env(ECO_NETLIST)]]
 set tie_names {}
 foreach {all master name bit side} [regexp -all -inline \
     {(sg13g2_tie(?:lo|hi))\s+\\(u_regs\.g_metal_revision\[(\d+)\]\.u_bit\.u_tie_(lo|hi))\s} $netlist_text] {
-  dict set tie_names $bit $side [list $master $name]
+  # The database escapes the brackets of hierarchical names, as in the base's own cells.
+  dict set tie_names $bit $side [list $master [string map {[ \\[ ] \\]} $name]]
 }
 foreach bit $revision_bits {
   foreach side {lo hi} {
