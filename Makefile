@@ -16,6 +16,7 @@ DESIGN_CORE_PERIOD := 8.333
 SRAM_CLOCK_LEAD := 0.3
 CI_RTL_OF :=
 ECO_BASE :=
+ECO_SIGNOFF_STEPS :=
 include flow/variants/$(VARIANT).mk
 # The lane count that the variant's defines give, 2 without the define, as the RTL takes it.
 DESIGN_PEAK_LANES := $(or $(patsubst PLUMBAGO_PEAK_LANES=%,%,$(filter PLUMBAGO_PEAK_LANES=%,$(DESIGN_DEFINES))),2)
@@ -121,7 +122,7 @@ bench: $(if $(ECO_BASE),$(ECO_COPY)/applied)
 # Every stage from the RTL to the filled GDS, the sign-off run, then the checks that the sign-off
 # command does not make. Each runs, and the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--release holds the run to the release bars, with nothing left open.
-SIGNOFF_STEPS := signoff-run signoff-xcheck signoff-floorplan signoff-bank-slack signoff-metrics
+SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS) signoff-run signoff-xcheck signoff-floorplan signoff-bank-slack signoff-metrics
 SIGNOFF_FLAGS ?=
 signoff: fill
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
@@ -216,6 +217,13 @@ steps:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# PLACES OF THE ECO'S CELLS
+# The integration notes' page of revision tie pairs and spare groups, from the three ECO builds.
+.PHONY: eco-places
+eco-places:
+	python3 scripts/eco_places.py $(foreach variant,$(ECO_VARIANTS),--set $(patsubst %_eco1,%,$(variant)):build/$(variant)) \
+	  --out doc/eco1_places.rst
 
 # HAND-OFF
 include scripts/handoff.mk

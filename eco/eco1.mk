@@ -91,7 +91,7 @@ revision-bits: $(BUILD)/7_fill.odb
 # The base check and the revision-bit check join the steps. The bench runs, proofs and the
 # reset X check read the copy: the gate and mutant proofs run the copy's own scripts, whose
 # register-file miter leaves out the read of word 0x00F, which release 1.2's copy lacks.
-SIGNOFF_STEPS += base-check revision-bits revision-bits-fault
+ECO_SIGNOFF_STEPS := base-check revision-bits revision-bits-fault
 GATE_SCRIPT := $(ECO_COPY)/tests/gates/prove.sh
 BENCH_TB_ROOT := $(abspath $(ECO_COPY))
 XCHECK_TB_ROOT := $(abspath $(ECO_COPY))
