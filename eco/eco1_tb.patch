@@ -78,7 +78,7 @@ diff -ruN a/tb/plumbago_tb.f b/tb/plumbago_tb.f
  tb/plumbago_tb.sv
 diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
 --- a/tb/plumbago_tb.sv	2026-12-21 05:20:20.606971623 +0000
-+++ b/tb/plumbago_tb.sv	2026-12-21 05:22:37.497124305 +0000
++++ b/tb/plumbago_tb.sv	2026-12-21 05:33:06.831680649 +0000
 @@ -574,6 +574,7 @@
        ADDRESS_BASELINE_LG: return "BASELINE_LG";
        ADDRESS_CLEAR_VALUE: return "CLEAR_VALUE";
@@ -171,13 +171,14 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      bit cut;
      longint released_at;
  
-@@ -1612,16 +1663,20 @@
+@@ -1612,17 +1663,22 @@
      end
      repeat (3) @(posedge apb_pclk);
  
 -    // an access in the first cycle after the reset ends
 +    // a BLOCK_ID read in the first cycle after the reset ends, then a write while the core
-+    // side may still refuse it, then BLOCK_ID again until it reads OKAY
++    // side may still refuse it. BLOCK_ID is read again after the check of the write, so that
++    // the check's guard closes before the test's next shot start.
      @(posedge apb_pclk);
      #1;
      core_rst_n = 1'b1;
@@ -190,11 +191,12 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
 -    $display("core reset: write in the first cycle after the release ended with error %b", error);
 +    $display("core reset: BLOCK_ID read in the first cycle after the release ended with error %b, the write after it with error %b",
 +             first_error, error);
-+    block_id_until_okay("core reset", 1'b1);
      register_check(ADDRESS_SHOT_COUNT);
++    block_id_until_okay("core reset", 1'b1);
      wait_clear(released_at);
      watch_spec_quiet = 1'b0;
-@@ -1680,8 +1735,8 @@
+     check_counters();
+@@ -1680,8 +1736,8 @@
    // TEST: APB RESET
    task automatic apb_reset_pulse(input int cut_after_ns, input logic [11:0] address,
                                   input bit write, input logic [31:0] data,
@@ -205,7 +207,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      logic [31:0] read_data;
      bit error;
      bit cut;
-@@ -1704,24 +1759,28 @@
+@@ -1704,24 +1760,28 @@
      @(posedge apb_pclk);
      #1;
      apb_presetn = 1'b1;
@@ -245,7 +247,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
    task automatic apb_reset_holding(input int cut_edge, input int phase, input int turn);
      logic [11:0] address;
      logic [11:0] other_address;
-@@ -1744,9 +1803,11 @@
+@@ -1744,9 +1804,11 @@
      @(posedge apb_pclk);
      #1;
      apb_presetn = 1'b1;
@@ -258,7 +260,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      end else if (read_data == data) begin
        model.write_register(address, data);
      end else if (read_data != old_value) begin
-@@ -2486,6 +2547,7 @@
+@@ -2486,6 +2548,7 @@
      apb_hold_at_reset = 1'b0;
      apb_edges = 0;
      ctrl_shadow = 32'd0;
