@@ -42,6 +42,8 @@ $(BUILD)/synth.inputs: $(ECO_COPY)/applied
 # THE BASE
 # Built through fill by the unchanged flow, and its synthesized netlist and filled DEF compared
 # with those of run 040 before the ECO starts.
+# BASE_SUMS=FILE checks against another list, as when the check is shown to fail.
+BASE_SUMS ?= eco/base_run040.sha256
 .PHONY: base base-check
 base:
 	@$(MAKE) --no-print-directory fill $(BASE_BUILD)/power_sources.toml VARIANT=$(ECO_BASE)
@@ -52,12 +54,12 @@ $(BASE_BUILD)/power_sources.toml: base
 
 base-check: base
 	@mkdir -p $(BUILD)/reports
-	@grep -v '^#' eco/base_run040.sha256 | grep -F '  $(BASE_BUILD)/' > $(BUILD)/reports/base_run040.sha256
+	@grep -v '^#' $(BASE_SUMS) | grep -F '  $(BASE_BUILD)/' > $(BUILD)/reports/base_run040.sha256
 	@lines=$$(wc -l < $(BUILD)/reports/base_run040.sha256); \
-	{ echo "base check: $(ECO_BASE) against run 040"; sha256sum -c $(BUILD)/reports/base_run040.sha256; status=$$?; \
-	  if [ $$lines -ne 2 ]; then echo "base check: FAIL: $$lines lines for $(BASE_BUILD) in eco/base_run040.sha256, 2 expected"; status=1; fi; \
+	( echo "base check: $(ECO_BASE) against run 040"; sha256sum -c $(BUILD)/reports/base_run040.sha256; status=$$?; \
+	  if [ $$lines -ne 2 ]; then echo "base check: FAIL: $$lines lines for $(BASE_BUILD) in $(BASE_SUMS), 2 expected"; status=1; fi; \
 	  if [ $$status -eq 0 ]; then echo "base check: PASS, netlist and filled DEF equal to run 040's"; \
-	  else echo "base check: FAIL"; fi; exit $$status; } > $(BUILD)/reports/base_check.txt 2>&1; \
+	  else echo "base check: FAIL"; fi; exit $$status ) > $(BUILD)/reports/base_check.txt 2>&1; \
 	status=$$?; cat $(BUILD)/reports/base_check.txt; exit $$status
 
 # THE ECO STAGE
