@@ -129,3 +129,21 @@ ECO_PICTURE := doc/layout_$(if $(filter-out plumbago,$(ECO_BASE)),$(ECO_BASE)_)e
 eco-picture: $(BUILD)/7_fill.odb
 	python3 scripts/eco_picture.py --def $(BUILD)/7_fill.def --lef $(STDCELL_LEF) --lef $(SRAM_LEF) \
 	  --out $(ECO_PICTURE) --width 1200 --ring 15
+
+# HAND-OFF LEF AGAINST RELEASE 1.4
+# The ECO keeps the outline, pins and pin order, so its set's LEF should be release 1.4's byte
+# for byte (eco/lef_run040.sha256, from run 040's hand-off folders). On a difference the lines
+# that differ from the base's own hand-off LEF, if it is built, are printed.
+.PHONY: lef-compare
+lef-compare:
+	@test -f $(HANDOFF)/$(DESIGN).lef || { echo "lef compare: FAIL, no $(HANDOFF)/$(DESIGN).lef; run make handoff first"; exit 1; }
+	@expected=$$(awk '$$2 == "$(ECO_BASE)" {print $$1}' eco/lef_run040.sha256); \
+	actual=$$(sha256sum $(HANDOFF)/$(DESIGN).lef | cut -d ' ' -f 1); \
+	if [ -z "$$expected" ]; then echo "lef compare: FAIL, no run 040 LEF for $(ECO_BASE)"; exit 1; fi; \
+	if [ "$$expected" = "$$actual" ]; then \
+	  echo "lef compare: PASS, $(HANDOFF)/$(DESIGN).lef equals release 1.4's LEF of $(ECO_BASE) (run 040, sha256 $$expected)"; \
+	else \
+	  echo "lef compare: FAIL, $(HANDOFF)/$(DESIGN).lef (sha256 $$actual) differs from release 1.4's ($$expected)"; \
+	  if [ -f build/handoff/$(ECO_BASE)/$(DESIGN).lef ]; then diff build/handoff/$(ECO_BASE)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef | head -n 40; fi; \
+	  exit 1; \
+	fi
