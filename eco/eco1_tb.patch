@@ -1,6 +1,6 @@
 diff -ruN a/tb/cells/sg13g2_tiehi.v b/tb/cells/sg13g2_tiehi.v
 --- a/tb/cells/sg13g2_tiehi.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/cells/sg13g2_tiehi.v	2026-12-21 05:20:20.614151202 +0000
++++ b/tb/cells/sg13g2_tiehi.v	2026-12-21 06:53:42.204140799 +0000
 @@ -0,0 +1,9 @@
 +// Own model of the kit's tie-high cell, for the project's own simulations of the ECO copy, whose
 +// BLOCK_ID revision bits instantiate it.
@@ -13,7 +13,7 @@ diff -ruN a/tb/cells/sg13g2_tiehi.v b/tb/cells/sg13g2_tiehi.v
 +endmodule
 diff -ruN a/tb/cells/sg13g2_tielo.v b/tb/cells/sg13g2_tielo.v
 --- a/tb/cells/sg13g2_tielo.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/cells/sg13g2_tielo.v	2026-12-21 05:20:20.614258683 +0000
++++ b/tb/cells/sg13g2_tielo.v	2026-12-21 06:53:42.204192747 +0000
 @@ -0,0 +1,9 @@
 +// Own model of the kit's tie-low cell, for the project's own simulations of the ECO copy, whose
 +// BLOCK_ID revision bits instantiate it.
@@ -25,8 +25,8 @@ diff -ruN a/tb/cells/sg13g2_tielo.v b/tb/cells/sg13g2_tielo.v
 +
 +endmodule
 diff -ruN a/tb/plumbago_model.sv b/tb/plumbago_model.sv
---- a/tb/plumbago_model.sv	2026-12-21 05:20:20.606860545 +0000
-+++ b/tb/plumbago_model.sv	2026-12-21 05:20:28.005432539 +0000
+--- a/tb/plumbago_model.sv	2026-12-21 06:53:42.200656588 +0000
++++ b/tb/plumbago_model.sv	2026-12-21 06:53:42.204398842 +0000
 @@ -28,6 +28,7 @@
    localparam logic [11:0] ADDRESS_BASELINE_LG = 12'h030;
    localparam logic [11:0] ADDRESS_CLEAR_VALUE = 12'h034;
@@ -67,8 +67,8 @@ diff -ruN a/tb/plumbago_model.sv b/tb/plumbago_model.sv
          ADDRESS_LANE_DROPS: return lane_drops;
          ADDRESS_WINDOW_DROPS: return window_drops;
 diff -ruN a/tb/plumbago_tb.f b/tb/plumbago_tb.f
---- a/tb/plumbago_tb.f	2026-12-21 05:20:20.606919656 +0000
-+++ b/tb/plumbago_tb.f	2026-12-21 05:20:20.614413953 +0000
+--- a/tb/plumbago_tb.f	2026-12-21 06:53:42.200752818 +0000
++++ b/tb/plumbago_tb.f	2026-12-21 06:53:42.204242750 +0000
 @@ -1,4 +1,6 @@
  # testbench files after the RTL of design.json and the kit's SRAM models
  tb/cells/sg13g2_slgcp_1.v
@@ -77,9 +77,48 @@ diff -ruN a/tb/plumbago_tb.f b/tb/plumbago_tb.f
  tb/plumbago_model.sv
  tb/plumbago_tb.sv
 diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
---- a/tb/plumbago_tb.sv	2026-12-21 05:20:20.606971623 +0000
-+++ b/tb/plumbago_tb.sv	2026-12-21 05:33:06.831680649 +0000
-@@ -574,6 +574,7 @@
+--- a/tb/plumbago_tb.sv	2026-12-21 06:53:42.200801058 +0000
++++ b/tb/plumbago_tb.sv	2026-12-21 06:53:45.308933026 +0000
+@@ -488,13 +488,13 @@
+     apb_pwrite = 1'b0;
+   endtask
+ 
+-  // A write cut by the APB reset 5 ns before edge cut_edge after its setup phase, which is
+-  // taken at an edge whose count modulo five is phase. The master reacts late, so it keeps
++  // A write cut by the APB reset 5 ns (and early_ns more) before edge cut_edge after its setup
++  // phase, which is taken at an edge whose count modulo five is phase. The master reacts late, so it keeps
+   // selecting the slave for 9 ns while its address and data bits move towards
+   // other_address and other_data, a few bits every nanosecond. The reset is left low.
+   task automatic apb_cut_write(input logic [11:0] address, input logic [31:0] data,
+                                input logic [11:0] other_address, input logic [31:0] other_data,
+-                               input int cut_edge, input int phase);
++                               input int cut_edge, input int phase, input real early_ns = 0.0);
+     logic [11:0] moving;
+     int address_bit;
+     do begin
+@@ -510,7 +510,7 @@
+     @(posedge apb_pclk);
+     #1;
+     apb_penable = 1'b1;
+-    #(2.0 * apb_half_period_ns * cut_edge - 6.0);
++    #(2.0 * apb_half_period_ns * cut_edge - 6.0 - early_ns);
+     apb_hold_at_reset = 1'b1;
+     apb_presetn = 1'b0;
+ 
+@@ -529,10 +529,11 @@
+         address_bit++;
+       end
+     end
++    // The select falls, and the write bit and the moved address and data stay on the bus until
++    // the next transfer, as the protocol allows while the select is low.
+     #0.5;
+     apb_psel = 1'b0;
+     apb_penable = 1'b0;
+-    apb_pwrite = 1'b0;
+     apb_hold_at_reset = 1'b0;
+   endtask
+ 
+@@ -574,6 +575,7 @@
        ADDRESS_BASELINE_LG: return "BASELINE_LG";
        ADDRESS_CLEAR_VALUE: return "CLEAR_VALUE";
        ADDRESS_INFO: return "INFO";
@@ -87,7 +126,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
        ADDRESS_PEAKS_ACCEPTED: return "PEAKS_ACCEPTED";
        ADDRESS_LANE_DROPS: return "LANE_DROPS";
        ADDRESS_WINDOW_DROPS: return "WINDOW_DROPS";
-@@ -647,7 +648,7 @@
+@@ -647,7 +649,7 @@
            checks = '{ADDRESS_CTRL, ADDRESS_SHOT_COUNT, ADDRESS_WINDOW_START, ADDRESS_BIN_SHIFT,
                       ADDRESS_PEAK_THRESH, ADDRESS_SAT_CODE, ADDRESS_GAIN_RATIO, ADDRESS_BL_SHIFT,
                       ADDRESS_BL_THRESH_HG, ADDRESS_BL_THRESH_LG, ADDRESS_BASELINE_HG,
@@ -96,7 +135,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
          end
        endcase
        if (error || cut) begin
-@@ -842,6 +843,53 @@
+@@ -842,6 +844,53 @@
      end
    endtask
  
@@ -150,7 +189,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
    // START OF EVERY RUN
  
    task automatic reset_values_check();
-@@ -883,8 +931,10 @@
+@@ -883,8 +932,10 @@
      apb_presetn = 1'b1;
      core_rst_n = 1'b1;
      released_at = core_cycles;
@@ -163,7 +202,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      register_read(ADDRESS_INFO, info);
      if (info < 2 || info > 4) begin
        fail($sformatf("INFO gives %0d peak lanes", info));
-@@ -1585,6 +1635,7 @@
+@@ -1585,6 +1636,7 @@
                                    input bit write, input logic [31:0] data);
      logic [31:0] read_data;
      bit error;
@@ -171,7 +210,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      bit cut;
      longint released_at;
  
-@@ -1612,17 +1663,22 @@
+@@ -1612,17 +1664,22 @@
      end
      repeat (3) @(posedge apb_pclk);
  
@@ -196,7 +235,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      wait_clear(released_at);
      watch_spec_quiet = 1'b0;
      check_counters();
-@@ -1680,8 +1736,8 @@
+@@ -1680,8 +1737,8 @@
    // TEST: APB RESET
    task automatic apb_reset_pulse(input int cut_after_ns, input logic [11:0] address,
                                   input bit write, input logic [31:0] data,
@@ -207,7 +246,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      logic [31:0] read_data;
      bit error;
      bit cut;
-@@ -1704,24 +1760,28 @@
+@@ -1704,25 +1761,30 @@
      @(posedge apb_pclk);
      #1;
      apb_presetn = 1'b1;
@@ -241,13 +280,22 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
 -  // The cut write of apb_cut_write, then the reset's release and a read of the written
 -  // register as the first access after it. The write is either done with its own data or
 -  // not done, and no other register changes.
+-  task automatic apb_reset_holding(input int cut_edge, input int phase, input int turn);
 +  // The cut write of apb_cut_write, then the reset's release, a BLOCK_ID read as the first
 +  // access after it and a read of the written register. The write is either done with its
 +  // own data or not done, and no other register changes.
-   task automatic apb_reset_holding(input int cut_edge, input int phase, input int turn);
++  task automatic apb_reset_holding(input int cut_edge, input int phase, input int turn,
++                                   input real early_ns = 0.0);
      logic [11:0] address;
      logic [11:0] other_address;
-@@ -1744,9 +1804,11 @@
+     logic [31:0] data;
+@@ -1739,22 +1801,24 @@
+     end
+     data = 32'h0000_0200 + 32'(turn);
+     old_value = model.read_register(address);
+-    apb_cut_write(address, data, other_address, 32'hA5A5_5A5A ^ 32'(turn), cut_edge, phase);
++    apb_cut_write(address, data, other_address, 32'hA5A5_5A5A ^ 32'(turn), cut_edge, phase, early_ns);
+     repeat (3) @(posedge apb_pclk);
      @(posedge apb_pclk);
      #1;
      apb_presetn = 1'b1;
@@ -260,7 +308,32 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      end else if (read_data == data) begin
        model.write_register(address, data);
      end else if (read_data != old_value) begin
-@@ -2486,6 +2548,7 @@
+       fail($sformatf("%s after a write cut at edge %0d: %h, neither the write's %h nor the old %h",
+                      register_name(address), cut_edge, read_data, data, old_value));
+     end
+-    $display("APB reset 5 ns before edge %0d of a write, phase %0d, select held: the write %s",
+-             cut_edge, phase, read_data == data ? "was done" : "was not done");
++    $display("APB reset %0.1f ns before edge %0d of a write, phase %0d, select held: the write %s",
++             5.0 + early_ns, cut_edge, phase, read_data == data ? "was done" : "was not done");
+     check_configuration();
+   endtask
+ 
+@@ -1806,6 +1870,14 @@
+       apb_reset_holding(1 + turn % 3, turn / 3, turn);
+     end
+ 
++    // and cut earlier before the first edge, in steps of 1.5 ns, so that some cuts fall while
++    // the core is still synchronizing the request, whatever the core period and the drift of
++    // the two clocks against each other over the run
++    for (int step = 1; step <= 8; step++) begin
++      quiet(8);
++      apb_reset_holding(1, step % 5, 15 + step, 1.5 * step);
++    end
++
+     // and an acquisition after them all
+     configure(1, 0, 2);
+     arm();
+@@ -2486,6 +2558,7 @@
      apb_hold_at_reset = 1'b0;
      apb_edges = 0;
      ctrl_shadow = 32'd0;
