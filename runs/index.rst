@@ -410,3 +410,23 @@ something is in the file named in the first column.
      - 21, 38 and 26 edges
      - 0
      - 744,339, 826,439 and 742,133
+   * - ``041_eco1_first_pass``
+     - dc0911a
+     - the ECO ``eco1`` on the three release 1.4 layouts: bases equal to run 040, 31 checks
+       passed in each, ``record`` 23 of 24 against release 1.4's rows (``bench_ident`` new),
+       15 of 16 steps; mutant 90 survived at 140 MHz
+     - \+0.913, +0.588, +0.492
+     - 0
+     - \+0.080, +0.092, +0.128
+     - n/a (base routes kept)
+     - 0
+     - 753,555, 837,915 and 751,358
+   * - ``042_eco1_record``
+     - dc0911a
+     - the ECO configurations' figures recorded with ``--record``
+     - \+0.913, +0.588, +0.492
+     - 0
+     - \+0.080, +0.092, +0.128
+     - n/a
+     - n/a
+     - 753,555, 837,915 and 751,358

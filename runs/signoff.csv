@@ -43,6 +43,52 @@ plumbago_140mhz,synth_cells,35831
 plumbago_140mhz,timed_endpoints,27995
 plumbago_140mhz,update_rate_margin,0
 plumbago_140mhz,wire_length_um,2.90329e+06
+plumbago_140mhz_eco1,bench_cycles,10987
+plumbago_140mhz_eco1,bench_ident,304
+plumbago_140mhz_eco1,bench_peak_lanes,2
+plumbago_140mhz_eco1,bench_readout_cycles,4096
+plumbago_140mhz_eco1,bench_sustained_updates_per_kcycle,1000
+plumbago_140mhz_eco1,bench_workload_dropped_peaks,0
+plumbago_140mhz_eco1,bench_workload_end_ns,45418
+plumbago_140mhz_eco1,bench_workload_start_ns,16120
+plumbago_140mhz_eco1,cell_area_um2,751358
+plumbago_140mhz_eco1,core_area_um2,3.6202e+06
+plumbago_140mhz_eco1,die_area_um2,3.80276e+06
+plumbago_140mhz_eco1,excepted_endpoints,5478
+plumbago_140mhz_eco1,exceptions,14
+plumbago_140mhz_eco1,hold_slack_ns,0.127962
+plumbago_140mhz_eco1,max_delays_ns,47.143
+plumbago_140mhz_eco1,outline_aspect,2.21033
+plumbago_140mhz_eco1,period_ns,7.143
+plumbago_140mhz_eco1,power_mw,26.7348
+plumbago_140mhz_eco1,setup_slack_ns,0.492038
+plumbago_140mhz_eco1,synth_cells,35804
+plumbago_140mhz_eco1,timed_endpoints,27995
+plumbago_140mhz_eco1,update_rate_margin,0
+plumbago_140mhz_eco1,wire_length_um,2.91097e+06
+plumbago_eco1,bench_cycles,10684
+plumbago_eco1,bench_ident,272
+plumbago_eco1,bench_peak_lanes,2
+plumbago_eco1,bench_readout_cycles,4096
+plumbago_eco1,bench_sustained_updates_per_kcycle,1000
+plumbago_eco1,bench_workload_dropped_peaks,0
+plumbago_eco1,bench_workload_end_ns,51008
+plumbago_eco1,bench_workload_start_ns,16831
+plumbago_eco1,cell_area_um2,753555
+plumbago_eco1,core_area_um2,3.6202e+06
+plumbago_eco1,die_area_um2,3.80276e+06
+plumbago_eco1,excepted_endpoints,5478
+plumbago_eco1,exceptions,14
+plumbago_eco1,hold_slack_ns,0.07953
+plumbago_eco1,max_delays_ns,48.333
+plumbago_eco1,outline_aspect,2.21033
+plumbago_eco1,period_ns,8.333
+plumbago_eco1,power_mw,23.7627
+plumbago_eco1,setup_slack_ns,0.913062
+plumbago_eco1,synth_cells,35817
+plumbago_eco1,timed_endpoints,27995
+plumbago_eco1,update_rate_margin,0
+plumbago_eco1,wire_length_um,2.84813e+06
 plumbago_four_lane,bench_cycles,10677
 plumbago_four_lane,bench_peak_lanes,4
 plumbago_four_lane,bench_readout_cycles,4096
@@ -65,3 +111,26 @@ plumbago_four_lane,synth_cells,42222
 plumbago_four_lane,timed_endpoints,29823
 plumbago_four_lane,update_rate_margin,0
 plumbago_four_lane,wire_length_um,3.52829e+06
+plumbago_four_lane_eco1,bench_cycles,10684
+plumbago_four_lane_eco1,bench_ident,288
+plumbago_four_lane_eco1,bench_peak_lanes,4
+plumbago_four_lane_eco1,bench_readout_cycles,4096
+plumbago_four_lane_eco1,bench_sustained_updates_per_kcycle,2000
+plumbago_four_lane_eco1,bench_workload_dropped_peaks,0
+plumbago_four_lane_eco1,bench_workload_end_ns,51008
+plumbago_four_lane_eco1,bench_workload_start_ns,16831
+plumbago_four_lane_eco1,cell_area_um2,837915
+plumbago_four_lane_eco1,core_area_um2,3.80969e+06
+plumbago_four_lane_eco1,die_area_um2,3.99615e+06
+plumbago_four_lane_eco1,excepted_endpoints,5634
+plumbago_four_lane_eco1,exceptions,14
+plumbago_four_lane_eco1,hold_slack_ns,0.091561
+plumbago_four_lane_eco1,max_delays_ns,48.333
+plumbago_four_lane_eco1,outline_aspect,2.17005
+plumbago_four_lane_eco1,period_ns,8.333
+plumbago_four_lane_eco1,power_mw,31.3584
+plumbago_four_lane_eco1,setup_slack_ns,0.588397
+plumbago_four_lane_eco1,synth_cells,42175
+plumbago_four_lane_eco1,timed_endpoints,29823
+plumbago_four_lane_eco1,update_rate_margin,0
+plumbago_four_lane_eco1,wire_length_um,3.5433e+06
