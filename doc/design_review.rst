@@ -553,3 +553,131 @@ all taken into the plan.
      - The constraints take the period from ``PLUMBAGO_CORE_PERIOD``, 8.333 ns without it,
        and the crossing bound and scan port delays follow it; each configuration sets it.
      - the ``sdc`` check of all three configurations (runs 038 to 040)
+
+Review of the plan for release 1.5
+----------------------------------
+
+The plan for release 1.5 adds the read-only register ``BLOCK_ID`` and spare cells to all
+three sets, as the functional ECO ``eco1`` on each set's release 1.4 routed database (block
+specification, section Release 1.5). Its review worked cases through the plan against the
+requirements, the released register file, APB slave, testbench, proofs, scripts and run
+records, and the sign-off command's help on ECOs, with nothing run. It found four serious
+and five minor faults, all taken into the plan. It found sound the address (0x03C is free
+and not aliased), the spare area, the utilization after the ECO, the 2% of the record for
+the cell area, and the read path's timing under the crossing bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The kit models a tie-low cell as the constant 0, which release 1.4 reads at word
+       0x00F. A register-by-register comparison flags only the ``read_data`` bits whose
+       value is 1 (bits 4 and 8 in ``plumbago``), so an ECO that copies only those cones
+       leaves the revision wrappers unconnected, and ``equiv`` and ``rtl`` still pass.
+     - serious
+     - The four revision bits are named as changed whatever the comparison says. An own
+       check traces each revision bit from ``read_data`` to its own tie cell in the final
+       netlist and finds the other cell of the pair beside it.
+     - ``make revision-bits`` in each ECO configuration's sign-off steps, and
+       ``make revision-bits-fault``, which cuts bit 2's tie input in a copy of the final
+       netlist and passes only if the check then fails on that bit (runs 041 to 043)
+   * - T2
+     - The gate and mutant proofs compare the register file with release 1.2's copy at
+       every output, and the own simulations compile the RTL with the clock gate model
+       only. Edited in place, a read of word 0x00F gives 0x110 against 0, the proofs
+       report a difference, and the tie cells have no model.
+     - serious
+     - The frozen RTL and its proofs stay unchanged. The copy's proofs run the copy's
+       scripts (``eco/eco1_tests.patch``), whose register-file miter presents a read of
+       word 0x00F to both copies as a read of the unmapped word 0x3FF, and the copy brings
+       own models of the two tie cells.
+     - ``make gate-proofs`` and ``make mutant-proofs`` on each ECO variant, and the X
+       check and late run on the copy, in ``make signoff`` (runs 041 to 043); CI on the
+       frozen RTL
+   * - T3
+     - The plan edited ``rtl/`` and ``tb/`` in place, against the requirements' ECO rule.
+       From a clean checkout the base would then be a new layout of the new register file,
+       and the ``[frozen]`` start would be wrong; run 040 kept no database before fill.
+     - serious
+     - ``rtl/``, ``tb/`` and ``tests/`` stay at release 1.4 and the testbench lock stays.
+       The RTL and test changes are patches in ``eco/`` applied to a copy. The base is
+       rebuilt through fill and its netlist and filled DEF are checked against run 040
+       before the ECO starts from the database before fill.
+     - ``make base-check`` (``eco/base_run040.sha256``) and each ECO configuration's
+       ``frozen`` check (runs 041 to 043)
+   * - T4
+     - The cone of ``read_data[4]`` holds the held-address decodes that the write enables,
+       ``read_start``, the baseline writes and ``clear_counters`` also use. Removing the old
+       cones stops a ``SHOT_COUNT`` write and ``CLEAR_COUNTERS``.
+     - serious
+     - The patch ORs a decode of word 0x00F with each changed bit's value into its D input
+       and keeps the old read mux. No base cell is removed.
+     - ``equiv`` and the bench in each ECO configuration; ``[frozen]`` placement with the
+       goals ``cells_moved`` and ``cells_removed`` at 0
+   * - T5
+     - The first access after a core reset alone ends with ``apb_pslverr`` and a zero word,
+       so "a read of 0 means an older block" is false for that read, and a bench that
+       expects the value there fails.
+     - minor
+     - The value counts only with an OKAY response. The bench accepts the error at that
+       access and reads again.
+     - the bench's reset cases in each ECO configuration
+   * - T6
+     - The spare flip-flop's reset pin is active low, and the group held only a tie-low
+       cell, so "reset tied inactive" could not be wired.
+     - minor
+     - The group holds a tie-high too, and the spare flop's reset is held asserted, so its
+       output is a known 0.
+     - ``flow/spare_cells.tcl``; the ``frozen`` clock-tree item with the spare flops listed
+       under ``except`` (clock pin on a tie-low), ``electrical`` and ``structure``
+   * - T7
+     - The own floorplan and chain check fails any scan flop on no chain and any plain flop,
+       so spare flops fail it either way, and it read only the base's placed DEF.
+     - minor
+     - The check and the chain tracer of the scan shift skip spare instances by name, and
+       the check runs on each ECO configuration's final DEF.
+     - ``make check-floorplan`` and ``make scan-shift`` on each ECO variant
+   * - T8
+     - A metal-only trial that moves revision bit 0 to its tie-high makes the layout read 1
+       while the synthesized netlist, RTL and bench give 0.
+     - minor
+     - No metal-only change is made in this release. The revision define chooses the tie
+       cell of each bit, and a later metal-only change sets it in its RTL patch.
+     - none in this release; a later metal-only change's sign-off
+   * - T9
+     - The speed grade's CI runs no bench, and its RTL differs from ``plumbago`` only in the
+       set's define, so its value 3 is never simulated in CI; a bench that takes its
+       expectation from the same define passes a set built without it.
+     - minor
+     - CI runs the lock, design and bench checks of the three ECO configurations. The bench
+       prints the value it read as ``FIGURE ident``, and each ECO configuration holds
+       ``bench_ident`` to its set's value.
+     - CI's ``ci-eco`` step for each ECO variant, and the ``goals`` check
+
+One fault of the plan came to light in the work, after the review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T10
+     - A spare group as planned has 24 tied inputs (the flop's five, the gates' 19) and two
+       tie cells, but the kit's fanout limit of 8 binds tie cells too, so one of the two
+       would drive 16 or more pins and fail the ``electrical`` check.
+     - minor
+     - A group holds a second tie-low cell: one tie-low takes the flop's five pins, the
+       inverters and the mux select, the second the NOR2, the AOI21 and the mux's first
+       input, the tie-high the NAND2, the OAI21 and the mux's second input, eight pins
+       each. A group is 13 cells and about 165 um2.
+     - ``electrical`` in each ECO configuration (runs 041 to 043)

@@ -2,10 +2,16 @@ Plumbago-PSA integration notes
 ==============================
 
 Plumbago-PSA is delivered to the chip as a hardened block, ``plumbago``, in IHP SG13G2,
-with its eight SRAMs inside. Release 1.4 holds three configurations of it, the two-lane
-block and the four-lane derivative at 120 MHz and the two-lane block at 140 MHz
-(``plumbago_140mhz``), each with a hand-off set of its own, and a chip takes one of them
-(section Three hand-off sets). The speed grade has the two-lane block's RTL, ports, pins,
+with its eight SRAMs inside. Release 1.5 holds three sets of it, the two-lane block and the
+four-lane derivative at 120 MHz and the two-lane block at 140 MHz, each with a hand-off set
+of its own, and a chip takes one of them (section Three hand-off sets). Release 1.5 adds the
+register ``BLOCK_ID``, which tells the sets and their silicon revision apart, and spare cells
+for later metal-only changes, as the ECO ``eco1`` on each set's release 1.4 layout: ports,
+pins, outline, SRAMs, grid, clock tree and every placed cell are release 1.4's (section Block
+identification, spare cells and metal-only changes). Its hand-off sets are those of the ECO
+configurations ``plumbago_eco1``, ``plumbago_four_lane_eco1`` and ``plumbago_140mhz_eco1``,
+in ``build/handoff/SET_eco1/``; their LEFs are release 1.4's byte for byte where run 043
+says so. Release 1.4 held the same three configurations without the ECO. The speed grade has the two-lane block's RTL, ports, pins,
 outline, SRAMs and grid, closed at a core clock of 7.143 ns. Release 1.3 added clock gates
 that stop the clock of most registers while they hold, to cut power. The ports, pins,
 outline and SRAMs are those of release 1.2. The two-lane outline is fixed: 2899.20 by 1311.66 um (2.21 to 1), a core of
@@ -535,9 +541,11 @@ the same chip netlist. The chip tells them apart by:
   differ between the two two-lane sets
 - the LEF's ``SIZE``, which tells the derivative from the two two-lane sets, but not those
   two apart: the speed grade has the released outline on purpose
-- in silicon, ``INFO``, which reads back the lane count. The two two-lane sets have the same
-  RTL and function, so no register tells them apart; only their timing differs, and a chip
-  must keep the set it was closed with.
+- in silicon, from release 1.5, ``BLOCK_ID`` at 0x03C: 0x0000_0110 for ``plumbago``,
+  0x0000_0120 for ``plumbago_four_lane`` and 0x0000_0130 for ``plumbago_140mhz``, with the
+  base-layer revision in bits 15:8 and the metal revision in bits 3:0 (section Block
+  identification, spare cells and metal-only changes). ``INFO`` still reads back the lane
+  count. A release 1.4 block reads 0 there with an OKAY response.
 
 .. list-table:: The three sets (runs 037 and 039)
    :header-rows: 1
@@ -670,6 +678,60 @@ data's energies (10.39 mW in place of 1.50) it takes 35.66 mW, an estimate (``ma
 sram-energy``).
 
 
+Block identification, spare cells and metal-only changes
+--------------------------------------------------------
+
+Release 1.5 is the ECO ``eco1`` on each set's release 1.4 layout: the outline, pins, pin
+order, SRAMs, grid, clock tree and every placed cell of release 1.4 stay where they are, and
+the ECO adds cells in free sites and routes 16 nets again (block specification, section
+Release 1.5). The hand-off sets of release 1.5 are built from the ECO configurations
+(``build/handoff/plumbago_eco1/`` and so on), and their views replace release 1.4's in the
+chip.
+
+How a chip tells the sets apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chip software reads ``BLOCK_ID`` (0x03C) once the block is out of reset and counts the value
+only with an OKAY response: the first access after a core reset alone can end with
+``apb_pslverr`` high and a zero word, and is then read again. Bits 7:4 give the set (1
+``plumbago``, 2 ``plumbago_four_lane``, 3 ``plumbago_140mhz``), bits 15:8 the base-layer
+revision (1 for release 1.5) and bits 3:0 the metal revision (0). An OKAY read of 0 is a
+release 1.4 block or older, whose word 0x00F is unmapped. The set's hand-off folder and its
+``plumbago_set.txt`` name the same set.
+
+Spare groups and revision tie pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each set holds spare groups of 13 cells: two NAND2, two NOR2, two inverters, an AOI21, an
+OAI21, a MUX2, a scan flop with reset, two tie-low cells and a tie-high cell, named
+``spare_gNN_*``. Their inputs are tied (the flop's clock, data, scan enable and scan input
+low, its reset held asserted, so its output is 0) and their outputs are open; they are on no
+scan chain and no sink of the clock tree. There are 56 groups in each two-lane set and 70 in
+the four-lane set, about one to each 200 um square of the logic, at least three in every
+bank channel, one beside the register file and one at the front end. Each of the four metal
+revision bits comes from a tie cell ``u_regs.g_metal_revision[k].u_bit.u_tie_lo``, with the
+tie-high cell ``u_tie_hi`` of its pair placed beside it (within 8 um) and left open. The
+places of every group and pair, set by set, are in *Places of the ECO's revision tie pairs and
+spare groups* (generated from the builds by ``make eco-places``).
+
+How a metal-only change is made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No metal-only change has been run. One is made as an ECO of its own on the set's release 1.5
+database, the way ``eco1`` was made on release 1.4's:
+
+- The base layers stay: no cell is added, moved or removed. The fix rewires spare cells and
+  the revision tie pairs in metal and via layers only, and its sign-off configuration's
+  ``[frozen]`` table keeps ``base_layers`` beside ports, placement, clock tree, pins, pin
+  order and outline, with the changed metal and via layers listed under ``layers``.
+- The metal revision steps: each revision bit whose value changes has its net moved from
+  the tie cell that drives it to the open one of its pair. The revision define
+  (``PLUMBAGO_METAL_REVISION``) is set to the new revision in the change's RTL patch, so that
+  its synthesized netlist, its RTL and its bench agree with the moved tie (design review,
+  T8), and ``make revision-bits`` traces each bit to the tie of the new value.
+- The change's function is an RTL patch in ``eco/`` like ``eco1``'s, proved by ``equiv``
+  against its synthesized netlist and by ``rtl`` against its RTL.
+
 Open items
 ----------
 
@@ -692,8 +754,9 @@ Open items
 - All three sets were signed off with the flow platform's cell Liberty, revision 0.1.3.
   The kit's release, 0.1.4, gives less slack but no negative slack (section Hand-off
   views).
-- The two two-lane sets cannot be told apart in silicon, since they share the RTL; the chip
-  must keep track of the set it was closed with (section Three hand-off sets).
+- No metal-only change has been run: the spare groups and revision tie pairs are in place,
+  and the way to use them is written down but not tried (section Block identification,
+  spare cells and metal-only changes).
 - The SRAM's fast-corner Liberty is characterized at -55 C, not at the kit's -40 C, so
   the block's fast-corner figures for the SRAM paths are estimates.
 - A read and a write of one SRAM address on the same edge give undefined data in

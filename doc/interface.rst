@@ -410,6 +410,12 @@ cycle does not count that cycle's events.
      - 2:0
      - ``PEAK_LANES``
      - Number of peak lanes.
+   * - 0x03C
+     - BLOCK_ID
+     - RO
+     - 3:0 metal revision, 7:4 set, 15:8 base-layer revision
+     - the set's value
+     - Block identification, from release 1.5 (the ECO ``eco1``); see below.
    * - 0x040
      - PEAKS_ACCEPTED
      - RO
@@ -446,6 +452,43 @@ cycle does not count that cycle's events.
      - 31:0
      - 0
      - Peaks dropped at the full queue of bank n, n = 0 to 7.
+
+Block identification
+~~~~~~~~~~~~~~~~~~~~
+
+``BLOCK_ID`` is release 1.5's change, made as the functional ECO ``eco1`` on each set's
+release 1.4 layout. It tells chip software which set and which silicon revision it runs on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Bits 15:8, base-layer revision
+     - Bits 7:4, set
+     - Bits 3:0, metal revision
+     - ``BLOCK_ID``
+   * - ``plumbago`` (two lanes, 120 MHz)
+     - 1
+     - 1
+     - 0
+     - 0x0000_0110
+   * - ``plumbago_four_lane`` (four lanes, 120 MHz)
+     - 1
+     - 2
+     - 0
+     - 0x0000_0120
+   * - ``plumbago_140mhz`` (two lanes, 140 MHz)
+     - 1
+     - 3
+     - 0
+     - 0x0000_0130
+
+Bits 31:16 read zero, and writes are ignored. The register follows every other register's
+rules in reset and across the APB crossing. A value counts only with an OKAY response: the
+first access after a core reset alone can end with ``apb_pslverr`` high and a zero word (see
+Resets), and software then reads it again. An OKAY read of 0 means a block from before
+release 1.5, whose word 0x00F is unmapped. The metal revision is stepped by a later
+metal-only change; the base-layer revision by a new layout.
 
 APB transfers
 -------------

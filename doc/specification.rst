@@ -1887,6 +1887,216 @@ cycles against 2,116 nJ over 10,679, or 0.191 against 0.198 nJ a cycle (runs 037
 The plan's estimate was about 28 to 30 mW.
 
 
+Release 1.5: block identification and spare cells
+-------------------------------------------------
+
+Reason
+~~~~~~
+
+Release 1.4 holds three sets, and the two two-lane sets could not be told apart in silicon:
+``INFO`` gives only the lane count. Chip software needs the set and the silicon revision of
+the block it runs on, and a later fix to a released layout should be possible in metal
+alone, which needs spare cells and a revision field that metal can change. Release 1.5 adds
+both to all three sets. It is the block's first functional change after release, so it is
+made as a released layout is changed: as the ECO ``eco1`` on each set's release 1.4 routed
+database, under the requirements' ECO rule. The outline, pins, pin order, macros, power
+grid, clock tree and every placed cell of the base stay where they are.
+
+Register
+~~~~~~~~
+
+``BLOCK_ID`` at 0x03C (word 0x00F) is read-only: bits 3:0 the metal revision (0), bits 7:4
+the set (1 ``plumbago``, 2 ``plumbago_four_lane``, 3 ``plumbago_140mhz``), bits 15:8 the
+base-layer revision (1) and bits 31:16 zero, so the sets read 0x0000_0110, 0x0000_0120 and
+0x0000_0130 (*Plumbago-PSA interface*, section Block identification). Writes are ignored,
+and it follows every other register's rules in reset and across the APB crossing.
+
+- The set comes from the define ``PLUMBAGO_SET``, which each ECO configuration's design JSON
+  sets; without it the set field reads 0.
+- Each metal revision bit comes from its own wrapper, ``plumbago_revision_bit``, which holds
+  a tie-high and a tie-low cell side by side; the define ``PLUMBAGO_METAL_REVISION`` (0 by
+  default) chooses which of the two drives the bit, and the other is left open. The cells
+  carry ``dont_touch``, so synthesis keeps both and never folds the bit into the read mux:
+  the copy's netlist holds ``u_regs.g_metal_revision[k].u_bit.u_tie_lo`` and ``u_tie_hi``
+  for k = 0 to 3, the tie-low one driving the read mux.
+
+The frozen design and the copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/`` and ``tests/`` stay at release 1.4, so that make still rebuilds each
+set's release 1.4 database, and the testbench lock stays. The changes are patches in
+``eco/``, which make applies to a copy of the three folders in the ECO variant's build
+folder (``eco/eco1.mk``):
+
+- ``eco1_rtl.patch``: the register, the wrapper and the two defines;
+- ``eco1_tb.patch``: the bench's reads of ``BLOCK_ID`` and the model's value for word 0x00F
+  (design review, T5, T9), and own models of the two tie cells for the project's own
+  simulations (T2, T3);
+- ``eco1_tests.patch``: the copy's gate proofs compile the wrapper and the tie models, and
+  their register-file miter presents a read of word 0x00F to both copies as a read of the
+  unmapped word 0x3FF, since release 1.2's copy lacks the register (T2).
+
+``VARIANT=SET_eco1`` (``plumbago_eco1``, ``plumbago_four_lane_eco1``,
+``plumbago_140mhz_eco1``) builds the copy, its design JSON (the base's with the copy's files
+and ``PLUMBAGO_SET``, written by ``scripts/variant_design.py``) and its synthesis with the
+release settings. The frozen RTL's gate and mutant proofs, CI's flow and its equivalence
+proof run on the frozen RTL as before.
+
+Base
+~~~~
+
+``make base-check`` builds the set's base through fill with the unchanged flow in the set's
+own build folder and compares its synthesized netlist and filled DEF with those of run 040
+(``eco/base_run040.sha256``, taken from that run's build folders). The ECO stage waits for
+it, and starts from the base's routed and repaired database before fill (``6_eco.odb``).
+
+Patch
+~~~~~
+
+``flow/eco1.tcl`` reads the base database and finds its objects by name and by query:
+
+- The changed registers are the ``read_data`` bits that ``BLOCK_ID`` can set: the set and
+  base-revision bits that are 1 (bits 4 and 8 in ``plumbago``, 5 and 8 in
+  ``plumbago_four_lane``, 4, 5 and 8 in ``plumbago_140mhz``) and the four revision bits,
+  named as changed whatever a functional comparison says (T1).
+- A decode of word 0x00F from the held APB address (``u_apb.address``: an AND4 of bits 3:0,
+  a NOR4 of bits 7:4, a NOR2 of bits 9:8 and an AND3) is ORed into each changed register's
+  D input: an OR2 with the old D net for a bit of value 1, an A21O with the bit's tie cell
+  for a revision bit. The old read mux, whose address decodes the write enables share,
+  stays as it was (T4). No base cell is removed.
+- The revision tie cells take the names that synthesis gives the wrappers' cells in the
+  copy's netlist, and the pair of each bit is placed next to its A21O.
+- New cells are legalized into free sites next to their loads with every base cell locked;
+  only the fill cells make way and are placed again. The nets whose pins changed are routed
+  again (16 in ``plumbago``: the six old D nets and the ten address nets), the rest stays.
+  Timing repair, had it been needed, holds every base cell by ``dont_touch``; none was
+  needed.
+- The stage writes ``reports/eco1_cells.txt`` (added cells by kind) and
+  ``reports/spare_groups.txt``, then the unchanged fill stage makes ``7_fill`` and the GDS.
+
+The patch in ``plumbago`` is 18 cells, 172 um2: the four decode cells, two OR2, four A21O and
+four tie pairs. ``make revision-bits`` (``scripts/revision_bits.py``) traces each revision
+bit in the final netlist from ``read_data`` back to its own tie cell and finds the other cell
+of its pair open and placed beside it (1.9 to 7.8 um apart in ``plumbago``). ``make
+revision-bits-fault`` cuts bit 2's tie input in a copy of the final netlist and passes only
+if the check then fails on bit 2.
+
+Spare groups
+~~~~~~~~~~~~
+
+``flow/spare_cells.tcl`` is a script of its own, which a later new layout can call after
+global placement. A group is two NAND2, two NOR2, two inverters, an AOI21, an OAI21, a MUX2,
+a scan flop with reset, two tie-low cells and a tie-high cell: 13 cells, 161.5 um2. The
+kit's fanout limit of 8 binds tie cells too, so the group's 24 tied pins need three ties of
+eight pins each (design review, T10). The flop's clock, data, scan enable and scan input are
+tied low and its reset is held asserted, so its output is a known 0 and it is no sink of the
+clock tree (T6); gate outputs are open. Spare cells are named ``spare_gNN_*``, stay out of
+the scan chains, and the floorplan and chain check and the scan shift's chain tracer skip
+them by name (T7).
+
+The groups stand about one to each 200 um square of the logic: the core that the macros
+leave free is cut into the span between the macro columns and the channels between macros of
+one column, each cut into near-square tiles of about 200 um with a group in the middle of
+each, and one group more goes beside the register file and one at the front end (the
+centroids of their cells).
+
+.. list-table:: Spare groups by set (run 041)
+   :header-rows: 1
+
+   * - Set
+     - Centre span
+     - Bank channels
+     - Register file, front end
+     - Groups, cells, area
+     - Utilization, placed and routed
+   * - ``plumbago``
+     - 42 (7 by 6 tiles over 1,488 by 1,266 um)
+     - 12 (3 in each of the 4 channels)
+     - 1, 1
+     - 56, 728, 9,043 um2
+     - 53.1% placed (52.8% + 0.25), 54.1% routed
+   * - ``plumbago_four_lane``
+     - 56 (8 by 7 tiles over 1,534 by 1,312 um)
+     - 12 (3 in each of the 4 channels)
+     - 1, 1
+     - 70, 910, 11,305 um2
+     - 52.9% placed (52.6% + 0.30), 53.6% routed
+   * - ``plumbago_140mhz``
+     - 42
+     - 12
+     - 1, 1
+     - 56, 728, 9,043 um2
+     - 53.1% placed (52.8% + 0.25), 54.0% routed
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Each set's ECO configuration, ``signoff/SET_eco1.toml``, includes the locked limits of its
+name, which are its set's limits, and its set's IR-drop feed points. Its ``[frozen]`` table
+starts from the base's ``6_eco.def`` and keeps ports, placement, clock tree, pins, pin order
+and outline. The spare flops are listed under ``except`` for the clock tree, whose check
+counts any new flop as added although their clock pins are on a tie-low cell. The goals hold
+``cells_moved`` and ``cells_removed`` at 0 and ``bench_ident`` at the set's value (272, 288,
+304), so that the expectation does not come from the define that sets it (T9). ``equiv``
+proves the final netlist against the copy's synthesized netlist and ``rtl`` against the
+copy's RTL. ``make signoff VARIANT=SET_eco1`` builds the base, then the ECO, and runs the
+sign-off and every own step that applies, with the base check and the two revision-bit
+steps added. The three release 1.4 configurations keep their own sign-off as the bases.
+
+Results
+~~~~~~~
+
+The bases rebuild byte for byte as in run 040, and the ECO changes no timing, power or grid
+figure of its base beyond 2%: run 041 compared each ECO configuration's figures with its
+base's release 1.4 record through the sign-off command's ``record`` check (23 of 23 shared
+figures within 2%), and run 042 recorded the ECO configurations' own.
+
+.. list-table:: The ECO configurations at sign-off (run 041; release 1.4 in brackets where it differs)
+   :header-rows: 1
+
+   * - Figure
+     - ``plumbago_eco1``
+     - ``plumbago_four_lane_eco1``
+     - ``plumbago_140mhz_eco1``
+   * - ``BLOCK_ID`` read by the bench
+     - 0x0000_0110 (272)
+     - 0x0000_0120 (288)
+     - 0x0000_0130 (304)
+   * - Setup, hold (fast)
+     - +0.913, +0.080 ns
+     - +0.588, +0.092 ns
+     - +0.492, +0.128 ns
+   * - Power at the workload
+     - 23.76 mW (23.78)
+     - 31.36 mW (31.38)
+     - 26.73 mW (26.76)
+   * - IR drop, current density, trunk coupling
+     - 0.060%, 50.7% (50.8), 7.9%
+     - 0.075%, 62.8%, 2.6%
+     - 0.095%, 66.7% (66.8), 3.9%
+   * - Worst loop, SRAM read, SRAM inputs
+     - +1.298, +0.913, +3.851 ns
+     - +1.080, +0.729, +3.165 ns
+     - +0.845, +0.492, +1.811 ns
+   * - Cell area
+     - 753,555 um2 (744,339, +1.24%)
+     - 837,915 um2 (826,439, +1.39%)
+     - 751,358 um2 (742,133, +1.24%)
+   * - Cells added, moved, removed
+     - 742, 0, 0
+     - 924, 0, 0
+     - 743, 0, 0
+   * - Nets routed again by the router
+     - 327
+     - 484
+     - 327
+
+``cells_added`` leaves out the four open tie cells, which have no pin connected. The
+router rerouted more nets than the 16 whose wires the stage took off, since it also moves
+neighbours where it repairs spacing; the ``[frozen]`` table keeps no wiring, and timing,
+antennas, DRC and LVS were checked on the result.
+
+
 Verification and sign-off
 -------------------------
 
@@ -2077,6 +2287,14 @@ stays frozen at commit de272f5, and the two 120 MHz configurations keep their ne
 layouts byte for byte. The speed grade was signed off and recorded in run 039. Release 1.4
 is commit d47ef31, tagged ``v1.4``, and all three configurations gave SIGNOFF PASS with
 ``--release`` from a clean checkout of it (run 040).
+
+Release 1.5 is the block's first functional change after release, made as the ECO ``eco1``
+on each set's release 1.4 routed database (section Release 1.5: block identification and
+spare cells). The frozen RTL, testbench and flow stay at release 1.4, so make still rebuilds
+the three release 1.4 layouts byte for byte, and they keep their sign-off as the bases. The
+change is in patches in ``eco/`` applied to a copy, and the ECO configurations
+``plumbago_eco1``, ``plumbago_four_lane_eco1`` and ``plumbago_140mhz_eco1`` are the sets of
+release 1.5 (runs 041 to 043).
 
 The figures measured so far come from these runs:
 

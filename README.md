@@ -4,175 +4,74 @@ Plumbago-PSA is the peak-detecting spectrum averager of a time-of-flight mass sp
 digitizer. It takes eight samples per cycle from each of two gain channels, finds and
 centroids peaks, and sums them into a 4096-bin spectrum in eight two-port SRAM banks,
 which it streams out and clears after a programmed number of shots. It is hardened flat in
-IHP SG13G2 with eight RM_IHPSG13_2P_512x32 SRAMs, in three configurations from one
-repository and one RTL: `plumbago`, with two peak lanes (about 33,400 logic cells) at
-120 MHz; the four-lane derivative `plumbago_four_lane` (about 38,600 logic cells) at
-120 MHz; and `plumbago_140mhz`, the two-lane block at 140 MHz in the released block's
-outline.
+IHP SG13G2 with eight RM_IHPSG13_2P_512x32 SRAMs, in three sets from one repository and one
+RTL: `plumbago`, with two peak lanes (about 33,500 logic cells) at 120 MHz; the four-lane
+derivative `plumbago_four_lane` (about 38,600 logic cells) at 120 MHz; and `plumbago_140mhz`,
+the two-lane block at 140 MHz in the two-lane outline. Release 1.5 adds to each set the
+identification register `BLOCK_ID` and spare cells, as the ECO `eco1` on its release 1.4
+layout.
 
 ![Plumbago-PSA routed layout](doc/layout.png)
 
 The picture shows the two-lane block's routed layout without its metal fill,
 `doc/layout_plumbago_140mhz.png` the speed grade's and `doc/layout_plumbago_four_lane.png`
-the derivative's. `doc/fill.png` shows the fill of Metal2 and Metal3 over 80 by 40 um of the
-logic core.
+the derivative's. `doc/layout_eco1.png` shows the two-lane block's ECO: its 18 `BLOCK_ID`
+cells ringed in red beside the register file, and the 56 spare groups in blue.
+`doc/fill.png` shows the fill of Metal2 and Metal3 over 80 by 40 um of the logic core.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit d47ef31, tagged v1.4. It adds `plumbago_140mhz`, a 140 MHz speed grade of
-the two-lane block for a 1.12 GS/s converter pair, as a drop-in with the released outline,
-pin order, macros and power grid, and keeps both 120 MHz configurations signed off. The
-APB clock (50 MHz), the scan shift clock (25 MHz), the uncertainties and the port delays in
-nanoseconds are unchanged. Since release 1.3:
+Release 1.5 is tagged v1.5. It is the block's first functional change after release, made
+as a released layout is changed: as the ECO `eco1` on each set's release 1.4 routed
+database, so the outline, pins, pin order, SRAMs, grid, clock tree and every placed cell of
+release 1.4 stay where they are. Its three sets are the ECO configurations
+`plumbago_eco1`, `plumbago_four_lane_eco1` and `plumbago_140mhz_eco1`. Since release 1.4:
 
-- The functional constraints take the core period from the configuration
-  (`PLUMBAGO_CORE_PERIOD`, 8.333 ns without it), with the crossing bound and the scan port
-  delays following it. Each sign-off configuration sets it, and the hand-off constraints
-  state the set's own period.
-- `make ... VARIANT=plumbago_140mhz` builds the speed grade, with its own sign-off
-  configuration, design JSON, settings, build folder and record rows. Its SRAM clock pins
-  lead their banks' flops by a design lead of 0.8 ns asked of the clock tree stage
-  (0.99 to 1.58 ns as built), since the read alone needs about 7.5 ns at the slow corner.
-- The RTL did not change. `make unit-table` timed every unit of the released RTL at
-  7.143 ns after the clock tree, with the clock gates' enables, the SRAM inputs and the
-  output ports: every unit had positive slack, the update loop +0.617 ns or more in every
-  bank (run 038). The RTL stays frozen at de272f5, and both 120 MHz configurations rebuild
-  byte for byte as in release 1.3.
-- `make bank-slack` adds the SRAM clock lead and the SRAM input setup at the slow corner,
-  and a hold table at the fast corner, each corner timed alone.
-- CI runs the three configurations side by side. The speed grade, whose RTL and bench are
-  the released block's, runs its flow through placement, early check, equivalence proof,
-  floorplan check and scan shift, and leaves the bench, coverage and mutants to `plumbago`.
+- `BLOCK_ID` at 0x03C reads 0x0000_0110, 0x0000_0120 and 0x0000_0130 in the three sets: the
+  set in bits 7:4, the base-layer revision (1) in bits 15:8 and the metal revision (0) in
+  bits 3:0, each metal revision bit from a tie cell of its own with the other value's tie
+  cell beside it, for a later metal-only change. Chip software tells the sets apart by it
+  (interface, section Block identification; integration notes).
+- Spare groups of 13 cells (two NAND2, two NOR2, two inverters, AOI21, OAI21, MUX2, a scan
+  flop with reset, two tie-lows and a tie-high): 56 in each two-lane set and 70 in the
+  four-lane set, about one to each 200 um square of logic, in every bank channel, beside
+  the register file and at the front end (`flow/spare_cells.tcl`).
+- `rtl/`, `tb/` and `tests/` stay at release 1.4, and make still builds the three release
+  1.4 layouts byte for byte; they keep their sign-off as the bases. The RTL, bench, model
+  and proof changes are patches in `eco/`, which make applies to a copy. An ECO variant
+  rebuilds its base, checks it against run 040, synthesizes the copy with the release
+  settings and patches the base's database before fill (`flow/eco1.tcl`): 18 or 19 cells
+  for `BLOCK_ID`, no base cell moved or removed, 16 nets with changed pins routed again.
+- Each ECO configuration keeps its base under `[frozen]` (ports, placement, clock tree,
+  pins, pin order, outline), holds `cells_moved` and `cells_removed` at 0 and `bench_ident`
+  at its set's value, and proves the final netlist against the copy's synthesized netlist
+  and RTL. Own steps add the base check and a trace of each revision bit to its own tie
+  cell, which is also seen to fail on a netlist with a bit cut.
+- CI runs the six configurations side by side, the ECO ones with the lock, design and bench
+  checks of their copies, so every set's `BLOCK_ID` is simulated on every landing.
 
-`plumbago_140mhz` was first signed off and recorded from a clean clone (run 039). From a
-clean checkout of the release commit, each of the three configurations gave SIGNOFF PASS with
-`make signoff SIGNOFF_FLAGS=--release` (31 checks passed, record 24 of 24 against runs 036
-and 039) and passed 13 of 13 `make signoff` steps. `make handoff` built each set in a folder
-of its own with 3 of 3 checks, and the kit's extra DRC rules passed on all three filled GDS files (run 040). The netlists and filled layouts are
-byte for byte those of run 037 for the 120 MHz configurations and of run 039 for the speed
-grade. `.ci/run` passed on a fresh clone of the release commit with an empty HOME: 9, 9 and
-6 steps passed for the three configurations, side by side, in 11 min 43 s, while the three
-extra DRC runs shared the machine, and again on 2fbadab in 8 min 58 s on an otherwise idle
-machine. Later commits change documents and run records only.
-
-### Power at the workload, typical corner
-
-| Configuration | Sign-off power | Target | With the SRAM data *(est.)* | Run |
-|---|---|---|---|---|
-| `plumbago_140mhz` | 26.76 mW | none set | 35.66 mW | 040 (estimate on run 039) |
-| `plumbago` | 23.78 mW | at most 33.26 mW | 31.58 mW | 040 (estimate on run 036) |
-| `plumbago_four_lane` | 31.38 mW | at most 40.84 mW | 41.67 mW | 040 (estimate on run 036) |
-
-The last column takes the SRAMs at 36.0 pJ a read and 42.3 pJ a write, from the SRAM data,
-at the workload's rates (`make sram-energy`), in place of the 1.35 to 2.47 mW that the
-sign-off power books for them, and is an estimate. Release 1.3's split by group is in the
-specification (section Power).
-
-## Targets and results
-
-Every figure is from the run and commit in its row. The sign-off extraction does not see
-the metal fill, so the timing figures are without it. The figures marked *est.* add the
-change that the fill makes on the router's extraction of the same layout (`make
-fill-timing`: run 036 on the 120 MHz layouts that runs 037 and 040 rebuilt, run 039's
-layout for the speed grade) to the sign-off figure.
-
-### `plumbago_140mhz`, two lanes at 140 MHz
-
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 7.143 ns, slack at least 0 | +0.492 ns; +0.492 ns with fill *(est.)* | 040 | d47ef31 |
-| Hold, every corner and mode | slack at least 0 | +0.372 ns slow, +0.128 ns fast; +0.124 ns fast with fill *(est.)* | 040 | d47ef31 |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 040 | d47ef31 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +21.34 ns setup, +0.128 ns hold; 9 chains shift clean | 040 | d47ef31 |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 040 | d47ef31 |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns, scan 40% of the period | as specified, `sdc` check passes | 040 | d47ef31 |
-| Port-register skew | 3% of the period or 500 ps | 0.126 ns (sign-off), 0.115 ns (own check); 0.134 ns with fill *(est.)* | 040 | d47ef31 |
-| Power at the workload, typical corner | none set | 26.76 mW | 040 | d47ef31 |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um), the released outline | 040 | d47ef31 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 040 | d47ef31 |
-| Utilization | 53 +- 2% | 52.8% placed, 53.8% routed | 040 | d47ef31 |
-| Static IR drop | at most 1.5% per rail | 0.095% (1.14 mV) at 26.76 mW | 040 | d47ef31 |
-| Grid current density | at most 80% of the LEF's limit | 66.8% (a Via1 cut of `VDD`), four cuts a level | 040 | d47ef31 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 3.9% (sign-off extraction), roots as ruled trunks | 040 | d47ef31 |
-| Update loop slack per bank, slow with OCV | positive in all eight banks; at least 0.27 ns at placement | +0.845 ns worst (bank 2); +0.811 ns with fill *(est.)*; +0.617 ns at placement | 040, 038 | d47ef31 |
-| SRAM read slack per bank | positive | +0.492 ns worst (bank 4); +0.510 ns with fill *(est.)*; SRAM clock lead 0.99 to 1.58 ns | 040 | d47ef31 |
-| SRAM input setup and hold per bank | positive | +1.811 ns setup (bank 6), +0.150 ns hold at the fast corner (bank 5) | 040 | d47ef31 |
-| Peak lanes, sustained rate | 2; 1000 updates per 1000 cycles, no drop | 2; 1000, 0 dropped | 040 | d47ef31 |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes at 7.143 ns (`make late-shot-count`) | 040 | d47ef31 |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ | 040 | d47ef31 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 040 | d47ef31 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 040 | d47ef31 |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 29.6%, highest Metal5 59.2%; TopMetal1 47.3% | 040 | d47ef31 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.53 ps, LEF exact; +0.405 ns setup and +0.103 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24 against run 039; 13 of 13 `make signoff` steps | 040 | d47ef31 |
-
-### `plumbago`, two lanes at 120 MHz
-
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 040 | d47ef31 |
-| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 040 | d47ef31 |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 040 | d47ef31 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 040 | d47ef31 |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 040 | d47ef31 |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 040 | d47ef31 |
-| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 040 | d47ef31 |
-| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 040 | d47ef31 |
-| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 040 | d47ef31 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 040 | d47ef31 |
-| Utilization | about 53% | 52.8% placed, 53.9% routed | 040 | d47ef31 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 040 | d47ef31 |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 040 | d47ef31 |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 040 | d47ef31 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 040 | d47ef31 |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 040 | d47ef31 |
-| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 040 | d47ef31 |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 040 | d47ef31 |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 040 | d47ef31 |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 040 | d47ef31 |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 040 | d47ef31 |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 040 | d47ef31 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 040 | d47ef31 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 040 | d47ef31 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 040 | d47ef31 |
-
-### `plumbago_four_lane`, four lanes at 120 MHz
-
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.588 ns; +0.511 ns with fill *(est.)* | 040 | d47ef31 |
-| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 040 | d47ef31 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 040 | d47ef31 |
-| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 040 | d47ef31 |
-| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 040 | d47ef31 |
-| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 040 | d47ef31 |
-| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 040 | d47ef31 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 040 | d47ef31 |
-| Utilization | about 53% | 52.6% placed, 53.3% routed | 040 | d47ef31 |
-| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 040 | d47ef31 |
-| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 040 | d47ef31 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 040 | d47ef31 |
-| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 040 | d47ef31 |
-| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 040 | d47ef31 |
-| Peak lanes | 4 | 4 (`INFO`) | 040 | d47ef31 |
-| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 040 | d47ef31 |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 040 | d47ef31 |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 040 | d47ef31 |
-| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 040 | d47ef31 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 040 | d47ef31 |
-| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 040 | d47ef31 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 040 | d47ef31 |
+Run 041 compared each ECO configuration with its base's release 1.4 record through the
+sign-off command's record check: 23 of 23 shared figures within 2% (cell area +1.24 to
++1.39%, power -0.1%, setup and hold within 0.1 ps). IR drop, current density, trunk coupling
+and the per-bank slacks are unchanged to the digits reported. Run 042 recorded the ECO
+configurations.
 
 ## Open items
 
+- No metal-only change has been run. The spare groups and the revision tie pairs are in
+  place and the way to use them is written down (integration notes, section Block
+  identification, spare cells and metal-only changes), but it is not tried.
+- The copy's gate proofs present a read of word 0x00F to both register files as a read of an
+  unmapped word, since release 1.2's has no `BLOCK_ID`; the register's read path is covered
+  by `equiv`, `rtl`, the bench and the revision-bit check, not by those proofs.
+- The ECO has no placed stage of its own, so its placed utilization is the base's placed
+  figure plus the ECO's cell area (53.1%, 52.9% and 53.1%); the routed figure is measured
+  (54.1%, 53.6% and 54.0%, run 041).
+- The router rerouted 327 nets (484 at four lanes) where the ECO took the wires off 16, since
+  it also moves neighbours where it repairs spacing. `[frozen]` keeps no wiring; timing,
+  antennas, DRC and LVS were checked on the result (run 041).
+- The plan's spare group had one tie-low and one tie-high for 24 tied pins, which the kit's
+  fanout limit of 8 does not allow; each group holds a second tie-low (design review, T10).
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted (design review,
   R11). The four-lane derivative has no such drop.
@@ -236,6 +135,161 @@ layout for the speed grade) to the sign-off figure.
   `SHOT_COUNT` run) test the RTL that it shares with `plumbago`. Its CI leaves the
   bench, coverage, mutants and those proofs to `plumbago`'s CI, which runs the same RTL and
   bench at 8.333 ns; the sign-off run runs them at 7.143 ns.
+
+
+## Release 1.4
+
+Release 1.4 is commit d47ef31, tagged v1.4. It adds `plumbago_140mhz`, a 140 MHz speed grade of
+the two-lane block for a 1.12 GS/s converter pair, as a drop-in with the released outline,
+pin order, macros and power grid, and keeps both 120 MHz configurations signed off. The
+APB clock (50 MHz), the scan shift clock (25 MHz), the uncertainties and the port delays in
+nanoseconds are unchanged. Since release 1.3:
+
+- The functional constraints take the core period from the configuration
+  (`PLUMBAGO_CORE_PERIOD`, 8.333 ns without it), with the crossing bound and the scan port
+  delays following it. Each sign-off configuration sets it, and the hand-off constraints
+  state the set's own period.
+- `make ... VARIANT=plumbago_140mhz` builds the speed grade, with its own sign-off
+  configuration, design JSON, settings, build folder and record rows. Its SRAM clock pins
+  lead their banks' flops by a design lead of 0.8 ns asked of the clock tree stage
+  (0.99 to 1.58 ns as built), since the read alone needs about 7.5 ns at the slow corner.
+- The RTL did not change. `make unit-table` timed every unit of the released RTL at
+  7.143 ns after the clock tree, with the clock gates' enables, the SRAM inputs and the
+  output ports: every unit had positive slack, the update loop +0.617 ns or more in every
+  bank (run 038). The RTL stays frozen at de272f5, and both 120 MHz configurations rebuild
+  byte for byte as in release 1.3.
+- `make bank-slack` adds the SRAM clock lead and the SRAM input setup at the slow corner,
+  and a hold table at the fast corner, each corner timed alone.
+- CI runs the three configurations side by side. The speed grade, whose RTL and bench are
+  the released block's, runs its flow through placement, early check, equivalence proof,
+  floorplan check and scan shift, and leaves the bench, coverage and mutants to `plumbago`.
+
+`plumbago_140mhz` was first signed off and recorded from a clean clone (run 039). From a
+clean checkout of the release commit, each of the three configurations gave SIGNOFF PASS with
+`make signoff SIGNOFF_FLAGS=--release` (31 checks passed, record 24 of 24 against runs 036
+and 039) and passed 13 of 13 `make signoff` steps. `make handoff` built each set in a folder
+of its own with 3 of 3 checks, and the kit's extra DRC rules passed on all three filled GDS files (run 040). The netlists and filled layouts are
+byte for byte those of run 037 for the 120 MHz configurations and of run 039 for the speed
+grade. `.ci/run` passed on a fresh clone of the release commit with an empty HOME: 9, 9 and
+6 steps passed for the three configurations, side by side, in 11 min 43 s, while the three
+extra DRC runs shared the machine, and again on 2fbadab in 8 min 58 s on an otherwise idle
+machine. Later commits change documents and run records only.
+
+### Power at the workload, typical corner
+
+| Configuration | Sign-off power | Target | With the SRAM data *(est.)* | Run |
+|---|---|---|---|---|
+| `plumbago_140mhz` | 26.76 mW | none set | 35.66 mW | 040 (estimate on run 039) |
+| `plumbago` | 23.78 mW | at most 33.26 mW | 31.58 mW | 040 (estimate on run 036) |
+| `plumbago_four_lane` | 31.38 mW | at most 40.84 mW | 41.67 mW | 040 (estimate on run 036) |
+
+The last column takes the SRAMs at 36.0 pJ a read and 42.3 pJ a write, from the SRAM data,
+at the workload's rates (`make sram-energy`), in place of the 1.35 to 2.47 mW that the
+sign-off power books for them, and is an estimate. Release 1.3's split by group is in the
+specification (section Power).
+
+### Release 1.4 targets and results, the bases
+
+Every figure is from the run and commit in its row. The sign-off extraction does not see
+the metal fill, so the timing figures are without it. The figures marked *est.* add the
+change that the fill makes on the router's extraction of the same layout (`make
+fill-timing`: run 036 on the 120 MHz layouts that runs 037 and 040 rebuilt, run 039's
+layout for the speed grade) to the sign-off figure.
+
+#### `plumbago_140mhz`, two lanes at 140 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 7.143 ns, slack at least 0 | +0.492 ns; +0.492 ns with fill *(est.)* | 040 | d47ef31 |
+| Hold, every corner and mode | slack at least 0 | +0.372 ns slow, +0.128 ns fast; +0.124 ns fast with fill *(est.)* | 040 | d47ef31 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 040 | d47ef31 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +21.34 ns setup, +0.128 ns hold; 9 chains shift clean | 040 | d47ef31 |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 040 | d47ef31 |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns, scan 40% of the period | as specified, `sdc` check passes | 040 | d47ef31 |
+| Port-register skew | 3% of the period or 500 ps | 0.126 ns (sign-off), 0.115 ns (own check); 0.134 ns with fill *(est.)* | 040 | d47ef31 |
+| Power at the workload, typical corner | none set | 26.76 mW | 040 | d47ef31 |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um), the released outline | 040 | d47ef31 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 040 | d47ef31 |
+| Utilization | 53 +- 2% | 52.8% placed, 53.8% routed | 040 | d47ef31 |
+| Static IR drop | at most 1.5% per rail | 0.095% (1.14 mV) at 26.76 mW | 040 | d47ef31 |
+| Grid current density | at most 80% of the LEF's limit | 66.8% (a Via1 cut of `VDD`), four cuts a level | 040 | d47ef31 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 3.9% (sign-off extraction), roots as ruled trunks | 040 | d47ef31 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks; at least 0.27 ns at placement | +0.845 ns worst (bank 2); +0.811 ns with fill *(est.)*; +0.617 ns at placement | 040, 038 | d47ef31 |
+| SRAM read slack per bank | positive | +0.492 ns worst (bank 4); +0.510 ns with fill *(est.)*; SRAM clock lead 0.99 to 1.58 ns | 040 | d47ef31 |
+| SRAM input setup and hold per bank | positive | +1.811 ns setup (bank 6), +0.150 ns hold at the fast corner (bank 5) | 040 | d47ef31 |
+| Peak lanes, sustained rate | 2; 1000 updates per 1000 cycles, no drop | 2; 1000, 0 dropped | 040 | d47ef31 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes at 7.143 ns (`make late-shot-count`) | 040 | d47ef31 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ | 040 | d47ef31 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 040 | d47ef31 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 040 | d47ef31 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 29.6%, highest Metal5 59.2%; TopMetal1 47.3% | 040 | d47ef31 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 0.05 ps, models within 7.53 ps, LEF exact; +0.405 ns setup and +0.103 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24 against run 039; 13 of 13 `make signoff` steps | 040 | d47ef31 |
+
+#### `plumbago`, two lanes at 120 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 040 | d47ef31 |
+| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 040 | d47ef31 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 040 | d47ef31 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | 040 | d47ef31 |
+| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes | 040 | d47ef31 |
+| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns | as specified, `sdc` check passes | 040 | d47ef31 |
+| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 040 | d47ef31 |
+| Power at the workload, typical corner | at most 33.26 mW (release target) | 23.78 mW | 040 | d47ef31 |
+| Die area | at most 3,802,800 um2 | 3,802,765 um2 (2899.20 x 1311.66 um) | 040 | d47ef31 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 040 | d47ef31 |
+| Utilization | about 53% | 52.8% placed, 53.9% routed | 040 | d47ef31 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free | 040 | d47ef31 |
+| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 040 | d47ef31 |
+| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 040 | d47ef31 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 040 | d47ef31 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | 040 | d47ef31 |
+| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 040 | d47ef31 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 040 | d47ef31 |
+| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) | 040 | d47ef31 |
+| Sustained rate, bins spread evenly | `PEAK_LANES`/2 = 1 peak per cycle, no drop | 1000 per 1000 cycles, 0 dropped | 040 | d47ef31 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 040 | d47ef31 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 040 | d47ef31 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 040 | d47ef31 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 040 | d47ef31 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 040 | d47ef31 |
+
+#### `plumbago_four_lane`, four lanes at 120 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.588 ns; +0.511 ns with fill *(est.)* | 040 | d47ef31 |
+| Hold, every corner and mode | slack at least 0 | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | 040 | d47ef31 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | 040 | d47ef31 |
+| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 040 | d47ef31 |
+| Power at the workload, typical corner | at most 40.84 mW (release target) | 31.38 mW | 040 | d47ef31 |
+| Cells | size bar 93,000 (1.5 times 62,000) | 42,222 synthesized, 38,602 logic cells | 040 | d47ef31 |
+| Die area | at most 3,996,200 um2 | 3,996,152 um2 (2944.80 x 1357.02 um) | 040 | d47ef31 |
+| Outline aspect, width over height | 2.1 to 2.3 | 2.17 | 040 | d47ef31 |
+| Utilization | about 53% | 52.6% placed, 53.3% routed | 040 | d47ef31 |
+| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.38 mW | 040 | d47ef31 |
+| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`), four cuts a level | 040 | d47ef31 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 040 | d47ef31 |
+| Update loop slack per bank | positive in all eight banks | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | 040 | d47ef31 |
+| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 040 | d47ef31 |
+| Peak lanes | 4 | 4 (`INFO`) | 040 | d47ef31 |
+| Sustained rate, bins spread evenly | at least 2000 updates per 1000 cycles, no drop | 2000, 0 dropped, four peaks in every second cycle | 040 | d47ef31 |
+| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | 040 | d47ef31 |
+| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 040 | d47ef31 |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 040 | d47ef31 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 040 | d47ef31 |
+| Metal density, kit's window rules | as for the two-lane block | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | 040 | d47ef31 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 040 | d47ef31 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 13 of 13 `make signoff` steps | 040 | d47ef31 |
 
 ## Release 1.3
 
@@ -327,14 +381,24 @@ and the four attempts at its global-route overflow are in the specification (sec
 - `doc/interface.rst`: ports and registers, the contract for the model and testbench
 - `doc/design_review.rst`: the plan review and what covers each finding
 - `doc/integration.rst`: notes for chip integration
+- `doc/eco1_places.rst`: the places of the ECO's revision tie pairs and spare groups, generated
 - `runs/index.rst`: the table of runs, with a record of each run that decided something
 
 ## Build and test
 
 The targets write under `build/VARIANT/`, which is never committed. `VARIANT` is
-`plumbago` (the released block, the default), `plumbago_four_lane` or `plumbago_140mhz`,
-whose settings are in `flow/variants/`. `make design-json VARIANT=...` writes a variant's
-design JSON from `design.json`.
+`plumbago` (the two-lane block, the default), `plumbago_four_lane` or `plumbago_140mhz`, the
+three release 1.4 layouts, or `plumbago_eco1`, `plumbago_four_lane_eco1` or
+`plumbago_140mhz_eco1`, the three sets of release 1.5, each the ECO `eco1` on its base's
+layout. Their settings are in `flow/variants/`. `make design-json VARIANT=...` writes a
+variant's design JSON from `design.json`.
+
+An ECO variant builds its base in the base's own folder with the unchanged flow, checks it
+against run 040 (`make base-check`), applies the patches in `eco/` to a copy of `rtl/`,
+`tb/` and `tests/` in `build/VARIANT/copy/` (`make eco-copy`), synthesizes the copy, and
+makes its `6_eco` stage from the base's routed and repaired database with `flow/eco1.tcl`;
+`make fill` and everything after it are as for the bases. `make signoff` of an ECO variant
+adds the base check and the revision-bit steps to the others (16 steps).
 
 | Target | Does |
 |---|---|
@@ -361,21 +425,31 @@ design JSON from `design.json`.
 | `make sram-energy` | the SRAMs' power from their data at the workload's rates, an estimate |
 | `make late-shot-count` | the late `SHOT_COUNT` run in Verilator and the simulator, outside the sign-off bench |
 | `make trunk-glitch` | noise estimate on the clock, reset and scan-enable trunks |
+| `make base-check` | an ECO variant's base rebuilt and compared with run 040's netlist and filled DEF |
+| `make eco-copy` | an ECO variant's copy of `rtl/`, `tb/` and `tests/` with the patches in `eco/` |
+| `make revision-bits` | each `BLOCK_ID` revision bit traced in the final netlist to its own tie cell, the other of its pair beside it |
+| `make revision-bits-fault` | the same check on a copy of the final netlist with bit 2 cut, which must fail |
+| `make eco-picture` | the ECO's final layout with its cells and the spare groups ringed (`doc/layout_eco1.png`) |
+| `make eco-places` | the places of the revision tie pairs and spare groups of the three ECO builds (`doc/eco1_places.rst`) |
+| `make lef-compare` | an ECO set's hand-off LEF against release 1.4's |
 | `make ci` | the CI run |
 
-CI runs `make ci`, which runs the three configurations side by side, each into its own log
-(`build/ci/`), and prints the logs in order once all have ended. Each step covers:
+CI runs `make ci`, which runs the six configurations side by side, each into its own log
+(`build/ci/`), and prints the logs in order once all have ended. The bases run the frozen
+RTL's flow through placement with its proofs; each ECO configuration runs the lock, design
+and bench checks of its copy, so every set's `BLOCK_ID` is simulated. Each step covers:
 
-| CI step | Covers | `plumbago` | `plumbago_four_lane` | `plumbago_140mhz` |
-|---|---|---|---|---|
-| `ci-signoff` | the sign-off command's lock, design, bench, coverage and mutant checks on the RTL | yes | yes | no: `ci-design`, lock and design only, since its RTL and bench are `plumbago`'s |
-| `ci-place` | synthesis and the flow through placement, with the floorplan's, placement's and trees' own checks | yes | yes | yes |
-| `ci-equiv` | the placed netlist proved equal to the RTL | yes | yes | yes |
-| `ci-early` | the sign-off command's early checks on the placed layout (`constrained`, `sdc`, `exceptions`) | yes | yes | yes |
-| `ci-floorplan` | the floorplan check: macros, keep-outs, utilization 53 +- 2%, pin order, chains | yes | yes | yes |
-| `ci-scan` | the scan shift simulation of the placed netlist, every chain | yes | yes | yes |
-| `gate-proofs`, `mutant-proofs` | the clock gates against release 1.2, and the surviving gate mutant | yes | yes | no, `plumbago`'s |
-| `late-shot-count` | the late `SHOT_COUNT` run in Verilator and the simulator | yes | yes | no, `plumbago`'s |
+| CI step | Covers | `plumbago` | `plumbago_four_lane` | `plumbago_140mhz` | the three `*_eco1` |
+|---|---|---|---|---|---|
+| `ci-signoff` | the sign-off command's lock, design, bench, coverage and mutant checks on the RTL | yes | yes | no: `ci-design`, lock and design only, since its RTL and bench are `plumbago`'s | no |
+| `ci-place` | synthesis and the flow through placement, with the floorplan's, placement's and trees' own checks | yes | yes | yes | no |
+| `ci-equiv` | the placed netlist proved equal to the RTL | yes | yes | yes | no |
+| `ci-early` | the sign-off command's early checks on the placed layout (`constrained`, `sdc`, `exceptions`) | yes | yes | yes | no |
+| `ci-floorplan` | the floorplan check: macros, keep-outs, utilization 53 +- 2%, pin order, chains | yes | yes | yes | no |
+| `ci-scan` | the scan shift simulation of the placed netlist, every chain | yes | yes | yes | no |
+| `gate-proofs`, `mutant-proofs` | the clock gates against release 1.2, and the surviving gate mutant | yes | yes | no, `plumbago`'s | no |
+| `late-shot-count` | the late `SHOT_COUNT` run in Verilator and the simulator | yes | yes | no, `plumbago`'s | no |
+| `ci-eco` | the sign-off command's lock, design and bench checks on the ECO copy, with `FIGURE ident` | no | no | no | yes |
 
 Layout beyond placement, the sign-off run and the other own checks are in `make signoff`,
 not in CI.
