@@ -10,8 +10,11 @@ for later metal-only changes, as the ECO ``eco1`` on each set's release 1.4 layo
 pins, outline, SRAMs, grid, clock tree and every placed cell are release 1.4's (section Block
 identification, spare cells and metal-only changes). Its hand-off sets are those of the ECO
 configurations ``plumbago_eco1``, ``plumbago_four_lane_eco1`` and ``plumbago_140mhz_eco1``,
-in ``build/handoff/SET_eco1/``; their LEFs are release 1.4's byte for byte where run 043
-says so. Release 1.4 held the same three configurations without the ECO. The speed grade has the two-lane block's RTL, ports, pins,
+in ``build/handoff/SET_eco1/``. Their LEFs have release 1.4's pins, shapes, size and
+obstructions; ``plumbago_eco1``'s is release 1.4's byte for byte, and the other two differ in
+the antenna areas of one output pin each, which the chip's antenna check must read from the
+release 1.5 LEF (run 043; section Open items). Release 1.4 held the same three
+configurations without the ECO. The speed grade has the two-lane block's RTL, ports, pins,
 outline, SRAMs and grid, closed at a core clock of 7.143 ns. Release 1.3 added clock gates
 that stop the clock of most registers while they hold, to cut power. The ports, pins,
 outline and SRAMs are those of release 1.2. The two-lane outline is fixed: 2899.20 by 1311.66 um (2.21 to 1), a core of
@@ -754,6 +757,10 @@ Open items
 - All three sets were signed off with the flow platform's cell Liberty, revision 0.1.3.
   The kit's release, 0.1.4, gives less slack but no negative slack (section Hand-off
   views).
+- The hand-off LEFs of ``plumbago_four_lane_eco1`` and ``plumbago_140mhz_eco1`` differ from
+  release 1.4's in the antenna areas of one output pin each (``spec_data[1]``, Metal3 partial
+  area 3.61 to 3.86 um2; ``scan_out[0]``, Metal2 40.12 to 40.51 um2), because the router
+  rerouted these port nets beside the ECO's wires (run 043).
 - No metal-only change has been run: the spare groups and revision tie pairs are in place,
   and the way to use them is written down but not tried (section Block identification,
   spare cells and metal-only changes).

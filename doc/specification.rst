@@ -2094,7 +2094,13 @@ figures within 2%), and run 042 recorded the ECO configurations' own.
 ``cells_added`` leaves out the four open tie cells, which have no pin connected. The
 router rerouted more nets than the 16 whose wires the stage took off, since it also moves
 neighbours where it repairs spacing; the ``[frozen]`` table keeps no wiring, and timing,
-antennas, DRC and LVS were checked on the result.
+antennas, DRC and LVS were checked on the result. Among them were two port nets, so the
+hand-off LEFs of the four-lane set and the speed grade differ from release 1.4's in one pin's
+antenna areas; ``plumbago_eco1``'s is equal byte for byte.
+
+From one clean checkout of the release commit, the three ECO configurations gave SIGNOFF
+PASS with ``--release`` (32 checks, record 25 of 25 against run 042), with the same
+netlists and layouts as run 041, and every own step passed (run 043).
 
 
 Verification and sign-off

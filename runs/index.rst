@@ -430,3 +430,14 @@ something is in the file named in the first column.
      - n/a
      - n/a
      - 753,555, 837,915 and 751,358
+   * - ``043_release_1_5``
+     - 9e12be0
+     - release 1.5: six configurations from one clean checkout with ``--release``; the ECO
+       configurations SIGNOFF PASS with 32 checks, record 25 of 25, 16 of 16 steps, hand-off
+       sets 3 of 3; the bases SIGNOFF PASS on a repeated sign-off run, 13 of 13 steps
+     - \+0.913, +0.588, +0.492
+     - 0
+     - \+0.080, +0.092, +0.128
+     - n/a (base routes kept)
+     - 0
+     - 753,555, 837,915 and 751,358

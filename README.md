@@ -21,7 +21,7 @@ cells ringed in red beside the register file, and the 56 spare groups in blue.
 
 ## Release 1.5
 
-Release 1.5 is tagged v1.5. It is the block's first functional change after release, made
+Release 1.5 is commit 9e12be0, tagged v1.5. It is the block's first functional change after release, made
 as a released layout is changed: as the ECO `eco1` on each set's release 1.4 routed
 database, so the outline, pins, pin order, SRAMs, grid, clock tree and every placed cell of
 release 1.4 stay where they are. Its three sets are the ECO configurations
@@ -56,6 +56,133 @@ sign-off command's record check: 23 of 23 shared figures within 2% (cell area +1
 and the per-bank slacks are unchanged to the digits reported. Run 042 recorded the ECO
 configurations.
 
+From one clean checkout of the release commit (run 043), each ECO configuration gave SIGNOFF
+PASS with `make signoff SIGNOFF_FLAGS=--release` (32 checks passed, `frozen` among them,
+record 25 of 25 against run 042) and passed 16 of 16 `make signoff` steps; `make handoff`
+built each ECO set in a folder of its own with 3 of 3 checks, and its LEF is release 1.4's
+byte for byte in `plumbago_eco1` and differs in one pin's antenna areas in the other two.
+The kit's extra DRC rules (862) passed on each ECO set's filled GDS. The bases rebuilt byte
+for byte as in run 040, and the ECO builds as in run 041. The three bases passed 13 of 13
+steps each and gave SIGNOFF PASS with `--release` (31 checks, record 24 of 24 against run
+040) on a repeated sign-off run, after their first runs lost a gate-level run to a time-out
+on an overloaded machine (open items). `.ci/run` passed on a fresh clone of the release
+commit with an empty HOME, the six configurations side by side (9, 9 and 6 steps for the
+bases, the lock, design and bench checks for each ECO), in 12 min 51 s while three extra DRC
+runs shared the machine. Later commits change documents and run records only.
+
+## Targets and results
+
+Every figure is from the run and commit in its row. The sign-off extraction does not see the
+metal fill, so the timing figures are without it; those marked *est.* add the change that the
+fill makes on the router's extraction of the same layout (`make fill-timing` on the ECO
+layouts of run 041, which run 043 rebuilt byte for byte) to the sign-off figure. The release
+1.4 tables of the bases follow under Release 1.4.
+
+### `plumbago_140mhz_eco1`, two lanes at 140 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 7.143 ns, slack at least 0 | +0.492 ns; +0.491 ns with fill *(est.)* | 043 | 9e12be0 |
+| Hold, every corner and mode | slack at least 0 | +0.372 ns slow, +0.128 ns fast; +0.124 ns fast with fill *(est.)* | 043 | 9e12be0 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 043 | 9e12be0 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +21.34 ns setup, +0.128 ns hold; 9 chains shift clean, spare flops on none | 043 | 9e12be0 |
+| Clock uncertainty, port budgets | as specified | as specified, `sdc` check passes | 043 | 9e12be0 |
+| Port-register skew | 3% of the period or 500 ps | 0.126 ns; 0.134 ns with fill *(est.)* | 043 | 9e12be0 |
+| Power at the workload, typical corner | none set | 26.73 mW | 043 | 9e12be0 |
+| Die area, outline aspect | as release 1.4, 2.1 to 2.3 | 3,802,765 um2, 2.21 | 043 | 9e12be0 |
+| Utilization | 53 +- 2% | 53.1% placed (base 52.8% and the ECO's 9,224 um2), 54.0% routed | 043 | 9e12be0 |
+| Static IR drop | at most 1.5% per rail | 0.095% (1.14 mV) at 26.73 mW | 043 | 9e12be0 |
+| Grid current density | at most 80% of the LEF's limit | 66.7% (a Via1 cut of `VDD`) | 043 | 9e12be0 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 3.9% (sign-off extraction) | 043 | 9e12be0 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +0.845 ns worst (bank 2); +0.811 ns with fill *(est.)* | 043 | 9e12be0 |
+| SRAM read slack per bank | positive | +0.492 ns worst (bank 4); +0.510 ns with fill *(est.)* | 043 | 9e12be0 |
+| SRAM input setup and hold per bank | positive | +1.811 ns setup (bank 6), +0.150 ns hold at the fast corner (bank 5) | 043 | 9e12be0 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 29.5%, highest Metal5 59.2%; TopMetal1 47.3% | 043 | 9e12be0 |
+| `BLOCK_ID` read by the bench (`bench_ident`) | 304 (0x0000_0130), goal of the configuration | 304 in every run, after each reset and written and read back | 043 | 9e12be0 |
+| Base unchanged (`frozen`) | ports, placement, clock tree, pins, pin order, outline; no cell moved or removed | 7 of 7 items; 743 cells added, 0 moved, 0 removed, 0 resized; 327 nets rerouted | 043 | 9e12be0 |
+| Base rebuilt | netlist and filled DEF of run 040 | byte for byte (`make base-check`) | 043 | 9e12be0 |
+| `BLOCK_ID` patch | ORs a decode of word 0x00F into each changed `read_data` bit; old mux kept | 19 cells; `equiv` and `rtl` pass against the copy's netlist and RTL | 043 | 9e12be0 |
+| Revision bits | each traced to its own tie cell, the other of its pair beside it | 4 of 4, pairs 1.9 to 5.3 um apart; the check fails on a copy with bit 2 cut | 043 | 9e12be0 |
+| Spare groups | about one per 200 um square of logic, every bank channel, register file, front end | 56 groups of 13 cells, 9,043 um2; 12 in the 4 bank channels | 043 | 9e12be0 |
+| Sustained rate, bins spread evenly | no drop | 1000 per 1000 cycles, 0 dropped | 043 | 9e12be0 |
+| Late `SHOT_COUNT` write, gate proofs | match the model; gates proved against release 1.2 | pass on the copy (`make late-shot-count`, `make gate-proofs`, word 0x00F's read left out of the register-file miter) | 043 | 9e12be0 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 043 | 9e12be0 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 043 | 9e12be0 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 043 | 9e12be0 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 043 | 9e12be0 |
+| Hand-off set | views stand alone and match sign-off; LEF as release 1.4's | 3 of 3 checks: replay within 0.05 ps, models within 7.53 ps; +0.404 ns setup and +0.103 ns hold with Liberty 0.1.4; LEF as release 1.4's but for one pin's antenna areas (open items) | 043 | 9e12be0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 32 checks passed, record 25 of 25; 16 of 16 `make signoff` steps | 043 | 9e12be0 |
+
+### `plumbago_eco1`, two lanes at 120 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | 043 | 9e12be0 |
+| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | 043 | 9e12be0 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 043 | 9e12be0 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean, spare flops on none | 043 | 9e12be0 |
+| Clock uncertainty, port budgets | as specified | as specified, `sdc` check passes | 043 | 9e12be0 |
+| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 043 | 9e12be0 |
+| Power at the workload, typical corner | at most 33.26 mW (release 1.3 target) | 23.76 mW | 043 | 9e12be0 |
+| Die area, outline aspect | as release 1.4, 2.1 to 2.3 | 3,802,765 um2, 2.21 | 043 | 9e12be0 |
+| Utilization | 53 +- 2% | 53.1% placed (base 52.8% and the ECO's 9,215 um2), 54.1% routed | 043 | 9e12be0 |
+| Static IR drop | at most 1.5% per rail | 0.060% (0.72 mV) at 23.76 mW | 043 | 9e12be0 |
+| Grid current density | at most 80% of the LEF's limit | 50.7% (a Via1 cut of `VSS`) | 043 | 9e12be0 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction) | 043 | 9e12be0 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.226 ns with fill *(est.)* | 043 | 9e12be0 |
+| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | 043 | 9e12be0 |
+| SRAM input setup and hold per bank | positive | +3.851 ns setup (bank 4), +0.080 ns hold at the fast corner (bank 7) | 043 | 9e12be0 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | 043 | 9e12be0 |
+| `BLOCK_ID` read by the bench (`bench_ident`) | 272 (0x0000_0110), goal of the configuration | 272 in every run, after each reset and written and read back | 043 | 9e12be0 |
+| Base unchanged (`frozen`) | ports, placement, clock tree, pins, pin order, outline; no cell moved or removed | 7 of 7 items; 742 cells added, 0 moved, 0 removed, 0 resized; 327 nets rerouted | 043 | 9e12be0 |
+| Base rebuilt | netlist and filled DEF of run 040 | byte for byte (`make base-check`) | 043 | 9e12be0 |
+| `BLOCK_ID` patch | ORs a decode of word 0x00F into each changed `read_data` bit; old mux kept | 18 cells; `equiv` and `rtl` pass against the copy's netlist and RTL | 043 | 9e12be0 |
+| Revision bits | each traced to its own tie cell, the other of its pair beside it | 4 of 4, pairs 1.9 to 7.8 um apart; the check fails on a copy with bit 2 cut | 043 | 9e12be0 |
+| Spare groups | about one per 200 um square of logic, every bank channel, register file, front end | 56 groups of 13 cells, 9,043 um2; 12 in the 4 bank channels | 043 | 9e12be0 |
+| Sustained rate, bins spread evenly | no drop | 1000 per 1000 cycles, 0 dropped | 043 | 9e12be0 |
+| Late `SHOT_COUNT` write, gate proofs | match the model; gates proved against release 1.2 | pass on the copy (`make late-shot-count`, `make gate-proofs`, word 0x00F's read left out of the register-file miter) | 043 | 9e12be0 |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 043 | 9e12be0 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 043 | 9e12be0 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 043 | 9e12be0 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 043 | 9e12be0 |
+| Hand-off set | views stand alone and match sign-off; LEF as release 1.4's | 3 of 3 checks: replay within 0.05 ps, models within 4.82 ps; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4; LEF equal to release 1.4's byte for byte | 043 | 9e12be0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 32 checks passed, record 25 of 25; 16 of 16 `make signoff` steps | 043 | 9e12be0 |
+
+### `plumbago_four_lane_eco1`, four lanes at 120 MHz
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.588 ns; +0.509 ns with fill *(est.)* | 043 | 9e12be0 |
+| Hold, every corner and mode | slack at least 0 | +0.301 ns slow, +0.092 ns fast; +0.111 ns fast with fill *(est.)* | 043 | 9e12be0 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 043 | 9e12be0 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean, spare flops on none | 043 | 9e12be0 |
+| Clock uncertainty, port budgets | as specified | as specified, `sdc` check passes | 043 | 9e12be0 |
+| Port-register skew | 3% of the period or 500 ps | 0.121 ns; 0.114 ns with fill *(est.)* | 043 | 9e12be0 |
+| Power at the workload, typical corner | at most 40.84 mW (release 1.3 target) | 31.36 mW | 043 | 9e12be0 |
+| Die area, outline aspect | as release 1.4, 2.1 to 2.3 | 3,996,152 um2, 2.17 | 043 | 9e12be0 |
+| Utilization | 53 +- 2% | 52.9% placed (base 52.6% and the ECO's 11,476 um2), 53.6% routed | 043 | 9e12be0 |
+| Static IR drop | at most 1.5% per rail | 0.075% (0.90 mV) at 31.36 mW | 043 | 9e12be0 |
+| Grid current density | at most 80% of the LEF's limit | 62.8% (a Via1 cut of `VSS`) | 043 | 9e12be0 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 2.6% (sign-off extraction) | 043 | 9e12be0 |
+| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.080 ns worst (bank 7); +1.050 ns with fill *(est.)* | 043 | 9e12be0 |
+| SRAM read slack per bank | positive | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | 043 | 9e12be0 |
+| SRAM input setup and hold per bank | positive | +3.165 ns setup (bank 4), +0.092 ns hold at the fast corner (bank 7) | 043 | 9e12be0 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 27.9%, highest Metal5 59.8%; TopMetal1 47.3% | 043 | 9e12be0 |
+| `BLOCK_ID` read by the bench (`bench_ident`) | 288 (0x0000_0120), goal of the configuration | 288 in every run, after each reset and written and read back | 043 | 9e12be0 |
+| Base unchanged (`frozen`) | ports, placement, clock tree, pins, pin order, outline; no cell moved or removed | 7 of 7 items; 924 cells added, 0 moved, 0 removed, 0 resized; 484 nets rerouted | 043 | 9e12be0 |
+| Base rebuilt | netlist and filled DEF of run 040 | byte for byte (`make base-check`) | 043 | 9e12be0 |
+| `BLOCK_ID` patch | ORs a decode of word 0x00F into each changed `read_data` bit; old mux kept | 18 cells; `equiv` and `rtl` pass against the copy's netlist and RTL | 043 | 9e12be0 |
+| Revision bits | each traced to its own tie cell, the other of its pair beside it | 4 of 4, pairs 4.2 to 7.6 um apart; the check fails on a copy with bit 2 cut | 043 | 9e12be0 |
+| Spare groups | about one per 200 um square of logic, every bank channel, register file, front end | 70 groups of 13 cells, 11,304 um2; 12 in the 4 bank channels | 043 | 9e12be0 |
+| Sustained rate, bins spread evenly | no drop | 2000 per 1000 cycles, 0 dropped | 043 | 9e12be0 |
+| Late `SHOT_COUNT` write, gate proofs | match the model; gates proved against release 1.2 | pass on the copy (`make late-shot-count`, `make gate-proofs`, word 0x00F's read left out of the register-file miter) | 043 | 9e12be0 |
+| Coverage, lines and branches | at least 90% | 99.7%, 98.7% | 043 | 9e12be0 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 043 | 9e12be0 |
+| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 043 | 9e12be0 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 043 | 9e12be0 |
+| Hand-off set | views stand alone and match sign-off; LEF as release 1.4's | 3 of 3 checks: replay within 0.05 ps, models within 8.33 ps; +0.277 ns setup and +0.075 ns hold with Liberty 0.1.4; LEF as release 1.4's but for one pin's antenna areas (open items) | 043 | 9e12be0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 32 checks passed, record 25 of 25; 16 of 16 `make signoff` steps | 043 | 9e12be0 |
+
 ## Open items
 
 - No metal-only change has been run. The spare groups and the revision tie pairs are in
@@ -72,6 +199,14 @@ configurations.
   antennas, DRC and LVS were checked on the result (run 041).
 - The plan's spare group had one tie-low and one tie-high for 24 tied pins, which the kit's
   fanout limit of 8 does not allow; each group holds a second tie-low (design review, T10).
+- The hand-off LEFs of `plumbago_four_lane_eco1` and `plumbago_140mhz_eco1` differ from
+  release 1.4's in the antenna areas of one output pin each: `spec_data[1]`, Metal3 partial
+  area 3.61 to 3.86 um2, and `scan_out[0]`, Metal2 40.12 to 40.51 um2 (side areas
+  likewise). The router rerouted these port nets while it repaired spacing around the
+  ECO's wires; pins, shapes, size and obstructions are release 1.4's, and `plumbago_eco1`'s
+  LEF is equal byte for byte (`make lef-compare`, run 043). A chip's antenna check must read
+  the release 1.5 LEF. Holding the other nets' wires as special wires in a scratch session
+  would keep them; it was not tried.
 - Two peak lanes sustain one update per cycle only while no cycle holds more than two
   peaks. The third and fourth peaks of a cycle are dropped and counted (design review,
   R11). The four-lane derivative has no such drop.
@@ -96,10 +231,13 @@ configurations.
   Metal2 20, both 10, and padding around the clock gates 13; none reached zero and none was
   kept, since each also moves the 120 MHz layouts (run 038; specification, section 140 MHz
   speed grade). Bank 3's channel mouth in the derivative is as in run 033.
-- The bench runs take 53 s at two lanes and 62 s at four, against the 40 s that the sign-off
-  command advises, because the simulator evaluates each gated clock on both edges. Gate
-  simulation takes about 31 minutes in each 120 MHz configuration against 19 in release 1.2
-  (run 036), and 28 minutes in the speed grade (run 039).
+- The bench runs take 44 s in the two-lane base and 46 s in the four-lane ECO copy by the
+  sign-off command's count (run 043), against the 40 s that it advises, because the
+  simulator evaluates each gated clock on both edges. Gate simulation took 31 to 36 minutes
+  in the ECO configurations (run 043) against 19 in release 1.2 (run 036). In run 043 the
+  bases' first sign-off runs lost one gate-level run of `+test=last_shot` each to the
+  command's 20-minute limit while two extra-DRC runs overloaded the machine, and passed when
+  repeated with the machine otherwise idle (run 043).
 - Mutant 93 survives at both lane counts: it moves the first word of a pass by one cycle,
   which the interface leaves free. Mutant 109 (control, four lanes) takes the reset off
   `cycle_end`, whose reset value is 0, the value that the simulator starts every register
