@@ -3,18 +3,36 @@
 # derivative and VARIANT=plumbago_140mhz the two-lane speed grade at 140 MHz. Each variant's
 # settings are in flow/variants, and each builds in its own folder. The top module is plumbago in
 # all of them. The three sets of release 1.5 are the ECO eco1 on each of these three layouts,
-# VARIANT=SET_eco1, made by eco/eco1.mk on top of the set's own build, its base.
+# VARIANT=SET_eco1, made by eco/eco1.mk on top of the set's own build, its base. Release 1.6 adds
+# VARIANT=plumbago_square, a new layout of release 1.5's two-lane RTL in a square outline.
 VARIANT ?= plumbago
 BASE_VARIANTS := plumbago plumbago_four_lane plumbago_140mhz
 ECO_VARIANTS := $(addsuffix _eco1,$(BASE_VARIANTS))
-VARIANTS := $(BASE_VARIANTS) $(ECO_VARIANTS)
+RELEASED_VARIANTS := $(BASE_VARIANTS) $(ECO_VARIANTS)
+VARIANTS := $(RELEASED_VARIANTS) plumbago_square
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not '$(VARIANT)')
 endif
 DESIGN_DEFINES :=
 DESIGN_CORE_PERIOD := 8.333
 SRAM_CLOCK_LEAD := 0.3
+# The released floorplan (two SRAM columns, pins south and north) unless the variant names its own;
+# the square derivative's settings are in its variant file.
+FLOORPLAN_SCRIPT := floorplan
+FLOORPLAN_CORE_HEIGHT :=
+FLOORPLAN_SPARE_AREA :=
+FLOORPLAN_EDGE_STANDOFF :=
+SCAN_EDGE := north
+SPARE_CELLS := 0
+PLACE_DENSITY :=
+# What the floorplan check and the hand-off's pin order hold the layout to: the macro arrangement
+# (columns or corner_pairs), the front-end and control sides, and the placed utilization's
+# tolerance around 53%.
+FLOORPLAN_MACROS := columns
+PIN_SIDES := south north
+FLOORPLAN_UTILIZATION_TOLERANCE := 2.0
 CI_RTL_OF :=
+DESIGN_COPY :=
 ECO_BASE :=
 ECO_SIGNOFF_STEPS :=
 include flow/variants/$(VARIANT).mk
@@ -63,7 +81,7 @@ $(BUILD)/design.json: design.json scripts/variant_design.py flow/variants/$(VARI
 	@mkdir -p $(@D)
 	python3 scripts/variant_design.py --base design.json $(addprefix --define ,$(DESIGN_DEFINES)) \
 	  --clock core_clk=$(DESIGN_CORE_PERIOD) \
-	  $(if $(ECO_BASE),--copy $(ECO_COPY) $(addprefix --add-file ,$(ECO_ADDED_FILES))) --out $@
+	  $(if $(DESIGN_COPY),--copy $(ECO_COPY) $(addprefix --add-file ,$(ECO_ADDED_FILES))) --out $@
 
 design-json: $(BUILD)/design.json
 	@if [ "$(DESIGN_JSON)" = design.json ]; then echo "design-json: $(VARIANT) reads design.json itself"; exit 1; fi
@@ -74,8 +92,12 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -n 20 $(BUILD)/synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_count.txt
 
-# ECO
-# An ECO variant's copy, base, ECO stage and own checks.
+# THE COPY OF RELEASE 1.5'S RTL AND BENCH, AND THE ECO
+# A variant of release 1.5's RTL builds a patched copy (eco/copy.mk); an ECO variant also has a
+# base, the ECO stage and own checks (eco/eco1.mk).
+ifneq ($(DESIGN_COPY),)
+include eco/copy.mk
+endif
 ifneq ($(ECO_BASE),)
 include eco/eco1.mk
 endif
@@ -113,16 +135,16 @@ $(BUILD)/power_sources.toml: $(BUILD)/1_floorplan.odb scripts/power_sources.tcl
 
 # BENCH
 # Every run of the testbench on the RTL, in Verilator as sign-off runs it and in the simulator.
-# An ECO variant's bench is the copy's (BENCH_TB_ROOT).
+# The bench of a variant with a copy is the copy's (BENCH_TB_ROOT).
 BENCH_TB_ROOT ?=
-bench: $(if $(ECO_BASE),$(ECO_COPY)/applied)
+bench: $(if $(DESIGN_COPY),$(ECO_COPY)/applied)
 	BENCH_DESIGN=$(DESIGN_JSON) BENCH_OUT=$(abspath $(BUILD))/tb BENCH_TB_ROOT=$(BENCH_TB_ROOT) scripts/bench.sh
 
 # SIGN-OFF
 # Every stage from the RTL to the filled GDS, the sign-off run, then the checks that the sign-off
 # command does not make. Each runs, and the target fails at the end if any failed.
 # SIGNOFF_FLAGS=--release holds the run to the release bars, with nothing left open.
-SIGNOFF_STEPS := $(ECO_SIGNOFF_STEPS) signoff-run signoff-xcheck signoff-floorplan signoff-bank-slack signoff-metrics
+SIGNOFF_STEPS := $(if $(filter $(VARIANT),$(RELEASED_VARIANTS)),build-check) $(ECO_SIGNOFF_STEPS) $(if $(ECO_BASE),,$(COPY_SIGNOFF_STEPS)) signoff-run signoff-xcheck signoff-floorplan signoff-bank-slack signoff-metrics $(if $(ECO_BASE),,overflow-report)
 SIGNOFF_FLAGS ?=
 signoff: fill
 	@$(MAKE) --no-print-directory steps STEPS="$(SIGNOFF_STEPS)"
@@ -132,7 +154,7 @@ signoff-run: $(POWER_SOURCES_BUILT) $(if $(filter-out design.json,$(DESIGN_JSON)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 XCHECK_TB_ROOT ?=
-signoff-xcheck: $(if $(ECO_BASE),$(ECO_COPY)/applied)
+signoff-xcheck: $(if $(DESIGN_COPY),$(ECO_COPY)/applied)
 	XCHECK_DESIGN=$(DESIGN_JSON) XCHECK_OUT=$(abspath $(BUILD))/xcheck XCHECK_TB_ROOT=$(XCHECK_TB_ROOT) scripts/xcheck_reset.sh
 
 signoff-floorplan: check-floorplan
@@ -183,7 +205,7 @@ ci:
 
 ci-variant:
 	@$(MAKE) --no-print-directory steps \
-	  STEPS="$(if $(ECO_BASE),ci-eco,$(if $(CI_RTL_OF),ci-design $(filter-out $(CI_RTL_STEPS),$(CI_STEPS)),$(CI_STEPS)))"
+	  STEPS="$(if $(ECO_BASE),ci-eco,$(if $(DESIGN_COPY),ci-copy $(filter-out $(CI_RTL_STEPS),$(CI_STEPS)),$(if $(CI_RTL_OF),ci-design $(filter-out $(CI_RTL_STEPS),$(CI_STEPS)),$(CI_STEPS))))"
 
 .PHONY: $(CI_STEPS)
 ci-signoff:
@@ -217,6 +239,33 @@ steps:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# GLOBAL-ROUTE OVERFLOW
+# The gcell edges over the derated capacity at the last global route of the variant's own layout,
+# beside the other layouts' that are built. No overflow is the aim, not a gate: the step fails only
+# when a report cannot be read. An ECO variant's routing is its base's.
+.PHONY: overflow-report
+overflow-report: $(BUILD)/4_route.odb
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/overflow_report.py --report $(BUILD)/4_route_congestion.rpt --name $(VARIANT) \
+	  $(foreach variant,$(filter-out $(VARIANT) $(ECO_VARIANTS),$(VARIANTS)),$(if $(wildcard build/$(variant)/4_route_congestion.rpt),--compare $(variant)=build/$(variant)/4_route_congestion.rpt)) \
+	  > $(BUILD)/reports/overflow.txt 2>&1; \
+	status=$$?; grep -v '^overflow:    ' $(BUILD)/reports/overflow.txt; exit $$status
+
+# THE RELEASED BUILDS
+# A released configuration's synthesized netlist and filled DEF, byte for byte as its release
+# run gave them: run 040 for the three release 1.4 layouts, run 043 for the three ECO sets.
+# make released-check builds and checks all six. BUILD_SUMS=FILES checks against other lists, as
+# when the check is shown to fail.
+BUILD_SUMS ?= eco/base_run040.sha256 eco/eco1_run043.sha256
+.PHONY: build-check released-check
+build-check: fill
+	@mkdir -p $(BUILD)/reports
+	@grep -hv '^#' $(BUILD_SUMS) | grep -F '  $(BUILD)/' > $(BUILD)/reports/build_sums.sha256; 	lines=$$(wc -l < $(BUILD)/reports/build_sums.sha256); 	( echo "build check: $(VARIANT) against $(BUILD_SUMS)"; sha256sum -c $(BUILD)/reports/build_sums.sha256; status=$$?; 	  if [ $$lines -ne 2 ]; then echo "build check: FAIL: $$lines lines for $(BUILD) in $(BUILD_SUMS), 2 expected"; status=1; fi; 	  if [ $$status -eq 0 ]; then echo "build check: PASS, netlist and filled DEF equal to the release run's"; 	  else echo "build check: FAIL"; fi; exit $$status ) > $(BUILD)/reports/build_check.txt 2>&1; 	status=$$?; cat $(BUILD)/reports/build_check.txt; exit $$status
+
+# One variant after the other, since an ECO set's build also makes its base's.
+released-check:
+	@failed=; for variant in $(RELEASED_VARIANTS); do 	  $(MAKE) --no-print-directory build-check VARIANT=$$variant || failed="$$failed $$variant"; 	done; 	[ -z "$$failed" ] || { echo "released check: FAIL for$$failed"; exit 1; }; 	echo "released check: PASS, the six released builds are byte for byte those of runs 040 and 043"
 
 # PLACES OF THE ECO'S CELLS
 # The integration notes' page of revision tie pairs and spare groups, from the three ECO builds.

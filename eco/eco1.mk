@@ -2,42 +2,15 @@
 # Included for a variant whose settings name ECO_BASE (flow/variants/*_eco1.mk). The frozen RTL,
 # bench, tests and flow stay as they are, so that make still builds the base, the set's release
 # 1.4 layout, in its own folder. The RTL and test changes are the patches below, which make
-# applies to a copy in $(ECO_COPY); the copy is synthesized with the release settings, and the
-# ECO stage (flow/eco1.tcl) patches the base's routed and repaired database (6_eco.odb) and writes
-# this variant's 6_eco.odb, which the unchanged fill stage takes to 7_fill.
+# applies to a copy in $(ECO_COPY) by the rules of eco/copy.mk, which the variant's DESIGN_COPY
+# includes first. The copy is synthesized with the release settings, and the ECO stage
+# (flow/eco1.tcl) patches the base's routed and repaired database (6_eco.odb) and writes this
+# variant's 6_eco.odb, which the unchanged fill stage takes to 7_fill.
 BASE_BUILD := build/$(ECO_BASE)
-ECO_COPY := $(BUILD)/copy
-ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_tests.patch
-# Files that only the copy has, each listed in the design JSON before the file after the colon.
-ECO_ADDED_FILES := rtl/plumbago_revision_bit.sv:rtl/plumbago_regs.sv
-# The metal revision, as the revision define gives it (0 unless a metal-only change sets it in
-# its RTL patch). The ECO stage connects each revision bit to the tie cell of this value.
-ECO_METAL_REVISION := $(or $(patsubst PLUMBAGO_METAL_REVISION=%,%,$(filter PLUMBAGO_METAL_REVISION=%,$(DESIGN_DEFINES))),0)
-
 # The floorplan and chain check reads the ECO's final layout. The placed layout, whose
 # utilization the layout metrics report, is the base's; the ECO stage reports what it adds.
 CHECK_FLOORPLAN_DEF := $(BUILD)/7_fill.def
 PLACED_DEF := $(BASE_BUILD)/2_place.def
-
-# THE COPY
-# rtl/, tb/ and tests/ copied and patched; redone when a patch or a copied file changes.
-.PHONY: eco-copy
-eco-copy: $(ECO_COPY)/applied
-
-$(BUILD)/copy.inputs: FORCE
-	$(call stamp,$(ECO_PATCHES) $(sort $(shell find rtl tb tests -type f)),copy of rtl tb tests)
-
-$(ECO_COPY)/applied: $(BUILD)/copy.inputs
-	@rm -rf $(ECO_COPY)
-	@mkdir -p $(ECO_COPY)
-	@cp -r rtl tb tests $(ECO_COPY)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_COPY) --no-backup-if-mismatch < $$patch || { echo "eco copy: $$patch does not apply"; exit 1; }; \
-	done
-	@echo "eco copy: $(ECO_PATCHES) applied to $(ECO_COPY)"
-	@touch $@
-
-$(BUILD)/synth.inputs: $(ECO_COPY)/applied
 
 # THE BASE
 # Built through fill by the unchanged flow, and its synthesized netlist and filled DEF compared
@@ -79,47 +52,14 @@ $(BUILD)/6_eco.odb: $(BUILD)/6_eco.inputs
 
 $(BUILD)/6_eco.def $(BUILD)/6_eco.v $(BUILD)/6_eco.gds $(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb
 
-# REVISION BITS
-# Each revision bit traced in the final netlist from read_data to its own tie cell, with the
-# other cell of its pair placed beside it.
-.PHONY: revision-bits
-revision-bits: $(BUILD)/7_fill.odb
-	@mkdir -p $(BUILD)/reports
-	@python3 scripts/revision_bits.py --netlist $(BUILD)/7_fill.v --def $(BUILD)/7_fill.def \
-	  --revision $(ECO_METAL_REVISION) > $(BUILD)/reports/revision_bits.txt 2>&1; \
-	status=$$?; cat $(BUILD)/reports/revision_bits.txt; exit $$status
-
 # SIGN-OFF STEPS OF AN ECO
-# The base check and the revision-bit check join the steps. The bench runs, proofs and the
-# reset X check read the copy: the gate and mutant proofs run the copy's own scripts, whose
-# register-file miter leaves out the read of word 0x00F, which release 1.2's copy lacks.
-ECO_SIGNOFF_STEPS := base-check revision-bits revision-bits-fault
-GATE_SCRIPT := $(ECO_COPY)/tests/gates/prove.sh
-BENCH_TB_ROOT := $(abspath $(ECO_COPY))
-XCHECK_TB_ROOT := $(abspath $(ECO_COPY))
+# The base check joins the copy's revision-bit steps.
+ECO_SIGNOFF_STEPS := base-check $(COPY_SIGNOFF_STEPS)
 
 # CI
-# The lock, design and bench checks of the ECO configuration on the copy.
+# The lock, design and bench checks of the ECO configuration on the copy (eco/copy.mk).
 .PHONY: ci-eco
-ci-eco: $(ECO_COPY)/applied
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/$(VARIANT)_ci
-
-# The steps that read the copy wait for it.
-gate-proofs mutant-proofs late-shot-count: $(ECO_COPY)/applied
-
-# The same check seen to fail: the final netlist with revision bit 2's tie input left unconnected.
-# This step passes only if the check then fails on that bit.
-.PHONY: revision-bits-fault
-revision-bits-fault: $(BUILD)/7_fill.odb
-	@mkdir -p $(BUILD)/reports
-	@sed -E 's/\.([A-Z0-9_]+)\(eco1_revision_2\)/.\1()/' $(BUILD)/7_fill.v > $(BUILD)/reports/revision_bits_fault.v
-	@! cmp -s $(BUILD)/7_fill.v $(BUILD)/reports/revision_bits_fault.v || { echo "revision bits fault: FAIL, no pin on eco1_revision_2 to cut"; exit 1; }
-	@python3 scripts/revision_bits.py --netlist $(BUILD)/reports/revision_bits_fault.v --def $(BUILD)/7_fill.def \
-	  --revision $(ECO_METAL_REVISION) > $(BUILD)/reports/revision_bits_fault.txt 2>&1; \
-	status=$$?; cat $(BUILD)/reports/revision_bits_fault.txt; \
-	if [ $$status -ne 0 ] && grep -q '^revision bits: FAIL bit 2:' $(BUILD)/reports/revision_bits_fault.txt; then \
-	  echo "revision bits fault: PASS, the check fails on the netlist with bit 2 cut"; \
-	else echo "revision bits fault: FAIL, the check did not fail on bit 2"; exit 1; fi
+ci-eco: ci-copy
 
 # PICTURE
 # The final layout without fill, the ECO's cells ringed in red and the spare groups in blue,

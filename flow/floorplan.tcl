@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/pin_order.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -163,40 +164,10 @@ proc place_edge_pins {groups y} {
   return $pitch
 }
 
-# south: the capture strip's order, sub-ADC lanes 0 4 1 5 2 6 3 7, each lane's high-gain bits
-# then its low-gain bits, most significant first; the spectrum link to the east
-set samples {adc_shot_start}
-foreach lane {0 4 1 5 2 6 3 7} {
-  foreach channel {adc_hg_sample adc_lg_sample} {
-    for {set bit [expr {12 * $lane + 11}]} {$bit >= 12 * $lane} {incr bit -1} {
-      lappend samples "$channel\[$bit\]"
-    }
-  }
-}
-set link {}
-for {set bit 31} {$bit >= 0} {incr bit -1} {
-  lappend link "spec_data\[$bit\]"
-}
-lappend link spec_valid spec_last spec_ready
-set south_pitch [place_edge_pins [list $samples $link] 0]
-
-# north: scan pairs at both ends, the clocks and resets in the middle, APB towards the east
-proc scan_pairs {chains} {
-  set pins {}
-  foreach chain $chains {
-    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  return $pins
-}
-set control {core_rst_n core_clk scan_en scan_mode apb_pclk apb_presetn}
-set apb {apb_psel apb_penable apb_pwrite apb_pready apb_pslverr}
-for {set bit 11} {$bit >= 0} {incr bit -1} {
-  lappend apb "apb_paddr\[$bit\]"
-}
-for {set bit 31} {$bit >= 0} {incr bit -1} {
-  lappend apb "apb_pwdata\[$bit\]" "apb_prdata\[$bit\]"
-}
-set north_pitch [place_edge_pins [list [scan_pairs {0 1 2 3}] $control $apb [scan_pairs {8 4 5 6 7}]] $die_y1]
+# south: the capture strip's order, the spectrum link to the east; north: the control row
+# (flow/pin_order.tcl)
+set south_pitch [place_edge_pins [front_end_pin_groups] 0]
+set north_pitch [place_edge_pins [control_pin_groups] $die_y1]
 puts [format "pins: south pitch %.2f um, north pitch %.2f um on %s" $south_pitch $north_pitch $pin_layer]
 
 foreach bterm [$block getBTerms] {

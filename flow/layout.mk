@@ -5,7 +5,10 @@ LAYOUT_THREADS := 8
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(FLOW_SDC) \
              LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_PARASITICS) \
              FLOORPLAN_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) FLOORPLAN_CORE_WIDTH=$(FLOORPLAN_CORE_WIDTH) \
-             PDN_RAIL_CUTS=$(PDN_RAIL_CUTS) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
+             PDN_RAIL_CUTS=$(PDN_RAIL_CUTS) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
+             FLOORPLAN_CORE_HEIGHT=$(FLOORPLAN_CORE_HEIGHT) FLOORPLAN_SPARE_AREA=$(FLOORPLAN_SPARE_AREA) \
+             FLOORPLAN_EDGE_STANDOFF=$(FLOORPLAN_EDGE_STANDOFF) SCAN_EDGE=$(SCAN_EDGE) SPARE_CELLS=$(SPARE_CELLS) \
+             PLACE_DENSITY=$(PLACE_DENSITY)
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
 # An ECO variant's placed layout is its base's (eco/eco1.mk).
 PLACED_DEF ?= $(BUILD)/2_place.def
@@ -32,14 +35,14 @@ finish: $(BUILD)/5_final.odb
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 $(BUILD)/1_floorplan.inputs: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS) $(FLOORPLAN_CHANNEL_HEIGHT) $(FLOORPLAN_CORE_WIDTH) $(PDN_RAIL_CUTS))
+	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/$(FLOORPLAN_SCRIPT).tcl flow/pin_order.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS) $(FLOORPLAN_CHANNEL_HEIGHT) $(FLOORPLAN_CORE_WIDTH) $(PDN_RAIL_CUTS) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_CORE_HEIGHT) $(FLOORPLAN_SPARE_AREA) $(FLOORPLAN_EDGE_STANDOFF))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
-	$(call layout_run,1_floorplan,floorplan)
+	$(call layout_run,1_floorplan,$(FLOORPLAN_SCRIPT))
 
 # PLACEMENT AND SCAN STITCHING
 $(BUILD)/2_place.inputs: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl,$(PNR) $(LAYOUT_THREADS))
+	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl flow/spare_cells.tcl,$(PNR) $(LAYOUT_THREADS) $(SCAN_EDGE) $(SPARE_CELLS) $(PLACE_DENSITY))
 
 $(BUILD)/2_place.odb: $(BUILD)/2_place.inputs
 	$(call layout_run,2_place,place)
@@ -130,7 +133,9 @@ readme-picture: $(FINAL_DEF)
 
 CHECK_FLOORPLAN_DEF ?= $(PLACED_DEF)
 check-floorplan: $(CHECK_FLOORPLAN_DEF)
-	CHECK_DEF=$(CHECK_FLOORPLAN_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_MACROS=$(FLOORPLAN_MACROS) CHECK_PIN_SIDES="$(PIN_SIDES)" \
+	  CHECK_EDGE_STANDOFF=$(FLOORPLAN_EDGE_STANDOFF) CHECK_UTILIZATION_TOLERANCE=$(FLOORPLAN_UTILIZATION_TOLERANCE) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # REPORTS ON THE ROUTED LAYOUT
 # Per-bank slack and the layout metrics, timed in the open-source OpenROAD from the routed DEF

@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 
 # FIRST PLACEMENT
 # Cells cluster where their nets pull them and leave the rest of the core empty, instead of
-# spreading over all of it.
-set place_density 0.60
+# spreading over all of it. A variant can set its own target (PLACE_DENSITY).
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) != "" ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -density $place_density
 
 # SCAN CHAINS
@@ -28,6 +28,28 @@ set_dont_touch [get_cells [[[lindex $scan_enable_loads 0] getInst] getName]]
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS AND REVISION PAIRS
+# A new layout of release 1.5's RTL (SPARE_CELLS 1) takes its spare groups here, after the
+# timing-driven placement, which would spread them, since they connect only to their own ties,
+# and after the chains are stitched, which skip them by name. The legalization of repair below
+# places them. The open cell of each revision pair, which connects to nothing, stands beside its
+# partner, and both are fixed once legal.
+set spare_cells {}
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) == 1} {
+  source flow/spare_cells.tcl
+  set spare_cells [insert_spare_groups]
+  # Repair leaves the groups alone. The spare flops stay free, since a held flop stops the tree
+  # builder.
+  set held {}
+  foreach inst $spare_cells {
+    if {[$inst findITerm SCD] == "NULL"} {
+      lappend held [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $held]
+  set revision_pairs [place_revision_pairs]
+}
+
 # RESET AND SCAN ENABLE TREES
 source flow/fanout_trees.tcl
 build_fanout_tree core_reset [core_reset_root]
@@ -39,6 +61,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+if {[llength $spare_cells] > 0} {
+  fix_revision_pairs $revision_pairs
+  set farthest [write_spare_report $results_dir/2_place_spare_groups.txt]
+  puts [format "place: spare groups legal, the farthest cell %.1f um from its group's target" $farthest]
+}
 
 # CHECKS
 # Macros stay where the floorplan put them; each supply net reaches every pin.

@@ -180,20 +180,37 @@ proc output_net {inst} {
   return $net
 }
 
-# Chains 0 to 7 take the core flops in strips from west to east, chain 8 the APB flops.
+# Chains 0 to 7 take the core flops in strips from west to east, chain 8 the APB flops, when the
+# scan pins are on the north edge. With the scan pins on the east edge (SCAN_EDGE east, the square
+# derivative) the same ordering runs on the layout turned a quarter turn counter-clockwise, so that
+# the strips run from north to south and each chain starts and ends at the east edge. Spare cells,
+# named spare_*, stay out of the chains: their clock pins are on tie cells.
 proc stitch_scan_chains {} {
   global scan_port_count scan_apb_chain
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set edge [expr {[info exists ::env(SCAN_EDGE)] && $::env(SCAN_EDGE) != "" ? $::env(SCAN_EDGE) : "north"}]
+  if {$edge ni {north east}} {
+    error "scan: SCAN_EDGE is '$edge', north or east expected"
+  }
   set core_flops {}
   set apb_flops {}
+  set spares 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] == "NULL"} {
       continue
     }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     set source [clock_source [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
-    set flop [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$edge == "north"} {
+      set flop [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    } else {
+      set flop [list $inst [expr {-double($y) / $dbu}] [expr {double($x) / $dbu}]]
+    }
     switch $source {
       core_clk {lappend core_flops $flop}
       apb_pclk {lappend apb_flops $flop}
@@ -238,5 +255,8 @@ proc stitch_scan_chains {} {
     $buffer setPlacementStatus PLACED
     set domain [expr {$chain == $scan_apb_chain ? "apb_pclk" : "core_clk"}]
     puts "scan: chain $chain on $domain, $length flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  }
+  if {$spares > 0} {
+    puts "scan: $spares spare flops left out by name"
   }
 }

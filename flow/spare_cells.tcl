@@ -56,7 +56,7 @@ proc spare_regions {} {
     }
     set box [$inst getBBox]
     set key [list [spare_um [$box xMin]] [spare_um [$box xMax]]]
-    dict lappend columns $key [list [spare_um [$box yMin]] [spare_um [$box yMax]]]
+    dict lappend columns $key [list [spare_um [$box yMin]] [spare_um [$box yMax]] [$inst getOrient]]
   }
   set regions {}
   set x $cx0
@@ -69,13 +69,18 @@ proc spare_regions {} {
     }
     set y $cy0
     set gap 0
+    set below ""
     foreach span [lsort -real -index 0 [dict get $columns $key]] {
-      lassign $span y0 y1
+      lassign $span y0 y1 orient
       if {$y0 - $y >= $spare_min_span} {
-        lappend regions [list [format "channel x%.0f %d" $x0 $gap] $x0 $y $x1 $y0]
+        # Between a macro with its pins up (MX) and one with its pins down (R0) lies a bank
+        # channel; any other free span of a column is a gap between macro backs.
+        set kind [expr {$below == "MX" && $orient == "R0" || $below == "" ? "channel" : "gap"}]
+        lappend regions [list [format "%s x%.0f %d" $kind $x0 $gap] $x0 $y $x1 $y0]
         incr gap
       }
       set y [expr {max($y, $y1)}]
+      set below $orient
     }
     if {$cy1 - $y >= $spare_min_span} {
       lappend regions [list [format "channel x%.0f %d" $x0 $gap] $x0 $y $x1 $cy1]
@@ -211,4 +216,61 @@ proc write_spare_report {report} {
   }
   close $handle
   return $farthest_all
+}
+
+# REVISION PAIRS
+# Each metal revision bit of BLOCK_ID has a tie-high and a tie-low cell in its wrapper
+# (u_regs.g_metal_revision[N].u_bit), of which one drives the bit and the other connects to
+# nothing. A new layout's placer leaves that open cell anywhere, so it is moved beside its
+# partner, for a metal-only change to reach. Returns {bit used open} for the four bits.
+proc place_revision_pairs {} {
+  set block [ord::get_db_block]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_regs\.g_metal_revision\\?\[([0-9]+)\\?\]\.u_bit\.u_tie_(lo|hi)$} [$inst getName] -> bit side]} {
+      dict set ties $bit $side $inst
+    }
+  }
+  set pairs {}
+  foreach bit {0 1 2 3} {
+    if {![dict exists $ties $bit lo] || ![dict exists $ties $bit hi]} {
+      error "revision pairs: bit $bit has not both tie cells"
+    }
+    set used {}
+    set open {}
+    foreach side {lo hi} {
+      set inst [dict get $ties $bit $side]
+      set net [[$inst findITerm [expr {$side == "lo" ? "L_LO" : "L_HI"}]] getNet]
+      if {$net != "NULL" && [llength [$net getITerms]] > 1} {
+        lappend used $inst
+      } else {
+        lappend open $inst
+      }
+    }
+    if {[llength $used] != 1 || [llength $open] != 1} {
+      error "revision pairs: bit $bit has [llength $used] driving tie cells, one expected"
+    }
+    set used [lindex $used 0]
+    set open [lindex $open 0]
+    lassign [$used getLocation] x y
+    $open setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+    $open setPlacementStatus PLACED
+    # Repair would otherwise take the used cell as a tie to be copied to its loads and remove it.
+    set_dont_touch [get_cells [list [$used getName] [$open getName]]]
+    lappend pairs [list $bit $used $open]
+  }
+  return $pairs
+}
+
+# Fixes both cells of each pair where the legalizer put them, and reports how far apart they are.
+proc fix_revision_pairs {pairs} {
+  foreach pair $pairs {
+    lassign $pair bit used open
+    $used setPlacementStatus FIRM
+    $open setPlacementStatus FIRM
+    lassign [$used getLocation] ux uy
+    lassign [$open getLocation] ox oy
+    puts [format "revision pairs: bit %d, %s drives it, %s open, %.2f um apart, both fixed" $bit \
+      [$used getName] [$open getName] [spare_um [expr {hypot($ux - $ox, $uy - $oy)}]]]
+  }
 }

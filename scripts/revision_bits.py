@@ -10,6 +10,10 @@ and holds it to these rules:
 - the other cell of the pair is in the netlist with its output driving nothing, and it is placed
   beside the first (within --beside um, centre to centre, in the DEF).
 Exits 1 on any fault, also on a missing input or a name that is not found.
+
+With --cut-bit N and --write-cut FILE it writes instead a faulty copy of the netlist for the
+check's own failing case: the output net of bit N's own tie cell, found by the wrapper's instance
+name, is cut, every pin on it left unconnected. Exits 1 if that cell or its net is not found.
 """
 import argparse
 import os
@@ -51,10 +55,17 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--netlist", required=True, help="the final netlist")
-    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
+    parser.add_argument("--def", dest="def_file", help="the final DEF")
     parser.add_argument("--revision", type=int, required=True, help="the metal revision, 0 to 15")
     parser.add_argument("--beside", type=float, default=20.0, help="the farthest the pair may stand apart, um")
+    parser.add_argument("--cut-bit", type=int, help="write a copy of the netlist with this bit's tie output net cut")
+    parser.add_argument("--write-cut", help="the faulty netlist that --cut-bit writes")
     options = parser.parse_args()
+    if options.cut_bit is not None:
+        cut_tie_net(options)
+        return
+    if options.def_file is None:
+        sys.exit("revision bits: FAIL no --def given")
     faults = []
 
     def fault(message):
@@ -146,6 +157,41 @@ def main():
         print(f"revision bits: FAIL, {len(faults)} faults in {options.netlist}")
         sys.exit(1)
     print(f"revision bits: PASS, the four bits of revision {options.revision} each reach their own tie cell")
+
+
+def verilog_spellings(net):
+    """The ways a netlist can write NET as read_netlist names it: plain, a bus bit, or escaped."""
+    spellings = [re.escape(net) + r"\s*", r"\\" + re.escape(net) + r"\s+"]
+    bus = re.fullmatch(r"(.+)\[(\d+)\]", net)
+    if bus:
+        spellings.append(re.escape(bus.group(1)) + r"\s*\[\s*" + bus.group(2) + r"\s*\]\s*")
+        spellings.append(r"\\" + re.escape(bus.group(1)) + r"\s+\[\s*" + bus.group(2) + r"\s*\]\s*")
+    return spellings
+
+
+def cut_tie_net(options):
+    """Writes the netlist with the output net of bit --cut-bit's own tie cell cut."""
+    if options.write_cut is None or not 0 <= options.cut_bit <= 3 or not 0 <= options.revision <= 15:
+        sys.exit("revision bits: --cut-bit needs a bit 0 to 3, a revision 0 to 15 and --write-cut")
+    if not os.path.isfile(options.netlist):
+        sys.exit(f"revision bits: no file {options.netlist}")
+    side = "hi" if (options.revision >> options.cut_bit) & 1 else "lo"
+    tie = WRAPPER.format(bit=options.cut_bit, side=side)
+    instances = read_netlist(options.netlist)
+    if tie not in instances:
+        sys.exit(f"revision bits: no cell {tie} in {options.netlist}")
+    net = instances[tie][1].get(TIE_PIN[side])
+    if net is None:
+        sys.exit(f"revision bits: {tie} drives no net in {options.netlist}")
+    with open(options.netlist) as handle:
+        text = handle.read()
+    pins = re.compile(r"\.(\w+)\(\s*(?:" + "|".join(verilog_spellings(net)) + r")\)")
+    cut, count = pins.subn(lambda match: f".{match.group(1)}()", text)
+    if count < 2:
+        sys.exit(f"revision bits: {count} pins found on {net}, the output net of {tie}; its driver and a load expected")
+    with open(options.write_cut, "w") as handle:
+        handle.write(cut)
+    print(f"revision bits: cut {net}, the output net of {tie}, at {count} pins, into {options.write_cut}")
 
 
 if __name__ == "__main__":

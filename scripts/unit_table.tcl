@@ -156,7 +156,9 @@ proc cell_wire_split {path_end} {
 }
 
 # The design's registers, macros aside.
+# Spare flops (spare_*) belong to no unit: their pins are tied.
 set registers [get_cells -quiet -filter "ref_name != $sram_master" [all_registers -cells]]
+set registers [lmap cell $registers {expr {[string match spare_* [get_full_name $cell]] ? [continue] : $cell}}]
 
 # UNITS
 # Each unit by the instance names of its registers, clock gates and macros; names hold

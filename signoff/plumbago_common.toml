@@ -1,3 +1,9 @@
+# TIME-OUTS
+# The gate-level bench runs take up to about two thirds of the command's own time-out on an idle
+# machine, and in run 043 one per base hit it while the kit's extra DRC rules ran beside them.
+# Twice the time-outs keep a loaded machine from failing a run that would pass.
+patience = 2
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -8,6 +8,7 @@ ECO_BASE := plumbago_140mhz
 include flow/variants/$(ECO_BASE).mk
 ECO_SET := 3
 ECO_NAME := eco1
+DESIGN_COPY := eco1
 DESIGN_JSON := designs/plumbago_140mhz_eco1.json
 DESIGN_DEFINES += PLUMBAGO_SET=$(ECO_SET)
 CI_RTL_OF :=

@@ -8,6 +8,7 @@ ECO_BASE := plumbago_four_lane
 include flow/variants/$(ECO_BASE).mk
 ECO_SET := 2
 ECO_NAME := eco1
+DESIGN_COPY := eco1
 DESIGN_JSON := designs/plumbago_four_lane_eco1.json
 DESIGN_DEFINES += PLUMBAGO_SET=$(ECO_SET)
 CI_RTL_OF :=
