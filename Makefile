@@ -268,11 +268,15 @@ released-check:
 	@failed=; for variant in $(RELEASED_VARIANTS); do 	  $(MAKE) --no-print-directory build-check VARIANT=$$variant || failed="$$failed $$variant"; 	done; 	[ -z "$$failed" ] || { echo "released check: FAIL for$$failed"; exit 1; }; 	echo "released check: PASS, the six released builds are byte for byte those of runs 040 and 043"
 
 # PLACES OF THE ECO'S CELLS
-# The integration notes' page of revision tie pairs and spare groups, from the three ECO builds.
+# The integration notes' page of revision tie pairs and spare groups, from the final layouts of the
+# three ECO sets and of the square derivative, whose spare groups the placement reports.
 .PHONY: eco-places
+ECO_PLACES_DOC := doc/eco1_places.rst
 eco-places:
-	python3 scripts/eco_places.py $(foreach variant,$(ECO_VARIANTS),--set $(patsubst %_eco1,%,$(variant)):build/$(variant)) \
-	  --out doc/eco1_places.rst
+	python3 scripts/eco_places.py --lef $(STDCELL_LEF) \
+	  $(foreach variant,$(ECO_VARIANTS),--set $(patsubst %_eco1,%,$(variant)) build/$(variant)/7_fill.def build/$(variant)/reports/spare_groups.txt) \
+	  --set plumbago_square build/plumbago_square/7_fill.def build/plumbago_square/2_place_spare_groups.txt \
+	  --out $(ECO_PLACES_DOC)
 
 # HAND-OFF
 include scripts/handoff.mk

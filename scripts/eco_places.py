@@ -1,38 +1,66 @@
 #!/usr/bin/env python3
-"""Writes the places of the ECO's spare groups and revision tie pairs, set by set, as an
-reStructuredText page for the integration notes (doc/eco1_places.rst, make eco-places).
-
-For each set it reads the ECO stage's reports/spare_groups.txt and the final DEF of the ECO
-variant's build folder: the middle of each group's placed cells, and the place of each cell of
-the four revision tie pairs, in um from the die's lower left corner.
-"""
 import argparse
+import math
 import re
 import sys
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 TIE = re.compile(r"^u_regs\.g_metal_revision\[(\d)\]\.u_bit\.u_tie_(lo|hi)$")
+SPARE = re.compile(r"^(spare_g\d+)_")
 
 
-def read_ties(path):
+def read_sizes(path):
+    sizes = {}
+    master = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == ["MACRO"]:
+                master = fields[1]
+            elif fields[:1] == ["SIZE"] and master:
+                sizes[master] = (float(fields[1]), float(fields[3]))
+                master = None
+    if not sizes:
+        raise ValueError(f"{path}: no cell sizes")
+    return sizes
+
+
+# The revision tie cells' origins, and the centre of every spare cell by group, in um.
+def read_layout(path, sizes):
     units = None
     ties = {}
+    spares = {}
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             match = COMPONENT.match(line)
-            if match:
-                name = match.group(1).replace("\\", "")
-                tie = TIE.match(name)
-                if tie:
-                    ties[(int(tie.group(1)), tie.group(2))] = (name, int(match.group(3)), int(match.group(4)))
+            if not match:
+                continue
+            name = match.group(1).replace("\\", "")
+            x, y = int(match.group(3)), int(match.group(4))
+            tie = TIE.match(name)
+            if tie:
+                ties[(int(tie.group(1)), tie.group(2))] = (name, x, y)
+            spare = SPARE.match(name)
+            if spare:
+                if match.group(2) not in sizes:
+                    raise ValueError(f"{path}: no size for {match.group(2)}")
+                width, height = sizes[match.group(2)]
+                if match.group(5) not in ("N", "S", "FN", "FS"):
+                    width, height = height, width
+                spares.setdefault(spare.group(1), []).append((x, y, width, height))
     if units is None or len(ties) != 8:
         raise ValueError(f"{path}: units {units}, {len(ties)} of 8 revision tie cells")
-    return {key: (name, x / units, y / units) for key, (name, x, y) in ties.items()}
+    ties = {key: (name, x / units, y / units) for key, (name, x, y) in ties.items()}
+    spares = {group: [(x / units + width / 2, y / units + height / 2) for x, y, width, height in cells]
+              for group, cells in spares.items()}
+    return ties, spares
 
 
-def read_groups(path):
+# Each group's region and target from the spare group report, and the middle of its cells and the
+# farthest one from the target on the final layout, since later stages can still move them.
+def read_groups(path, spares):
     groups = []
     with open(path) as handle:
         for line in handle:
@@ -42,47 +70,73 @@ def read_groups(path):
             # name, region (one or more words), target x y, placed x y, farthest
             name = fields[0]
             region = " ".join(fields[1:-5])
-            placed_x, placed_y, farthest = (float(value) for value in fields[-3:])
-            groups.append((name, region, placed_x, placed_y, farthest))
+            target_x, target_y = (float(value) for value in fields[-5:-3])
+            cells = spares.pop(name, [])
+            if not cells:
+                raise ValueError(f"{path}: {name} has no cells in the layout")
+            middle_x = sum(x for x, _ in cells) / len(cells)
+            middle_y = sum(y for _, y in cells) / len(cells)
+            farthest = max(math.hypot(x - target_x, y - target_y) for x, y in cells)
+            groups.append((name, region, middle_x, middle_y, farthest))
     if not groups:
         raise ValueError(f"{path}: no groups")
+    if spares:
+        raise ValueError(f"{path}: no report of {', '.join(sorted(spares))}")
     return groups
 
 
-def region_label(region):
-    if region.startswith("span"):
-        return "centre span"
-    if region.startswith("channel"):
-        return "bank channel, " + ("west" if float(region.split()[1][1:]) < 1000 else "east")
-    return region
+# Regions as the placement names them: span<n> between the macros, "channel x<X> <n>" and
+# "gap x<X> <n>" in the stack of macros at x X, counted from the south. The smaller X of a set is
+# its west side.
+def region_labels(groups):
+    stacks = {region: float(region.split()[1][1:]) for _, region, *_ in groups
+              if region.split()[0] in ("channel", "gap")}
+    west = min(stacks.values(), default=0.0)
+    labels = {}
+    for _, region, *_ in groups:
+        kind = region.split()[0]
+        if kind.startswith("span"):
+            labels[region] = "centre span"
+        elif kind in ("channel", "gap"):
+            side = "west" if stacks[region] == west else "east"
+            labels[region] = f"bank channel, {side}" if kind == "channel" else f"gap between the pairs, {side}"
+        else:
+            labels[region] = region
+    return labels
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--set", action="append", required=True, metavar="NAME:BUILD",
-                        help="a set's name and its ECO variant's build folder (repeat)")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--set", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "GROUPS"),
+                        help="a set's name, its final DEF and its spare group report (repeat)")
+    parser.add_argument("--lef", required=True, help="the cell library's LEF, for the cells' sizes")
     parser.add_argument("--revision", type=int, default=0, help="the metal revision the ties give")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     lines = [
-        ".. Generated by scripts/eco_places.py (make eco-places) from the ECO builds; do not edit.",
+        ".. Generated by scripts/eco_places.py (make eco-places) from each set's build; do not edit.",
         "",
         "Places of the ECO's revision tie pairs and spare groups",
         "=======================================================",
         "",
         "Places are in um from the die's lower left corner: each revision tie cell's origin, and",
         "the middle of each spare group's placed cells with the distance of its farthest cell from",
-        "the group's target. Written from the final DEF and the ECO stage's spare group report of",
-        "each set's ECO build.",
+        "the group's target, all from each set's final DEF. Each group's region and target are",
+        "those of the spare group report of the stage that put the group in: the ECO stage for",
+        "the three ECO sets and the placement for the square derivative.",
         "",
     ]
-    for entry in options.set:
-        name, _, build = entry.partition(":")
+    try:
+        sizes = read_sizes(options.lef)
+    except (OSError, ValueError) as error:
+        sys.exit(f"eco places: {error}")
+    for name, def_file, groups_file in options.set:
         try:
-            ties = read_ties(f"{build}/7_fill.def")
-            groups = read_groups(f"{build}/reports/spare_groups.txt")
+            ties, spares = read_layout(def_file, sizes)
+            groups = read_groups(groups_file, spares)
         except (OSError, ValueError) as error:
             sys.exit(f"eco places: {error}")
+        labels = region_labels(groups)
         title = f"``{name}``"
         lines += [title, "-" * len(title), "", ".. list-table:: Revision tie pairs", "   :header-rows: 1", "",
                   "   * - Bit", "     - Drives the bit", "     - Open"]
@@ -95,7 +149,7 @@ def main():
         lines += ["", f".. list-table:: Spare groups ({len(groups)})", "   :header-rows: 1", "",
                   "   * - Group", "     - Region", "     - Middle x, y", "     - Farthest cell"]
         for group, region, x, y, farthest in groups:
-            lines += [f"   * - ``{group}``", f"     - {region_label(region)}", f"     - {x:.1f}, {y:.1f}",
+            lines += [f"   * - ``{group}``", f"     - {labels[region]}", f"     - {x:.1f}, {y:.1f}",
                       f"     - {farthest:.1f}"]
         lines.append("")
     with open(options.out, "w") as handle:

@@ -36,7 +36,7 @@ handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_rest = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
 handoff_records = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(1)_$(corner).tsv)
 
-.PHONY: handoff handoff-views handoff-check pin-order
+.PHONY: handoff handoff-views handoff-check pin-order pin-sides
 HANDOFF_CHECKS := handoff-timing handoff-liberty handoff-lef
 .PHONY: $(HANDOFF_CHECKS)
 
@@ -76,7 +76,8 @@ handoff-views:
 	  grep '^handoff:' $(HANDOFF_WORK)/views_$$corner.log; \
 	done
 	mv $(HANDOFF)/liberty/$(DESIGN).lef $(HANDOFF)/liberty/$(DESIGN)_pins.tsv $(HANDOFF)/
-	python3 scripts/handoff_pin_order.py --pins $(HANDOFF)/$(DESIGN)_pins.tsv --out $(HANDOFF)/pin_order.rst
+	python3 scripts/handoff_pin_order.py --pins $(HANDOFF)/$(DESIGN)_pins.tsv \
+	  --front-end-side $(word 1,$(PIN_SIDES)) --control-side $(word 2,$(PIN_SIDES)) --out $(HANDOFF)/pin_order.rst
 	python3 scripts/handoff_clock_report.py --records $(call handoff_records,func) \
 	  --report-json $(SIGNOFF_OUT)/report.json --out $(HANDOFF)/reports/clocks.txt > /dev/null
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
@@ -105,10 +106,29 @@ $(HANDOFF_WORK)/clocks_%.tsv:
 	@mv $@.part $@
 	@grep '^handoff_clocks:' $(basename $@).log
 
-# The doc's pin order table is committed, and renewed from the last hand-off.
+# The doc's pin order is committed, and renewed from the last hand-offs of the released two-lane
+# set and of the square derivative, which follows as a part of its own. Each table is written for
+# its own variant's pin sides, which a make of that variant gives; MAKEFLAGS is cleared for it so
+# that make -n still reads them.
+PIN_ORDER_RELEASED := plumbago_eco1
+PIN_ORDER_SQUARE := plumbago_square
+PIN_ORDER_DOC := doc/pin_order.rst
+pin_order_table = build/handoff/$(1)/$(DESIGN)_pins.tsv
+pin_order_sides = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s VARIANT=$(1) pin-sides)
+
 pin-order:
-	@test -f $(HANDOFF)/pin_order.rst || { echo "pin-order: no $(HANDOFF)/pin_order.rst, run make handoff first"; exit 1; }
-	cp $(HANDOFF)/pin_order.rst doc/pin_order.rst
+	@for variant in $(PIN_ORDER_RELEASED) $(PIN_ORDER_SQUARE); do \
+	  test -f $(call pin_order_table,$$variant) \
+	    || { echo "pin-order: no $(call pin_order_table,$$variant), run make handoff VARIANT=$$variant first"; exit 1; }; \
+	done
+	python3 scripts/handoff_pin_order.py --pins $(call pin_order_table,$(PIN_ORDER_RELEASED)) \
+	  --front-end-side $(word 1,$(call pin_order_sides,$(PIN_ORDER_RELEASED))) \
+	  --control-side $(word 2,$(call pin_order_sides,$(PIN_ORDER_RELEASED))) \
+	  --part "Square derivative" $(call pin_order_table,$(PIN_ORDER_SQUARE)) $(call pin_order_sides,$(PIN_ORDER_SQUARE)) \
+	  --out $(PIN_ORDER_DOC)
+
+pin-sides:
+	@echo $(PIN_SIDES)
 
 # TIMING REPLAY
 # Every mode and corner from the hand-off folder alone, with the sign-off Liberty and with the
