@@ -252,6 +252,19 @@ overflow-report: $(BUILD)/4_route.odb
 	  > $(BUILD)/reports/overflow.txt 2>&1; \
 	status=$$?; grep -v '^overflow:    ' $(BUILD)/reports/overflow.txt; exit $$status
 
+# THE KIT'S EXTRA DRC RULES
+# The sign-off configuration leaves the extra rules out over 10,000 cells ([decks] in the common
+# file). They run on their own on a release's filled GDS, from a copy of the configuration that
+# differs only in extra_rules = true, into a folder of their own.
+EXTRA_CONFIG_DIR := build/extra/$(VARIANT)
+.PHONY: extra-drc
+extra-drc: $(FINAL).gds
+	@mkdir -p $(EXTRA_CONFIG_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/plumbago_common.toml > $(EXTRA_CONFIG_DIR)/plumbago_common.toml
+	@grep -q '^extra_rules = true$$' $(EXTRA_CONFIG_DIR)/plumbago_common.toml || { echo "extra drc: no extra_rules line to set"; exit 1; }
+	sed 's|"signoff/plumbago_common.toml"|"$(EXTRA_CONFIG_DIR)/plumbago_common.toml"|' $(CONFIG) > $(EXTRA_CONFIG_DIR)/$(VARIANT).toml
+	signoff run $(EXTRA_CONFIG_DIR)/$(VARIANT).toml --only drc --out build/signoff/$(VARIANT)_extra
+
 # THE RELEASED BUILDS
 # A released configuration's synthesized netlist and filled DEF, byte for byte as its release
 # run gave them: run 040 for the three release 1.4 layouts, run 043 for the three ECO sets.
