@@ -470,9 +470,10 @@ serious and four minor faults, all taken into the plan.
        a read, 42.3 pJ a write) gives several mW at the workload's rate, so a cut of
        8.3 mW is a smaller share of the silicon's power than of the sign-off figure.
      - minor
-     - The target stays on the sign-off figure, and the README gives a total with the
-       SRAMs at their data's energies beside it, as an estimate.
-     - the README's power table (``scripts/sram_energy.py``)
+     - The target stays on the sign-off figure, and the release notes give a total with
+       the SRAMs at their data's energies beside it, as an estimate.
+     - the power tables of the release notes, sections Release 1.3 and Release 1.4
+       (``scripts/sram_energy.py``)
 
 Review of the plan for release 1.4
 ----------------------------------
@@ -681,3 +682,113 @@ One fault of the plan came to light in the work, after the review:
        input, the tie-high the NAND2, the OAI21 and the mux's second input, eight pins
        each. A group is 13 cells and about 165 um2.
      - ``electrical`` in each ECO configuration (runs 041 to 043)
+
+Review of the plan for release 1.6
+----------------------------------
+
+The plan for release 1.6 adds ``plumbago_square``, a new layout of release 1.5's two-lane
+RTL in a square outline with the front end on the west edge (block specification, section
+Release 1.6). Its review worked cases through the plan against the requirements, the
+released flow scripts, make files, own checks and run records, the SRAM's LEF and the
+sign-off command's help, with nothing run. It found four serious and four minor faults, all
+taken into the plan. It found sound the set value (0x140, which the patches already accept),
+the pin mapping turned a quarter turn, the west gap's room for the front-end pins, the die
+estimate under the ceiling, the IR drop and current density, the port budgets with the clock
+root on the east side, and the spare-cell regions for corner pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The placement stage stitches the chains between its first and its timing-driven
+       placement. Spare groups put in before stitching stop the stitcher at a spare flop,
+       whose clock pin is on a tie cell. Put in after stitching but before the
+       timing-driven placement, they are spread, since they connect only to their own ties,
+       and the group per 200 um square and the group in every bank channel are lost
+       without an error.
+     - serious
+     - The groups go in after the timing-driven placement and before repair
+       (``flow/place.tcl``), and the stitcher skips ``spare_*`` cells by name.
+     - ``make spare-groups`` holds every group of the final layout to the place that the
+       placement stage gave it, with a group in each of the four bank channels, and
+       ``make spare-groups-fault`` shows it failing with one group moved 300 um; the
+       floorplan and chain check on the placed and the final DEF
+   * - U2
+     - The open cell of each revision pair connects to nothing, so the placer leaves it
+       anywhere and the revision-bit check fails its 20 um bound. Its failing case cuts
+       ``eco1_revision_2``, a net that only the ECO stage makes, so on a new layout it
+       finds no pin to cut.
+     - serious
+     - A placement step puts each open cell beside its partner and fixes both. The failing
+       case cuts the output net of bit 2's own tie cell, found by the wrapper's instance
+       name, in the ECO sets and the derivative alike.
+     - ``make revision-bits`` and ``make revision-bits-fault`` on the derivative's final
+       netlist and DEF
+   * - U3
+     - The copy of release 1.5's RTL is built only for a variant with an ECO base, which
+       also makes the layout the base's database with the ECO stage. With a base the
+       derivative is ``plumbago``'s 2.21:1 outline and fails the aspect goal; without one
+       there is no copy, no ``FIGURE ident``, and ``bench_ident`` fails.
+     - serious
+     - The copy's rules moved into a make include of their own (``eco/copy.mk``), which a
+       variant takes with ``DESIGN_COPY``; the ECO include adds the base and the ECO stage
+       on top. The six released builds are checked byte for byte afterwards.
+     - CI of the derivative (lock, design and bench on the copy, the flow through global
+       placement, equivalence, early check, floorplan check, scan shift), and
+       ``make released-check``
+   * - U4
+     - The released sets leave 21 to 38 gcell edges over capacity, and four scratch
+       measures in run 038 did not clear them. The corner pairs leave a centre column of
+       about 530 um for all north-south wiring between the front end and the pairs, since
+       the macros block Metal1 to Metal4. A gate of no overflow would fail the derivative
+       over a figure that detailed routing does not need.
+     - serious
+     - No overflow is the aim, and the floorplan and placement were chosen with the
+       congestion map in view. The figure is measured and recorded beside the released
+       sets', and detailed routing must end clean. The trunk rule keeps its spacing.
+     - ``make overflow-report`` in the sign-off steps, and the router's DRC count in the
+       ``routing`` check; the floorplans tried are in run 044
+   * - U5
+     - Only run 040's full hashes were committed, and run 043 gives eight-digit prefixes
+       of the ECO builds, so "byte for byte as run 043" could not be checked once the make
+       files changed.
+     - minor
+     - Run 043's full hashes of the ECO netlists and filled DEFs were committed
+       (``eco/eco1_run043.sha256``) before any make file changed.
+     - ``make build-check`` in each released configuration's sign-off steps and
+       ``make released-check``, shown failing on a changed hash
+   * - U6
+     - The outline estimate took the routed cell area with tree, repair and hold buffers
+       at 53%, where the released rule sizes the core from the synthesized area with scan
+       flops and an allowance for repair. The core would have come out near 3.70 mm2 and
+       the placed utilization near 51.9%.
+     - minor
+     - The outline follows the released sizing rule with the spare groups' 9,000 um2
+       added. On the copy's netlist that gives a core of 1893.12 by 1893.78 um
+       (3.585 mm2) and a die of 1933.44 by 1939.14 um (3.749 mm2), under the ceiling of
+       3,890,000 um2.
+     - the floorplan check's utilization (53 +- 1%) and the ``die_area_um2`` and
+       ``outline_aspect`` goals
+   * - U7
+     - The floorplan check and the hand-off pin-order writer take the pins to be on the
+       south and north edges and the macros in two edge columns, so every west and east pin
+       fails the check in CI and the hand-off set stops. The places report covers only the
+       ECO variants.
+     - minor
+     - The check and the writer take the pin sides and the macro arrangement from the
+       variant, and the places report covers the derivative.
+     - CI's floorplan check and ``make handoff`` of the derivative
+   * - U8
+     - The chain ordering ends every chain at the north edge, where the turned scan pins are
+       on the east edge, which gives scan nets of 1.2 to 2.5 mm through the congested
+       centre. The plan also counted eight channel mouths where four pairs have four.
+     - minor
+     - The chains are ordered from the east-edge scan pins (``SCAN_EDGE``); the plan says
+       four mouths.
+     - the chain check and the scan shift simulation on the derivative

@@ -1923,10 +1923,12 @@ and it follows every other register's rules in reset and across the APB crossing
 The frozen design and the copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rtl/``, ``tb/`` and ``tests/`` stay at release 1.4, so that make still rebuilds each
-set's release 1.4 database, and the testbench lock stays. The changes are patches in
-``eco/``, which make applies to a copy of the three folders in the ECO variant's build
-folder (``eco/eco1.mk``):
+``rtl/`` and ``tb/`` stay at release 1.4, and in ``tests/`` only the make includes of the gate
+and mutant proofs changed (the proof script became a variable, so that an ECO variant runs
+its copy's); no test changed. Make still rebuilds each set's release 1.4 database, and the
+testbench lock stays. The changes are patches in ``eco/``, which make applies to a copy of
+the three folders in the variant's build folder (``eco/copy.mk`` since release 1.6,
+``eco/eco1.mk`` before):
 
 - ``eco1_rtl.patch``: the register, the wrapper and the two defines;
 - ``eco1_tb.patch``: the bench's reads of ``BLOCK_ID`` and the model's value for word 0x00F

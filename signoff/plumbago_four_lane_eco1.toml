@@ -41,7 +41,7 @@ figure = "cells_removed"
 max = 0
 
 # BLOCK_ID as the bench reads it ('FIGURE ident'), held to the set's value here and not to the
-# define that sets it: 0x0000_0210 = 288.
+# define that sets it: 0x0000_0120 = 288.
 [[goal]]
 figure = "bench_ident"
 min = 288
