@@ -134,3 +134,26 @@ plumbago_four_lane_eco1,synth_cells,42175
 plumbago_four_lane_eco1,timed_endpoints,29823
 plumbago_four_lane_eco1,update_rate_margin,0
 plumbago_four_lane_eco1,wire_length_um,3.5433e+06
+plumbago_square,bench_cycles,10684
+plumbago_square,bench_ident,320
+plumbago_square,bench_peak_lanes,2
+plumbago_square,bench_readout_cycles,4096
+plumbago_square,bench_sustained_updates_per_kcycle,1000
+plumbago_square,bench_workload_dropped_peaks,0
+plumbago_square,bench_workload_end_ns,51008
+plumbago_square,bench_workload_start_ns,16831
+plumbago_square,cell_area_um2,751443
+plumbago_square,core_area_um2,3.58515e+06
+plumbago_square,die_area_um2,3.74921e+06
+plumbago_square,excepted_endpoints,5478
+plumbago_square,exceptions,14
+plumbago_square,hold_slack_ns,0.088276
+plumbago_square,max_delays_ns,48.333
+plumbago_square,outline_aspect,0.997061
+plumbago_square,period_ns,8.333
+plumbago_square,power_mw,23.5725
+plumbago_square,setup_slack_ns,0.57126
+plumbago_square,synth_cells,35826
+plumbago_square,timed_endpoints,27995
+plumbago_square,update_rate_margin,0
+plumbago_square,wire_length_um,3.02601e+06
