@@ -25,6 +25,7 @@ FLOORPLAN_EDGE_STANDOFF :=
 SCAN_EDGE := north
 SPARE_CELLS := 0
 PLACE_DENSITY :=
+TREE_RULE_ACROSS_MACROS := 0
 # What the floorplan check and the hand-off's pin order hold the layout to: the macro arrangement
 # (columns or corner_pairs), the front-end and control sides, and the placed utilization's
 # tolerance around 53%.

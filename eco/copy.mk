@@ -105,6 +105,9 @@ spare-groups-fault: $(BUILD)/7_fill.odb
 	  echo "spare groups fault: PASS, the check fails on the layout with spare_g00 moved"; \
 	else echo "spare groups fault: FAIL, the check did not fail on spare_g00"; exit 1; fi
 
+# The final layout's utilization counts the clock tree and the repair and hold buffers, as the
+# released sets' routed 53.6 to 54.1% do, so it is held to the released check's 53 +- 2%; the
+# variant's 53 +- 1% holds the placed layout (signoff-floorplan and CI's floorplan check).
 floorplan-final: $(BUILD)/7_fill.odb
-	@$(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DEF=$(FINAL_DEF)
+	@$(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_UTILIZATION_TOLERANCE=2.0
 endif

@@ -229,11 +229,31 @@ proc tree_buffer_for {group x y} {
 # Gives the rule to the root net, every trunk net and every leaf net longer than
 # tree_ruled_length, and returns their count. The tree builder moves clock gates, whose test
 # enables hang on scan_en's leaves, so this runs again once the clock tree stands.
+# With TREE_RULE_ACROSS_MACROS=1 (the square derivative, whose macros stand in the core's
+# corners with logic on three sides of them) a leaf net whose pins lie on both sides of a macro,
+# so that its pin box overlaps the macro, is ruled too: the router must take it round the
+# macro, and its wire can be twice its pin box and pass the trunk check's length (run 046).
+proc tree_box_crosses_macro {box} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] &&
+        [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc rule_tree_nets {name root levels} {
   global tree_ruled_length
   set block [ord::get_db_block]
+  set across_macros [expr {[info exists ::env(TREE_RULE_ACROSS_MACROS)] && $::env(TREE_RULE_ACROSS_MACROS) == 1}]
   assign_ndr -ndr tree_space -net [$root getName]
   set ruled 1
+  set crossing 0
   foreach inst [$block getInsts] {
     if {[regexp "^${name}_tree_(\\d+)_" [$inst getName] match level]} {
       set net [[$inst findITerm X] getNet]
@@ -242,8 +262,15 @@ proc rule_tree_nets {name root levels} {
       if {$level < $levels || $length > $tree_ruled_length} {
         assign_ndr -ndr tree_space -net [$net getName]
         incr ruled
+      } elseif {$across_macros && [tree_box_crosses_macro $box]} {
+        assign_ndr -ndr tree_space -net [$net getName]
+        incr ruled
+        incr crossing
       }
     }
+  }
+  if {$across_macros} {
+    puts "trees: $crossing leaf nets of the $name tree ruled for their pins on both sides of a macro"
   }
   return $ruled
 }

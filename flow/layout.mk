@@ -8,7 +8,7 @@ LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(F
              PDN_RAIL_CUTS=$(PDN_RAIL_CUTS) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
              FLOORPLAN_CORE_HEIGHT=$(FLOORPLAN_CORE_HEIGHT) FLOORPLAN_SPARE_AREA=$(FLOORPLAN_SPARE_AREA) \
              FLOORPLAN_EDGE_STANDOFF=$(FLOORPLAN_EDGE_STANDOFF) SCAN_EDGE=$(SCAN_EDGE) SPARE_CELLS=$(SPARE_CELLS) \
-             PLACE_DENSITY=$(PLACE_DENSITY)
+             PLACE_DENSITY=$(PLACE_DENSITY) TREE_RULE_ACROSS_MACROS=$(TREE_RULE_ACROSS_MACROS)
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
 # An ECO variant's placed layout is its base's (eco/eco1.mk).
 PLACED_DEF ?= $(BUILD)/2_place.def
@@ -42,7 +42,7 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
 
 # PLACEMENT AND SCAN STITCHING
 $(BUILD)/2_place.inputs: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl flow/spare_cells.tcl,$(PNR) $(LAYOUT_THREADS) $(SCAN_EDGE) $(SPARE_CELLS) $(PLACE_DENSITY))
+	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl flow/spare_cells.tcl,$(PNR) $(LAYOUT_THREADS) $(SCAN_EDGE) $(SPARE_CELLS) $(PLACE_DENSITY) $(TREE_RULE_ACROSS_MACROS))
 
 $(BUILD)/2_place.odb: $(BUILD)/2_place.inputs
 	$(call layout_run,2_place,place)
@@ -51,7 +51,7 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(BUILD)/2_place.odb
 
 # CLOCK TREE
 $(BUILD)/3_cts.inputs: $(BUILD)/2_place.odb FORCE
-	$(call stamp,$(BUILD)/2_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/fanout_trees.tcl,$(PNR) $(LAYOUT_THREADS) $(SRAM_CLOCK_LEAD))
+	$(call stamp,$(BUILD)/2_place.odb $(LAYOUT_SETUP) flow/cts.tcl flow/fanout_trees.tcl,$(PNR) $(LAYOUT_THREADS) $(SRAM_CLOCK_LEAD) $(TREE_RULE_ACROSS_MACROS))
 
 $(BUILD)/3_cts.odb: $(BUILD)/3_cts.inputs
 	$(call layout_run,3_cts,cts)

@@ -27,3 +27,8 @@ SPARE_CELLS := 1
 FLOORPLAN_MACROS := corner_pairs
 PIN_SIDES := west east
 FLOORPLAN_UTILIZATION_TOLERANCE := 1.0
+# Its macros stand in the core's corners with logic on three sides, so a reset or scan_en tree
+# leaf with pins on both sides of a macro is routed round it, to twice its pin box; such leaves
+# take the tree's spacing rule (flow/fanout_trees.tcl). Run 046's scan_en leaf went round the
+# north-east pair's lower macro and coupled 36.5% of its capacitance.
+TREE_RULE_ACROSS_MACROS := 1
