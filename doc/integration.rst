@@ -714,8 +714,8 @@ the four-lane set, about one to each 200 um square of the logic, at least three 
 bank channel, one beside the register file and one at the front end. Each of the four metal
 revision bits comes from a tie cell ``u_regs.g_metal_revision[k].u_bit.u_tie_lo``, with the
 tie-high cell ``u_tie_hi`` of its pair placed beside it (within 8 um) and left open. The
-places of every group and pair, set by set, are in *Places of the ECO's revision tie pairs and
-spare groups* (generated from the builds by ``make eco-places``).
+places of every group and pair, set by set, are in *Places of the revision tie pairs and spare
+groups* (generated from the builds by ``make eco-places``).
 
 How a metal-only change is made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,6 +734,56 @@ database, the way ``eco1`` was made on release 1.4's:
   T8), and ``make revision-bits`` traces each bit to the tie of the new value.
 - The change's function is an RTL patch in ``eco/`` like ``eco1``'s, proved by ``equiv``
   against its synthesized netlist and by ``rtl`` against its RTL.
+
+The square set
+--------------
+
+Release 1.6 adds ``plumbago_square``, the two-lane block of release 1.5 in a square outline
+for a slot whose front end is on the west and whose control bus, clocks and scan are on the
+east (block specification, section Release 1.6: square derivative). Its function, registers,
+ports, clocks, modes, port budgets, scan chain count and lengths, supply pins and the cell
+name ``plumbago`` are those of ``plumbago_eco1``; its outline, pin edges, pin positions and
+timing models are its own. A chip takes its views from ``build/handoff/plumbago_square/``.
+
+Placing the square block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Size (LEF ``SIZE``) 1933.44 by 1939.14 um, 3,749,210 um2; core 1893.12 by 1893.78 um at
+  (20.16, 22.68) um.
+- Place it unrotated (``R0``, ``N``): its pins are then where the chip's floorplan expects
+  them. The front-end row (sample bus, shot start, spectrum link) is on the west edge and the
+  control row (APB, clocks, resets, scan) on the east edge, both on Metal3, from y = 688.71
+  to 1247.18 um; west pitch 2.10 um, east 3.78 um. Each row keeps the released edge's order,
+  read from north to south (*Plumbago-PSA pin order*, second table). Turning the released
+  block's views a quarter turn does not give this set: its pins, macros and timing differ.
+- The SRAMs stand in the four corners, two to a corner; the west and east edges between the
+  corner pairs carry the pins. Supply pins are on TopMetal1 as in the released sets.
+- Timing: the same SDC as ``plumbago``, with the set's own Liberty models and SPEF in its
+  hand-off folder. Its figures at sign-off are in the README's targets table (run 047).
+
+Telling the square set apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In silicon, ``BLOCK_ID`` at 0x03C reads 0x0000_0140: set 4 in bits 7:4, base-layer
+  revision 1 in bits 15:8 and metal revision 0 in bits 3:0, read with an OKAY response as in
+  section How a chip tells the sets apart. ``INFO`` reads two peak lanes, as in
+  ``plumbago``.
+- In the views: its folder, ``plumbago_set.txt`` (which names ``plumbago_square``, two lanes,
+  8.333 ns, the size and the commit, with the SHA-256 of every view) and its LEF ``SIZE``,
+  which no other set has.
+
+Spare groups and tie pairs of the square set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are the same 13 cells as in the ECO sets and follow the same rules, but went in
+with the layout rather than by an ECO: 59 groups (``spare_g00`` to ``spare_g58``), three in
+each of the four bank channels, 18 in the west and east gaps, 27 in the centre column,
+``spare_g57`` beside the register file and ``spare_g58`` at the front end. The four revision
+pairs (``u_regs.g_metal_revision[k].u_bit``) stand 1.92 to 3.78 um apart near the register
+file, the tie-low cell driving each bit and the tie-high cell open. *Places of the revision
+tie pairs and spare groups* lists every group and pair of this set by place, beside
+the ECO sets' (``make eco-places``). A metal-only change of the square set is made as in
+section How a metal-only change is made, on the square set's release 1.6 database.
 
 Open items
 ----------

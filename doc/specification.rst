@@ -8,7 +8,10 @@ merges the channels, finds and centroids peaks, and sums their intensities into 
 the spectrum is streamed out on a 32-bit link and cleared. The block is hardened flat in
 IHP SG13G2 at 120 MHz, and at 140 MHz as the speed grade ``plumbago_140mhz`` (section
 140 MHz speed grade). There is one level, ``plumbago``, which is the top module and the
-layout; the sign-off names are ``plumbago``, ``plumbago_four_lane`` and ``plumbago_140mhz``.
+layout; the sign-off names are ``plumbago``, ``plumbago_four_lane`` and ``plumbago_140mhz``,
+their ECO sets ``plumbago_eco1``, ``plumbago_four_lane_eco1`` and ``plumbago_140mhz_eco1``
+(section Release 1.5), and the square derivative ``plumbago_square`` (section Release 1.6:
+square derivative).
 
 The ports, the arithmetic, the queue rules, the states, the registers and the reset
 behaviour are defined in *Plumbago-PSA interface* and are not repeated here. This note
@@ -2105,6 +2108,210 @@ PASS with ``--release`` (32 checks, record 25 of 25 against run 042), with the s
 netlists and layouts as run 041, and every own step passed (run 043).
 
 
+Release 1.6: square derivative
+------------------------------
+
+Reason
+~~~~~~
+
+A second chip carries the two-lane block in a slot that is close to square, with its
+converter pair and output serializers on the block's west side and its control bus, clocks
+and scan on the east side: the released block's surroundings turned a quarter turn
+clockwise. Release 1.6 adds this derivative, ``plumbago_square``, as a new layout of release
+1.5's two-lane design. It is the first layout in another outline and the first new layout
+since the spare groups and ``BLOCK_ID``, which go into it from the start rather than by an
+ECO. The six released configurations stay as they are.
+
+Sources
+~~~~~~~
+
+- **RTL and bench.** The copy of release 1.5: ``rtl/``, ``tb/`` and ``tests/`` with the
+  three ``eco1`` patches applied in the variant's build folder, built with the two-lane
+  defines, ``PLUMBAGO_SET=4`` and metal revision 0, so ``BLOCK_ID`` reads 0x0000_0140 (320).
+  No line of ``rtl/``, ``tb/`` or ``tests/`` changes. The bench is the copy's bench and
+  prints ``FIGURE ident 320``; coverage and mutants run on the copy as in the ECO sets.
+- **The copy's rules** moved from the ECO's make include into one of their own,
+  ``eco/copy.mk``, which a variant takes with ``DESIGN_COPY`` (review U3). An ECO variant
+  takes it through its base; the derivative takes it without the ECO stage and runs the
+  normal layout flow from the copy's synthesized netlist.
+- **The released builds.** Before the make files changed, the full hashes of run 043's ECO
+  netlists and filled DEFs were committed beside run 040's (``eco/eco1_run043.sha256``,
+  review U5). ``make released-check`` and the ``build-check`` step of each released
+  configuration compare the six builds with them byte for byte; the check was seen failing
+  on a changed hash.
+- **Constraints.** ``plumbago``'s: core clock 120 MHz, APB 50 MHz asynchronous, scan shift
+  25 MHz, modes ``func`` and ``shift``, the same SDC files, port budgets and uncertainty.
+  Port names are unchanged.
+
+Outline and its derivation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was fixed before the first layout by the released sizing rule, with the spare
+groups' area added (review U6), from the copy's synthesized netlist
+(``flow/floorplan_square.tcl`` prints the figures; run 044)::
+
+  standard cells with scan flops   664,626 um2  x 1.03 (placement repair)  =    684,565 um2
+  eight SRAMs                                                              =  1,205,201 um2
+  spare groups (56 of 161.5 um2 = 9,044 um2, taken as)                     =      9,000 um2
+  placed area                                                              =  1,898,766 um2
+  core at 53% placed utilization, square                                   =  3,582,577 um2
+
+The side, 1892.77 um, is rounded up to the site (0.48 um) and the row (3.78 um): the core is
+1893.12 by 1893.78 um (3,585,153 um2), and with the released 20.16 by 22.68 um ring space
+the die is 1933.44 by 1939.14 um (3,749,210 um2, aspect 0.997) against the limit of
+3,890,000 um2 and 0.9 to 1.1. The plan's estimate had been about 3.64 mm2 of core and 3.81
+mm2 of die; the rule on the copy's netlist gives 1.5% less. The variant keeps the core size as
+a fixed setting, and the floorplan script still prints the size from the area, so a netlist
+that drifts from it shows. The placed utilization by the project's own measure
+(``make signoff-floorplan`` on the placed layout) is held to 53 +- 1%, as the variant asks;
+on the final layout, with the clock tree and the repair and hold buffers, it is held to the
+released 53 +- 2% (``make floorplan-final``). The figures are in the table of section Results
+below.
+
+Pins
+~~~~
+
+Both pin rows are on Metal3, the horizontal pin layer for a west or east edge (the released
+south and north rows are on Metal2), between the two pairs of their side, from y = 688.71 to
+1247.18 um, at an even pitch on the Metal3 tracks with a gap of eight steps between groups
+(``flow/floorplan_square.tcl``, groups from ``flow/pin_order.tcl``):
+
+- **West edge**, 2.10 um pitch: the sample bus, shot start and spectrum link in the capture
+  strip's order, the released south edge's order read west to east running here from north
+  to south.
+- **East edge**, 3.78 um pitch: APB, clocks, resets and scan, the released north edge's order
+  read west to east running here from north to south.
+
+*Plumbago-PSA pin order* has the derivative's sides as a second table, and the hand-off set's
+pin-order writer and the floorplan check take the sides from the variant's ``PIN_SIDES``
+(review U7).
+
+Floorplan
+~~~~~~~~~
+
+Eight 685.5 by 219.8 um macros do not fit two columns of four in a 1.9 mm square with the
+west edge free for the front end, so the banks stand in four corner pairs. A pair is a macro
+with its pins up (``MX``), a channel, and a macro with its pins down (``R0``) above it, as in
+the released columns, and each channel opens toward the centre column. The west pairs take
+the even banks (0 and 2 south-west, 4 and 6 north-west), the east pairs the odd ones (1 and 3
+south-east, 5 and 7 north-east), so that each bank has its mirror twin across the centre. The
+script finds the macros by query of their master and bank number and fails if there are not
+eight.
+
+- Pairs 662.03 um tall, with a 222.49 um channel (220 um asked, rounded to rows).
+- West and east gaps 566.47 um tall, between the pairs of each side.
+- Centre column 522.14 um wide, between the west and east pairs.
+- The released halos: 12 um at the macros' short ends, 4 um on their long sides.
+
+The plan's first idea (180 um channels, the released placement density of 0.60) and three
+alternatives were judged at placement and global route (run 044, *Run 044: floorplans of the
+square derivative*). Every candidate met timing after routing, routed without a violation, and
+kept the per-bank loop above +1.2 ns and the SRAM read above +0.86 ns, so the overflow decided:
+
+.. list-table:: Floorplans judged (run 044)
+   :header-rows: 1
+
+   * - Candidate
+     - Overflow, gcell edges / tracks
+     - Worst loop / SRAM read after the tree (ns)
+     - Crossbar output wires, total / longest (um)
+   * - A: the plan, 180 um channels, density 0.60
+     - 75 / 128
+     - +1.223 / +0.863
+     - 17,354 / 436
+   * - A50: A at density 0.50
+     - 65 / 97
+     - +1.445 / +1.014
+     - 17,945 / 409
+   * - B: A with the west and east pairs 40 um off their edges
+     - 97 / 149
+     - +1.252 / +0.950
+     - 20,213 / 622
+   * - C: A50 with 220 um channels (kept)
+     - 37 / 51
+     - +1.341 / +0.949
+     - 16,285 / 548
+
+Four more points bracket C: 240 um and 260 um channels at 0.50 (78 and 53 edges), 0.45 at
+180 um (101) and 0.55 at 220 um (46). The placer's routability option changed nothing.
+
+The units settled where the data flow pulls them (middle 80% of each unit's cells in C's
+placement): the capture registers at the west edge and the merge in the west gap, the
+crossbar and the readout around the centre, the register file north of the centre, the APB
+slave in the east gap. The bank queues sit in the east half of the centre column and the
+east gap rather than at their channel mouths, where the plan drew them.
+
+Congestion
+~~~~~~~~~~
+
+No global-route overflow was the aim (review U4). C left 37 gcell edges (51 tracks) over the
+derated capacity, against 21 to 38 in the released sets, after three different attempts (A50,
+B, C). The six scan_en leaves that take the spacing rule since run 046 (section Clock, grid and
+scan) pass the same corners, and the layout of release 1.6 has 44 edges (58 tracks; run 047). It is listed as
+open. What limits it: the corners where the east gap meets the east
+pairs. Every wire between the east half of the centre and the north-east and south-east
+channels passes these corners vertically on Metal2 and Metal4, which the macros block, so the
+gcells that a macro corner covers keep about half their capacity. The trunk rule keeps its
+spacing. ``make overflow-report`` gives the figure in every run; it is no sign-off gate. Detailed routing ends with no violation.
+
+Clock, grid and scan
+~~~~~~~~~~~~~~~~~~~~
+
+- **Clock tree.** Built by the release script for the new placement, with the gated
+  branches: the root buffer of each of 114 gated branches moves to the middle of its loads,
+  at least 40 um from its gate, and 367 clock nets above the leaf buffers take the trunk rule.
+  The SRAM clocks lead their banks' flops by 0.33 to 0.61 ns at the slow corner (0.3 ns asked).
+- **Reset and scan_en trees.** Built and ruled as in the released sets, and in addition a
+  leaf net whose pins lie on both sides of a macro takes the trees' spacing rule
+  (``TREE_RULE_ACROSS_MACROS``): the router takes it round the macro, and in run 046 one
+  scan_en leaf with a pin box of 296 um went round the north-east pair's lower macro to 570 um
+  and coupled 36.5% of its capacitance, over the trunk check's 10%. Six scan_en leaves take
+  the rule.
+  Skew and insertion delay by the own scripts (``make signoff-metrics``).
+- **Power grid.** The released grid on Metal5 and TopMetal1 with four-cut rail stacks, laid
+  over the new outline by the same script.
+- **Scan.** The released chain count and lengths: eight core chains of 741 and 742 flops and
+  one APB chain of 86. The stitcher orders the flops on the layout turned a quarter turn
+  counter-clockwise (``SCAN_EDGE east``), so that the strips run north to south and each
+  chain starts and ends at the scan pins on the east edge (review U8). It skips ``spare_*``
+  cells by name. Every chain is shifted at 25 MHz in simulation (``make scan-shift``).
+
+Spare groups and revision tie pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are release 1.5's (13 cells, 161.5 um2; section Release 1.5). They go in after the
+timing-driven global placement, when the chains are stitched, and before repair, so that no
+later global placement spreads them (review U1), each on a target from the same tiling of the
+logic as release 1.5, about one per 200 um square:
+
+- 12 in the four bank channels (three in each), 18 in the west and east gaps, 27 in the centre
+  column, one beside the register file and one at the front end: 59 groups, 767 cells,
+  9,529 um2, 529 um2 more than the outline's allowance, which the utilization measure
+  includes.
+- Non-flop spare cells carry ``dont_touch``, so repair leaves them.
+
+``make spare-groups`` checks every group on the final DEF against these rules and fails on a
+group out of place (seen failing once with a group moved). A placement step puts each
+revision pair's open tie cell beside its partner and fixes both (1.92 to 3.78 um apart).
+``make revision-bits`` traces each bit to its tie on the final netlist and DEF, and its failing
+case cuts the output net of bit 2's tie, found by the wrapper's instance name (review U2).
+
+Sign-off
+~~~~~~~~
+
+``signoff/plumbago_square.toml`` includes the locked limits of its name: ``plumbago``'s
+limits with two peak lanes, ``bench_ident`` 320, a die ceiling of 3,890,000 um2 and an aspect
+of 0.9 to 1.1. It is a new layout, so it has no ``[frozen]`` table; ``equiv`` and ``rtl``
+prove against the copy's synthesized netlist and RTL. The targets are ``plumbago``'s, the
+power target the two-lane 33.26 mW. Every own step runs on it, the overflow report among them,
+and ``make handoff VARIANT=plumbago_square`` builds its hand-off set in a folder of its own.
+
+Results
+~~~~~~~
+
+The derivative's figures at sign-off are those of the release run, 047, in the README's
+targets table.
+
 Verification and sign-off
 -------------------------
 
@@ -2304,6 +2511,11 @@ change is in patches in ``eco/`` applied to a copy, and the ECO configurations
 ``plumbago_eco1``, ``plumbago_four_lane_eco1`` and ``plumbago_140mhz_eco1`` are the sets of
 release 1.5 (runs 041 to 043).
 
+Release 1.6 adds ``plumbago_square``, a new layout of release 1.5's two-lane design in a
+square outline with the front end on the west edge (section Release 1.6: square
+derivative). It changes no file in ``rtl/``, ``tb/`` or ``tests/``, and the six released
+configurations keep their builds byte for byte (runs 044 to 047).
+
 The figures measured so far come from these runs:
 
 .. list-table::
@@ -2419,6 +2631,23 @@ The figures measured so far come from these runs:
    * - 040
      - release 1.4: the three configurations from a clean checkout at the release bars,
        hand-off sets and the kit's extra DRC rules
+   * - 041, 042
+     - the ECO ``eco1`` on the three release 1.4 layouts, compared with release 1.4 through
+       the record check (23 of 23 shared figures within 2%), then recorded
+   * - 043
+     - release 1.5: six configurations from a clean checkout at the release bars, hand-off
+       sets and the kit's extra DRC rules
+   * - 044
+     - the square derivative's floorplan: four candidates at placement and global route,
+       220 um channels at placement density 0.50 kept, 37 gcell edges of overflow
+   * - 045
+     - the square derivative signed off and recorded: +0.571 ns setup, +0.088 ns hold,
+       23.57 mW, ``bench_ident`` 320
+   * - 046
+     - the square derivative at the release bars with every own step, on a new machine
+   * - 047
+     - release 1.6: seven configurations from a clean checkout at the release bars, the
+       derivative's hand-off set and the kit's extra DRC rules
 
 The area split between channels and centre and the grid figures above are estimates
 where they are marked so.

@@ -441,3 +441,34 @@ something is in the file named in the first column.
      - n/a (base routes kept)
      - 0
      - 753,555, 837,915 and 751,358
+   * - ``044_square_floorplan``
+     - e231108
+     - ``plumbago_square``: four floorplans through routing from one netlist, 220 um channels
+       at density 0.50 kept (37 gcell edges, against 75 for the plan's first idea)
+     - \+0.544 (C, router's extraction)
+     - 0
+     - \+0.354 (C, slow)
+     - 37 (C)
+     - 0 (router)
+     - n/a
+   * - ``045_square_record``
+     - e231108 (own steps 80763b1)
+     - ``plumbago_square`` signed off and recorded: SIGNOFF PASS, 30 checks; own steps cut
+       short by the machine's shutdown
+     - \+0.571
+     - 0
+     - \+0.088
+     - 37
+     - 0
+     - 751,443
+   * - ``046_square_release_bars``
+     - e113dd0
+     - ``plumbago_square`` with ``--release`` on a new machine: SIGNOFF PASS, 31 checks,
+       record 25 of 25; 17 of 19 steps (trunk coupling 36.5% on one scan_en leaf, and the
+       final floorplan check's utilization bound), fixed for run 047
+     - \+0.571
+     - 0
+     - \+0.088
+     - 37
+     - 0
+     - 751,443

@@ -4,14 +4,20 @@ Plumbago-PSA is the peak-detecting spectrum averager of a time-of-flight mass sp
 digitizer. It takes eight samples per cycle from each of two gain channels, finds and
 centroids peaks, and sums them into a 4096-bin spectrum in eight two-port SRAM banks, which it
 streams out and clears after a programmed number of shots. It is hardened flat in IHP SG13G2
-with eight RM_IHPSG13_2P_512x32 SRAMs. Release 1.5 (commit 9e12be0, tagged v1.5) holds three
-sets from one repository and one RTL: `plumbago_eco1` with two peak lanes (about 33,500 logic
-cells) at 120 MHz, the four-lane derivative `plumbago_four_lane_eco1` (about 38,600 logic
-cells) at 120 MHz, and `plumbago_140mhz_eco1`, the two-lane block at 140 MHz in the two-lane
-outline. Each is the ECO `eco1`, which adds the identification register `BLOCK_ID` and spare
-cells, on the release 1.4 layout of its base (`plumbago`, `plumbago_four_lane` and
-`plumbago_140mhz`). All six configurations gave SIGNOFF PASS and passed their `make signoff`
-steps in the release run 043. The release notes give what each release changed.
+with eight RM_IHPSG13_2P_512x32 SRAMs. Release 1.6 holds seven configurations from one
+repository and one RTL:
+
+- the release 1.5 sets, each the ECO `eco1` (the identification register `BLOCK_ID` and spare
+  cells) on its release 1.4 layout: `plumbago_eco1` with two peak lanes (about 33,500 logic
+  cells) at 120 MHz, the four-lane `plumbago_four_lane_eco1` (about 38,600) at 120 MHz, and
+  `plumbago_140mhz_eco1`, the two-lane block at 140 MHz;
+- their bases, the release 1.4 layouts `plumbago`, `plumbago_four_lane` and `plumbago_140mhz`,
+  unchanged byte for byte;
+- new in release 1.6, `plumbago_square`: release 1.5's two-lane design (`BLOCK_ID`
+  0x0000_0140) as a new layout in a square outline, 1933.44 by 1939.14 um, with its front end
+  on the west edge and its control bus, clocks and scan on the east edge.
+
+The release notes give what each release changed.
 
 <img src="doc/layout.png" alt="Plumbago-PSA routed layout" width="400">
 
@@ -130,7 +136,24 @@ The bases keep their release 1.4 sign-off, and run 043 rebuilt them byte for byt
 
 ## Open items
 
-Release 1.5 is signed off in all six configurations. These stay open:
+These stay open in release 1.6:
+
+- `plumbago_square`: the global route leaves 44 gcell edges (58 tracks) over the derated
+  capacity, where the aim was none; detailed routing ends clean. Three floorplans were tried
+  beside the plan's first (run 044): lower placement density, the west and east pairs off
+  their edges, and wider channels. The best, kept, gave 37 edges. Six scan_en tree leaves that
+  straddle a macro took the tree's spacing rule after run 046 and brought it to 44. What limits
+  it is the corners where the east gap meets the east pairs: every wire between the centre's
+  east half and the north-east and south-east channels passes them on Metal2 and Metal4, which
+  the macros block (specification, section Release 1.6: square derivative).
+- `plumbago_square`: the reset and scan_en trees are clustered by location without regard to
+  the macros, so six scan_en leaves have pins on both sides of a macro and are routed round it.
+  They take the spacing rule (trunk coupling 3.2% at worst) instead of being clustered again.
+- `plumbago_square`: the bank queues settled in the east half of the centre column and the
+  east gap rather than at their channels' mouths, where the plan drew them (run 044). Timing
+  holds in every bank.
+- `plumbago_square`: repair moves some spare cells after the groups are placed; the farthest
+  cell ends 28.9 um from its group's target (`make spare-groups`).
 
 - No metal-only change has been run. The spare groups and revision tie pairs are in place, and
   the way to use them is written down (integration notes, section Block identification, spare
@@ -230,10 +253,16 @@ Release 1.5 is signed off in all six configurations. These stay open:
 ## Build and test
 
 The targets write under `build/VARIANT/`, which is never committed. `VARIANT` is `plumbago`
-(the default), `plumbago_four_lane` or `plumbago_140mhz`, the release 1.4 layouts, or
-`plumbago_eco1`, `plumbago_four_lane_eco1` or `plumbago_140mhz_eco1`, the release 1.5 sets.
-Their settings are in `flow/variants/`, and `make design-json VARIANT=...` writes a variant's
-design JSON from `design.json`.
+(the default), `plumbago_four_lane` or `plumbago_140mhz`, the release 1.4 layouts,
+`plumbago_eco1`, `plumbago_four_lane_eco1` or `plumbago_140mhz_eco1`, the release 1.5 sets, or
+`plumbago_square`, the release 1.6 derivative. Their settings are in `flow/variants/`, and
+`make design-json VARIANT=...` writes a variant's design JSON from `design.json`.
+
+A variant with `DESIGN_COPY` (the ECO variants and `plumbago_square`) builds a copy of `rtl/`,
+`tb/` and `tests/` with the patches in `eco/` applied, in `build/VARIANT/copy/` (`make
+eco-copy`, rules in `eco/copy.mk`), and synthesizes the copy. `plumbago_square` then runs the
+normal layout flow with its own floorplan script (`flow/floorplan_square.tcl`), the spare
+groups and revision tie pairs put in at placement.
 
 An ECO variant builds its base in the base's folder with the unchanged flow, checks it against
 run 040 (`make base-check`), applies the patches in `eco/` to a copy of `rtl/`, `tb/` and
@@ -248,23 +277,29 @@ runs its copy's proof script, and no test changed.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow's stages, from synthesis to the final database, netlist, SPEF and GDS |
 | `make eco`, `make fill` | repair of what still fails on the routed layout, then the metal fill that sign-off reads |
 | `make ci` | the CI run, which `.ci/run` calls |
-| `make signoff` | full rebuild, the sign-off run and the project's own checks, 13 steps (16 for an ECO variant); `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | full rebuild, the sign-off run and the project's own checks: 15 steps in a base (the build check, the 13 of release 1.4 and the overflow report), 17 in an ECO variant (the build and base checks, the two revision-bit steps and the 13), 19 in `plumbago_square` (the revision-bit, spare-group and final floorplan steps, the 13 and the overflow report); `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and the set file, with their checks, in `build/handoff/VARIANT/` |
 | `make fill-check`, `fill-density`, `fill-timing` | the fill against its keep-outs, the kit's density rules, timing without and with fill |
 | `make unit-report`, `unit-table`, `bank-slack` | slack and placement by unit, and per-bank lead, loop, read and SRAM input slack |
 | `make gate-proofs`, `mutant-proofs`, `late-shot-count`, `trunk-glitch` | clock gates against release 1.2, the mutant that no port can show, the late `SHOT_COUNT` run, trunk noise |
 | `make power-groups`, `power-before-after`, `sram-energy` | power by unit and group, two runs side by side (`BEFORE_RUN=...`), the SRAMs from their data |
 | `make base-check`, `eco-copy`, `revision-bits`, `revision-bits-fault`, `lef-compare` | the ECO's base against run 040, its copy, the revision bits and the cut copy that must fail, its LEF against release 1.4's |
-| `make eco-picture`, `eco-places` | `doc/layout_eco1.png` and `doc/eco1_places.rst` |
+| `make eco-picture`, `eco-places` | `doc/layout_eco1.png` and `doc/eco1_places.rst` (the ECO sets and the square derivative) |
+| `make released-check`, `build-check` | the six released configurations' netlists and filled DEFs against runs 040 and 043, byte for byte |
+| `make spare-groups`, `spare-groups-fault`, `floorplan-final`, `overflow-report` | the square derivative's spare groups on its final layout and the case that must fail, its floorplan check on the final DEF, the global route's overflow |
+| `make extra-drc`, `readme-picture`, `pin-order` | the kit's extra DRC rules on the filled GDS, `doc/layout*.png`, `doc/pin_order.rst` from the hand-off sets |
 
-`make ci` runs the six configurations side by side, each into its own log in `build/ci/`, and
+`make ci` runs the seven configurations side by side, each into its own log in `build/ci/`, and
 prints the logs once all have ended. `plumbago` and `plumbago_four_lane` run the sign-off
 command's lock, design, bench, coverage and mutant checks, the flow through placement with its
 own checks, the placed netlist's equivalence, the early checks, the floorplan check, the scan
 shift of every chain, the gate and mutant proofs and the late `SHOT_COUNT` run.
 `plumbago_140mhz` runs the same flow steps with the lock and design checks only, and leaves the
 rest to `plumbago`, whose RTL and bench it has. Each ECO configuration runs the lock, design and
-bench checks of its copy, so every set's `BLOCK_ID` is simulated on every landing. Layout
+bench checks of its copy, so every set's `BLOCK_ID` is simulated on every landing.
+`plumbago_square` runs the lock, design and bench checks of its copy, and its flow through
+placement with the placed netlist's equivalence, the early checks, the floorplan check and the
+scan shift. Layout
 beyond placement, the sign-off run and the other own checks are in `make signoff`.
 
 ## Tools
