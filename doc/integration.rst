@@ -779,8 +779,9 @@ The groups are the same 13 cells as in the ECO sets and follow the same rules, b
 with the layout rather than by an ECO: 59 groups (``spare_g00`` to ``spare_g58``), three in
 each of the four bank channels, 18 in the west and east gaps, 27 in the centre column,
 ``spare_g57`` beside the register file and ``spare_g58`` at the front end. The four revision
-pairs (``u_regs.g_metal_revision[k].u_bit``) stand 1.92 to 3.78 um apart near the register
-file, the tie-low cell driving each bit and the tie-high cell open. *Places of the revision
+pairs (``u_regs.g_metal_revision[k].u_bit``) stand 1.92 to 3.78 um apart where the placement
+put the tie-low cell that drives each bit, between x = 348 and 869 um and y = 1111 and 1142 um
+(run 047's layout); the tie-high cell of each is open. *Places of the revision
 tie pairs and spare groups* lists every group and pair of this set by place, beside
 the ECO sets' (``make eco-places``). A metal-only change of the square set is made as in
 section How a metal-only change is made, on the square set's release 1.6 database.
