@@ -759,7 +759,11 @@ Placing the square block
 - The SRAMs stand in the four corners, two to a corner; the west and east edges between the
   corner pairs carry the pins. Supply pins are on TopMetal1 as in the released sets.
 - Timing: the same SDC as ``plumbago``, with the set's own Liberty models and SPEF in its
-  hand-off folder. Its figures at sign-off are in the README's targets table (run 047).
+  hand-off folder. At sign-off (run 047): setup +0.557 ns at the slow corner with 5%
+  OCV, hold +0.080 ns at the fast corner, scan shift +20.79 ns; 23.58 mW at the workload;
+  static IR drop 0.073% (0.87 mV); grid current density 61.9%; ``core_clk`` latency 1.827 ns
+  at the slow corner. With the kit's Liberty 0.1.4 the hand-off replay gives +0.224 ns setup
+  and +0.062 ns hold. The README's targets table has the rest.
 
 Telling the square set apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2309,8 +2309,50 @@ and ``make handoff VARIANT=plumbago_square`` builds its hand-off set in a folder
 Results
 ~~~~~~~
 
-The derivative's figures at sign-off are those of the release run, 047, in the README's
-targets table.
+.. list-table:: The derivative at sign-off beside the released two-lane set (run 047)
+   :header-rows: 1
+
+   * - Figure
+     - ``plumbago_square``
+     - ``plumbago_eco1``
+   * - Die, aspect
+     - 1933.44 by 1939.14 um, 3,749,211 um2, 0.997
+     - 2899.20 by 1311.66 um, 3,802,765 um2, 2.21
+   * - Utilization, placed and routed
+     - 53.7%, 54.6%
+     - 53.1% (base and ECO), 54.1%
+   * - Setup (slow, OCV), hold (slow, fast)
+     - +0.557 ns; +0.360, +0.080 ns
+     - +0.913 ns; +0.292, +0.080 ns
+   * - Worst loop, SRAM read, SRAM input setup
+     - +1.164 (bank 4), +1.004 (bank 1), +2.074 ns (bank 2)
+     - +1.298 (bank 6), +0.913 (bank 3), +3.851 ns (bank 4)
+   * - Power at the workload, IR drop
+     - 23.58 mW, 0.073%
+     - 23.76 mW, 0.060%
+   * - Current density, trunk coupling
+     - 61.9%, 3.2%
+     - 50.7%, 7.9%
+   * - ``core_clk`` latency, skew and port-register skew at slow (sign-off)
+     - 1.827, 0.228 and 0.130 ns
+     - 1.818, 0.475 and 0.183 ns
+   * - ``core_clk`` insertion delay at slow (own script)
+     - 1.289 to 2.021 ns, mean 1.916 ns
+     - 1.466 to 2.216 ns, mean 1.907 ns
+   * - Global-route overflow
+     - 44 gcell edges, 58 tracks
+     - 21 gcell edges (the base's)
+   * - Wire length, vias
+     - 3,028,554 um, 357,569
+     - 2,848,131 um, 354,506
+   * - ``BLOCK_ID``
+     - 0x0000_0140 (320)
+     - 0x0000_0110 (272)
+
+The derivative's worst setup path (+0.557 ns) runs inside the high-gain baseline unit of
+the front end (``u_baseline_hg.baseline[5]`` to ``baseline[14]``), where the released set's
+worst is bank 3's SRAM read (+0.913 ns). Its loops and SRAM reads keep more than 1 ns in every
+bank, and its power is 0.8% under the released set's.
 
 Verification and sign-off
 -------------------------
