@@ -14,6 +14,11 @@ README holds the current release's targets and results and the open items.
      - Release run
      - Configurations
      - Change
+   * - 1.6
+     - e623fa6, ``v1.6``
+     - 047
+     - the six of releases 1.4 and 1.5, and ``plumbago_square``
+     - the square derivative ``plumbago_square``
    * - 1.5
      - 9e12be0, ``v1.5``
      - 043
@@ -44,6 +49,47 @@ README holds the current release's targets and results and the open items.
      - 016
      - ``plumbago``
      - first release, signed off unfilled
+
+Release 1.6
+-----------
+
+Release 1.6 is commit e623fa6, tagged ``v1.6``. It adds ``plumbago_square``, release 1.5's
+two-lane design as a new layout in a square outline for a chip whose front end is on the
+block's west side and whose control bus, clocks and scan are on its east side (block
+specification, section Release 1.6: square derivative). Since release 1.5:
+
+- ``plumbago_square`` builds the copy of release 1.5's RTL and bench with set 4, so
+  ``BLOCK_ID`` reads 0x0000_0140, and runs the normal layout flow with its own floorplan
+  script. The copy's make rules moved into ``eco/copy.mk``, which the ECO variants and the
+  derivative share. ``rtl/``, ``tb/`` and ``tests/`` did not change.
+- Outline 1933.44 by 1939.14 um, sized by the released rule with the spare groups' area; the
+  banks in four corner pairs with 220 um channels opening toward the centre; the front-end
+  pins on the west edge and the control pins on the east, on Metal3, each in its released
+  edge's order running north to south. Four floorplans were judged at placement and global
+  route (run 044).
+- The spare groups (59) and revision tie pairs go in at placement, after the timing-driven
+  global placement and before repair. The scan chains are ordered from the east edge. Tree
+  leaves with pins on both sides of a macro take the tree spacing rule.
+- The floorplan check, the hand-off pin-order writer and the places report take the pin
+  sides and macro arrangement from the variant. ``make released-check`` and each released
+  configuration's ``build-check`` step hold the six released builds to runs 040 and 043 byte
+  for byte. ``make overflow-report`` gives the global route's overflow in every layout
+  variant, and ``make extra-drc`` runs the kit's extra DRC rules.
+- ``patience = 2`` in the common sign-off configuration: the gate-level runs take up to two
+  thirds of the command's per-run limit on an idle machine, and one per base ran out of it
+  in run 043 on an overloaded machine.
+- CI adds the derivative: lock, design and bench on its copy, the flow through placement,
+  the placed netlist's equivalence, the early checks, the floorplan check and scan shift.
+
+From one clean checkout of the release commit (run 047), all seven configurations gave
+SIGNOFF PASS with ``make signoff SIGNOFF_FLAGS=--release`` and passed every ``make signoff``
+step (15 in each base, 17 in each ECO set, 19 in the derivative). The six released builds
+were byte for byte those of runs 040 and 043. The derivative gave +0.557 ns setup, +0.080 ns
+hold, 23.58 mW at the workload, 0.073% IR drop, ``bench_ident`` 320 and 44 gcell edges of
+global-route overflow (37 in run 044's floorplan before six scan_en leaves took the spacing
+rule); its hand-off set passed 3 of 3 checks, and the kit's extra DRC rules (862) passed on its filled GDS. ``.ci/run`` passed on a fresh clone
+of the release commit with an empty HOME, the seven configurations side by side, in 17 min 44 s
+while the derivative's extra DRC run shared the machine.
 
 Release 1.5
 -----------

@@ -472,3 +472,14 @@ something is in the file named in the first column.
      - 37
      - 0
      - 751,443
+   * - ``047_release_1_6``
+     - e623fa6
+     - release 1.6: seven configurations from a clean checkout with ``--release``, all SIGNOFF
+       PASS and every ``make signoff`` step passed; released builds byte for byte as runs 040
+       and 043; the derivative's hand-off set 3 of 3 and the kit's extra DRC rules
+     - \+0.557 (square); +0.913, +0.588, +0.492 (released)
+     - 0
+     - \+0.080 (square); +0.080, +0.092, +0.128 (released)
+     - 44 (square); 21, 38, 26 (released)
+     - 0
+     - 751,514 (square)
