@@ -4,12 +4,13 @@
 # settings are in flow/variants, and each builds in its own folder. The top module is plumbago in
 # all of them. The three sets of release 1.5 are the ECO eco1 on each of these three layouts,
 # VARIANT=SET_eco1, made by eco/eco1.mk on top of the set's own build, its base. Release 1.6 adds
-# VARIANT=plumbago_square, a new layout of release 1.5's two-lane RTL in a square outline.
+# VARIANT=plumbago_square, a new layout of release 1.5's two-lane RTL in a square outline. The
+# seven released configurations keep their builds byte for byte (make released-check).
 VARIANT ?= plumbago
 BASE_VARIANTS := plumbago plumbago_four_lane plumbago_140mhz
 ECO_VARIANTS := $(addsuffix _eco1,$(BASE_VARIANTS))
-RELEASED_VARIANTS := $(BASE_VARIANTS) $(ECO_VARIANTS)
-VARIANTS := $(RELEASED_VARIANTS) plumbago_square
+RELEASED_VARIANTS := $(BASE_VARIANTS) $(ECO_VARIANTS) plumbago_square
+VARIANTS := $(RELEASED_VARIANTS)
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not '$(VARIANT)')
 endif
@@ -268,10 +269,10 @@ extra-drc: $(FINAL).gds
 
 # THE RELEASED BUILDS
 # A released configuration's synthesized netlist and filled DEF, byte for byte as its release
-# run gave them: run 040 for the three release 1.4 layouts, run 043 for the three ECO sets.
-# make released-check builds and checks all six. BUILD_SUMS=FILES checks against other lists, as
-# when the check is shown to fail.
-BUILD_SUMS ?= eco/base_run040.sha256 eco/eco1_run043.sha256
+# run gave them: run 040 for the three release 1.4 layouts, run 043 for the three ECO sets and
+# run 047 for plumbago_square. make released-check builds and checks all seven. BUILD_SUMS=FILES
+# checks against other lists, as when the check is shown to fail.
+BUILD_SUMS ?= eco/base_run040.sha256 eco/eco1_run043.sha256 eco/square_run047.sha256
 .PHONY: build-check released-check
 build-check: fill
 	@mkdir -p $(BUILD)/reports
@@ -279,7 +280,7 @@ build-check: fill
 
 # One variant after the other, since an ECO set's build also makes its base's.
 released-check:
-	@failed=; for variant in $(RELEASED_VARIANTS); do 	  $(MAKE) --no-print-directory build-check VARIANT=$$variant || failed="$$failed $$variant"; 	done; 	[ -z "$$failed" ] || { echo "released check: FAIL for$$failed"; exit 1; }; 	echo "released check: PASS, the six released builds are byte for byte those of runs 040 and 043"
+	@failed=; for variant in $(RELEASED_VARIANTS); do 	  $(MAKE) --no-print-directory build-check VARIANT=$$variant || failed="$$failed $$variant"; 	done; 	[ -z "$$failed" ] || { echo "released check: FAIL for$$failed"; exit 1; }; 	echo "released check: PASS, the seven released builds are byte for byte those of runs 040, 043 and 047"
 
 # PLACES OF THE ECO'S CELLS
 # The integration notes' page of revision tie pairs and spare groups, from the final layouts of the
