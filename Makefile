@@ -5,16 +5,21 @@
 # all of them. The three sets of release 1.5 are the ECO eco1 on each of these three layouts,
 # VARIANT=SET_eco1, made by eco/eco1.mk on top of the set's own build, its base. Release 1.6 adds
 # VARIANT=plumbago_square, a new layout of release 1.5's two-lane RTL in a square outline. The
-# seven released configurations keep their builds byte for byte (make released-check).
+# seven released configurations keep their builds byte for byte (make released-check). Release
+# 1.7 adds VARIANT=plumbago_four_bank, release 1.5's two-lane RTL with four banks of 1024x32
+# SRAMs, a second patch set on the copy.
 VARIANT ?= plumbago
 BASE_VARIANTS := plumbago plumbago_four_lane plumbago_140mhz
 ECO_VARIANTS := $(addsuffix _eco1,$(BASE_VARIANTS))
 RELEASED_VARIANTS := $(BASE_VARIANTS) $(ECO_VARIANTS) plumbago_square
-VARIANTS := $(RELEASED_VARIANTS)
+VARIANTS := $(RELEASED_VARIANTS) plumbago_four_bank
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not '$(VARIANT)')
 endif
 DESIGN_DEFINES :=
+# The bank memory, and the patch sets applied to the copy after DESIGN_COPY's.
+SRAM_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
+DESIGN_COPY_PATCHES :=
 DESIGN_CORE_PERIOD := 8.333
 SRAM_CLOCK_LEAD := 0.3
 # The released floorplan (two SRAM columns, pins south and north) unless the variant names its own;
@@ -38,6 +43,8 @@ DESIGN_COPY :=
 ECO_BASE :=
 ECO_SIGNOFF_STEPS :=
 include flow/variants/$(VARIANT).mk
+# The bank count that the variant's defines give, 8 without the define.
+DESIGN_BANKS := $(or $(patsubst PLUMBAGO_BANKS=%,%,$(filter PLUMBAGO_BANKS=%,$(DESIGN_DEFINES))),8)
 # The lane count that the variant's defines give, 2 without the define, as the RTL takes it.
 DESIGN_PEAK_LANES := $(or $(patsubst PLUMBAGO_PEAK_LANES=%,%,$(filter PLUMBAGO_PEAK_LANES=%,$(DESIGN_DEFINES))),2)
 
