@@ -75,93 +75,23 @@ DRC run shared the machine.
 | Hand-off set | views stand alone and match sign-off | 3 of 3 checks in a folder of its own: replay within 0.05 ps, models within 5.57 ps, LEF matches its 228 west and 105 east pins; +0.224 ns setup and +0.062 ns hold with Liberty 0.1.4 | 047 | e623fa6 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 25 of 25; 19 of 19 `make signoff` steps | 047 | e623fa6 |
 
-## Targets and results
+## Every configuration
 
-Every figure is from the run and commit in its row. The sign-off extraction does not see the
-metal fill, so the timing figures are without it. Those marked *est.* add to the sign-off
-figure the change that the fill makes on the router's extraction of the same layout (`make
-fill-timing`). For the release 1.5 sets that is on the ECO layouts of run 041, which run 043
-rebuilt byte for byte. For the bases it is run 036 on the 120 MHz layouts that runs 037 and
-040 rebuilt, and run 039's layout for the speed grade.
+The sign-off verdict and the main figures of each configuration, from the run and commit in its
+row. Setup is at the slow corner with 5% OCV, hold at the slow and the fast corner, power at the
+workload at the typical corner. The loop and read columns give the worst bank's update loop and
+SRAM read slack at the slow corner with OCV. The release notes give every configuration's full
+table of targets (section Release 1.6 targets and results).
 
-### Release 1.5 sets
-
-Run 047 signed off each set again from the release 1.6 checkout, on builds byte for byte
-those of run 043; the kit's extra DRC rules and the hand-off sets stand from run 043.
-
-| Target | Limit | `plumbago_eco1` | `plumbago_four_lane_eco1` | `plumbago_140mhz_eco1` | Run | Commit |
-|---|---|---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns (7.143 ns at 140 MHz), slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | +0.588 ns; +0.509 ns with fill *(est.)* | +0.492 ns; +0.491 ns with fill *(est.)* | 047 | e623fa6 |
-| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | +0.301 ns slow, +0.092 ns fast; +0.111 ns fast with fill *(est.)* | +0.372 ns slow, +0.128 ns fast; +0.124 ns fast with fill *(est.)* | 047 | e623fa6 |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | all slack checks pass, crossings checked | all slack checks pass, crossings checked | 047 | e623fa6 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean, spare flops on none | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean, spare flops on none | +21.34 ns setup, +0.128 ns hold; 9 chains shift clean, spare flops on none | 047 | e623fa6 |
-| Clock uncertainty, port budgets | as specified | as specified, `sdc` check passes | as specified, `sdc` check passes | as specified, `sdc` check passes | 047 | e623fa6 |
-| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 0.121 ns; 0.114 ns with fill *(est.)* | 0.126 ns; 0.134 ns with fill *(est.)* | 047 | e623fa6 |
-| Power at the workload, typical corner | at most 33.26 mW at two lanes and 40.84 mW at four (release 1.3 targets), none at 140 MHz | 23.76 mW | 31.36 mW | 26.73 mW | 047 | e623fa6 |
-| Die area, outline aspect | as release 1.4, 2.1 to 2.3 | 3,802,765 um2, 2.21 | 3,996,152 um2, 2.17 | 3,802,765 um2, 2.21 | 047 | e623fa6 |
-| Utilization | 53 +- 2% | 53.1% placed (base 52.8% and the ECO's 9,215 um2), 54.1% routed | 52.9% placed (base 52.6% and the ECO's 11,476 um2), 53.6% routed | 53.1% placed (base 52.8% and the ECO's 9,224 um2), 54.0% routed | 047 | e623fa6 |
-| Static IR drop | at most 1.5% per rail | 0.060% (0.72 mV) at 23.76 mW | 0.075% (0.90 mV) at 31.36 mW | 0.095% (1.14 mV) at 26.73 mW | 047 | e623fa6 |
-| Grid current density | at most 80% of the LEF's limit | 50.7% (a Via1 cut of `VSS`) | 62.8% (a Via1 cut of `VSS`) | 66.7% (a Via1 cut of `VDD`) | 047 | e623fa6 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction) | 2.6% (sign-off extraction) | 3.9% (sign-off extraction) | 047 | e623fa6 |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.298 ns worst (bank 6); +1.226 ns with fill *(est.)* | +1.080 ns worst (bank 7); +1.050 ns with fill *(est.)* | +0.845 ns worst (bank 2); +0.811 ns with fill *(est.)* | 047 | e623fa6 |
-| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | +0.492 ns worst (bank 4); +0.510 ns with fill *(est.)* | 047 | e623fa6 |
-| SRAM input setup and hold per bank | positive | +3.851 ns setup (bank 4), +0.080 ns hold at the fast corner (bank 7) | +3.165 ns setup (bank 4), +0.092 ns hold at the fast corner (bank 7) | +1.811 ns setup (bank 6), +0.150 ns hold at the fast corner (bank 5) | 047 | e623fa6 |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | all pass; lowest Metal5 27.9%, highest Metal5 59.8%; TopMetal1 47.3% | all pass; lowest Metal2 29.5%, highest Metal5 59.2%; TopMetal1 47.3% | 047 | e623fa6 |
-| `BLOCK_ID` read by the bench (`bench_ident`) | 272, 288 and 304 (0x0000_0110, 0x0000_0120 and 0x0000_0130), the configuration's goal | 272 in every run, after each reset and written and read back | 288 in every run, after each reset and written and read back | 304 in every run, after each reset and written and read back | 047 | e623fa6 |
-| Base unchanged (`frozen`) | ports, placement, clock tree, pins, pin order, outline; no cell moved or removed | 7 of 7 items; 742 cells added, 0 moved, 0 removed, 0 resized; 327 nets rerouted | 7 of 7 items; 924 cells added, 0 moved, 0 removed, 0 resized; 484 nets rerouted | 7 of 7 items; 743 cells added, 0 moved, 0 removed, 0 resized; 327 nets rerouted | 047 | e623fa6 |
-| Base rebuilt | netlist and filled DEF of run 040 | byte for byte (`make base-check`) | byte for byte (`make base-check`) | byte for byte (`make base-check`) | 047 | e623fa6 |
-| `BLOCK_ID` patch | ORs a decode of word 0x00F into each changed `read_data` bit; old mux kept | 18 cells; `equiv` and `rtl` pass against the copy's netlist and RTL | 18 cells; `equiv` and `rtl` pass against the copy's netlist and RTL | 19 cells; `equiv` and `rtl` pass against the copy's netlist and RTL | 047 | e623fa6 |
-| Revision bits | each traced to its own tie cell, the other of its pair beside it | 4 of 4, pairs 1.9 to 7.8 um apart; the check fails on a copy with bit 2 cut | 4 of 4, pairs 4.2 to 7.6 um apart; the check fails on a copy with bit 2 cut | 4 of 4, pairs 1.9 to 5.3 um apart; the check fails on a copy with bit 2 cut | 047 | e623fa6 |
-| Spare groups | about one per 200 um square of logic, every bank channel, register file, front end | 56 groups of 13 cells, 9,043 um2; 12 in the 4 bank channels | 70 groups of 13 cells, 11,304 um2; 12 in the 4 bank channels | 56 groups of 13 cells, 9,043 um2; 12 in the 4 bank channels | 047 | e623fa6 |
-| Sustained rate, bins spread evenly | no drop | 1000 per 1000 cycles, 0 dropped | 2000 per 1000 cycles, 0 dropped | 1000 per 1000 cycles, 0 dropped | 047 | e623fa6 |
-| Late `SHOT_COUNT` write, gate proofs | match the model; gates proved against release 1.2 | pass on the copy (`make late-shot-count`, `make gate-proofs`, word 0x00F's read left out of the register-file miter) | pass on the copy (`make late-shot-count`, `make gate-proofs`, word 0x00F's read left out of the register-file miter) | pass on the copy (`make late-shot-count`, `make gate-proofs`, word 0x00F's read left out of the register-file miter) | 047 | e623fa6 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 99.7%, 98.7% | 99.7%, 99.1% | 047 | e623fa6 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; the survivor of all proved equal | 29 of 30, 18 of 20; the survivor of all proved equal | 29 of 30, 19 of 20; the survivor of all proved equal | 047 | e623fa6 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 0 and 0 on the filled GDS (main deck) | 0 and 0 on the filled GDS (main deck) | 047 | e623fa6 |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 0 on the filled GDS (862 rules) | 0 on the filled GDS (862 rules) | 043 | 9e12be0 |
-| Hand-off set | views stand alone and match sign-off; LEF as release 1.4's | 3 of 3 checks: replay within 0.05 ps, models within 4.82 ps; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4; LEF equal to release 1.4's byte for byte | 3 of 3 checks: replay within 0.05 ps, models within 8.33 ps; +0.277 ns setup and +0.075 ns hold with Liberty 0.1.4; LEF as release 1.4's but for one pin's antenna areas (open items) | 3 of 3 checks: replay within 0.05 ps, models within 7.53 ps; +0.404 ns setup and +0.103 ns hold with Liberty 0.1.4; LEF as release 1.4's but for one pin's antenna areas (open items) | 043 | 9e12be0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 32 checks passed, record 25 of 25; 17 of 17 `make signoff` steps (the build check added) | SIGNOFF PASS with `--release` from a clean checkout, 32 checks passed, record 25 of 25; 17 of 17 `make signoff` steps (the build check added) | SIGNOFF PASS with `--release` from a clean checkout, 32 checks passed, record 25 of 25; 17 of 17 `make signoff` steps (the build check added) | 047 | e623fa6 |
-
-### Release 1.4 bases
-
-The bases keep their release 1.4 layouts: run 047 rebuilt them byte for byte as in run 040
-and signed them off again; the kit's extra DRC rules and the hand-off sets stand from run
-040. The rows are release 1.4's tables of the three bases, given whole in the release notes
-(section Release 1.4). An empty cell is a figure that the configuration's table did not list.
-
-| Target | Limit | `plumbago` | `plumbago_four_lane` | `plumbago_140mhz` | Run | Commit |
-|---|---|---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns (7.143 ns at 140 MHz), slack at least 0 | +0.913 ns; +0.912 ns with fill *(est.)* | +0.588 ns; +0.511 ns with fill *(est.)* | +0.492 ns; +0.492 ns with fill *(est.)* | 047 | e623fa6 |
-| Hold, every corner and mode | slack at least 0 | +0.292 ns slow, +0.080 ns fast; +0.102 ns fast with fill *(est.)* | +0.302 ns slow, +0.092 ns fast; +0.112 ns fast with fill *(est.)* | +0.372 ns slow, +0.128 ns fast; +0.124 ns fast with fill *(est.)* | 047 | e623fa6 |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked |  | all slack checks pass, crossings checked | 047 | e623fa6 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.82 ns setup, +0.080 ns hold; 9 chains shift clean | +20.76 ns setup, +0.092 ns hold; 9 chains shift clean | +21.34 ns setup, +0.128 ns hold; 9 chains shift clean | 047 | e623fa6 |
-| Clock uncertainty | setup 0.25 ns core, 0.60 ns APB, hold 0.05 ns | as specified, `sdc` check passes |  | as specified, `sdc` check passes | 047 | e623fa6 |
-| Port budgets | samples 2.9 ns, spectrum link 3.8 ns, APB 9 ns, scan 40% of the period | as specified, `sdc` check passes |  | as specified, `sdc` check passes | 047 | e623fa6 |
-| Port-register skew | 3% of the period or 500 ps | 0.183 ns; 0.173 ns with fill *(est.)* | 0.121 ns; 0.114 ns with fill *(est.)* | 0.126 ns (sign-off), 0.115 ns (own check); 0.134 ns with fill *(est.)* | 047 | e623fa6 |
-| Power at the workload, typical corner | at most 33.26 mW at two lanes and 40.84 mW at four (release targets), none at 140 MHz | 23.78 mW | 31.38 mW | 26.76 mW | 047 | e623fa6 |
-| Cells | size bar 93,000 at four lanes (1.5 times 62,000) |  | 42,222 synthesized, 38,602 logic cells |  | 047 | e623fa6 |
-| Die area | at most 3,802,800 um2 (3,996,200 um2 at four lanes) | 3,802,765 um2 (2899.20 x 1311.66 um) | 3,996,152 um2 (2944.80 x 1357.02 um) | 3,802,765 um2 (2899.20 x 1311.66 um), the released outline | 047 | e623fa6 |
-| Outline aspect, width over height | 2.1 to 2.3 | 2.21 | 2.17 | 2.21 | 047 | e623fa6 |
-| Utilization | 53 +- 2% | 52.8% placed, 53.9% routed | 52.6% placed, 53.3% routed | 52.8% placed, 53.8% routed | 047 | e623fa6 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, TopMetal2 free |  |  | 047 | e623fa6 |
-| Static IR drop | at most 1.5% per rail (the block's half of 3%) | 0.060% (0.72 mV) at 23.78 mW | 0.075% (0.90 mV) at 31.38 mW | 0.095% (1.14 mV) at 26.76 mW | 047 | e623fa6 |
-| Grid current density | every segment and cut at most 80% of the LEF's limit | 50.8% (a Via1 cut of `VSS`), four cuts a level | 62.8% (a Via1 cut of `VSS`), four cuts a level | 66.8% (a Via1 cut of `VDD`), four cuts a level | 047 | e623fa6 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 7.9% (sign-off extraction); `scan_en` root 0.0%, core reset root 0.0% (684 um) | 2.6% (sign-off extraction); `scan_en` root 0.3%, core reset root 0.0% (494 um) | 3.9% (sign-off extraction), roots as ruled trunks | 047 | e623fa6 |
-| Update loop slack per bank, slow with OCV | positive in all eight banks, and at 140 MHz at least 0.27 ns at placement | +1.298 ns worst (bank 6); +1.227 ns with fill *(est.)* | +1.080 ns worst (bank 7); +1.051 ns with fill *(est.)* | +0.845 ns worst (bank 2); +0.811 ns with fill *(est.)*; +0.617 ns at placement | 047; 038 for the placement figure | e623fa6 |
-| SRAM read slack per bank | positive | +0.913 ns worst (bank 3); +0.912 ns with fill *(est.)* | +0.729 ns worst (bank 0); +0.693 ns with fill *(est.)* | +0.492 ns worst (bank 4); +0.510 ns with fill *(est.)*; SRAM clock lead 0.99 to 1.58 ns | 047 | e623fa6 |
-| SRAM input setup and hold per bank | positive |  |  | +1.811 ns setup (bank 6), +0.150 ns hold at the fast corner (bank 5) | 047 | e623fa6 |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal5 31.6%, highest Metal5 59.4%; TopMetal1 47.3% | all pass; lowest Metal5 28.0%, highest Metal5 59.8%; TopMetal1 47.3% | all pass; lowest Metal2 29.6%, highest Metal5 59.2%; TopMetal1 47.3% | 047 | e623fa6 |
-| Same-bin burst on every lane into every bank | matches the model bit for bit | passes (`+test=same_bin_burst`) |  |  | 047 | e623fa6 |
-| Peak lanes | 2 (4 in `plumbago_four_lane`) |  | 4 (`INFO`) | 2 | 047 | e623fa6 |
-| Sustained rate, bins spread evenly | `PEAK_LANES`/2 updates per cycle with no drop (1000 per 1000 cycles at two lanes, at least 2000 at four) | 1000 per 1000 cycles, 0 dropped | 2000, 0 dropped, four peaks in every second cycle | 1000, 0 dropped | 047 | e623fa6 |
-| Late `SHOT_COUNT` write | matches the model bit for bit | passes (`make late-shot-count`) | passes (`make late-shot-count`) | passes at 7.143 ns (`make late-shot-count`) | 047 | e623fa6 |
-| Clock gates | each proved against release 1.2, narrowed enables differ | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 11 proofs equal, 7 controls differ (`make gate-proofs`) | 11 proofs equal, 7 controls differ | 047 | e623fa6 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 99.7%, 98.7% | 99.7%, 99.1% | 047 | e623fa6 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the survivor of all proved equal | 29 of 30, 18 of 20; the survivor of all proved equal | 29 of 30, 18 of 20; the survivor of all proved equal | 047 | e623fa6 |
-| DRC and LVS | no marker, no fault | 0 and 0 on the filled GDS (main deck) | 0 and 0 on the filled GDS (main deck) | 0 and 0 on the filled GDS (main deck) | 047 | e623fa6 |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules) | 0 on the filled GDS (862 rules) | 0 on the filled GDS (862 rules) | 040 | d47ef31 |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks: replay within 5 ps, models within 4.82 ps, LEF exact; +0.688 ns setup and +0.064 ns hold with Liberty 0.1.4 | 3 of 3 checks: replay within 5 ps, models within 8.33 ps, LEF exact; +0.277 ns setup and +0.076 ns hold with Liberty 0.1.4 | 3 of 3 checks: replay within 0.05 ps, models within 7.53 ps, LEF exact; +0.405 ns setup and +0.103 ns hold with Liberty 0.1.4 | 040 | d47ef31 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 15 of 15 `make signoff` steps (the build check and the overflow report added) | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 15 of 15 `make signoff` steps (the build check and the overflow report added) | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 24 of 24; 15 of 15 `make signoff` steps | 047 | e623fa6 |
+| Configuration | Sign-off | Setup | Hold, slow and fast | Power | Die, aspect | Worst loop | Worst read | Run | Commit |
+|---|---|---|---|---|---|---|---|---|---|
+| `plumbago` | SIGNOFF PASS, `--release` | +0.913 ns | +0.292, +0.080 ns | 23.78 mW | 3,802,765 um2, 2.21 | +1.298 ns (bank 6) | +0.913 ns (bank 3) | 047 | e623fa6 |
+| `plumbago_four_lane` | SIGNOFF PASS, `--release` | +0.588 ns | +0.302, +0.092 ns | 31.38 mW | 3,996,152 um2, 2.17 | +1.080 ns (bank 7) | +0.729 ns (bank 0) | 047 | e623fa6 |
+| `plumbago_140mhz` | SIGNOFF PASS, `--release` | +0.492 ns at 7.143 ns | +0.372, +0.128 ns | 26.76 mW | 3,802,765 um2, 2.21 | +0.845 ns (bank 2) | +0.492 ns (bank 4) | 047 | e623fa6 |
+| `plumbago_eco1` | SIGNOFF PASS, `--release` | +0.913 ns | +0.292, +0.080 ns | 23.76 mW | 3,802,765 um2, 2.21 | +1.298 ns (bank 6) | +0.913 ns (bank 3) | 047 | e623fa6 |
+| `plumbago_four_lane_eco1` | SIGNOFF PASS, `--release` | +0.588 ns | +0.301, +0.092 ns | 31.36 mW | 3,996,152 um2, 2.17 | +1.080 ns (bank 7) | +0.729 ns (bank 0) | 047 | e623fa6 |
+| `plumbago_140mhz_eco1` | SIGNOFF PASS, `--release` | +0.492 ns at 7.143 ns | +0.372, +0.128 ns | 26.73 mW | 3,802,765 um2, 2.21 | +0.845 ns (bank 2) | +0.492 ns (bank 4) | 047 | e623fa6 |
+| `plumbago_square` | SIGNOFF PASS, `--release` | +0.557 ns | +0.360, +0.080 ns | 23.58 mW | 3,749,211 um2, 0.997 | +1.164 ns (bank 4) | +1.004 ns (bank 1) | 047 | e623fa6 |
 
 ## Open items
 
