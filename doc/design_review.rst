@@ -792,3 +792,87 @@ root on the east side, and the spare-cell regions for corner pairs.
      - The chains are ordered from the east-edge scan pins (``SCAN_EDGE``); the plan says
        four mouths.
      - the chain check and the scan shift simulation on the derivative
+
+Review of the plan for release 1.7
+----------------------------------
+
+The plan for release 1.7 adds ``plumbago_four_bank``, release 1.5's two-lane block with four
+banks of 1024 bins in the kit's 1024x32 two-port SRAM in place of eight of 512 (block
+specification, section Release 1.7). Its review worked cases through the plan against the
+requirements, the released RTL, model, bench, proofs, simulation scripts, make files and
+interface, and the SRAM's LEF, Liberty and data, with nothing run. It found two serious and
+three minor faults, all taken into the plan. It found sound the macro sizes and the 12.3%
+macro saving, the read loss of 0.853 ns at the slow corner (0.896 ns with the derate), the
+equal setup and hold tables and pin positions of the two macros, a clock lead of about 1 ns
+leaving the read near +0.7 ns and the inputs above +2 ns, the area estimate (a bank of about
+40,000 um2, cells of 0.52 to 0.55 mm2, a die of 3.15 to 3.25 mm2 under the ceiling), the
+bank-count parameter with forwarding and readout spacing (no bank address repeats within four
+cycles), the queue and model arithmetic, and ``BLOCK_ID`` 0x150.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - V1
+     - The clear after reset takes 1024 cycles. The reset X-check bench waits 600 and then
+       700 cycles before its shot starts, which fall inside the clear and are ignored, since
+       acquisition waits for the back end. No readout pass ends, and the bench prints
+       "XCHECK FAIL: the run did not reach two readout passes". Chip software that counts the
+       512 cycles of the interface loses its first acquisition the same way, so "software runs
+       unchanged" was wrong.
+     - serious
+     - Software polls ``STATUS.CLEARING`` before it arms an acquisition or starts a pass.
+       Every test or script that waits a fixed count for the clear polls it, or its wait
+       changes in the four-bank patch set with its reason. The integration notes list the
+       clear time as a difference. The bench prints the clear length that it measures
+       (``FIGURE clear_cycles``), which the configuration holds.
+     - the reset X-check in ``make signoff`` of the derivative, and the
+       ``bench_clear_cycles`` goal
+   * - V2
+     - The clock-gate and mutant proofs compare each gated unit with release 1.2's eight-bank
+       units. At four banks the readout and crossbar miters cannot match (ports of eight
+       banks and 9-bit addresses, the bank from ``step[2:0]`` and ``bin[2:0]``), the queue
+       proofs and their controls name banks 4 to 7, and the mutant proof narrows the counter
+       of ``QUEUE_DROPS`` 4. The simulation scripts (late ``SHOT_COUNT`` run, reset X-check,
+       scan shift) load only the 512x32 model, so the copy does not elaborate and CI's scan
+       shift fails on the first landing.
+     - serious
+     - The macro and the bank count are variant settings in every script, with the released
+       option strings unchanged. The proofs run on the copy set to eight banks, which shows
+       that the parameter left the released units unchanged, and at four banks against a
+       reference of the same bank count, with the controls and the mutant's counter on banks
+       and counters that exist.
+     - ``make gate-proofs`` and ``make mutant-proofs`` at both bank counts, and CI's scan
+       shift of the derivative
+   * - V3
+     - The 1024x32 macro takes 48.3 pJ a read and 58.9 pJ a write at the typical corner,
+       against 36.0 and 42.3 pJ. At the workload the four macros draw about 12.9 mW by their
+       data against 9.4 mW for the eight, more than the fewer pipelines and queues save, so
+       "recovers power" held only on the sign-off figure, which books the SRAMs at about
+       1.35 mW.
+     - minor
+     - The derivative recovers area, and the plan says so. Power is held to the two-lane
+       target on the sign-off figure, with the figure from the SRAMs' data given beside it,
+       and no power goal is locked.
+     - ``make sram-energy`` and the sign-off power of the derivative
+   * - V4
+     - Run 047 recorded only short hash prefixes for ``plumbago_square``, and ``make
+       released-check`` did not cover it, while the copy's make include that it uses had to
+       change for a second patch set.
+     - minor
+     - Its full hashes were committed (``eco/square_run047.sha256``) and it joined the
+       released check before any make file changed.
+     - ``make released-check`` with seven configurations, shown failing on a changed hash
+   * - V5
+     - With four banks the bench reads ``QUEUE_DROPS`` 0 to 3 only and its reset check skips
+       0x060 to 0x07C, so "``QUEUE_DROPS`` 4 to 7 read zero" is never tested, and the
+       workload's per-bank array leaves four entries unset.
+     - minor
+     - The bench reads all eight words, and its per-bank arrays take their size from the
+       bank count.
+     - the bench of the derivative
