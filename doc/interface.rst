@@ -169,7 +169,8 @@ peaks are never adjacent, so one cycle holds at most four. For each peak:
   the cycle that holds ``p`` and k is the sample's index in that cycle;
 - the bin is ``(P - WINDOW_START) >>> BIN_SHIFT``. A peak is in the window when
   ``0 <= P - WINDOW_START < 4096 * 2^BIN_SHIFT``. Its bank is bits 2 to 0 of the bin and
-  its bank address bits 11 to 3.
+  its bank address bits 11 to 3. In the four-bank derivative the bank is bits 1 to 0 and
+  the bank address bits 11 to 2 (section Four-bank derivative).
 
 The peaks of a cycle go to lanes 0 to ``PEAK_LANES`` - 1 in order of k. Peaks beyond the
 last lane are dropped. With ``PEAK_LANES`` = 4 none are. A peak beyond the last lane is
@@ -189,7 +190,7 @@ cycle is 0. It counts up by one each cycle and stops at 2^20 - 1. An acquisition
      - Entered
      - Peaks of a cycle in this state
    * - Clear
-     - At the end of the core reset. It lasts 512 cycles.
+     - At the end of the core reset. It lasts 512 cycles, 1024 in the four-bank derivative.
      - Ignored and not counted.
    * - Idle
      - After the clear, or at the end of a pass with ``ACQ_EN`` low.
@@ -265,7 +266,7 @@ The bank adds an issued update to its bin as an unsigned sum that saturates at
 0xFFFFFFFF. Every issued update lands, whatever the spacing of updates to one bin. Updates
 to one bin in consecutive cycles, from one or several cycles of peaks, give the same sum
 as if they had been spaced out. Two peaks in one bin and one cycle are merged before the
-queue, so they need one slot. With bins spread evenly over the eight banks, the block
+queue, so they need one slot. With bins spread evenly over the banks, the block
 sustains ``PEAK_LANES``/2 peaks per cycle without a drop, provided that no cycle holds
 more than ``PEAK_LANES`` peaks. The lanes, not the banks, set that condition. At two lanes
 a cycle with peaks at samples 0, 2, 4 and 6 loses the last two as lane drops, even when the
@@ -298,8 +299,11 @@ a pass with ``CLEAR_VALUE`` = P and ``TEST_PATTERN`` set, a second with ``CLEAR_
 which reads back ``P ^ bin`` in every bin, and a third with ``CLEAR_VALUE`` = 0 and
 ``TEST_PATTERN`` clear, which reads back ``~P ^ bin`` and leaves the banks at zero.
 
-The clear after the core reset writes zero to all 4096 bins. Acquisition and readout wait
-for it, and ``STATUS.CLEARING`` is set while it runs.
+The clear after the core reset writes zero to all 4096 bins, one address of every bank in
+each cycle, so it takes 512 cycles with eight banks and 1024 with four. Acquisition and
+readout wait for it, and ``STATUS.CLEARING`` is set while it runs. A shot start or a
+``READ_START`` during the clear is ignored, so software polls ``STATUS.CLEARING`` after a core
+reset until it reads 0 before it sets ``ACQ_EN`` or writes ``READ_START``.
 
 Registers
 ---------
@@ -451,7 +455,8 @@ cycle does not count that cycle's events.
      - RO
      - 31:0
      - 0
-     - Peaks dropped at the full queue of bank n, n = 0 to 7.
+     - Peaks dropped at the full queue of bank n, n = 0 to 7. With four banks, n = 4 to 7
+       read zero.
 
 Block identification
 ~~~~~~~~~~~~~~~~~~~~
@@ -482,6 +487,16 @@ release 1.4 layout. It tells chip software which set and which silicon revision 
      - 3
      - 0
      - 0x0000_0130
+   * - ``plumbago_square`` (two lanes, 120 MHz, square outline)
+     - 1
+     - 4
+     - 0
+     - 0x0000_0140
+   * - ``plumbago_four_bank`` (two lanes, 120 MHz, four banks)
+     - 1
+     - 5
+     - 0
+     - 0x0000_0150
 
 Bits 31:16 read zero, and writes are ignored. The register follows every other register's
 rules in reset and across the APB crossing. A value counts only with an OKAY response: the
@@ -489,6 +504,43 @@ first access after a core reset alone can end with ``apb_pslverr`` high and a ze
 Resets), and software then reads it again. An OKAY read of 0 means a block from before
 release 1.5, whose word 0x00F is unmapped. The metal revision is stepped by a later
 metal-only change; the base-layer revision by a new layout.
+
+Four-bank derivative
+~~~~~~~~~~~~~~~~~~~~
+
+``plumbago_four_bank`` holds the spectrum in four banks of 1024 bins instead of eight of 512.
+What software and the spectrum link see differs only where the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Eight banks
+     - Four banks
+   * - Bank of bin b, bank address
+     - b mod 8 (bits 2:0), b / 8 (bits 11:3)
+     - b mod 4 (bits 1:0), b / 4 (bits 11:2)
+   * - Queue per bank
+     - eight updates
+     - eight updates
+   * - Clear after the core reset
+     - 512 cycles
+     - 1024 cycles
+   * - ``QUEUE_DROPS`` n
+     - n = 0 to 7 count
+     - n = 0 to 3 count, 4 to 7 read zero
+   * - ``BLOCK_ID``
+     - by set, as above
+     - 0x0000_0150 (set 5)
+   * - ``INFO``
+     - lane count
+     - lane count, 2
+
+The pass still gives bins 0 to 4095 in 4096 cycles, and the sustained rate with bins spread
+evenly is still ``PEAK_LANES``/2 updates per cycle. Updates to different bins of one bank
+meet twice as often as with eight banks, and the queues take them up. Software written for
+the eight-bank block runs unchanged if it polls ``STATUS.CLEARING`` after a core reset, as
+section Readout and clear asks, rather than counting 512 cycles.
 
 APB transfers
 -------------
