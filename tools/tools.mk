@@ -3,7 +3,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 STDCELL_TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist
+# The bank memory is the variant's (SRAM_MACRO, set ahead of this file).
+SRAM_NAME := $(or $(SRAM_MACRO),$(error SRAM_MACRO names no bank memory))
 SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 SRAM_FAST_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 SRAM_TYP_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
