@@ -1,15 +1,24 @@
 # LAYOUT
 # Each stage goes on from the database of the stage before and writes its own .odb, .def and
 # log under $(BUILD). A stage is redone when its scripts, its input or the command change.
+# A layout repeats exactly only at the same thread count. The released layouts were built at
+# eight; a variant can pin its own count in its settings.
+ifneq ($(origin LAYOUT_THREADS),file)
 LAYOUT_THREADS := 8
+endif
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(BUILD)/synth.v DESIGN_SDC=$(FLOW_SDC) \
-             LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_PARASITICS) \
+             LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_PARASITICS=$(ECO_PARASITICS) SRAM_MACRO=$(SRAM_MACRO) \
              FLOORPLAN_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) FLOORPLAN_CORE_WIDTH=$(FLOORPLAN_CORE_WIDTH) \
              PDN_RAIL_CUTS=$(PDN_RAIL_CUTS) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
              FLOORPLAN_CORE_HEIGHT=$(FLOORPLAN_CORE_HEIGHT) FLOORPLAN_SPARE_AREA=$(FLOORPLAN_SPARE_AREA) \
              FLOORPLAN_EDGE_STANDOFF=$(FLOORPLAN_EDGE_STANDOFF) SCAN_EDGE=$(SCAN_EDGE) SPARE_CELLS=$(SPARE_CELLS) \
-             PLACE_DENSITY=$(PLACE_DENSITY) TREE_RULE_ACROSS_MACROS=$(TREE_RULE_ACROSS_MACROS)
+             PLACE_DENSITY=$(PLACE_DENSITY) TREE_RULE_ACROSS_MACROS=$(TREE_RULE_ACROSS_MACROS) \
+             FLOORPLAN_PAIR_POSITION=$(FLOORPLAN_PAIR_POSITION) SPARE_FIXED=$(SPARE_FIXED)
 LAYOUT_SETUP := flow/setup.tcl $(SDC)
+# The bank memory is no word of the stamps: another macro is another synthesized netlist, whose
+# content every floorplan stamp holds. Settings that no released layout uses join a stamp only
+# when set, as NAME=VALUE, so that the released stamps keep their words.
+optional_words = $(foreach name,$(1),$(if $($(name)), $(name)=$($(name))))
 # An ECO variant's placed layout is its base's (eco/eco1.mk).
 PLACED_DEF ?= $(BUILD)/2_place.def
 PLACED_NETLIST ?= $(BUILD)/2_place.v
@@ -35,14 +44,14 @@ finish: $(BUILD)/5_final.odb
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 $(BUILD)/1_floorplan.inputs: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/$(FLOORPLAN_SCRIPT).tcl flow/pin_order.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS) $(FLOORPLAN_CHANNEL_HEIGHT) $(FLOORPLAN_CORE_WIDTH) $(PDN_RAIL_CUTS) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_CORE_HEIGHT) $(FLOORPLAN_SPARE_AREA) $(FLOORPLAN_EDGE_STANDOFF))
+	$(call stamp,$(BUILD)/synth.v $(LAYOUT_SETUP) flow/$(FLOORPLAN_SCRIPT).tcl flow/pin_order.tcl flow/scan.tcl flow/pdn.tcl,$(PNR) $(LAYOUT_THREADS) $(FLOORPLAN_CHANNEL_HEIGHT) $(FLOORPLAN_CORE_WIDTH) $(PDN_RAIL_CUTS) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_CORE_HEIGHT) $(FLOORPLAN_SPARE_AREA) $(FLOORPLAN_EDGE_STANDOFF)$(call optional_words,FLOORPLAN_PAIR_POSITION))
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.inputs
 	$(call layout_run,1_floorplan,$(FLOORPLAN_SCRIPT))
 
 # PLACEMENT AND SCAN STITCHING
 $(BUILD)/2_place.inputs: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl flow/spare_cells.tcl,$(PNR) $(LAYOUT_THREADS) $(SCAN_EDGE) $(SPARE_CELLS) $(PLACE_DENSITY) $(TREE_RULE_ACROSS_MACROS))
+	$(call stamp,$(BUILD)/1_floorplan.odb $(LAYOUT_SETUP) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl flow/spare_cells.tcl,$(PNR) $(LAYOUT_THREADS) $(SCAN_EDGE) $(SPARE_CELLS) $(PLACE_DENSITY) $(TREE_RULE_ACROSS_MACROS)$(call optional_words,SPARE_FIXED))
 
 $(BUILD)/2_place.odb: $(BUILD)/2_place.inputs
 	$(call layout_run,2_place,place)
@@ -111,7 +120,8 @@ $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).spef: $(BUILD)/7_fill.odb
 # PICTURES AND FLOORPLAN CHECK
 # The picture and the check read the DEF in the open-source OpenROAD, which cannot read the
 # router's database.
-OPENROAD := openroad -no_init -no_splash -exit
+# The bank memory and the bank count go to every script below, which read the variant's DEF.
+OPENROAD := SRAM_MACRO=$(SRAM_MACRO) DESIGN_BANKS=$(DESIGN_BANKS) openroad -no_init -no_splash -exit
 PICTURE_DEF ?= $(PLACED_DEF)
 PICTURE_VIEW ?= cells
 layout-picture: $(PICTURE_DEF)
@@ -135,7 +145,8 @@ CHECK_FLOORPLAN_DEF ?= $(PLACED_DEF)
 check-floorplan: $(CHECK_FLOORPLAN_DEF)
 	CHECK_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_MACROS=$(FLOORPLAN_MACROS) CHECK_PIN_SIDES="$(PIN_SIDES)" \
 	  CHECK_EDGE_STANDOFF=$(FLOORPLAN_EDGE_STANDOFF) CHECK_UTILIZATION_TOLERANCE=$(FLOORPLAN_UTILIZATION_TOLERANCE) \
-	  CHECK_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) \
+	  CHECK_CHANNEL_HEIGHT=$(FLOORPLAN_CHANNEL_HEIGHT) CHECK_SRAM_MACRO=$(SRAM_MACRO) CHECK_BANKS=$(DESIGN_BANKS) \
+	  CHECK_PAIR_POSITION=$(FLOORPLAN_PAIR_POSITION) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # REPORTS ON THE ROUTED LAYOUT

@@ -21,8 +21,9 @@ repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts [format "route: global routes, worst setup slack %.3f ns, worst hold slack %.3f ns (slow) and %.3f ns (fast)" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+puts [format "route: global routes, worst setup slack %.3f ns, total %.1f ns, worst hold slack %.3f ns (slow) and %.3f ns (fast)" \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner slow] \
+  [worst_slack -min -corner fast]]
 
 # ANTENNAS
 global_route -start_incremental

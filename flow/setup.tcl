@@ -1,7 +1,7 @@
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_master $::env(SRAM_MACRO)   ;# the bank memory, the variant's
 set results_dir $::env(RESULTS_DIR)
 
 set_thread_count $::env(LAYOUT_THREADS)
