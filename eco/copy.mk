@@ -5,8 +5,11 @@
 # flow from the copy's netlist. rtl/, tb/ and tests/ stay as they are; make copies them to
 # $(ECO_COPY) and applies the patches there, and the copy is synthesized with the release
 # settings and the variant's defines, its set among them (PLUMBAGO_SET).
+# A derivative such as plumbago_four_bank names further patch sets in DESIGN_COPY_PATCHES. Each
+# goes on after DESIGN_COPY's, with its rtl, tb, tests and proofs patches in that order.
 ECO_COPY := $(BUILD)/copy
 ECO_PATCHES := eco/$(DESIGN_COPY)_rtl.patch eco/$(DESIGN_COPY)_tb.patch eco/$(DESIGN_COPY)_tests.patch
+ECO_PATCHES += $(foreach set,$(DESIGN_COPY_PATCHES),$(foreach part,rtl tb tests proofs,eco/$(set)_$(part).patch))
 # Files that only the copy has, each listed in the design JSON before the file after the colon.
 ECO_ADDED_FILES := rtl/plumbago_revision_bit.sv:rtl/plumbago_regs.sv
 # The metal revision, as the revision define gives it (0 unless a metal-only change sets it in
@@ -18,7 +21,11 @@ ECO_METAL_REVISION := $(or $(patsubst PLUMBAGO_METAL_REVISION=%,%,$(filter PLUMB
 .PHONY: eco-copy
 eco-copy: $(ECO_COPY)/applied
 
+# Every patch of the sets must be there: a missing one stops the copy.
 $(BUILD)/copy.inputs: FORCE
+	@for patch in $(ECO_PATCHES); do \
+	  [ -f $$patch ] || { echo "eco copy: no $$patch"; exit 1; }; \
+	done
 	$(call stamp,$(ECO_PATCHES) $(sort $(shell find rtl tb tests -type f)),copy of rtl tb tests)
 
 $(ECO_COPY)/applied: $(BUILD)/copy.inputs
@@ -42,6 +49,10 @@ XCHECK_TB_ROOT := $(abspath $(ECO_COPY))
 
 # The steps that read the copy wait for it.
 gate-proofs mutant-proofs late-shot-count: $(ECO_COPY)/applied
+
+# The scan shift runs the copy's scan bench, which a later patch set may change.
+scan-shift: $(ECO_COPY)/applied
+scan-shift: export SCAN_TB_ROOT := $(abspath $(ECO_COPY))
 
 # REVISION BITS
 # Each revision bit traced in the final netlist from read_data to its own tie cell, with the
@@ -80,7 +91,9 @@ ci-copy: $(ECO_COPY)/applied
 # as well as on the placed one.
 ifeq ($(ECO_BASE),)
 COPY_SIGNOFF_STEPS += spare-groups spare-groups-fault floorplan-final
-SPARE_CHANNELS := 4
+# Bank channels that must hold a spare group: four in the released arrangement, unless the
+# variant's settings give its own count.
+SPARE_CHANNELS ?= 4
 .PHONY: spare-groups spare-groups-fault floorplan-final
 spare-groups: $(BUILD)/7_fill.odb
 	@mkdir -p $(BUILD)/reports

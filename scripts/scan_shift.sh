@@ -4,6 +4,10 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=${SCAN_NETLIST:-$root/build/plumbago/7_fill.v}
 out=${SCAN_OUT:-$root/build/scan}
+# The folder whose scan bench is used: the project's, or a patched copy's.
+tb_root=${SCAN_TB_ROOT:-$root}
+# The variant's bank memory, as make exports it.
+sram_macro=${SRAM_MACRO:-RM_IHPSG13_2P_512x32_c2_bm_bist}
 limit_s=${SCAN_TIMEOUT_S:-600}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 chains=9
@@ -17,6 +21,7 @@ fail() {
 
 cd "$root" || fail "no project root"
 [ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f "$tb_root/tests/scan/plumbago_scan_tb.sv" ] || fail "no scan bench in $tb_root/tests/scan"
 mkdir -p "$out" || fail "cannot make $out"
 
 # simulator command
@@ -36,9 +41,12 @@ cells=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 )
-if grep -q 'RM_IHPSG13_2P_512x32_c2_bm_bist' "$netlist"; then
+# A netlist with another SRAM than the variant's would leave that one without a model.
+others=$(grep -o '\bRM_IHPSG13_[A-Za-z0-9_]*' "$netlist" | sort -u | grep -vx "$sram_macro")
+[ -z "$others" ] || fail "$netlist has SRAMs other than $sram_macro: $others"
+if grep -q "\b$sram_macro\b" "$netlist"; then
   cells+=(
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/$sram_macro.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   )
 fi
@@ -50,7 +58,7 @@ done
   echo "--timescale 1ns/1ps"
   printf '%s\n' "${cells[@]}"
   echo "$(realpath "$netlist")"
-  echo "$root/tests/scan/plumbago_scan_tb.sv"
+  echo "$tb_root/tests/scan/plumbago_scan_tb.sv"
   cat "$out/chains.args"
 } > "$out/files.f"
 
