@@ -65,7 +65,7 @@ power-groups:
 	@scripts/power_groups.py --instances $(POWER_RUN)/power/instances.tsv \
 	  --activity $(POWER_RUN)/activity/activity.tcl --report $(POWER_RUN)/report.json \
 	  --netlist $(POWER_NETLIST) --def $(POWER_DEF) --clock core_clk --clock apb_pclk \
-	  --cut $(POWER_CUT) --label "$(POWER_LABEL)" --rst $(POWER_RST) --detail \
+	  --cut $(POWER_CUT) --banks $(DESIGN_BANKS) --label "$(POWER_LABEL)" --rst $(POWER_RST) --detail \
 	  > $(OWN_REPORTS)/power_groups.txt 2>&1; \
 	status=$$?; sed '/^Planned gates one by one$$/,/^$$/d' $(OWN_REPORTS)/power_groups.txt; \
 	echo "power groups: every planned gate in $(OWN_REPORTS)/power_groups.txt"; exit $$status
@@ -87,13 +87,15 @@ power-before-after:
 	  --before-netlist $(BEFORE_NETLIST) --before-def $(BEFORE_DEF) --before-label "$(BEFORE_LABEL)" \
 	  --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
 	  --report $(POWER_RUN)/report.json --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
-	  --clock core_clk --clock apb_pclk --cut $(POWER_CUT) --label "$(POWER_LABEL)" \
+	  --clock core_clk --clock apb_pclk --cut $(POWER_CUT) --banks $(DESIGN_BANKS) --label "$(POWER_LABEL)" \
 	  --rst $(POWER_COMPARE).rst --text $(POWER_COMPARE).txt
 
 # SRAM POWER FROM THE SRAM DATA
 # An estimate beside the sign-off power, which books far less for the SRAMs than their read and
-# write energies give at the workload's rates. It reads the sign-off run in $(POWER_RUN).
+# write energies give at the workload's rates. It reads the sign-off run in $(POWER_RUN), and the
+# energy per access from the typical Liberty of the variant's bank memory.
 .PHONY: sram-energy
 sram-energy:
 	@scripts/sram_energy.py --activity $(POWER_RUN)/activity/activity.tcl \
-	  --report $(POWER_RUN)/report.json --label "$(POWER_LABEL)"
+	  --report $(POWER_RUN)/report.json --liberty $(SRAM_TYP_LIB) --macros $(DESIGN_BANKS) \
+	  --label "$(POWER_LABEL)"

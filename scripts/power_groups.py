@@ -12,7 +12,6 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 PHYSICAL_CELL = re.compile(r"^sg13g2_(fill|decap|antenna|tie)")
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 CLOCK_PINS = {"A_CLK", "B_CLK"}
-BANKS = 8
 SLOTS = 8
 COUNTERS = 13
 BUFFER_ENTRIES = 4
@@ -474,8 +473,8 @@ PLANNED = ["queue storage", "queue issue registers", "event counters", "configur
 CONTEXT = ["front end", "binning", "bank pipelines", "everything else"]
 
 
-def expected_gates(lanes):
-    return {"queue storage": BANKS * SLOTS, "queue issue registers": BANKS, "event counters": COUNTERS,
+def expected_gates(lanes, banks):
+    return {"queue storage": banks * SLOTS, "queue issue registers": banks, "event counters": COUNTERS,
             "configuration registers": CONFIG_REGISTERS, "register read data": 1,
             "readout data registers": BUFFER_ENTRIES + 1, "crossbar compare and merged registers": 2 * lanes}
 
@@ -874,7 +873,7 @@ def measure(args):
     for group in PLANNED + CONTEXT:
         if not groups.get(group, {}).get("flops"):
             raise CheckError(f"group '{group}' has no flops")
-    for group, count in expected_gates(lanes).items():
+    for group, count in expected_gates(lanes, args.banks).items():
         found = len(groups[group]["registers"])
         if found != count:
             raise CheckError(f"group '{group}' has {found} registers, the RTL gives {count}")
@@ -1171,6 +1170,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True,
                         help="clock input port; the first one counts the cycles")
     parser.add_argument("--cut", type=float, required=True, help="share of the sign-off power to recover")
+    parser.add_argument("--banks", type=int, default=8, help="the design's bank count, 8 unless the variant sets it")
     parser.add_argument("--label", default="", help="run named in the table titles")
     parser.add_argument("--rst", help="file for the tables as reStructuredText")
     parser.add_argument("--text", help="file for the tables as plain text")

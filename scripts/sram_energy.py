@@ -5,11 +5,6 @@ import json
 import re
 import sys
 
-# SRAM data at the typical corner, per access of one port
-READ_PJ = 36.0
-WRITE_PJ = 42.3
-MACROS = 8
-
 
 def fail(message):
     print(f"sram energy: FAIL: {message}")
@@ -19,8 +14,57 @@ def fail(message):
 parser = argparse.ArgumentParser()
 parser.add_argument("--activity", required=True, help="the sign-off run's activity/activity.tcl")
 parser.add_argument("--report", required=True, help="the sign-off run's report.json")
+parser.add_argument("--liberty", required=True, help="the SRAM's Liberty at the typical corner")
+parser.add_argument("--macros", required=True, type=int, help="the number of SRAMs, one a bank")
 parser.add_argument("--label", default="", help="the run, for the printed lines")
 args = parser.parse_args()
+
+# ENERGY PER ACCESS
+# The clock pin's internal power under the access's condition: a read on port A, a write on
+# port B. Capacitance in pF and voltage in V make the energy pJ.
+try:
+    with open(args.liberty) as handle:
+        text = handle.read()
+except OSError as error:
+    fail(f"cannot read {args.liberty}: {error.strerror}")
+text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+units = (re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)", text),
+         re.search(r'voltage_unit\s*:\s*"1V"', text))
+if not all(units):
+    fail(f"{args.liberty} does not give capacitance in pF and voltage in V")
+
+groups = []
+condition = None
+energies = {}
+for match in re.finditer(r"(\w+)\s*\(([^()]*)\)\s*\{|\}|when\s*:\s*\"([^\"]*)\"|values\s*\(([^()]*)\)", text):
+    if match.group(1):
+        groups.append((match.group(1), match.group(2).strip()))
+        if match.group(1) == "internal_power":
+            condition = None
+    elif match.group(0) == "}":
+        if not groups:
+            fail(f"{args.liberty}: unbalanced braces")
+        groups.pop()
+    elif match.group(3) is not None:
+        if groups and groups[-1][0] == "internal_power":
+            condition = match.group(3).replace(" ", "")
+    elif match.group(4) is not None:
+        names = [name for name, _ in groups]
+        if names[-2:] != ["internal_power", "rise_power"] or len(groups) < 3 or groups[-3][0] != "pin":
+            continue
+        pin = groups[-3][1]
+        try:
+            value = float(match.group(4).strip().strip('"'))
+        except ValueError:
+            continue
+        energies[(pin, condition)] = value
+
+accesses = {"read": ("A_CLK", "A_MEN&!A_WEN&A_REN"), "write": ("B_CLK", "B_MEN&B_WEN&!B_REN")}
+for access, key in accesses.items():
+    if key not in energies:
+        fail(f"{args.liberty} has no {access} energy on {key[0]} when {key[1]}")
+read_pj = energies[accesses["read"]]
+write_pj = energies[accesses["write"]]
 
 # ACTIVITY
 # Each line sets one net or pin: toggles a second and the share of time high. The file ends
@@ -59,10 +103,10 @@ if cycles <= 0:
 # Port A reads and port B writes; each memory enable is high for the cycles of its accesses.
 reads = [duty for name, (_, duty) in activity.items() if name.endswith("u_sram.u_macro.A_MEN")]
 writes = [duty for name, (_, duty) in activity.items() if name.endswith("u_sram.u_macro.B_MEN")]
-if len(reads) != MACROS or len(writes) != MACROS:
-    fail(f"{len(reads)} read and {len(writes)} write enables found, {MACROS} of each expected")
+if len(reads) != args.macros or len(writes) != args.macros:
+    fail(f"{len(reads)} read and {len(writes)} write enables found, {args.macros} of each expected")
 
-sram_mw = cycles * (sum(reads) * READ_PJ + sum(writes) * WRITE_PJ) * 1e-9
+sram_mw = cycles * (sum(reads) * read_pj + sum(writes) * write_pj) * 1e-9
 
 # SIGN-OFF FIGURES
 try:
@@ -77,7 +121,9 @@ except (ValueError, KeyError, TypeError) as error:
 
 corrected_mw = total_mw - macro_mw + sram_mw
 label = f"{args.label}: " if args.label else ""
+print(f"sram energy: {label}{read_pj:.1f} pJ a read and {write_pj:.1f} pJ a write at the typical corner"
+      f" ({args.liberty.rsplit('/', 1)[-1]})")
 print(f"sram energy: {label}{cycles / 1e6:.2f} MHz, {sum(reads):.3f} reads and {sum(writes):.3f} writes a cycle "
-      f"over {MACROS} macros")
+      f"over {args.macros} macros")
 print(f"sram energy: {label}SRAMs {sram_mw:.2f} mW from their data, {macro_mw:.2f} mW in the sign-off power")
 print(f"sram energy: {label}sign-off {total_mw:.2f} mW, with the SRAMs from their data {corrected_mw:.2f} mW (estimate)")
