@@ -47,6 +47,9 @@ include flow/variants/$(VARIANT).mk
 DESIGN_BANKS := $(or $(patsubst PLUMBAGO_BANKS=%,%,$(filter PLUMBAGO_BANKS=%,$(DESIGN_DEFINES))),8)
 # The lane count that the variant's defines give, 2 without the define, as the RTL takes it.
 DESIGN_PEAK_LANES := $(or $(patsubst PLUMBAGO_PEAK_LANES=%,%,$(filter PLUMBAGO_PEAK_LANES=%,$(DESIGN_DEFINES))),2)
+# The reports and checks that name the macro or count the banks read both from the environment,
+# so their released command lines stay as they were.
+export SRAM_MACRO DESIGN_BANKS
 
 # The functional constraints take the core period from the environment, and the released
 # 8.333 ns without it, so synthesis, the layout, the reports and the checks all read the
@@ -84,12 +87,13 @@ $(BUILD)/synth.inputs: FORCE
 	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_RUN) $(SYNTH_VERSION) core period $(DESIGN_CORE_PERIOD))
 
 # DESIGN JSON OF A VARIANT
-# A variant's design JSON is design.json with its defines and core period. Its sign-off
-# configuration compares the committed one with this, and make design-json renews the committed one.
+# A variant's design JSON is design.json with its defines, core period and bank memory. Its
+# sign-off configuration compares the committed one with this, and make design-json renews the
+# committed one.
 $(BUILD)/design.json: design.json scripts/variant_design.py flow/variants/$(VARIANT).mk
 	@mkdir -p $(@D)
 	python3 scripts/variant_design.py --base design.json $(addprefix --define ,$(DESIGN_DEFINES)) \
-	  --clock core_clk=$(DESIGN_CORE_PERIOD) \
+	  --clock core_clk=$(DESIGN_CORE_PERIOD) --macro $(SRAM_MACRO) \
 	  $(if $(DESIGN_COPY),--copy $(ECO_COPY) $(addprefix --add-file ,$(ECO_ADDED_FILES))) --out $@
 
 design-json: $(BUILD)/design.json
@@ -138,7 +142,7 @@ power-sources: $(BUILD)/power_sources.toml
 	cp $< $(POWER_SOURCES)
 
 $(BUILD)/power_sources.toml: $(BUILD)/1_floorplan.odb scripts/power_sources.tcl
-	@SOURCES_DEF=$(BUILD)/1_floorplan.def SOURCES_TOML=$@ $(OPENROAD) scripts/power_sources.tcl \
+	@SOURCES_DEF=$(BUILD)/1_floorplan.def SOURCES_SRAM=$(SRAM_MACRO) SOURCES_TOML=$@ $(OPENROAD) scripts/power_sources.tcl \
 	  > $(BUILD)/power_sources.log 2>&1 || { tail -n 20 $(BUILD)/power_sources.log; exit 1; }
 	@grep '^power_sources:' $(BUILD)/power_sources.log
 
@@ -305,6 +309,14 @@ include scripts/handoff.mk
 include tests/gates/gates.mk
 include tests/mutants/mutants.mk
 include scripts/long_bench.mk
+
+# THE FOUR-BANK DERIVATIVE
+# Its SRAM power from the macro's data, after the sign-off run whose activity it reads, and its
+# hand-off set in build/handoff/plumbago_four_bank, after the bank and layout reports that the
+# set takes.
+ifneq ($(filter four_bank,$(DESIGN_COPY_PATCHES)),)
+SIGNOFF_STEPS += sram-energy handoff
+endif
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT) build/signoff/$(VARIANT)_* $(HANDOFF) $(HANDOFF_WORK)

@@ -17,10 +17,16 @@ proc finish {} {
 # INPUTS
 # The routed DEF, its parasitics (the sign-off run's extraction of the corner or the flow's own)
 # and the functional constraints, at one corner: setup at the slow corner (BANK_CORNER=slow, the
-# default), hold at the fast one (BANK_CORNER=fast).
+# default), hold at the fast one (BANK_CORNER=fast). The bank memory and the bank count are the
+# variant's, which make exports (SRAM_MACRO, DESIGN_BANKS).
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_master [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
+set banks [expr {[info exists ::env(DESIGN_BANKS)] ? $::env(DESIGN_BANKS) : 8}]
+if {![string is integer -strict $banks] || $banks < 1} {
+  fault "DESIGN_BANKS is '$banks', not a bank count"
+  finish
+}
 set def_file [expr {[info exists ::env(BANK_DEF)] ? $::env(BANK_DEF) : ""}]
 set spef_file [expr {[info exists ::env(BANK_SPEF)] ? $::env(BANK_SPEF) : ""}]
 set sdc_file [expr {[info exists ::env(BANK_SDC)] ? $::env(BANK_SDC) : "constraints/plumbago_func.sdc"}]
@@ -127,12 +133,16 @@ if {$setup} {
 } else {
   set sections {loop "update loop" inputs "SRAM inputs"}
 }
+set macro_count [llength [get_cells -quiet -hierarchical -filter "ref_name == $sram_master" *]]
+if {$macro_count != $banks} {
+  fault "$macro_count instances of $sram_master, $banks banks expected"
+}
 set registers [get_cells -quiet -filter "ref_name != $sram_master" [all_registers -cells]]
 set register_names [lmap cell $registers {get_full_name $cell}]
 set rows {}
 set details {}
 set worst [dict create]
-for {set bank 0} {$bank < 8} {incr bank} {
+for {set bank 0} {$bank < $banks} {incr bank} {
   set prefix "u_backend.g_bank?$bank?.u_bank"
   set macro [get_cells -quiet $prefix.u_sram.u_macro]
   set wr_q [get_pins -quiet $prefix.wr_q*/D]

@@ -19,6 +19,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file", help="a placed or routed DEF")
     parser.add_argument("--prefix", default="u_backend.u_crossbar.", help="the crossbar's register names")
+    parser.add_argument("--banks", type=int, default=8, help="the design's bank count")
     options = parser.parse_args()
 
     units = None
@@ -76,7 +77,7 @@ def main():
 
     crossbar = centre(options.prefix)
     print(f"crossbar wires: crossbar registers centred at ({crossbar[0]:.0f}, {crossbar[1]:.0f}) um")
-    for bank in range(8):
+    for bank in range(options.banks):
         queue = centre(f"u_backend.g_queue[{bank}].")
         if queue is None:
             sys.exit(f"crossbar wires: FAIL no register of queue {bank}")

@@ -68,7 +68,7 @@ handoff-views:
 	done
 	cp $(filter-out $(foreach mode,$(HANDOFF_MODES),constraints/$(DESIGN)_$(mode).sdc),$(SDC)) $(HANDOFF)/sdc/
 	@for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(HANDOFF_LAYOUT).odb VIEW_SPEF=$(HANDOFF)/spef/$(DESIGN)_$$corner.spef \
+	  VIEW_CORNER=$$corner VIEW_DB=$(HANDOFF_LAYOUT).odb VIEW_SPEF=$(HANDOFF)/spef/$(DESIGN)_$$corner.spef VIEW_SRAM=$(SRAM_MACRO) \
 	    VIEW_SDC=$(HANDOFF)/sdc/$(DESIGN)_func.sdc VIEW_STDCELL_LIB_DIR=$(HANDOFF_STDCELL_LIB_DIR) \
 	    VIEW_DIR=$(HANDOFF)/liberty VIEW_STRAPS=$(HANDOFF_WORK)/supply_straps.tsv \
 	    $(PNR) scripts/handoff_views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
@@ -100,6 +100,7 @@ $(HANDOFF_WORK)/clocks_%.tsv:
 	@CLOCKS_MODE=$(call handoff_mode,$*) CLOCKS_CORNER=$(call handoff_rest,$*) CLOCKS_DEF=$(HANDOFF_LAYOUT).def \
 	  CLOCKS_SPEF=$(SIGNOFF_OUT)/parasitics/$(call handoff_rest,$*).spef \
 	  CLOCKS_SDC=constraints/$(DESIGN)_$(call handoff_mode,$*).sdc CLOCKS_STDCELL_LIB_DIR=$(HANDOFF_STDCELL_LIB_DIR) \
+	  CLOCKS_SRAM=$(SRAM_MACRO) \
 	  CLOCKS_OUT=$@.part \
 	  $(HANDOFF_OPENROAD) scripts/handoff_clocks.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 20 $(basename $@).log; exit 1; }
@@ -147,7 +148,8 @@ handoff-timing:
 
 define handoff_replay
 @TIMING_HANDOFF=$(HANDOFF) TIMING_MODE=$(call handoff_mode,$*) TIMING_CORNER=$(call handoff_rest,$*) \
-  TIMING_STDCELL_LIB_DIR=$(1) TIMING_OUT=$@.part $(HANDOFF_STA) scripts/handoff_timing.tcl > $(basename $@).log 2>&1 \
+  TIMING_STDCELL_LIB_DIR=$(1) TIMING_SRAM=$(SRAM_MACRO) TIMING_OUT=$@.part \
+  $(HANDOFF_STA) scripts/handoff_timing.tcl > $(basename $@).log 2>&1 \
   || { tail -n 20 $(basename $@).log; exit 1; }
 @mv $@.part $@
 endef
@@ -171,7 +173,7 @@ handoff-liberty:
 
 $(HANDOFF_WORK)/liberty/liberty_%.tsv:
 	@LIBERTY_HANDOFF=$(HANDOFF) LIBERTY_VIEW=$(call handoff_mode,$*) LIBERTY_CORNER=$(call handoff_rest,$*) \
-	  LIBERTY_STDCELL_LIB_DIR=$(HANDOFF_STDCELL_LIB_DIR) LIBERTY_OUT=$@.part \
+	  LIBERTY_STDCELL_LIB_DIR=$(HANDOFF_STDCELL_LIB_DIR) LIBERTY_SRAM=$(SRAM_MACRO) LIBERTY_OUT=$@.part \
 	  $(HANDOFF_STA) scripts/handoff_liberty.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 20 $(basename $@).log; exit 1; }
 	@mv $@.part $@

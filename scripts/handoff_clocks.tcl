@@ -18,7 +18,7 @@ set out_file [setting CLOCKS_OUT]
 set stdcell_dir [setting CLOCKS_STDCELL_LIB_DIR]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_master [setting CLOCKS_SRAM]
 
 # The SRAM has no view at -40 C; its -55 C view stands in at the fast corner.
 set sram_corner [string map {m40C m55C} $corner]

@@ -16,7 +16,7 @@ set view [setting LIBERTY_VIEW]
 set stdcell_dir [setting LIBERTY_STDCELL_LIB_DIR]
 set out_file [setting LIBERTY_OUT]
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_master [setting LIBERTY_SRAM]
 set sram_corner [string map {m40C m55C} $corner]
 set model $handoff/liberty/plumbago_$corner.lib
 set pin_table $handoff/plumbago_pins.tsv

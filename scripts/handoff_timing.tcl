@@ -15,7 +15,7 @@ set corner [setting TIMING_CORNER]
 set stdcell_dir [setting TIMING_STDCELL_LIB_DIR]
 set out_file [setting TIMING_OUT]
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_master [setting TIMING_SRAM]
 
 # The SRAM has no view at -40 C; its -55 C view stands in at the fast corner.
 set sram_corner [string map {m40C m55C} $corner]

@@ -2,7 +2,7 @@ set corner $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_DIR)
 set stdcell_dir $::env(VIEW_STDCELL_LIB_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_master $::env(VIEW_SRAM)
 
 # LIBERTY OF THIS CORNER
 # The SRAM has no view at -40 C; its -55 C view stands in at the fast corner.

@@ -25,10 +25,10 @@ set lines {}
 # names its folder.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 proc setting {name {default ""}} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
+set sram_master [setting SRAM_MACRO RM_IHPSG13_2P_512x32_c2_bm_bist]
 set placed_def [setting METRICS_PLACED_DEF]
 set routed_def [setting METRICS_DEF]
 set spef_file [setting METRICS_SPEF]

@@ -2,7 +2,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+set sram_master [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
+read_lef $sram_dir/lef/$sram_master.lef
 read_def $::env(PICTURE_DEF)
 
 set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "cells"}]

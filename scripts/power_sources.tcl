@@ -6,7 +6,7 @@ set tm2_first {VDD 37.5 VSS 112.5}
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$::env(SOURCES_SRAM).lef
 read_def $::env(SOURCES_DEF)
 
 set block [ord::get_db_block]

@@ -8,7 +8,8 @@
 # inputs.
 #
 # Inputs (environment): UNIT_DEF, a layout after the clock tree; UNIT_SPEF, its extraction, or
-# empty for the placement estimate; UNIT_CORNER, slow or fast; UNIT_REPORT, the report file.
+# empty for the placement estimate; UNIT_CORNER, slow or fast; UNIT_REPORT, the report file;
+# SRAM_MACRO and DESIGN_BANKS, the variant's bank memory and bank count, which make exports.
 # The core period comes from the functional constraints, and PLUMBAGO_CORE_PERIOD sets it.
 # A missing input, an unreadable layout, a unit without endpoints or an untimed endpoint fails
 # the run.
@@ -28,9 +29,20 @@ proc stop_on_faults {} {
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 proc env_or_empty {name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+set sram_master [env_or_empty SRAM_MACRO]
+if {$sram_master == ""} {
+  set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set banks [env_or_empty DESIGN_BANKS]
+if {$banks == ""} {
+  set banks 8
+}
+if {![string is integer -strict $banks] || $banks < 1} {
+  fault "DESIGN_BANKS is '$banks', not a bank count"
+  stop_on_faults
 }
 set def_file [env_or_empty UNIT_DEF]
 set spef_file [env_or_empty UNIT_SPEF]
@@ -242,7 +254,11 @@ if {$setup} {
   lappend bank_lines [format "%-5s %9s %10s %9s" Bank "SRAM lead" "SRAM in" "Loop"]
 }
 set details {}
-for {set bank 0} {$bank < 8} {incr bank} {
+set macro_count [llength [get_cells -quiet -hierarchical -filter "ref_name == $sram_master" *]]
+if {$macro_count != $banks} {
+  fault "$macro_count instances of $sram_master, $banks banks expected"
+}
+for {set bank 0} {$bank < $banks} {incr bank} {
   set prefix "u_backend.g_bank?$bank?.u_bank"
   set macro [get_cells -quiet $prefix.u_sram.u_macro]
   set wr_q [get_pins -quiet $prefix.wr_q*/D]

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Writes a variant's design JSON: the released design.json with the variant's defines and clocks.
+"""Writes a variant's design JSON: the released design.json with the variant's defines, clocks and macro.
 
 JSON holds no comment, so the variant's make settings and sign-off configuration say that the
 file is generated here.
 
-Every key but "defines" and the periods given by --clock is the released design's, so all
-variants read the same RTL files, bench runs and resets. An ECO's design JSON (--copy) reads
-them from the ECO's patched copy instead, with the files that only the copy has. The committed copy is compared with this output by the
-variant's sign-off configuration ([[rebuilt]]), and make design-json renews it.
+Every key but "defines", the periods given by --clock and the macro given by --macro is the
+released design's, so all variants read the same RTL files, bench runs and resets. An ECO's
+design JSON (--copy) reads them from the ECO's patched copy instead, with the files that only
+the copy has. The committed copy is compared with this output by the variant's sign-off
+configuration ([[rebuilt]]), and make design-json renews it.
 """
 import argparse
 import json
@@ -21,6 +22,8 @@ def main():
                         help="a design define of the variant (repeat for more)")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=PERIOD_NS",
                         help="a clock whose period and target the variant sets (repeat for more)")
+    parser.add_argument("--macro", metavar="NAME",
+                        help="the bank memory, which replaces the released design's one macro")
     parser.add_argument("--copy", metavar="DIR",
                         help="a folder that holds a patched copy of rtl/ and tb/ (an ECO's): the RTL"
                              " files, the bench files and the model are read from there")
@@ -40,6 +43,10 @@ def main():
             sys.exit(f"variant_design: '{define}' is not NAME=VALUE")
     if args.define:
         design["defines"] = list(args.define)
+    if args.macro:
+        if len(design.get("macros") or []) != 1:
+            sys.exit(f"variant_design: {args.base} has macros {design.get('macros')}, not one to replace")
+        design["macros"] = [args.macro]
     for added in args.add_file:
         new, _, before = added.partition(":")
         if not args.copy or not new or before not in design["files"] or new in design["files"]:
@@ -64,8 +71,9 @@ def main():
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"variant_design: {args.out} is {args.base} with defines {design.get('defines', [])}"
-          f" and clocks {[(entry['port'], entry['period_ns']) for entry in design['clocks']]}"
+    print(f"variant_design: {args.out} is {args.base} with defines {design.get('defines', [])},"
+          f" clocks {[(entry['port'], entry['period_ns']) for entry in design['clocks']]}"
+          f" and macros {design['macros']}"
           + (f", its sources in {args.copy}" if args.copy else ""))
 
 

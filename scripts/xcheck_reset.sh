@@ -29,8 +29,17 @@ rtl=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["f
   || fail "cannot read the RTL files from $design"
 defines=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'")).get("defines") or []))') \
   || fail "cannot read the defines from $design"
-for model in RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
-  [ -f "$sram_models/$model" ] || fail "missing SRAM model $sram_models/$model"
+# SRAM models of the design's macros, with their shared core model
+macros=$(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["macros"]))') \
+  || fail "cannot read the macros from $design"
+[ -n "$macros" ] || fail "no macro in $design"
+models=()
+for macro in $macros; do
+  models+=("$sram_models/$macro.v")
+done
+models+=("$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+for model in "${models[@]}"; do
+  [ -f "$model" ] || fail "missing SRAM model $model"
 done
 {
   echo "+define+FUNCTIONAL"
@@ -38,8 +47,7 @@ done
     echo "+define+$define"
   done
   echo "--timescale 1ns/1ps"
-  echo "$sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-  echo "$sram_models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  printf '%s\n' "${models[@]}"
   for model in "$tb_root"/tb/cells/*.v; do
     echo "$model"
   done
