@@ -1,4 +1,4 @@
-include = ["signoff/plumbago.limits.toml", "signoff/plumbago_sources.toml", "signoff/plumbago_common.toml"]
+include = ["signoff/plumbago.limits.toml", "signoff/plumbago_sources.toml", "signoff/plumbago_common.toml", "signoff/plumbago_macro_512x32.toml"]
 design = "design.json"
 
 # MODES

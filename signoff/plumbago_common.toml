@@ -4,10 +4,6 @@
 # Twice the time-outs keep a loaded machine from failing a run that would pass.
 patience = 2
 
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
 # CROSSINGS
 [[crossing]]
 scheme = "other"

@@ -1,4 +1,4 @@
-include = ["signoff/plumbago_eco1.limits.toml", "signoff/plumbago_sources.toml", "signoff/plumbago_common.toml"]
+include = ["signoff/plumbago_eco1.limits.toml", "signoff/plumbago_sources.toml", "signoff/plumbago_common.toml", "signoff/plumbago_macro_512x32.toml"]
 
 # The ECO eco1 on the release 1.4 layout of plumbago: BLOCK_ID reads 0x00000110, and spare cells
 # (eco/eco1.mk, flow/eco1.tcl). Its design JSON names the ECO copy's RTL and bench, with the

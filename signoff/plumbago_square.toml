@@ -1,4 +1,4 @@
-include = ["signoff/plumbago_square.limits.toml", "signoff/plumbago_square_sources.toml", "signoff/plumbago_common.toml"]
+include = ["signoff/plumbago_square.limits.toml", "signoff/plumbago_square_sources.toml", "signoff/plumbago_common.toml", "signoff/plumbago_macro_512x32.toml"]
 
 # The square derivative: release 1.5's two-lane RTL and bench, the copy with the eco1 patches and
 # set 4, so BLOCK_ID reads 0x0000_0140, laid out anew in a square outline (flow/floorplan_square.tcl).
