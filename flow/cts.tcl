@@ -60,7 +60,9 @@ puts "cts: $trunk_nets clock nets above the leaf buffers take the trunk rule"
 # pins. The read's clock-to-output sets the loop, each 0.1 ns of clock slew costs about 0.04 ns
 # of it, and the SRAM inputs have setup slack to give. The buffer hangs on the nearest net up the
 # tree whose arrival leaves that lead. The lead is the variant's: 0.3 ns at 120 MHz, 0.8 ns at
-# 140 MHz, where the read alone takes about 7.5 ns at the slow corner.
+# 140 MHz, where the read alone takes about 7.5 ns at the slow corner, and 1.0 ns for the
+# 1024x32 SRAM, which reads 0.85 ns slower. A lead beyond the tree's own insertion delay leaves
+# the buffer on the clock port's net.
 set sram_lead $::env(SRAM_CLOCK_LEAD)
 set buffer_delay 0.12
 
@@ -81,7 +83,7 @@ foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] != $sram_master} {
     continue
   }
-  set bank_prefix [string map {.u_sram.u_macro .} [$sram getName]]
+  regsub {\.u_sram\..*$} [$sram getName] . bank_prefix
   set latencies {}
   foreach inst [$block getInsts] {
     if {[string first $bank_prefix [$inst getName]] == 0 && [$inst findITerm SCD] != "NULL"} {
@@ -111,7 +113,7 @@ foreach sram [$block getInsts] {
     }
   }
 
-  set name [string map {.u_sram.u_macro {} \\ {} [ _ ] _ . _} [$sram getName]]
+  set name [string map {\\ {} [ _ ] _ . _} [string trimright $bank_prefix .]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${name}_clock_buffer"]
   set local [odb::dbNet_create $block "${name}_clock"]
   [$buffer findITerm A] connect $net

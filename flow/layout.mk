@@ -120,8 +120,7 @@ $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL).spef: $(BUILD)/7_fill.odb
 # PICTURES AND FLOORPLAN CHECK
 # The picture and the check read the DEF in the open-source OpenROAD, which cannot read the
 # router's database.
-# The bank memory and the bank count go to every script below, which read the variant's DEF.
-OPENROAD := SRAM_MACRO=$(SRAM_MACRO) DESIGN_BANKS=$(DESIGN_BANKS) openroad -no_init -no_splash -exit
+OPENROAD := openroad -no_init -no_splash -exit
 PICTURE_DEF ?= $(PLACED_DEF)
 PICTURE_VIEW ?= cells
 layout-picture: $(PICTURE_DEF)

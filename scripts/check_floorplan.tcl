@@ -22,9 +22,10 @@ proc finish {} {
 }
 
 # VARIANT
-# The macro arrangement, the pin sides (front-end row, then control row), the edge stand-off and
-# the utilization tolerance come from the variant, and default to the released block's when unset.
-# The channel between a pair's macros is held to CHECK_CHANNEL_HEIGHT when that is set.
+# The macro arrangement, the pin sides (front-end row, then control row), the edge stand-off, the
+# utilization tolerance, the bank memory and the bank count come from the variant, and default to
+# the released block's when unset. The channel between a pair's macros is held to
+# CHECK_CHANNEL_HEIGHT when that is set, and end pairs stand where CHECK_PAIR_POSITION says.
 proc setting {name default} {
   if {[info exists ::env($name)] && [string trim $::env($name)] != ""} {
     return [string trim $::env($name)]
@@ -36,8 +37,17 @@ set pin_sides [join [regexp -all -inline {\S+} [setting CHECK_PIN_SIDES "south n
 set standoff [setting CHECK_EDGE_STANDOFF 0]
 set utilization_tolerance [setting CHECK_UTILIZATION_TOLERANCE 2.0]
 set channel_height [setting CHECK_CHANNEL_HEIGHT ""]
-if {$arrangement ni {columns corner_pairs}} {
-  fault "CHECK_MACROS is '$arrangement', columns or corner_pairs expected"
+set sram_master [setting CHECK_SRAM_MACRO RM_IHPSG13_2P_512x32_c2_bm_bist]
+set bank_count [setting CHECK_BANKS 8]
+set pair_position [setting CHECK_PAIR_POSITION ""]
+if {$arrangement ni {columns corner_pairs end_pairs}} {
+  fault "CHECK_MACROS is '$arrangement', columns, corner_pairs or end_pairs expected"
+}
+if {$arrangement == "end_pairs" ? $bank_count != 4 : $bank_count != 8} {
+  fault "CHECK_BANKS is '$bank_count', but $arrangement hold [expr {$arrangement == "end_pairs" ? 4 : 8}] banks"
+}
+if {$arrangement == "end_pairs" && $pair_position ni {north south middle}} {
+  fault "CHECK_PAIR_POSITION is '$pair_position', north, south or middle expected for end pairs"
 }
 if {$pin_sides ni {{south north} {west east}}} {
   fault "CHECK_PIN_SIDES is '$pin_sides', 'south north' or 'west east' expected"
@@ -59,7 +69,6 @@ lassign $pin_sides front_side control_side
 # INPUTS
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
 set route_script [expr {[info exists ::env(CHECK_ROUTE_SCRIPT)] ? $::env(CHECK_ROUTE_SCRIPT) : "flow/route.tcl"}]
 set inputs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
@@ -137,8 +146,8 @@ foreach inst [$block getInsts] {
     dict set srams $bank $inst
   }
 }
-if {[dict size $srams] != 8} {
-  fault "[dict size $srams] instances of $sram_master, 8 expected"
+if {[dict size $srams] != $bank_count} {
+  fault "[dict size $srams] instances of $sram_master, $bank_count expected"
 }
 
 proc check_fixed_on_grid {inst} {
@@ -204,7 +213,7 @@ if {$arrangement == "columns"} {
   if {$faults == 0} {
     passed "8 SRAMs in two columns, MX R0 MX R0 from the south, flush, on grid and fixed"
   }
-} else {
+} elseif {$arrangement == "corner_pairs"} {
   # A corner pair is a macro with its pins up (MX) on a row boundary, the channel, and a macro
   # with its pins down (R0) on the next row boundary above it. The south pairs stand on the core's
   # south edge and the north pairs as high as the rows allow under its north edge. Even banks take
@@ -260,6 +269,64 @@ if {$arrangement == "columns"} {
   if {$faults == 0} {
     passed [format "8 SRAMs in four corner pairs, MX with R0 %.2f um above (%.2f um channel), %.2f um from the west and east core edges, on grid and fixed" \
       $upper_offset [expr {$upper_offset - $sram_height}] $edge_gap]
+  }
+} else {
+  # An end pair is a macro with its pins up (MX) on a row boundary, the channel, and a macro with
+  # its pins down (R0) on the next row boundary above it. Banks 0 and 2 take the west pair and
+  # banks 1 and 3 the east pair, each the stand-off from its core edge. Both pairs stand on the
+  # core's south edge, as high as the rows allow under its north edge, or in the middle of its
+  # height rounded down to a row. Without a channel height the west pair gives the offset.
+  if {$channel_height != ""} {
+    set upper_offset [snap_up [expr {$sram_height + $channel_height}] $row_height]
+  } elseif {[dict exists $srams 0] && [dict exists $srams 2]} {
+    set upper_offset [expr {[um [[[dict get $srams 2] getBBox] yMin]] - [um [[[dict get $srams 0] getBBox] yMin]]}]
+    if {$upper_offset <= $sram_height} {
+      fault [format "the west pair's upper macro stands %.2f um above its lower one, less than a macro's height" $upper_offset]
+    }
+  } else {
+    fault "no west pair to take the channel from"
+    set upper_offset [expr {2 * $sram_height}]
+  }
+  set pair_height [expr {$upper_offset + $sram_height}]
+  set free_height [expr {$core_y1 - $core_y0 - $pair_height}]
+  switch $pair_position {
+    north {set pair_y [expr {$core_y0 + [snap_down $free_height $row_height]}]}
+    middle {set pair_y [expr {$core_y0 + [snap_down [expr {$free_height / 2}] $row_height]}]}
+    default {set pair_y $core_y0}
+  }
+  set edge_gap [expr {max(0.0, [snap_up $standoff $site_width])}]
+  set west_x [expr {$core_x0 + $edge_gap}]
+  set east_x [expr {$core_x1 - $edge_gap - $sram_width}]
+  dict for {bank inst} $srams {
+    set name [$inst getName]
+    if {$bank > 3} {
+      fault "$name is bank $bank, which has no place in the end pairs"
+      continue
+    }
+    set side [expr {$bank % 2 ? "east" : "west"}]
+    set slot [expr {$bank / 2}]
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set orient [$inst getOrient]
+    set expected [expr {$slot ? "R0" : "MX"}]
+    if {$orient != $expected} {
+      fault "$name is $orient, the [expr {$slot ? "upper" : "lower"}] macro of the $side pair wants $expected"
+    }
+    set expected_x [expr {$side == "west" ? $west_x : $east_x}]
+    set expected_y [expr {$pair_y + $slot * $upper_offset}]
+    if {abs($x0 - $expected_x) > 1e-6} {
+      fault [format "%s lies at x %.3f, %.3f expected (%s pair, %.2f um from the core edge)" \
+        $name $x0 $expected_x $side $edge_gap]
+    }
+    if {abs($y0 - $expected_y) > 1e-6} {
+      fault [format "%s lies at y %.3f, %.3f expected (pairs at the %s)" $name $y0 $expected_y $pair_position]
+    }
+    check_fixed_on_grid $inst
+  }
+  if {$faults == 0} {
+    passed [format "4 SRAMs in two end pairs at the %s, MX with R0 %.2f um above (%.2f um channel), %.2f um from the west and east core edges, on grid and fixed" \
+      $pair_position $upper_offset [expr {$upper_offset - $sram_height}] $edge_gap]
   }
 }
 
@@ -411,7 +478,7 @@ if {$front_side == "south"} {
   set span_name "the centre span"
   set span_start [expr {$core_x0 + $sram_width + $halo_x}]
   set span_end [expr {$core_x1 - $sram_width - $halo_x}]
-  if {$arrangement == "corner_pairs"} {
+  if {$arrangement in {corner_pairs end_pairs}} {
     set span_start [expr {$west_x + $sram_width + $halo_x}]
     set span_end [expr {$east_x - $halo_x}]
   }
@@ -423,7 +490,7 @@ if {$front_side == "south"} {
     set span_start [expr {$south_y + $pair_height + $halo_y}]
     set span_end [expr {$north_y - $halo_y}]
   } else {
-    fault "the columns fill the west and east edges and leave no room for pins there"
+    fault "the [string map {_ { }} $arrangement] stand at the west and east edges and leave no room for pins there"
     set span_start $core_y0
     set span_end $core_y1
   }
