@@ -63,6 +63,14 @@ detailed_placement
 check_placement -verbose
 if {[llength $spare_cells] > 0} {
   fix_revision_pairs $revision_pairs
+  # With SPARE_FIXED 1 the groups are fixed where this legalization put them, since the later
+  # legalizations of repair would move them further from their targets.
+  if {[info exists ::env(SPARE_FIXED)] && $::env(SPARE_FIXED) == 1} {
+    foreach inst $spare_cells {
+      $inst setPlacementStatus FIRM
+    }
+    puts "place: [llength $spare_cells] spare cells fixed"
+  }
   set farthest [write_spare_report $results_dir/2_place_spare_groups.txt]
   puts [format "place: spare groups legal, the farthest cell %.1f um from its group's target" $farthest]
 }

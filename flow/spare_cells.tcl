@@ -40,7 +40,7 @@ proc spare_um {value} {
 }
 
 # The free rectangles of the core, as {name x0 y0 x1 y1} in um: the spans between columns of
-# macros over the core's height, and the channels between macros of one column.
+# macros over the core's height, and the channels, gaps and ends that a column's macros leave.
 proc spare_regions {} {
   global spare_min_span
   set block [ord::get_db_block]
@@ -74,8 +74,13 @@ proc spare_regions {} {
       lassign $span y0 y1 orient
       if {$y0 - $y >= $spare_min_span} {
         # Between a macro with its pins up (MX) and one with its pins down (R0) lies a bank
-        # channel; any other free span of a column is a gap between macro backs.
-        set kind [expr {$below == "MX" && $orient == "R0" || $below == "" ? "channel" : "gap"}]
+        # channel, and between two macro backs a gap. A span between the core edge and a
+        # macro's back is an end of the column.
+        if {$below == ""} {
+          set kind [expr {$orient == "R0" ? "channel" : "end"}]
+        } else {
+          set kind [expr {$below == "MX" && $orient == "R0" ? "channel" : "gap"}]
+        }
         lappend regions [list [format "%s x%.0f %d" $kind $x0 $gap] $x0 $y $x1 $y0]
         incr gap
       }
@@ -83,7 +88,8 @@ proc spare_regions {} {
       set below $orient
     }
     if {$cy1 - $y >= $spare_min_span} {
-      lappend regions [list [format "channel x%.0f %d" $x0 $gap] $x0 $y $x1 $cy1]
+      set kind [expr {$below == "MX" ? "channel" : "end"}]
+      lappend regions [list [format "%s x%.0f %d" $kind $x0 $gap] $x0 $y $x1 $cy1]
     }
     set x [expr {max($x, $x1)}]
   }

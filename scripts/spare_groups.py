@@ -72,6 +72,7 @@ def main():
 
     masters = None
     farthest = 0.0
+    farthest_cell = ""
     for name, (region, target_x, target_y) in sorted(groups.items()):
         placed = cells.get(name, [])
         kinds = sorted(master for master, _, _ in placed)
@@ -85,7 +86,9 @@ def main():
         for master, x, y in placed:
             # the cell's origin, within a few um of its middle for cells this small
             distance = math.hypot(x / units - target_x, y / units - target_y)
-            farthest = max(farthest, distance)
+            if distance > farthest:
+                farthest = distance
+                farthest_cell = f"a {master} of {name}"
             if distance > options.reach:
                 fault(f"{name} ({region}): a {master} stands {distance:.1f} um from the target, more than {options.reach:g}")
     for name in sorted(set(cells) - set(groups)):
@@ -102,9 +105,11 @@ def main():
     if faults:
         print(f"spare groups: FAIL, {len(faults)} faults")
         sys.exit(1)
+    ends = f", {regions['end']} at the ends of the macro columns" if regions['end'] else ""
     print(f"spare groups: PASS, {len(groups)} groups of {len(masters)} cells, {regions['channel']} in "
-          f"{len(channel_names)} bank channels, {regions['gap']} in gaps, {regions.get('span0', 0)} in the centre, "
-          f"one beside the register file and one at the front end; farthest cell {farthest:.1f} um from its target")
+          f"{len(channel_names)} bank channels, {regions['gap']} in gaps, {regions.get('span0', 0)} in the centre{ends}, "
+          f"one beside the register file and one at the front end; farthest cell {farthest:.1f} um from its target "
+          f"({farthest_cell})")
 
 
 if __name__ == "__main__":
