@@ -50,6 +50,11 @@ XCHECK_TB_ROOT := $(abspath $(ECO_COPY))
 # The steps that read the copy wait for it.
 gate-proofs mutant-proofs late-shot-count: $(ECO_COPY)/applied
 
+# The four_bank set's own gate and mutant proofs at four banks
+ifneq ($(filter four_bank,$(DESIGN_COPY_PATCHES)),)
+include eco/four_bank_proofs.mk
+endif
+
 # The scan shift runs the copy's scan bench, which a later patch set may change.
 scan-shift: $(ECO_COPY)/applied
 scan-shift: export SCAN_TB_ROOT := $(abspath $(ECO_COPY))
