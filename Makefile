@@ -308,6 +308,7 @@ eco-places:
 include scripts/handoff.mk
 include tests/gates/gates.mk
 include tests/mutants/mutants.mk
+include scripts/mutant_reset.mk
 include scripts/long_bench.mk
 
 # THE FOUR-BANK DERIVATIVE
