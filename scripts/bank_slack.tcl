@@ -144,7 +144,8 @@ set details {}
 set worst [dict create]
 for {set bank 0} {$bank < $banks} {incr bank} {
   set prefix "u_backend.g_bank?$bank?.u_bank"
-  set macro [get_cells -quiet $prefix.u_sram.u_macro]
+  # The four-bank wrapper picks its macro in a generate block, g_macro.
+  set macro [get_cells -quiet [list $prefix.u_sram.u_macro $prefix.u_sram.g_macro.u_macro]]
   set wr_q [get_pins -quiet $prefix.wr_q*/D]
   if {[llength $macro] != 1 || [llength $wr_q] != 32} {
     fault "bank $bank is missing: [llength $macro] SRAMs and [llength $wr_q] wr_q bits found"

@@ -101,8 +101,10 @@ if cycles <= 0:
 
 # ACCESSES
 # Port A reads and port B writes; each memory enable is high for the cycles of its accesses.
-reads = [duty for name, (_, duty) in activity.items() if name.endswith("u_sram.u_macro.A_MEN")]
-writes = [duty for name, (_, duty) in activity.items() if name.endswith("u_sram.u_macro.B_MEN")]
+# The four-bank wrapper picks its macro in a generate block, g_macro.
+macro_paths = ("u_sram.u_macro", "u_sram.g_macro.u_macro")
+reads = [duty for name, (_, duty) in activity.items() if name.endswith(tuple(f"{path}.A_MEN" for path in macro_paths))]
+writes = [duty for name, (_, duty) in activity.items() if name.endswith(tuple(f"{path}.B_MEN" for path in macro_paths))]
 if len(reads) != args.macros or len(writes) != args.macros:
     fail(f"{len(reads)} read and {len(writes)} write enables found, {args.macros} of each expected")
 
