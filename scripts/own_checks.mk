@@ -99,3 +99,16 @@ sram-energy:
 	@scripts/sram_energy.py --activity $(POWER_RUN)/activity/activity.tcl \
 	  --report $(POWER_RUN)/report.json --liberty $(SRAM_TYP_LIB) --macros $(DESIGN_BANKS) \
 	  --label "$(POWER_LABEL)"
+
+# CELLS BY UNIT
+# Cells of the synthesized netlist by the units they feed, and beside them those of
+# build/$(UNIT_CELLS_COMPARE) when that variant is given.
+UNIT_CELLS_COMPARE ?=
+
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p $(OWN_REPORTS)
+	@scripts/unit_cells.py $(BUILD)/synth.v \
+	  $(if $(UNIT_CELLS_COMPARE),--compare build/$(UNIT_CELLS_COMPARE)/synth.v) \
+	  > $(OWN_REPORTS)/unit_cells.txt 2>&1; \
+	status=$$?; cat $(OWN_REPORTS)/unit_cells.txt; exit $$status
