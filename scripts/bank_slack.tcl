@@ -122,7 +122,7 @@ proc worst_path {from to} {
 # BANKS
 # Names hold brackets, which patterns take as any one character.
 # update loop: wr_q, the forwarded sum and its selects, and rd_q into wr_q
-# SRAM read: the macro's clock through its read data into rd_q (setup only)
+# SRAM read: the macro's clock through its read data into rd_q
 # SRAM inputs: every input pin of the macro but its clocks, from any register
 # address: the bank queue's registers into the macro's read address (setup only)
 # The SRAM clock lead is the mean clock arrival at the bank's registers less the arrival at the
@@ -131,7 +131,7 @@ set sram_inputs {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN B_ADDR* B_DIN* B_BM* B_M
 if {$setup} {
   set sections {loop "update loop" read "SRAM read" inputs "SRAM inputs" address "queue head to read address"}
 } else {
-  set sections {loop "update loop" inputs "SRAM inputs"}
+  set sections {loop "update loop" read "SRAM read" inputs "SRAM inputs"}
 }
 set macro_count [llength [get_cells -quiet -hierarchical -filter "ref_name == $sram_master" *]]
 if {$macro_count != $banks} {
@@ -167,9 +167,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   }
   set loop_from [get_pins -quiet [list $prefix.wr_q*/CLK $prefix.forward_q*/CLK $prefix.rd_q*/CLK $prefix.take_*/CLK]]
   set paths [dict create loop [worst_path $loop_from $wr_q]]
-  if {$setup} {
-    dict set paths read [worst_path $macro [get_pins -quiet $prefix.rd_q*/D]]
-  }
+  dict set paths read [worst_path $macro [get_pins -quiet $prefix.rd_q*/D]]
   dict set paths inputs [worst_path any $input_pins]
   if {$setup} {
     dict set paths address [worst_path [get_pins -quiet "u_backend.g_queue?$bank?.u_queue.*/CLK"] \
@@ -202,8 +200,8 @@ if {$setup} {
   set row_format "%-6s %10s %12s %10s %12s %28s"
   set heading [format $row_format Bank "SRAM lead" "Update loop" "SRAM read" "SRAM inputs" "Queue head to read address"]
 } else {
-  set row_format "%-6s %10s %12s %12s"
-  set heading [format $row_format Bank "SRAM lead" "Update loop" "SRAM inputs"]
+  set row_format "%-6s %10s %12s %10s %12s"
+  set heading [format $row_format Bank "SRAM lead" "Update loop" "SRAM read" "SRAM inputs"]
 }
 set lines [list \
   "Worst [expr {$setup ? "setup" : "hold"}] slack per bank in ns, $corner_text with 5% OCV, functional mode," \
