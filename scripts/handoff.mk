@@ -108,17 +108,18 @@ $(HANDOFF_WORK)/clocks_%.tsv:
 	@grep '^handoff_clocks:' $(basename $@).log
 
 # The doc's pin order is committed, and renewed from the last hand-offs of the released two-lane
-# set and of the square derivative, which follows as a part of its own. Each table is written for
+# set and of the square and four-bank derivatives, each of which follows as a part of its own. Each table is written for
 # its own variant's pin sides, which a make of that variant gives; MAKEFLAGS is cleared for it so
 # that make -n still reads them.
 PIN_ORDER_RELEASED := plumbago_eco1
 PIN_ORDER_SQUARE := plumbago_square
+PIN_ORDER_FOUR_BANK := plumbago_four_bank
 PIN_ORDER_DOC := doc/pin_order.rst
 pin_order_table = build/handoff/$(1)/$(DESIGN)_pins.tsv
 pin_order_sides = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s VARIANT=$(1) pin-sides)
 
 pin-order:
-	@for variant in $(PIN_ORDER_RELEASED) $(PIN_ORDER_SQUARE); do \
+	@for variant in $(PIN_ORDER_RELEASED) $(PIN_ORDER_SQUARE) $(PIN_ORDER_FOUR_BANK); do \
 	  test -f $(call pin_order_table,$$variant) \
 	    || { echo "pin-order: no $(call pin_order_table,$$variant), run make handoff VARIANT=$$variant first"; exit 1; }; \
 	done
@@ -126,6 +127,7 @@ pin-order:
 	  --front-end-side $(word 1,$(call pin_order_sides,$(PIN_ORDER_RELEASED))) \
 	  --control-side $(word 2,$(call pin_order_sides,$(PIN_ORDER_RELEASED))) \
 	  --part "Square derivative" $(call pin_order_table,$(PIN_ORDER_SQUARE)) $(call pin_order_sides,$(PIN_ORDER_SQUARE)) \
+	  --part "Four-bank derivative" $(call pin_order_table,$(PIN_ORDER_FOUR_BANK)) $(call pin_order_sides,$(PIN_ORDER_FOUR_BANK)) \
 	  --out $(PIN_ORDER_DOC)
 
 pin-sides:
