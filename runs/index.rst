@@ -483,3 +483,24 @@ something is in the file named in the first column.
      - 44 (square); 21, 38, 26 (released)
      - 0
      - 751,514 (square)
+   * - ``048_four_bank_floorplan``
+     - 149966d
+     - ``plumbago_four_bank``: outline from the first synthesis, five floorplans judged at
+       placement and global route, the kept one (pairs at the north edge) through fill and
+       ``--only slack,electrical``
+     - \+0.721
+     - 0
+     - \+0.124
+     - 4
+     - 0
+     - 541,758
+   * - ``049_four_bank_record``
+     - 3215d14
+     - ``plumbago_four_bank`` signed off and recorded: SIGNOFF PASS, 30 checks; 22 of 22
+       ``make signoff`` steps, hand-off set 3 of 3
+     - \+0.721
+     - 0
+     - \+0.124
+     - 4
+     - 0
+     - 541,758

@@ -89,6 +89,30 @@ plumbago_eco1,synth_cells,35817
 plumbago_eco1,timed_endpoints,27995
 plumbago_eco1,update_rate_margin,0
 plumbago_eco1,wire_length_um,2.84813e+06
+plumbago_four_bank,bench_clear_cycles,1034
+plumbago_four_bank,bench_cycles,11198
+plumbago_four_bank,bench_ident,336
+plumbago_four_bank,bench_peak_lanes,2
+plumbago_four_bank,bench_readout_cycles,4096
+plumbago_four_bank,bench_sustained_updates_per_kcycle,1000
+plumbago_four_bank,bench_workload_dropped_peaks,0
+plumbago_four_bank,bench_workload_end_ns,55292
+plumbago_four_bank,bench_workload_start_ns,21114
+plumbago_four_bank,cell_area_um2,541758
+plumbago_four_bank,core_area_um2,2.94893e+06
+plumbago_four_bank,die_area_um2,3.11373e+06
+plumbago_four_bank,excepted_endpoints,4430
+plumbago_four_bank,exceptions,14
+plumbago_four_bank,hold_slack_ns,0.123885
+plumbago_four_bank,max_delays_ns,48.333
+plumbago_four_bank,outline_aspect,2.19622
+plumbago_four_bank,period_ns,8.333
+plumbago_four_bank,power_mw,22.1136
+plumbago_four_bank,setup_slack_ns,0.721302
+plumbago_four_bank,synth_cells,27874
+plumbago_four_bank,timed_endpoints,19083
+plumbago_four_bank,update_rate_margin,0
+plumbago_four_bank,wire_length_um,1.86106e+06
 plumbago_four_lane,bench_cycles,10677
 plumbago_four_lane,bench_peak_lanes,4
 plumbago_four_lane,bench_readout_cycles,4096
