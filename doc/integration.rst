@@ -697,7 +697,8 @@ How a chip tells the sets apart
 Chip software reads ``BLOCK_ID`` (0x03C) once the block is out of reset and counts the value
 only with an OKAY response: the first access after a core reset alone can end with
 ``apb_pslverr`` high and a zero word, and is then read again. Bits 7:4 give the set (1
-``plumbago``, 2 ``plumbago_four_lane``, 3 ``plumbago_140mhz``), bits 15:8 the base-layer
+``plumbago``, 2 ``plumbago_four_lane``, 3 ``plumbago_140mhz``, 4 ``plumbago_square``, 5
+``plumbago_four_bank``), bits 15:8 the base-layer
 revision (1 for release 1.5) and bits 3:0 the metal revision (0). An OKAY read of 0 is a
 release 1.4 block or older, whose word 0x00F is unmapped. The set's hand-off folder and its
 ``plumbago_set.txt`` name the same set.
@@ -789,6 +790,71 @@ put the tie-low cell that drives each bit, between x = 348 and 869 um and y = 11
 tie pairs and spare groups* lists every group and pair of this set by place, beside
 the ECO sets' (``make eco-places``). A metal-only change of the square set is made as in
 section How a metal-only change is made, on the square set's release 1.6 database.
+
+The four-bank set
+-----------------
+
+Release 1.7 adds ``plumbago_four_bank``, the two-lane block of release 1.5 with four banks of
+1024 bins in the kit's 1024x32 two-port SRAM in place of eight banks of 512, for a chip where
+area is short (block specification, section Release 1.7: four-bank derivative). Its ports,
+clocks, modes, port budgets, pin edges and pin order, registers and register addresses,
+supply pins and the cell name ``plumbago`` are those of ``plumbago_eco1``. Its outline,
+macros, pin positions and timing models are its own. A chip takes its views from
+``build/handoff/plumbago_four_bank/``.
+
+Differences that software sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clear after a core reset takes 1024 cycles, not 512. A shot start or ``READ_START``
+  during the clear is ignored, so software polls ``STATUS.CLEARING`` after a core reset until
+  it reads 0 before it sets ``ACQ_EN`` or writes ``READ_START``. Software that counts 512
+  cycles loses its first acquisition on this set; software that polls runs unchanged on
+  every set.
+- ``QUEUE_DROPS`` 4 to 7 (0x070 to 0x07C) read zero. ``QUEUE_DROPS`` n counts the drops of
+  bank n, the bank of bin b being b mod 4.
+- The readout still gives bins 0 to 4095 in 4096 cycles, and the sustained rate is that of
+  the two-lane block.
+
+Telling the four-bank set apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In silicon, ``BLOCK_ID`` at 0x03C reads 0x0000_0150: set 5 in bits 7:4, base-layer
+  revision 1 and metal revision 0, read with an OKAY response as in section How a chip tells
+  the sets apart. ``INFO`` reads two peak lanes.
+- In the views: its folder, ``plumbago_set.txt`` (which names ``plumbago_four_bank``) and its
+  LEF ``SIZE``, 2615.04 by 1190.70 um, which no other set has.
+
+Placing the four-bank block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Size (LEF ``SIZE``) 2615.04 by 1190.70 um, 3,113,728 um2; core 2574.72 by 1145.34 um at
+  (20.16, 22.68) um. It is 18% smaller than the eight-bank block.
+- Place it unrotated (``R0``, ``N``). The pins are on Metal2 on the south edge (the capture
+  strip's order: shot start, sample bus, spectrum link) and the north edge (scan, clocks,
+  resets, APB), in the released order, within the span between the macro pairs; *Plumbago-PSA
+  pin order* gives the set's positions. The east and west edges have no pins.
+- The SRAMs stand in a pair at each end, flush with the north edge, and block Metal1 to
+  Metal4 there. Supply pins are on TopMetal1 as in the released sets.
+- Timing: the same SDC as ``plumbago``, with the set's own Liberty models and SPEF in its
+  hand-off folder. At sign-off (run 049): setup +0.721 ns at the slow corner with 5% OCV, hold
+  +0.124 ns at the fast corner, scan shift +20.97 ns; static IR drop 0.055% (0.66 mV); grid
+  current density 47.6%; ``core_clk`` latency 1.984 ns at the slow corner. With the kit's
+  Liberty 0.1.4 the hand-off replay gives +0.447 ns setup and +0.096 ns hold.
+
+Power of the four-bank set
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the workload the sign-off run gives 22.11 mW, and books 3.08 mW of it for the four SRAMs.
+By their data (48.3 pJ a read and 58.9 pJ a write at the typical corner, against 36.0 and
+42.3 pJ for the 512x32 macro) the SRAMs take 11.99 mW, which makes 31.03 mW for the block
+(``make sram-energy``, run 049, an estimate). The eight-bank block takes 31.58 mW by the same
+estimate: the four larger macros take 2.83 mW more than the eight smaller ones, and the logic
+3.40 mW less. The chip's power budget for this set should take the figure from the SRAMs'
+data, at the chip's own peak rate.
+
+During a readout pass each bank's clock gate stays open, since a bank now comes round every
+fourth cycle and its pipeline spans five, so the readout draws a little more clock power
+than in the eight-bank block.
 
 Open items
 ----------

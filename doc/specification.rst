@@ -2354,6 +2354,404 @@ the front end (``u_baseline_hg.baseline[5]`` to ``baseline[14]``), where the rel
 worst is bank 3's SRAM read (+0.913 ns). Its loops and SRAM reads keep more than 1 ns in every
 bank, and its power is 0.8% under the released set's.
 
+Release 1.7: four-bank derivative
+---------------------------------
+
+Reason
+~~~~~~
+
+A third chip carries the two-lane block where area is short. The kit's two-port 1024x32
+SRAM holds the bins of two 512x32 macros in 12% less area, and four banks need half the bank
+pipelines and queues. Release 1.7 adds this derivative, ``plumbago_four_bank``: release 1.5's
+two-lane block with four banks of 1024 bins in place of eight of 512, at 120 MHz, in the
+released outline rule and pin order. It recovers area, not power (section Power below). The
+seven released configurations stay as they are.
+
+Memories
+~~~~~~~~
+
+.. list-table:: Bank memories, from the kit's LEF, Liberty and datasheet
+   :header-rows: 1
+
+   * - Figure
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+   * - Words, address bits
+     - 512, 9
+     - 1024, 10
+   * - Size, area
+     - 685.49 by 219.77 um, 150,650 um2
+     - 685.49 by 385.37 um, 264,168 um2
+   * - Macros, total area
+     - 8, 1,205,201 um2
+     - 4, 1,056,669 um2
+   * - Clock to read data, slow corner, smallest load
+     - 6.56 ns
+     - 7.41 ns
+   * - Energy a read, a write, typical corner
+     - 36.0 pJ, 42.3 pJ
+     - 48.3 pJ, 58.9 pJ
+
+Both macros have the same pins on the same edge, with equal setup and hold tables. Port A
+reads and port B writes in both, the BIST ports are tied inactive and ``A_DLY`` and ``B_DLY``
+are tied to 1. The larger macro reads 0.85 ns later at the slow corner, which the SRAM clock
+lead pays for (section SRAM clock lead below).
+
+Banks and the clear
+~~~~~~~~~~~~~~~~~~~
+
+The spectrum is still 4096 bins of 32-bit saturating sums. The bank of bin b is b mod 4
+(bits 1:0) and its bank address b / 4 (bits 11:2). Each bank keeps its queue of eight entries,
+now with a 10-bit address, its read-modify-write pipeline, forwarding depth and clock gate, and
+takes one update a cycle. The sustained rate of one update a cycle at two lanes loads each
+bank to a quarter of its rate instead of an eighth. Updates to different bins of one bank meet
+twice as often, and the queue takes them up.
+
+The readout still issues bins 0 to 4095 in order, one a cycle, so a bank now comes round
+every fourth cycle. No bank address repeats within four cycles, so neither the forwarding
+nor the write of one operation meets the read of the next operation to that bank. The
+readout's five credits, its read latency and the output buffer do not depend on the bank
+count. The clear after the core reset writes one address of every bank a cycle, 1024 cycles
+at four banks against 512 at eight. A shot start or ``READ_START`` during the clear is
+ignored, as in every set, so software polls ``STATUS.CLEARING`` after a core reset (review
+V1). The bench measures the clear and prints it as ``FIGURE clear_cycles``: 1034 cycles from
+the release of ``core_rst_n`` to the end of the first ``STATUS`` read that shows the clear
+ended, which holds the reset synchronizer, the 1024 cycles and the APB read's resolution.
+
+Sources
+~~~~~~~
+
+``rtl/``, ``tb/`` and ``tests/`` stay as released. The derivative builds the copy of release
+1.5 (``eco/copy.mk``) and applies a second patch set on it, ``four_bank``, after ``eco1``'s:
+an RTL, a bench, a test and a proof patch, in that order. The bank count is the top
+parameter ``BANKS``, set by the define ``PLUMBAGO_BANKS`` (8 without it), and the variant sets
+``PLUMBAGO_SET=5``, so ``BLOCK_ID`` reads 0x0000_0150 (336). The model and bench take the bank
+count from the same define.
+
+.. list-table:: Hunks of the RTL patch (eco/four_bank_rtl.patch)
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Reason
+   * - ``plumbago.sv``
+     - ``BANKS`` from ``PLUMBAGO_BANKS``, 8 without it; passed to the back end and the
+       register file; the queue-drop events sized by it
+     - one define sets the bank count for the RTL, model and bench
+   * - ``plumbago_backend.sv``
+     - the queue and bank generate loops, the busy, operation and read-data vectors and the
+       bank address width taken from ``BANKS``
+     - four queues and four banks at four banks
+   * - ``plumbago_crossbar.sv``
+     - the accepted and dropped vectors sized by ``BANKS``, the bank of a merged update from
+       its low ``log2(BANKS)`` bits
+     - drops counted by the bank that exists
+   * - ``plumbago_bank_queue.sv``
+     - the bank select on the low ``log2(BANKS)`` bits of the bin, the entry and slot
+       addresses from the bits above them (10 bits at four banks)
+     - the bank mapping of section Banks and the clear
+   * - ``plumbago_bank.sv``
+     - the address width of the pipeline stages, forwarding compares and SRAM ports from
+       ``BANKS``; the test pattern's bank field ``log2(BANKS)`` bits wide
+     - the same pipeline on 1024 words; the test pattern still gives the bin
+   * - ``plumbago_readout.sv``
+     - the operation vector, bank and address from ``BANKS``; the clear ends at the last
+       address of a bank; the pass's bank is ``step`` mod ``BANKS``
+     - 1024 clear cycles and the bins in order at four banks
+   * - ``plumbago_regs.sv``
+     - the queue-drop counters sized by ``BANKS``, the words of banks that are absent read
+       zero
+     - ``QUEUE_DROPS`` 4 to 7 read zero at four banks
+   * - ``plumbago_sram.sv``
+     - the macro chosen from the address width in a generate block, ``g_macro``: 512x32 at 9
+       bits, 1024x32 at 10
+     - one wrapper for both memories; BIST and delay pins tied as released
+
+With ``BANKS`` at 8 the patched units are the released ones: the clock-gate proofs show it on
+the copy at eight banks against release 1.2's units (section Verification below), and the
+bench gives the released figures there.
+
+.. list-table:: Hunks of the bench, model and test patches
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Reason
+   * - model
+     - ``BANKS`` from ``PLUMBAGO_BANKS``; the clear length 4096 / ``BANKS``; the
+       ``QUEUE_DROPS`` words of absent banks read zero; eight ``QUEUE_DROPS`` words kept
+     - the model follows the same define as the RTL
+   * - bench, counter checks
+     - all eight ``QUEUE_DROPS`` words read after each acquisition and in the reset check
+     - ``QUEUE_DROPS`` 4 to 7 read zero is tested (review V5)
+   * - bench, clear
+     - the clear is polled on ``STATUS.CLEARING`` as before, fails when it outlasts its
+       length by 16 cycles, and prints ``FIGURE clear_cycles``
+     - the measured clear (review V1)
+   * - bench, workload
+     - the bank of a placed peak taken mod ``BANKS``; the drop array sized for eight words
+     - the round-robin placement at four banks; no entry left unset (review V5)
+   * - bench, bank tests
+     - comments only in the bank-peak and bank-conflict cases
+     - their code already reaches every bank at four banks
+   * - reset X-check
+     - the fixed waits of 600 and 700 cycles replaced by a poll of ``STATUS.CLEARING``; a
+       clear that never ends fails the run
+     - shot starts during the 1024-cycle clear are ignored (review V1)
+
+Every test and check of the locked bench stays. The twelve runs pass at four banks and, with
+the define left out, at eight.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis of the copy at four banks gave 27,874 cells (26,348 logic cells, 1,516
+buffers, 10 ties) and 4,043 registers with four macros, against the plan's estimate of about
+28,000. ``make unit-cells`` counts the cells of the flat netlist by unit: a cell belongs to the
+unit whose registers, macro inputs or output ports it feeds, and to "shared" when it feeds
+several. Beside the same copy at eight banks (``plumbago_square``'s netlist):
+
+.. list-table:: Cells by unit at the first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Four banks, cells (registers)
+     - Eight banks, cells (registers)
+     - Difference
+   * - front end
+     - 17,063 (1,163)
+     - 17,058 (1,163)
+     - +5
+   * - crossbar
+     - 260 (140)
+     - 281 (152)
+     - -21
+   * - bank queues
+     - 4,449 (1,084), 1,112 a bank
+     - 8,715 (2,096), 1,089 a bank
+     - -4,266
+   * - bank pipelines
+     - 2,819 (852), 705 a bank
+     - 5,512 (1,672), 689 a bank
+     - -2,693
+   * - readout
+     - 675 (224)
+     - 781 (230)
+     - -106
+   * - register file
+     - 2,099 (492)
+     - 2,826 (620)
+     - -727
+   * - APB slave
+     - 237 (84)
+     - 238 (84)
+     - -1
+   * - reset synchronizers, output ports, no load
+     - 17 (4)
+     - 17 (4)
+     - 0
+   * - shared
+     - 255
+     - 398
+     - -143
+   * - total
+     - 27,874 (4,043)
+     - 35,826 (6,021)
+     - -7,952
+
+The saving is the four queues and bank pipelines that are gone, 6,959 of the 7,952 cells; a
+queue and a pipeline each grow by a few cells for the tenth address bit. The register file
+loses the four queue-drop counters (727 cells), and the readout and crossbar shrink with the
+narrower bank vectors.
+
+Outline and its derivation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was fixed from the first synthesized netlist of the copy, before the first
+layout, by the released sizing rule (run 048)::
+
+  cells with scan flops     483,608 um2 x 1.03 (placement repair)   498,116 um2
+  four SRAMs                685.49 x 385.37 um each               1,056,669 um2
+  spare groups              50 of 161.5 um2                           8,075 um2
+  placed area                                                     1,562,861 um2
+  core at 53% placed utilization                                  2,948,794 um2
+
+The core height at which the die, with the released 20.16 and 22.68 um ring space, is 2.2
+times as wide as high is 1145.34 um (303 rows), and the width rounded to the site is 2574.72
+um. The die is 2615.04 by 1190.70 um, 3,113,728 um2 and aspect 2.196, against the limits of
+3,350,000 um2 and 2.1 to 2.3, and 18% under the eight-bank block's 3,802,765 um2. The plan's
+estimate was about 3.0 mm2 of core and 3.15 mm2 of die. The placed utilization by the own
+measure is held to 53 +- 1%, and the final layout's to the released 53 +- 2%.
+
+Pins
+~~~~
+
+As ``plumbago``: the capture strip's order on the south edge (sample bus, shot start and
+spectrum link), APB, clocks, resets and scan on the north edge, on Metal2, within the centre
+span between the pairs. *Plumbago-PSA pin order* gives the set's positions.
+
+Floorplan
+~~~~~~~~~
+
+One pair of macros stands at each end, flush with the north edge: a macro with its pins up
+(``MX``) and one with its pins down (``R0``) 567 um above it, with a 181.63 um channel between
+them that opens toward the centre (``flow/floorplan_four_bank.tcl``, which finds the macros by
+query of their master and bank). Banks 0 and 2 stand at the west end, 1 and 3 at the east. A
+pair is 952.37 um tall, which leaves 192.78 um under each pair for the front end's and the
+readout's wiring from the south pins to the crossbar in the centre between the channel
+mouths. The register file stands by the north pins.
+
+Five floorplans were judged at placement and global route (*Run 048: outline and floorplans
+of the four-bank derivative*):
+
+.. list-table:: Floorplans judged (run 048)
+   :header-rows: 1
+
+   * - Candidate
+     - Overflow, edges / tracks
+     - Worst loop / SRAM read at global route (ns)
+     - Queue to mouth, banks 0 to 3 (um)
+     - Crossbar nets, total / longest (um)
+   * - pairs at the north edge, density 0.60 (kept)
+     - 4 / 6
+     - +1.458 / +1.078
+     - 374, 517, 478, 389
+     - 13,765 / 402
+   * - pairs at the south edge
+     - 13 / 21
+     - +1.324 / +0.958
+     - 833, 250, 887, 406
+     - 15,094 / 403
+   * - pairs in the middle of each end
+     - 6 / 10
+     - +1.269 / +0.983
+     - 255, 761, 365, 791
+     - 13,733 / 366
+   * - north, density 0.50
+     - 5 / 7
+     - +1.308 / +0.960
+     - 335, 509, 560, 333
+     - 14,964 / 443
+   * - north, clock gates padded
+     - 10 / 12
+     - not taken
+     - not taken
+     - not taken
+
+The crossbar settles between the two channel mouths and the queues just north of it in the
+centre, 374 to 517 um from their mouths. As in release 1.6 they do not sit at the mouths, and
+every bank's loop and read keep their slack with them there.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At placement with ideal clocks the read missed by 0.036 ns in every bank while the SRAM
+inputs kept +4.50 to +5.71 ns of setup, so the lead is set to 1.0 ns (``SRAM_CLOCK_LEAD``),
+about what the speed grade asks. The tree's levels are coarse, and the four SRAM clock
+buffers end on the ``core_clk`` port's net, so the lead reached is the tree's whole insertion
+delay ahead of the bank flops: 1.23 to 1.27 ns at the slow corner and 0.48 to 0.50 ns at the
+fast one. The bank's loop runs flop to flop and does not depend on it. Hold at the SRAM inputs
+at the fast corner keeps +0.24 ns, and at ``rd_q`` about +2.06 ns.
+
+Congestion
+~~~~~~~~~~
+
+No global-route overflow was the aim. The kept floorplan leaves 4 gcell edges, 6 tracks over
+the derated capacity, against 21 to 44 in the released sets: single edges in the logic centre,
+the two worst vertical edges of capacity 11 under TopMetal1 strap columns, whose via stacks
+from Metal1 take Metal2 and Metal4 tracks, where the gated branches' root trunks and the
+reset and scan_en trunks cross. A lower density, the pairs in the middle and padding round
+the clock gates each gave more (5, 6 and 10 edges). It is listed as open. Detailed routing
+ends clean.
+
+Clock, grid, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Clock tree.** Built by the release script for the new placement with the gated branches:
+  71 gated roots move to the middle of their loads, and 268 clock nets above the leaf
+  buffers take the trunk rule.
+- **Reset and scan_en trees.** Built and ruled as released. Logic stands only on the centre
+  side of each pair and in its channel, so no leaf straddles a macro: one scan_en leaf's pin
+  box overlaps a macro's corner by 13 um at a channel mouth, and its wire passes without a
+  detour, so ``TREE_RULE_ACROSS_MACROS`` stays off. The trunk coupling check holds every leaf.
+- **Power grid.** The released grid on Metal5 and TopMetal1 with four-cut rail stacks, with
+  Metal5 straps over the macros, laid over the new outline by the same script.
+- **Scan.** Nine chains, eight in ``core_clk`` of 494 and 495 flops and one of 86 in
+  ``apb_pclk``, ordered toward the north scan pins. Spare flops are on none.
+- **Spares.** 50 groups of release 1.5's 13 cells, three in each of the two channels, go in
+  after the timing-driven global placement and before repair, and are fixed once placement
+  has made them legal (``SPARE_FIXED``), so repair cannot move them. The farthest spare cell
+  ends 9.7 um from its target (28.9 um in release 1.6). The revision tie pairs are placed
+  side by side and fixed, 1.9 to 6.1 um apart.
+
+Power
+~~~~~
+
+The sign-off power books the SRAMs low: 3.08 mW for the four 1024x32 macros at the workload,
+where their data give 11.99 mW (48.3 pJ a read and 58.9 pJ a write, 0.73 reads and 1.10
+writes a cycle over the four; ``make sram-energy``, run 049). The eight 512x32 macros of the
+released block take 9.16 mW by their data (run 036). The logic saves more than that here: the
+sign-off figure without the SRAMs is 19.03 mW against 22.43 mW in ``plumbago``, so with the
+SRAMs from their data the derivative takes 31.03 mW against 31.58 mW, both estimates. The plan
+had expected the larger macros to take more than the fewer pipelines and queues save (review
+V3). The power target stays the two-lane 33.26 mW on the sign-off figure, 22.11 mW.
+
+Sign-off and results
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff/plumbago_four_bank.toml`` includes the locked limits of its name: ``plumbago``'s
+limits with two peak lanes, ``bench_ident`` 336, the readout in 4096 cycles, a die ceiling of
+3,350,000 um2 and an aspect of 2.1 to 2.3. Its macro entry names the 1024x32 SRAM, and
+``equiv`` and ``rtl`` prove against the copy's synthesized netlist and RTL. It holds
+``bench_clear_cycles`` to 1024 to 1040 cycles as a goal of its own. Every own step runs on it,
+the overflow report, the SRAM energy and the hand-off set in a folder of its own among them.
+
+.. list-table:: The derivative at sign-off beside the released two-lane set
+   :header-rows: 1
+
+   * - Figure
+     - ``plumbago_four_bank`` (run 049)
+     - ``plumbago_eco1`` (run 047)
+   * - Die, aspect
+     - 2615.04 by 1190.70 um, 3,113,728 um2, 2.196
+     - 2899.20 by 1311.66 um, 3,802,765 um2, 2.21
+   * - Synthesized cells, registers
+     - 27,874, 4,043
+     - 35,826 in the copy at eight banks, 6,021
+   * - Utilization, placed and routed
+     - 53.4%, 54.2%
+     - 53.1% (base and ECO), 54.1%
+   * - Setup (slow, OCV), hold (slow, fast)
+     - +0.721 ns; +0.407, +0.124 ns
+     - +0.913 ns; +0.292, +0.080 ns
+   * - Worst loop, SRAM read, SRAM input setup
+     - +1.237 (bank 3), +0.948 (bank 1), +3.161 ns (bank 2)
+     - +1.298 (bank 6), +0.913 (bank 3), +3.851 ns (bank 4)
+   * - Power at the workload, with the SRAMs from their data
+     - 22.11 mW, 31.03 mW
+     - 23.76 mW, about 31.6 mW
+   * - IR drop, current density, trunk coupling
+     - 0.055%, 47.6%, 3.1%
+     - 0.060%, 50.7%, 7.9%
+   * - ``core_clk`` latency, skew and port-register skew at slow (sign-off)
+     - 1.984, 0.311 and 0.216 ns
+     - 1.818, 0.475 and 0.183 ns
+   * - Global-route overflow
+     - 4 gcell edges, 6 tracks
+     - 21 gcell edges (the base's)
+   * - Wire length, vias
+     - 1,861,056 um, 268,096
+     - 2,848,131 um, 354,506
+   * - ``BLOCK_ID``, clear after reset
+     - 0x0000_0150 (336), 1024 cycles
+     - 0x0000_0110 (272), 512 cycles
+
+The derivative's worst setup path (+0.721 ns) runs in the front end's dual-gain merge
+(``u_merge.ratio[6]`` to ``lg_rounded[107]``), not in a bank: every bank keeps more than 1.2 ns
+on its loop and 0.94 ns on its read. The wire is 35% shorter than in the eight-bank
+block, since the crossbar's fan-out now reaches four banks at the two ends rather than eight
+along the edges.
+
 Verification and sign-off
 -------------------------
 
@@ -2557,6 +2955,12 @@ Release 1.6 adds ``plumbago_square``, a new layout of release 1.5's two-lane des
 square outline with the front end on the west edge (section Release 1.6: square
 derivative). It changes no file in ``rtl/``, ``tb/`` or ``tests/``, and the six released
 configurations keep their builds byte for byte (runs 044 to 047).
+
+Release 1.7 adds ``plumbago_four_bank``, release 1.5's two-lane design with four banks of
+1024 bins in 1024x32 SRAMs (section Release 1.7: four-bank derivative). Its RTL, bench, test
+and proof changes are a second patch set on the copy. It changes no file in ``rtl/``, ``tb/``
+or ``tests/``, and the seven released configurations keep their builds byte for byte (runs 048
+and 049).
 
 The figures measured so far come from these runs:
 
