@@ -805,11 +805,13 @@ macros, pin positions and timing models are its own. A chip takes its views from
 Differences that software sees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The clear after a core reset takes 1024 cycles, not 512. A shot start or ``READ_START``
-  during the clear is ignored, so software polls ``STATUS.CLEARING`` after a core reset until
-  it reads 0 before it sets ``ACQ_EN`` or writes ``READ_START``. Software that counts 512
-  cycles loses its first acquisition on this set; software that polls runs unchanged on
-  every set.
+- The clear after a core reset takes 1024 cycles, not 512. A ``READ_START`` written during the
+  clear is ignored, and shot starts are ignored until the block is Armed, which ``ACQ_EN`` set
+  during the clear reaches within 16 cycles after the clear ends. So software polls
+  ``STATUS.CLEARING`` after a core reset until it reads 0 before it writes ``READ_START``, and
+  ``STATUS.ARMED`` before the shots that it wants summed start. Software that counts 512
+  cycles loses its first pass or its first shots on this set; software that polls runs
+  unchanged on every set.
 - ``QUEUE_DROPS`` 4 to 7 (0x070 to 0x07C) read zero. ``QUEUE_DROPS`` n counts the drops of
   bank n, the bank of bin b being b mod 4.
 - The readout still gives bins 0 to 4095 in 4096 cycles, and the sustained rate is that of

@@ -301,9 +301,12 @@ which reads back ``P ^ bin`` in every bin, and a third with ``CLEAR_VALUE`` = 0 
 
 The clear after the core reset writes zero to all 4096 bins, one address of every bank in
 each cycle, so it takes 512 cycles with eight banks and 1024 with four. Acquisition and
-readout wait for it, and ``STATUS.CLEARING`` is set while it runs. A shot start or a
-``READ_START`` during the clear is ignored, so software polls ``STATUS.CLEARING`` after a core
-reset until it reads 0 before it sets ``ACQ_EN`` or writes ``READ_START``.
+readout wait for it, and ``STATUS.CLEARING`` is set while it runs. A ``READ_START`` written
+during the clear is ignored, and so is every shot start until the block is Armed. ``ACQ_EN``
+set during the clear takes effect when the clear ends, and the block enters Armed within 16
+cycles after that. After a core reset software therefore polls ``STATUS.CLEARING`` until it
+reads 0 before it writes ``READ_START``, and ``STATUS.ARMED`` before the shots that it wants
+summed start, rather than counting cycles.
 
 Registers
 ---------
@@ -539,8 +542,8 @@ What software and the spectrum link see differs only where the table says.
 The pass still gives bins 0 to 4095 in 4096 cycles, and the sustained rate with bins spread
 evenly is still ``PEAK_LANES``/2 updates per cycle. Updates to different bins of one bank
 meet twice as often as with eight banks, and the queues take them up. Software written for
-the eight-bank block runs unchanged if it polls ``STATUS.CLEARING`` after a core reset, as
-section Readout and clear asks, rather than counting 512 cycles.
+the eight-bank block runs unchanged if it polls ``STATUS`` after a core reset, as section
+Readout and clear asks, rather than counting 512 cycles.
 
 APB transfers
 -------------
