@@ -1,6 +1,6 @@
 diff -ruN a/tb/plumbago_model.sv b/tb/plumbago_model.sv
---- a/tb/plumbago_model.sv	2026-12-21 17:48:00.784877728 +0000
-+++ b/tb/plumbago_model.sv	2026-12-21 17:55:34.354539052 +0000
+--- a/tb/plumbago_model.sv	2026-12-21 19:55:44.200204157 +0000
++++ b/tb/plumbago_model.sv	2026-12-21 19:55:41.305550258 +0000
 @@ -3,10 +3,14 @@
    // SIZES
    localparam int SAMPLES = 8;
@@ -41,8 +41,8 @@ diff -ruN a/tb/plumbago_model.sv b/tb/plumbago_model.sv
        case (word)
          ADDRESS_CTRL: return {30'd0, test_pattern, acq_en};
 diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
---- a/tb/plumbago_tb.sv	2026-12-21 17:48:00.785563820 +0000
-+++ b/tb/plumbago_tb.sv	2026-12-21 18:01:26.248947284 +0000
+--- a/tb/plumbago_tb.sv	2026-12-21 19:55:44.200850538 +0000
++++ b/tb/plumbago_tb.sv	2026-12-21 20:19:37.719225049 +0000
 @@ -583,7 +583,7 @@
        ADDRESS_ACQ_DONE: return "ACQ_DONE";
        default: begin
@@ -170,7 +170,78 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
      end
      register_read(ADDRESS_PEAKS_ACCEPTED, accepted_before);
      foreach (drop_counters[i]) begin
-@@ -1356,8 +1382,9 @@
+@@ -1263,6 +1289,30 @@
+   endtask
+ 
+   // TEST: SAME-BIN BURSTS
++  localparam logic [31:0] CARRY_CLEAR_VALUE = 32'h7FFF_F000;   // 4096 under 2^31
++
++  // Each of bins 0 to bin_count - 1 must have crossed 2^31 from the clear value.
++  task automatic carry_check(input int bin_count);
++    int crossed[BANKS];
++    string counts;
++    crossed = '{default: 0};
++    for (int bin = 0; bin < bin_count; bin++) begin
++      if (model.expected[bin] >= 32'h8000_0000) begin
++        crossed[bin % BANKS]++;
++      end
++    end
++    counts = "";
++    for (int b = 0; b < BANKS; b++) begin
++      if (crossed[b] != bin_count / BANKS) begin
++        fail($sformatf("carry: %0d bins of bank %0d crossed 2^31, not %0d", crossed[b], b,
++                       bin_count / BANKS));
++      end
++      counts = {counts, $sformatf(" %0d", crossed[b])};
++    end
++    $display("carry: bins 0 to %0d from %h, crossings of 2^31 in banks 0 to %0d:%s",
++             bin_count - 1, CARRY_CLEAR_VALUE, BANKS - 1, counts);
++  endtask
++
+   task automatic test_same_bin_burst();
+     int cycle;
+     int amplitude;
+@@ -1351,13 +1401,49 @@
+     plan.shot(cycle);
+     plan.comb(cycle, 0, 4, 300, 1900);
+     acquire(2);
++
++    // carry into the high bits: a pass from Idle leaves every bin 4096 under 2^31, and bins
++    // 0 to 4 * BANKS - 1 cross it, four in each bank. The crossing update takes its sum from
++    // the loop in the first round over the banks, the read in the second (two peaks merged),
++    // the write stage in the third and the landed write in the fourth. The clear value above
++    // has its upper bits full, where saturation gives the same sum without the carry.
++    write_ctrl(32'h0);
++    register_write(ADDRESS_CLEAR_VALUE, CARRY_CLEAR_VALUE);
++    write_ctrl(32'h100);
++    wait_pass(3);
++    configure(1, 0, 7);
++    arm();
++    plan.reset(16 * BANKS + 24);
++    plan.shot(0);
++    for (int g = 0; g < 4 * BANKS; g++) begin
++      cycle = 4 * g;
++      case (g / BANKS)
++        0: begin
++          for (int c = cycle; c < cycle + 3; c++) begin
++            plan.peak(c, 1, 1200, 0);
++          end
++        end
++        1: begin
++          plan.peak(cycle, 1, 1600, 0);
++          plan.peak(cycle, 5, 1600, 0);
++        end
++        default: begin
++          plan.peak(cycle, 1, 1200, 0);
++          plan.peak(cycle + g / BANKS, 1, 1600, 0);
++        end
++      endcase
++    end
++    plan.shot(16 * BANKS + 8);
++    acquire(4);
++    carry_check(4 * BANKS);
+     finish_bench();
+   endtask
  
    // TEST: BANK CONFLICT
  
@@ -182,7 +253,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
    function automatic void bank_peak(input int cycle, input int slot, input int bank,
                                      input int amplitude);
      int sample;
-@@ -1396,7 +1423,7 @@
+@@ -1396,7 +1482,7 @@
            plan.set(c, 2 * lane, 400 + 100 * lane + 10 * c);
          end
        end
@@ -191,7 +262,7 @@ diff -ruN a/tb/plumbago_tb.sv b/tb/plumbago_tb.sv
        for (int c = 20; c < 32; c++) begin
          for (int lane = 0; lane < 4; lane++) begin
            plan.set(c, 2 * lane + 1, 500 + 100 * lane + 10 * c);
-@@ -2559,6 +2586,7 @@
+@@ -2559,6 +2645,7 @@
      apb_edges = 0;
      ctrl_shadow = 32'd0;
      ident_printed = 1'b0;
