@@ -34,3 +34,25 @@ gate-proofs-four-banks: $(ECO_COPY)/applied
 
 mutant-proofs-four-banks: $(ECO_COPY)/applied
 	GATE_BANK_COUNT=4 $(GATE_SCRIPT) $(MUTANT_FOUR_BANK_OUT) $(GATE_LANES) $(MUTANT_FOUR_BANK_PROOFS)
+
+# CLOCK OF A QUEUE SLOT
+# Sign-off mutant 12 of the four-bank draw inverts the clock at pin CLK of the gate cell of slot 6
+# in queue 2. The slot then loads at the falling edge what it would load at the next rising one,
+# and the issue register never reads a slot at the edge after the cycle that writes it, so no
+# test can see it. It is proved equal to the RTL at the queue's outputs, compared at both edges,
+# with scan_en low and the queue's inputs changing only at a rising edge, as the crossbar's
+# registers drive them. The controls must differ: scan_en free, inputs that also change at the
+# falling edge, a room check that lets a slot be written while it issues, and the issue gate's
+# clock inverted.
+GATE_CLOCK_PROOF_OUT := $(BUILD)/gate_clock_proofs
+GATE_CLOCK_PROOFS := slot_inverted:equal \
+                     slot_inverted_scan:differs \
+                     slot_inverted_unheld:differs \
+                     slot_inverted_full:differs \
+                     issue_inverted:differs
+
+.PHONY: mutant-proof-gate-clock
+mutant-proofs: mutant-proof-gate-clock
+
+mutant-proof-gate-clock: $(ECO_COPY)/applied
+	scripts/mutant_gate_clock.sh $(GATE_CLOCK_PROOF_OUT) $(GATE_LANES) 4 $(ECO_COPY) $(GATE_CLOCK_PROOFS)
