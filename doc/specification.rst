@@ -2494,6 +2494,13 @@ bench gives the released figures there.
    * - bench, bank tests
      - comments only in the bank-peak and bank-conflict cases
      - their code already reaches every bank at four banks
+   * - bench, same-bin burst
+     - after its two acquisitions, a pass from Idle leaves every bin 4096 under 2^31, then
+       bursts carry from the low sum into the high bits in four bins of every bank, the
+       crossing sum taken from the loop, the read, the write stage and the landed write; the
+       pass is checked bit for bit and the crossings counted per bank
+     - a lost carry in one bank (sign-off mutant 28 of run 049) was hidden by saturation
+       under the run's clear value near the top
    * - reset X-check
      - the fixed waits of 600 and 700 cycles replaced by a poll of ``STATUS.CLEARING``; a
        clear that never ends fails the run

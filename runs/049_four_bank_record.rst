@@ -92,5 +92,11 @@ Other runs in the same session
   builds are byte for byte those of runs 040, 043 and 047. It was seen failing once with the
   square's list holding a changed netlist hash.
 
-Not run here: the kit's extra DRC rules (run on their own after this run), the release run
-from a clean checkout, and CI on a fresh clone.
+Not run here: the release run from a clean checkout, and CI on a fresh clone.
+
+The kit's extra DRC rules
+-------------------------
+
+After the sign-off run, ``make extra-drc VARIANT=plumbago_four_bank`` ran the 862 KLayout
+rules of the kit's extra decks on run 049's filled GDS on their own (run 050's sign-off run
+shared the machine for most of it): no marker, in 2615 s.

@@ -504,3 +504,13 @@ something is in the file named in the first column.
      - 4
      - 0
      - 541,758
+   * - ``050_four_bank_carry_test``
+     - f457e2d
+     - ``plumbago_four_bank`` with the bench's carry test: SIGNOFF PASS, 31 checks, record 26
+       of 26 against run 049; mutants 29 of 30; 22 of 22 ``make signoff`` steps
+     - \+0.721
+     - 0
+     - \+0.124
+     - 4
+     - 0
+     - 541,758

@@ -2,86 +2,84 @@
 
 Plumbago-PSA is the peak-detecting spectrum averager of a time-of-flight mass spectrometer
 digitizer. It takes eight samples per cycle from each of two gain channels, finds and
-centroids peaks, and sums them into a 4096-bin spectrum in eight two-port SRAM banks, which it
-streams out and clears after a programmed number of shots. It is hardened flat in IHP SG13G2
-with eight RM_IHPSG13_2P_512x32 SRAMs. Release 1.6 holds seven configurations from one
-repository and one RTL:
+centroids peaks, and sums them into a 4096-bin spectrum in two-port SRAM banks, which it
+streams out and clears after a programmed number of shots. It is hardened flat in IHP SG13G2.
+The repository holds eight configurations from one RTL:
 
-- the release 1.5 sets, each the ECO `eco1` (the identification register `BLOCK_ID` and spare
-  cells) on its release 1.4 layout: `plumbago_eco1` with two peak lanes (about 33,500 logic
-  cells) at 120 MHz, the four-lane `plumbago_four_lane_eco1` (about 38,600) at 120 MHz, and
-  `plumbago_140mhz_eco1`, the two-lane block at 140 MHz;
-- their bases, the release 1.4 layouts `plumbago`, `plumbago_four_lane` and `plumbago_140mhz`,
-  unchanged byte for byte;
-- new in release 1.6, `plumbago_square`: release 1.5's two-lane design (`BLOCK_ID`
-  0x0000_0140) as a new layout in a square outline, 1933.44 by 1939.14 um, with its front end
-  on the west edge and its control bus, clocks and scan on the east edge.
+- the release 1.4 layouts `plumbago` (two peak lanes, 120 MHz), `plumbago_four_lane` (four
+  lanes) and `plumbago_140mhz` (two lanes at 140 MHz), with eight RM_IHPSG13_2P_512x32 SRAMs;
+- the release 1.5 sets `plumbago_eco1`, `plumbago_four_lane_eco1` and `plumbago_140mhz_eco1`,
+  each the ECO `eco1` (the identification register `BLOCK_ID` and spare cells) on its
+  release 1.4 layout;
+- `plumbago_square` (release 1.6), release 1.5's two-lane design in a square outline with its
+  front end on the west edge;
+- new for release 1.7, `plumbago_four_bank`: release 1.5's two-lane design with four banks of
+  1024 bins in RM_IHPSG13_2P_1024x32 SRAMs in place of eight of 512, in an outline of
+  2615.04 by 1190.70 um, 18% smaller than the eight-bank block's.
 
 The release notes give what each release changed.
 
-<img src="doc/layout.png" alt="Plumbago-PSA routed layout" width="400">
+<img src="doc/layout_plumbago_four_bank.png" alt="plumbago_four_bank routed layout" width="500">
 
-The two-lane block's routed layout without its metal fill, from run 036, which runs 037, 040,
-043 and 047 rebuilt byte for byte. `doc/` also pictures the other layouts: the square
-derivative (`doc/layout_plumbago_square.png`, the layout of run 047), the four-lane and
-140 MHz sets, the two-lane ECO (`doc/layout_eco1.png`, its 18 `BLOCK_ID` cells in red and its
-56 spare groups in blue) and the fill of Metal2 and Metal3 over 80 by 40 um of logic core.
+The four-bank derivative's routed layout without its metal fill, from run 049: a pair of
+1024x32 SRAMs at each end, flush with the north edge, each pair's channel opening toward the
+logic in the centre. `doc/` also pictures the other layouts (`doc/layout.png` for the
+two-lane block, and one for each derivative and the ECO).
 
-## Release 1.6
+## Release 1.7, in progress
 
-Release 1.6 is commit e623fa6, tagged v1.6. It adds the square derivative `plumbago_square`,
-a new layout of release 1.5's two-lane RTL in a square outline with its front end on the west
-edge (specification, section Release 1.6: square derivative). In the release run 047, from one
-clean checkout of the tag, all seven configurations gave SIGNOFF PASS with `make signoff
-SIGNOFF_FLAGS=--release` and passed every `make signoff` step (15 in each base, 17 in each ECO
-set, 19 in the derivative), and the six released builds were byte for byte those of runs 040
-and 043. The derivative's hand-off set passed 3 of 3 checks, and the kit's extra DRC rules
-(862) found nothing on its filled GDS. `.ci/run` passed on a fresh clone of the tag with an
-empty HOME, the seven configurations side by side, in 17 min 44 s while the derivative's extra
-DRC run shared the machine.
+Release 1.6 (commit e623fa6, tag v1.6) is the current release. Release 1.7 adds
+`plumbago_four_bank` (specification, section Release 1.7: four-bank derivative). The
+derivative is signed off and recorded in run 049 at commit 3215d14, and signed off again with
+the carry test in run 050 at commit f457e2d. Its release run, all eight configurations from
+one clean checkout of the tagged release commit with `--release`, has not been made yet. The seven released configurations' builds
+stay byte for byte those of runs 040, 043 and 047 (`make released-check`).
 
-### `plumbago_square`, two lanes at 120 MHz in a square outline
+### `plumbago_four_bank`, two lanes at 120 MHz with four 1024x32 banks
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.557 ns; the fill stage's router extraction gives +0.574 ns without fill and +0.506 ns with it | 047 | e623fa6 |
-| Hold, every corner and mode | slack at least 0 | +0.360 ns slow, +0.080 ns fast | 047 | e623fa6 |
-| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 047 | e623fa6 |
-| Scan shift 25 MHz | 40 ns in mode `shift` | +20.79 ns setup, +0.080 ns hold; 9 chains (8 of 741 to 742 flops, 1 of 86) ordered from the east edge shift clean, spare flops on none | 047 | e623fa6 |
-| Clock uncertainty, port budgets | as `plumbago` | as specified, `sdc` check passes | 047 | e623fa6 |
-| Port-register skew | 3% of the period or 500 ps | 0.130 ns (sign-off), 0.105 ns (own check) | 047 | e623fa6 |
-| Clock latency and skew, slow corner | reported | `core_clk` latency 1.827 ns and skew 0.228 ns (sign-off); insertion delay 1.289 to 2.021 ns, mean 1.916 ns (own check); `apb_pclk` mean 0.483 ns | 047 | e623fa6 |
-| Power at the workload, typical corner | at most 33.26 mW (two-lane target) | 23.58 mW | 047 | e623fa6 |
-| Die area, outline aspect | at most 3,890,000 um2, 0.9 to 1.1 | 3,749,211 um2 (1933.44 x 1939.14 um), 0.997 | 047 | e623fa6 |
-| Utilization | 53 +- 1% placed | 53.7% placed, 54.6% routed | 047 | e623fa6 |
-| Static IR drop | at most 1.5% per rail | 0.073% (0.87 mV) at 23.58 mW | 047 | e623fa6 |
-| Grid current density | at most 80% of the LEF's limit | 61.9% (a Via1 cut of `VSS`) | 047 | e623fa6 |
-| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 3.2% (sign-off extraction), 539 nets | 047 | e623fa6 |
-| Update loop slack per bank, slow with OCV | positive in all eight banks | +1.164 ns worst (bank 4) | 047 | e623fa6 |
-| SRAM read slack per bank | positive | +1.004 ns worst (bank 1) | 047 | e623fa6 |
-| SRAM input setup and hold per bank | positive | +2.074 ns setup (bank 2), +0.080 ns hold at the fast corner (bank 7); SRAM clock lead 0.28 to 0.65 ns | 047 | e623fa6 |
-| Global-route overflow (aim, not a gate) | none | 44 gcell edges, 58 tracks (the released sets 21 to 38); detailed routing clean (open items) | 047 | e623fa6 |
-| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal2 31.7%, highest Metal5 52.9%; TopMetal1 47.7% | 047 | e623fa6 |
-| `BLOCK_ID` read by the bench (`bench_ident`) | 320 (0x0000_0140), goal of the configuration | 320 in every run | 047 | e623fa6 |
-| Revision bits | each traced to its own tie cell, the other of its pair beside it | 4 of 4, pairs 1.9 to 3.8 um apart; the check fails with bit 2's tie cut | 047 | e623fa6 |
-| Spare groups | about one per 200 um square of logic, every bank channel, register file, front end | 59 groups of 13 cells; 12 in the 4 bank channels, 18 in the gaps, 27 in the centre; the check fails with a group moved | 047 | e623fa6 |
-| Sustained rate, bins spread evenly | no drop | 1000 per 1000 cycles, 0 dropped | 047 | e623fa6 |
-| Same-bin burst, late `SHOT_COUNT` write | match the model bit for bit | pass (`+test=same_bin_burst` in the bench, `make late-shot-count`) | 047 | e623fa6 |
-| Gate and mutant proofs | gates proved against release 1.2 | pass on the copy (`make gate-proofs`, `make mutant-proofs`) | 047 | e623fa6 |
-| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 047 | e623fa6 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 (as `plumbago_eco1`) | 29 of 30, 19 of 20 | 047 | e623fa6 |
-| DRC, LVS, antenna | no marker, no fault | 0, 0 and 0 on the filled GDS (main deck) | 047 | e623fa6 |
-| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules), run on its own after the sign-off runs | 047 | e623fa6 |
-| Hand-off set | views stand alone and match sign-off | 3 of 3 checks in a folder of its own: replay within 0.05 ps, models within 5.57 ps, LEF matches its 228 west and 105 east pins; +0.224 ns setup and +0.062 ns hold with Liberty 0.1.4 | 047 | e623fa6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` from a clean checkout, 31 checks passed, record 25 of 25; 19 of 19 `make signoff` steps | 047 | e623fa6 |
+| Core clock setup, slow corner with 5% OCV | 8.333 ns, slack at least 0 | +0.721 ns | 049 | 3215d14 |
+| Hold, every corner and mode | slack at least 0 | +0.407 ns slow, +0.124 ns fast | 049 | 3215d14 |
+| APB clock 50 MHz, asynchronous | 20 ns, crossings bounded | all slack checks pass, crossings checked | 049 | 3215d14 |
+| Scan shift 25 MHz | 40 ns in mode `shift` | +20.97 ns setup, +0.124 ns hold; 9 chains (8 of 494 to 495 flops, 1 of 86) shift clean, spare flops on none | 049 | 3215d14 |
+| Clock uncertainty, port budgets | as `plumbago` | as specified, `sdc` check passes | 049 | 3215d14 |
+| Port-register skew | 3% of the period or 500 ps | 0.216 ns (sign-off), 0.175 ns (own check) | 049 | 3215d14 |
+| Clock latency and skew, slow corner | reported | `core_clk` latency 1.984 ns and skew 0.311 ns (sign-off); insertion delay 0.800 to 2.182 ns, mean 2.078 ns (own check); `apb_pclk` mean 0.664 ns | 049 | 3215d14 |
+| Power at the workload, typical corner | at most 33.26 mW (two-lane target) | 22.11 mW; 31.03 mW with the SRAMs from their data *(est.)* | 049 | 3215d14 |
+| Die area, outline aspect | at most 3,350,000 um2, 2.1 to 2.3 | 3,113,728 um2 (2615.04 x 1190.70 um), 2.196 | 049 | 3215d14 |
+| Cells | at most 56,000 planned (size bar 84,000) | 27,874 synthesized, 26,348 logic cells | 049 | 3215d14 |
+| Utilization | 53 +- 1% placed | 53.4% placed, 54.2% routed | 049 | 3215d14 |
+| Static IR drop | at most 1.5% per rail | 0.055% (0.66 mV) at 22.11 mW | 049 | 3215d14 |
+| Grid current density | at most 80% of the LEF's limit | 47.6% (a Via1 cut of `VSS`) | 049 | 3215d14 |
+| Coupling on clock, reset and `scan_en` trunks | at most 10% of a net's capacitance | 3.1% (sign-off extraction), 374 nets | 049 | 3215d14 |
+| Update loop slack per bank, slow with OCV | positive in all four banks | +1.237 ns worst (bank 3) | 049 | 3215d14 |
+| SRAM read slack per bank | positive | +0.948 ns worst (bank 1) | 049 | 3215d14 |
+| SRAM input setup and hold per bank, `rd_q` hold | positive | +3.161 ns setup (bank 2), +0.240 ns hold at the fast corner (bank 1), `rd_q` hold +2.063 ns (bank 2); SRAM clock lead 1.23 to 1.27 ns slow, 0.48 to 0.50 ns fast (1.0 ns asked) | 049 | 3215d14, f5a4d4c for `rd_q` |
+| Global-route overflow (aim, not a gate) | none | 4 gcell edges, 6 tracks (the released sets 21 to 44); detailed routing clean (open items) | 049 | 3215d14 |
+| Metal density, kit's window rules | 25 to 75% in every 800 um window, Metal1 to Metal5; TopMetal1 25 to 70% | all pass; lowest Metal3 31.4%, highest Metal5 59.6%; TopMetal1 47.0% | 049 | 3215d14 |
+| `BLOCK_ID` read by the bench (`bench_ident`) | 336 (0x0000_0150) | 336 in every run | 049 | 3215d14 |
+| Clear after reset (`bench_clear_cycles`) | 1024 cycles, measured at most 1040 (goal of the configuration) | 1034 cycles from the reset pin to the first `STATUS` read that shows it ended | 049 | 3215d14 |
+| Readout (`bench_readout_cycles`) | 4096 cycles | 4096 | 049 | 3215d14 |
+| Revision bits | each traced to its own tie cell, the other of its pair beside it | 4 of 4, pairs 1.9 to 6.1 um apart; the check fails with bit 2's tie cut | 049 | 3215d14 |
+| Spare groups | about one per 200 um square of logic, every bank channel, register file, front end | 50 groups of 13 cells, fixed once placed; 6 in the 2 bank channels, 36 in the centre, 6 at the pairs' ends; farthest cell 9.7 um from its target; the check fails with a group moved | 049 | 3215d14 |
+| Sustained rate, bins spread evenly | no drop | 1000 per 1000 cycles, 0 dropped | 049 | 3215d14 |
+| Same-bin burst, late `SHOT_COUNT` write | match the model bit for bit | pass (`+test=same_bin_burst` into all four banks, with a carry into the high bits in four bins of every bank; `make late-shot-count`) | 050 | f457e2d |
+| Gate and mutant proofs | gates proved at eight banks against release 1.2 and at four against the same units at four banks | pass (`make gate-proofs`, `make mutant-proofs`, `make reset-mutant-proof`); the slot-clock proof of mutant 12 equal in 68 s | 050; 3154336 for mutant 12 | f457e2d |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.1% | 049 | 3215d14 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 (as `plumbago_eco1`) | 29 of 30, 18 of 20, with the carry test (28 of 30 in run 049); the survivor of all and one control survivor proved equal by own proofs (open items) | 050 | f457e2d |
+| DRC, LVS, antenna | no marker, no fault | 0, 0 and 0 on the filled GDS (main deck) | 049 | 3215d14 |
+| DRC, the kit's extra rules | no marker | 0 on the filled GDS (862 rules, 2615 s), run on its own after run 049's sign-off run | 049 | 3215d14 |
+| Hand-off set | views stand alone and match sign-off | 3 of 3 checks in a folder of its own: replay within 0.05 ps, models within 7.36 ps, LEF matches its 228 south and 105 north pins; +0.447 ns setup and +0.096 ns hold with Liberty 0.1.4 | 049 | 3215d14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`, 30 checks (run 049); SIGNOFF PASS, 31 checks, record 26 of 26 against run 049 (run 050); 22 of 22 `make signoff` steps in each | 049, 050 | 3215d14, f457e2d |
 
 ## Every configuration
 
 The sign-off verdict and the main figures of each configuration, from the run and commit in its
 row. Setup is at the slow corner with 5% OCV, hold at the slow and the fast corner, power at the
 workload at the typical corner. The loop and read columns give the worst bank's update loop and
-SRAM read slack at the slow corner with OCV. The release notes give every configuration's full
-table of targets (section Release 1.6 targets and results).
+SRAM read slack at the slow corner with OCV. The release notes give the released
+configurations' full tables of targets (section Release 1.6 targets and results).
 
 | Configuration | Sign-off | Setup | Hold, slow and fast | Power | Die, aspect | Worst loop | Worst read | Run | Commit |
 |---|---|---|---|---|---|---|---|---|---|
@@ -92,11 +90,47 @@ table of targets (section Release 1.6 targets and results).
 | `plumbago_four_lane_eco1` | SIGNOFF PASS, `--release` | +0.588 ns | +0.301, +0.092 ns | 31.36 mW | 3,996,152 um2, 2.17 | +1.080 ns (bank 7) | +0.729 ns (bank 0) | 047 | e623fa6 |
 | `plumbago_140mhz_eco1` | SIGNOFF PASS, `--release` | +0.492 ns at 7.143 ns | +0.372, +0.128 ns | 26.73 mW | 3,802,765 um2, 2.21 | +0.845 ns (bank 2) | +0.492 ns (bank 4) | 047 | e623fa6 |
 | `plumbago_square` | SIGNOFF PASS, `--release` | +0.557 ns | +0.360, +0.080 ns | 23.58 mW | 3,749,211 um2, 0.997 | +1.164 ns (bank 4) | +1.004 ns (bank 1) | 047 | e623fa6 |
+| `plumbago_four_bank` | SIGNOFF PASS (not yet `--release`) | +0.721 ns | +0.407, +0.124 ns | 22.11 mW | 3,113,728 um2, 2.196 | +1.237 ns (bank 3) | +0.948 ns (bank 1) | 050 | f457e2d |
 
 ## Open items
 
-These stay open in release 1.6:
+Release 1.7 is open: its release run, from one clean checkout of the tagged release commit,
+has not been made, and the figures of `plumbago_four_bank` are from runs 049 and 050. These
+stay open:
 
+- `plumbago_four_bank`: the global route leaves 4 gcell edges (6 tracks) over the derated
+  capacity, where the aim was none; detailed routing ends clean. The kept floorplan (pairs at
+  the north edge) gave the least of five (run 048); a lower placement density, the pairs in
+  the middle of each end and padding round the clock gates each gave more (5, 6 and 10
+  edges). What limits it are single edges in the logic centre, the two worst under TopMetal1
+  strap columns, whose via stacks from Metal1 take Metal2 and Metal4 tracks where the gated
+  branches' root trunks and the reset and scan_en trunks cross.
+- `plumbago_four_bank`: the bank queues settled 374 to 517 um from their channels' mouths,
+  north of the crossbar in the centre, as in release 1.6. Every bank keeps its loop and read
+  slack with them there.
+- `plumbago_four_bank`: mutants 29 of 30 and 18 of 20 control are caught (run 050). Of
+  the survivors, 12 inverts the clock at one queue slot's gate cell, which no run at the ports
+  can tell; it is proved equal by the project's own proof in `make mutant-proofs`, with
+  `scan_en` low and zero delays (the half-cycle timing of such a slot is not covered). 105 is
+  the lost reset of `cycle_end` below. Mutant 28 of run 049, a lost carry in bank 3 that the
+  bench's clear value near the top hid under saturation, is caught by a carry test added to
+  the same-bin burst run.
+- `plumbago_four_bank`: the bench's `clear_cycles` (1034) is measured by polling `STATUS`
+  over APB, so it holds the reset synchronizer and a read's resolution of about 15 cycles on
+  top of the 1024 cycles of the clear. The goal bounds it at 1040.
+- `plumbago_four_bank`: the twelve bench runs take 35 to 41 s by the sign-off command's count
+  (40.9 s in run 050, `+test=last_shot` most of it), against the 40 s that it advises.
+- `plumbago_four_bank`: at four banks each bank's clock gate stays open for the whole readout
+  pass, since a bank's pipeline spans five cycles and a bank now comes round every fourth. It
+  costs power during the readout only.
+- `plumbago_four_bank`: the RTL does not refuse a bank count other than 8 or 4 (it has no
+  system task to do so); any other count would take the 512x32 macro. The variants set only
+  these two.
+- `plumbago_four_bank`: the hand-off set's `plumbago_set.txt` names the set but not its macro
+  or bank count; the LEF and the netlist give both.
+- The bench never sets `ACQ_EN` during the clear after a core reset, which the interface
+  defines (the block enters Armed within 16 cycles after the clear ends, section Readout and
+  clear); the RTL was seen to do so in a scratch run of the reset X-check only.
 - `plumbago_square`: the global route leaves 44 gcell edges (58 tracks) over the derated
   capacity, where the aim was none; detailed routing ends clean. Three floorplans were tried
   beside the plan's first (run 044): lower placement density, the west and east pairs off
@@ -166,13 +200,17 @@ These stay open in release 1.6:
   limit while two extra-DRC runs overloaded the machine, and passed when repeated on an
   otherwise idle machine.
 - Mutant 93 survives at both lane counts. It moves the first word of a pass by one cycle, which
-  the interface leaves free. Mutant 109 (control, four lanes) takes the reset off `cycle_end`,
-  whose reset value is 0, the value that the simulator starts every register with, so no run
-  can tell. In run 047 the control draw of the two-lane bases (`plumbago`, `plumbago_140mhz`)
-  holds the same change as mutant 107, which survives for the same reason, so they catch 18 of
-  20 control mutants where the README of release 1.4 gave 19 (run 040 is not on this machine to
-  compare the draws); the two-lane ECO sets and `plumbago_square` catch 19 of 20. Mutant 24 (25 at four lanes) holds a counter's gate open and is proved equal, but
-  the sign-off command still counts it.
+  the interface leaves free. Mutant 107 of the two-lane control draw (109 at four lanes, 105
+  in the four-bank derivative) takes the reset off `cycle_end`. It is equal at every port:
+  while the reset is held, `acquiring` is reset and the first clock edge loads 0 into
+  `cycle_end`, and its only reader `acq_end` is held in reset meanwhile. The sign-off command's
+  own proof settles it in 0.2 s in the ECO sets and the square derivative, and ran out of its
+  CPU time without a verdict in the bases of run 047 (same draw, same text; the design models
+  differ in the register file), so the bases caught 18 of 20 control mutants. The project's own
+  proof (`make reset-mutant-proof`, a step of every configuration) proves the change equal on
+  each variant's RTL, with two controls that must differ, except for a scan-mode reset pulse
+  that ends between clock edges. Mutant 24 (25 at four lanes) holds a counter's gate open and
+  is proved equal the same way. The sign-off command still counts both.
 - The gate proofs run on Yosys and ABC. The equivalence checker fails the gated register file
   and readout on the edge where the reset ends, which the synchronized reset rules out, and
   gives no answer on the crossbar (run 035). The proofs hold `scan_en` low, and leave the
@@ -218,15 +256,19 @@ These stay open in release 1.6:
 
 The targets write under `build/VARIANT/`, which is never committed. `VARIANT` is `plumbago`
 (the default), `plumbago_four_lane` or `plumbago_140mhz`, the release 1.4 layouts,
-`plumbago_eco1`, `plumbago_four_lane_eco1` or `plumbago_140mhz_eco1`, the release 1.5 sets, or
-`plumbago_square`, the release 1.6 derivative. Their settings are in `flow/variants/`, and
+`plumbago_eco1`, `plumbago_four_lane_eco1` or `plumbago_140mhz_eco1`, the release 1.5 sets,
+`plumbago_square`, the release 1.6 derivative, or `plumbago_four_bank`, the release 1.7
+derivative. Their settings are in `flow/variants/`, and
 `make design-json VARIANT=...` writes a variant's design JSON from `design.json`.
 
-A variant with `DESIGN_COPY` (the ECO variants and `plumbago_square`) builds a copy of `rtl/`,
+A variant with `DESIGN_COPY` (the ECO variants and the derivatives) builds a copy of `rtl/`,
 `tb/` and `tests/` with the patches in `eco/` applied, in `build/VARIANT/copy/` (`make
-eco-copy`, rules in `eco/copy.mk`), and synthesizes the copy. `plumbago_square` then runs the
-normal layout flow with its own floorplan script (`flow/floorplan_square.tcl`), the spare
-groups and revision tie pairs put in at placement.
+eco-copy`, rules in `eco/copy.mk`), and synthesizes the copy. `plumbago_four_bank` applies a
+second patch set, `four_bank` (RTL, bench, tests and proofs), after `eco1`'s, and takes the
+bank count (`PLUMBAGO_BANKS=4`) and the 1024x32 macro (`SRAM_MACRO`) from its settings. The
+derivatives run the normal layout flow with their own floorplan scripts
+(`flow/floorplan_square.tcl`, `flow/floorplan_four_bank.tcl`), the spare groups and revision
+tie pairs put in at placement.
 
 An ECO variant builds its base in the base's folder with the unchanged flow, checks it against
 run 040 (`make base-check`), applies the patches in `eco/` to a copy of `rtl/`, `tb/` and
@@ -241,27 +283,28 @@ runs its copy's proof script, and no test changed.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow's stages, from synthesis to the final database, netlist, SPEF and GDS |
 | `make eco`, `make fill` | repair of what still fails on the routed layout, then the metal fill that sign-off reads |
 | `make ci` | the CI run, which `.ci/run` calls |
-| `make signoff` | full rebuild, the sign-off run and the project's own checks: 15 steps in a base (the build check, the 13 of release 1.4 and the overflow report), 17 in an ECO variant (the build and base checks, the two revision-bit steps and the 13), 19 in `plumbago_square` (the revision-bit, spare-group and final floorplan steps, the 13 and the overflow report); `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | full rebuild, the sign-off run and the project's own checks: 16 steps in a base (the build check, the 13 of release 1.4, the overflow report and the reset-mutant proof), 18 in an ECO variant (the build and base checks, the two revision-bit steps, the 13 and the reset-mutant proof), 21 in `plumbago_square` (the build check, the revision-bit, spare-group and final floorplan steps, the 13, the overflow report and the reset-mutant proof), 22 in `plumbago_four_bank` (as the square's without the build check, and the SRAM energy and hand-off set); `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and the set file, with their checks, in `build/handoff/VARIANT/` |
 | `make fill-check`, `fill-density`, `fill-timing` | the fill against its keep-outs, the kit's density rules, timing without and with fill |
-| `make unit-report`, `unit-table`, `bank-slack` | slack and placement by unit, and per-bank lead, loop, read and SRAM input slack |
-| `make gate-proofs`, `mutant-proofs`, `late-shot-count`, `trunk-glitch` | clock gates against release 1.2, the mutant that no port can show, the late `SHOT_COUNT` run, trunk noise |
+| `make unit-report`, `unit-table`, `unit-cells`, `bank-slack` | slack, placement and synthesized cells by unit, and per-bank lead, loop, read and SRAM input slack |
+| `make gate-proofs`, `mutant-proofs`, `reset-mutant-proof`, `late-shot-count`, `trunk-glitch` | clock gates against release 1.2 (and at four banks against the same units at four banks), the mutants that no port can show, the late `SHOT_COUNT` run, trunk noise |
 | `make power-groups`, `power-before-after`, `sram-energy` | power by unit and group, two runs side by side (`BEFORE_RUN=...`), the SRAMs from their data |
 | `make base-check`, `eco-copy`, `revision-bits`, `revision-bits-fault`, `lef-compare` | the ECO's base against run 040, its copy, the revision bits and the cut copy that must fail, its LEF against release 1.4's |
 | `make eco-picture`, `eco-places` | `doc/layout_eco1.png` and `doc/eco1_places.rst` (the ECO sets and the square derivative) |
-| `make released-check`, `build-check` | the six released configurations' netlists and filled DEFs against runs 040 and 043, byte for byte |
-| `make spare-groups`, `spare-groups-fault`, `floorplan-final`, `overflow-report` | the square derivative's spare groups on its final layout and the case that must fail, its floorplan check on the final DEF, the global route's overflow |
+| `make released-check`, `build-check` | the seven released configurations' netlists and filled DEFs against runs 040, 043 and 047, byte for byte |
+| `make spare-groups`, `spare-groups-fault`, `floorplan-final`, `overflow-report` | a derivative's spare groups on its final layout and the case that must fail, its floorplan check on the final DEF, the global route's overflow |
 | `make extra-drc`, `readme-picture`, `pin-order` | the kit's extra DRC rules on the filled GDS, `doc/layout*.png`, `doc/pin_order.rst` from the hand-off sets |
 
-`make ci` runs the seven configurations side by side, each into its own log in `build/ci/`, and
+`make ci` runs the eight configurations side by side, each into its own log in `build/ci/`, and
 prints the logs once all have ended. `plumbago` and `plumbago_four_lane` run the sign-off
 command's lock, design, bench, coverage and mutant checks, the flow through placement with its
 own checks, the placed netlist's equivalence, the early checks, the floorplan check, the scan
-shift of every chain, the gate and mutant proofs and the late `SHOT_COUNT` run.
+shift of every chain, the gate, mutant and reset-mutant proofs and the late `SHOT_COUNT` run.
 `plumbago_140mhz` runs the same flow steps with the lock and design checks only, and leaves the
 rest to `plumbago`, whose RTL and bench it has. Each ECO configuration runs the lock, design and
 bench checks of its copy, so every set's `BLOCK_ID` is simulated on every landing.
-`plumbago_square` runs the lock, design and bench checks of its copy, and its flow through
+`plumbago_square` and `plumbago_four_bank` run the lock, design and bench checks of their
+copies, and their flows through
 placement with the placed netlist's equivalence, the early checks, the floorplan check and the
 scan shift. Layout
 beyond placement, the sign-off run and the other own checks are in `make signoff`.
