@@ -295,13 +295,15 @@ released-check:
 
 # PLACES OF THE ECO'S CELLS
 # The integration notes' page of revision tie pairs and spare groups, from the final layouts of the
-# three ECO sets and of the square derivative, whose spare groups the placement reports.
+# three ECO sets and of the square and four-bank derivatives, whose spare groups the placement
+# reports.
 .PHONY: eco-places
 ECO_PLACES_DOC := doc/eco1_places.rst
 eco-places:
 	python3 scripts/eco_places.py --lef $(STDCELL_LEF) \
 	  $(foreach variant,$(ECO_VARIANTS),--set $(patsubst %_eco1,%,$(variant)) build/$(variant)/7_fill.def build/$(variant)/reports/spare_groups.txt) \
 	  --set plumbago_square build/plumbago_square/7_fill.def build/plumbago_square/2_place_spare_groups.txt \
+	  --set plumbago_four_bank build/plumbago_four_bank/7_fill.def build/plumbago_four_bank/2_place_spare_groups.txt \
 	  --out $(ECO_PLACES_DOC)
 
 # HAND-OFF
