@@ -123,7 +123,7 @@ def main():
         "the middle of each spare group's placed cells with the distance of its farthest cell from",
         "the group's target, all from each set's final DEF. Each group's region and target are",
         "those of the spare group report of the stage that put the group in: the ECO stage for",
-        "the three ECO sets and the placement for the square derivative.",
+        "the three ECO sets and the placement for the square and four-bank derivatives.",
         "",
     ]
     try:
