@@ -51,3 +51,17 @@ new carry check. The others have no test that can tell them at the ports:
 Every other figure of the sign-off run equals run 049's (setup +0.721 ns, hold +0.124 ns,
 22.11 mW, IR drop 0.055%), as the record check shows. The bench takes 40.9 s here, over the
 40 s that the command advises; it noted that "over 40 s makes gatesim and mutants slow".
+
+CI and the released builds
+--------------------------
+
+``.ci/run`` passed on a fresh clone of a1e307c with an empty HOME (``env -i PATH=$PATH HOME=
+bash .ci/run``), the eight configurations side by side, in 17 min 45 s (1065 s): ``ci: passed
+for plumbago plumbago_four_lane plumbago_140mhz plumbago_eco1 plumbago_four_lane_eco1
+plumbago_140mhz_eco1 plumbago_square plumbago_four_bank``. The derivative ran its six steps:
+lock, design and bench on its copy (``bench_ident`` 336, ``bench_clear_cycles`` 1034), the
+flow through placement, the placed netlist proved equal to the RTL, the early checks, the
+floorplan check and the scan shift of its nine chains. Nothing else shared the machine.
+
+``make released-check`` passed again after every make, flow and script change of the session:
+the seven released builds are byte for byte those of runs 040, 043 and 047.

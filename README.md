@@ -33,7 +33,9 @@ Release 1.6 (commit e623fa6, tag v1.6) is the current release. Release 1.7 adds
 derivative is signed off and recorded in run 049 at commit 3215d14, and signed off again with
 the carry test in run 050 at commit f457e2d. Its release run, all eight configurations from
 one clean checkout of the tagged release commit with `--release`, has not been made yet. The seven released configurations' builds
-stay byte for byte those of runs 040, 043 and 047 (`make released-check`).
+stay byte for byte those of runs 040, 043 and 047 (`make released-check`). `.ci/run` passed
+on a fresh clone of a1e307c with an empty HOME, the eight configurations side by side, in
+17 min 45 s (run 050's record).
 
 ### `plumbago_four_bank`, two lanes at 120 MHz with four 1024x32 banks
 
