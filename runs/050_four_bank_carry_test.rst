@@ -65,3 +65,30 @@ floorplan check and the scan shift of its nine chains. Nothing else shared the m
 
 ``make released-check`` passed again after every make, flow and script change of the session:
 the seven released builds are byte for byte those of runs 040, 043 and 047.
+
+Mutant 107 of run 047
+---------------------
+
+Run 047's control draw holds the same change as mutant 107 in every two-lane configuration
+(``u_frontend.u_acquire.cycle_end is never reset``, the same number and text in the bases and
+the ECO sets). Its verdict was "survived" in ``plumbago`` and ``plumbago_140mhz`` and
+"equivalent" in the three two-lane copies (the ECO sets and ``plumbago_square``). The sign-off
+command's proof logs in run 047's folders give the cause. In the bases its property-directed
+proof ran under a limit of 14 CPU seconds, was still at frame 8 (``plumbago``) and frame 194
+(``plumbago_140mhz``) when the limit ended it, and the fallback proof left an empty log, so the
+mutant counted as a survivor 20 s later. In the copies the same proof gave "Property proved"
+in 0.17 to 0.26 s. The limits are in CPU seconds and the wall times matched them, so each
+proof had a whole core: the machine's load was not the cause, and ``plumbago_square`` proved it
+in the same loaded batch a minute later. The copies differ from the bases only in the register
+file (``BLOCK_ID`` and the revision bits), outside ``cycle_end``'s cone, so the solver's path
+to the invariant differs and it finds it in time in one and not in the other. At four lanes
+the same change is mutant 109, and there neither base nor copy settled it in time.
+
+The change is equal at every port: while the reset is held, ``acquiring`` is reset, so the
+first clock edge in reset loads 0 into ``cycle_end``, and its only reader, ``acq_end``, is
+held in reset meanwhile; the reset synchronizer gives at least one edge in reset. ``make
+reset-mutant-proof`` proves it on each variant's RTL at the front end's outputs in about two
+minutes, with two controls on the same registers that must differ, and is a ``make signoff``
+step of every configuration and a CI step of those that own their RTL. It was seen to fail
+on an RTL whose ``acq_end`` has no reset ("differs (expected equal), frame 13") and on a time
+limit of one second ("undecided").
