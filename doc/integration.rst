@@ -295,7 +295,8 @@ Clocks and resets
 - After ``core_rst_n`` the block clears its banks for 512 ``core_clk`` cycles, and
   ``STATUS.CLEARING`` is set meanwhile.
 - Every APB transfer crosses into the core domain and back. The slave takes it from its
-  setup phase, and it takes 5 or 6 ``apb_pclk`` cycles to ``apb_pready``.
+  setup phase. The interface note gives the length of a transfer and how samples meet it
+  (section APB transfers), and whether ``apb_pclk`` may stop (section Ports).
 
 .. list-table:: Clock insertion delay in ns from the clock port, two-lane block (run 037)
    :header-rows: 1

@@ -70,7 +70,7 @@ Every port is synchronous to the clock named in the table, except the two resets
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``core_clk``.
+     - APB clock, 50 MHz, asynchronous to ``core_clk``. It may stop between transfers.
    * - ``apb_presetn``
      - in
      - 1
@@ -190,14 +190,16 @@ cycle is 0. It counts up by one each cycle and stops at 2^20 - 1. An acquisition
      - Entered
      - Peaks of a cycle in this state
    * - Clear
-     - At the end of the core reset. It lasts 512 cycles, 1024 in the four-bank derivative.
+     - At the end of the core reset, two ``core_clk`` edges after ``core_rst_n`` rises. It
+       lasts 512 cycles, 1024 in the four-bank derivative.
      - Ignored and not counted.
    * - Idle
-     - After the clear, or at the end of a pass with ``ACQ_EN`` low.
+     - After the clear, at the end of a pass started by ``READ_START``, or at the end of an
+       acquisition's readout with ``ACQ_EN`` low.
      - Ignored and not counted.
    * - Armed
-     - Within 16 cycles after ``ACQ_EN`` is set in Idle, and at the end of an acquisition's
-       readout with ``ACQ_EN`` high.
+     - Within 16 cycles after ``ACQ_EN`` is set in Idle or Idle is entered with it set, and
+       at the end of an acquisition's readout with ``ACQ_EN`` high.
      - Ignored and not counted.
    * - Acquiring
      - At the first shot start in Armed. That cycle is time zero of shot 1.
@@ -222,9 +224,9 @@ The clear does not shorten the acquisition. One whose shot starts stop before
 ``SHOT_COUNT`` of them have come is ended by writing ``SHOT_COUNT`` at or below
 ``STATUS.SHOTS``, as below.
 
-``SHOT_COUNT`` may be written in Idle and in Acquiring, the other configuration registers
-only in Idle. Written in another state, the effect on the current acquisition is
-undefined, although the next acquisition uses the new values.
+``SHOT_COUNT`` may be written in Idle and in Acquiring, ``CTRL`` in every state, and the
+other configuration registers only in Idle. Written in another state, the effect on the
+current acquisition is undefined, although the next acquisition uses the new values.
 
 In Acquiring the shots started are compared with ``SHOT_COUNT`` in every cycle, so a write
 changes the running acquisition from the cycle in which it takes effect. A value above
@@ -232,20 +234,22 @@ changes the running acquisition from the cycle in which it takes effect. A value
 shot was the last before the write. A value at or below ``STATUS.SHOTS``, 0 included, makes
 the current shot the last, which ends by the rule above at the next shot start or at the
 first cycle past the current shot's window, whichever comes first. When that cycle has
-already passed, however long ago the shot starts stopped, the acquisition ends in the
-cycle after the write takes effect, and a peak during the write's transfer counts either
-in ``WINDOW_DROPS`` or in ``DEAD_DROPS``. The shot start that ends the acquisition starts
-nothing and is not counted, so ``STATUS.SHOTS`` gives the number of shots summed into the
-spectrum and holds it through the readout. The readout, ``ACQ_DONE`` and the state after
-it are those of any acquisition.
+already passed, however long ago the shot starts stopped, the acquisition ends with the
+first cycle whose shot start would come after the write. The shot start that ends the
+acquisition starts nothing and is not counted, so ``STATUS.SHOTS`` gives the number of
+shots summed into the spectrum and holds it through the readout. The readout, ``ACQ_DONE``
+and the state after it are those of any acquisition.
 
-The APB crossing leaves open the core cycle in which the write takes effect, so its order
-against a shot start near the transfer is free. A shot start sampled more than two
-``core_clk`` cycles before the ``apb_pclk`` edge at the end of the write's setup phase
-comes first, and one sampled after ``apb_pready`` comes after the write. One in between
-may come on either side. Coming first, it begins one more shot, which becomes the last.
-Coming after, it ends the acquisition. In both cases ``STATUS.SHOTS`` equals the shots
-summed.
+The APB crossing leaves open the core cycle in which a write of ``SHOT_COUNT`` or of
+``CTRL.ACQ_EN`` takes effect, so its order against a shot start near the transfer is free.
+A shot start sampled more than two ``core_clk`` cycles before the ``apb_pclk`` edge at the
+end of the write's setup phase comes first, and one sampled after ``apb_pready`` comes
+after the write. One in between may come on either side. Against a ``SHOT_COUNT`` write at
+or below ``STATUS.SHOTS``, a shot start that comes first begins one more shot, which becomes
+the last, and one that comes after ends the acquisition. In both cases ``STATUS.SHOTS``
+equals the shots summed. Against a write that clears ``ACQ_EN`` in Armed, a shot start that
+comes first starts an acquisition, which runs to the end of its readout, and one that comes
+after is ignored.
 
 Bins, banks and queues
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -283,21 +287,24 @@ spectrum. The block then sends bins 0 to 4095 in order on ``spec_data``, with
 ``spec_ready`` held high the pass gives 4096 words on 4096 consecutive cycles. With
 ``spec_ready`` low the pass waits without a loss, and a word is never repeated or skipped.
 
-After the transfer of bin 4095, ``ACQ_DONE`` counts one for an acquisition, and the block
-enters Armed or Idle within 16 cycles. A shot start from the 17th cycle after that
-transfer on can start the next acquisition. The peaks of every cycle from the end of the
-last shot until the block enters Armed or Idle are dead time, those beyond the last lane
-included. In the 16 cycles after the transfer a peak is therefore either a dead-time drop
-or ignored, and a shot start either starts an acquisition or is ignored.
+After the transfer of bin 4095, ``ACQ_DONE`` counts one for an acquisition, and ``STATUS``
+shows Armed or Idle within 16 cycles. Shot starts and peaks reach the state machine five
+cycles after the pins, so those from the third cycle before that transfer on meet the new
+state. The peaks from the end of the last shot to the fourth cycle before the transfer are
+dead time, those beyond the last lane included. From the third cycle before the transfer
+to the 16th after it, a peak is either a dead-time drop or ignored, and a shot start
+either starts an acquisition or is ignored. A shot start from the 17th cycle after the
+transfer on can start the next acquisition.
 
 ``CTRL.READ_START`` starts the same pass from Idle without an acquisition. Written in any
-other state, or together with ``ACQ_EN`` set, it is ignored. The pass uses the
-``TEST_PATTERN`` of the same write and the ``CLEAR_VALUE`` held then. Both are read as each
-bin is written, so they must not change during a pass. A pass started this way does
-not count in ``ACQ_DONE``. Three such passes test every bit of every bank at both values:
-a pass with ``CLEAR_VALUE`` = P and ``TEST_PATTERN`` set, a second with ``CLEAR_VALUE`` = ~P,
-which reads back ``P ^ bin`` in every bin, and a third with ``CLEAR_VALUE`` = 0 and
-``TEST_PATTERN`` clear, which reads back ``~P ^ bin`` and leaves the banks at zero.
+other state than Idle, as the write finds it, or together with ``ACQ_EN`` set, it is
+ignored. The pass uses the ``TEST_PATTERN`` of the same write and the ``CLEAR_VALUE`` held
+then. Both are read as each bin is written, so they must not change during a pass. A pass
+started this way does not count in ``ACQ_DONE``. Three such passes test every bit of every
+bank at both values: a pass with ``CLEAR_VALUE`` = P and ``TEST_PATTERN`` set, a second with
+``CLEAR_VALUE`` = ~P, which reads back ``P ^ bin`` in every bin, and a third with
+``CLEAR_VALUE`` = 0 and ``TEST_PATTERN`` clear, which reads back ``~P ^ bin`` and leaves the
+banks at zero.
 
 The clear after the core reset writes zero to all 4096 bins, one address of every bank in
 each cycle, so it takes 512 cycles with eight banks and 1024 with four. Acquisition and
@@ -551,10 +558,19 @@ APB transfers
 The APB slave follows the AMBA APB protocol with wait states. Each register lives in the
 core domain, so every transfer crosses to ``core_clk`` and back, and ``apb_pready`` stays
 low until the core has done the access. The slave takes each access from its setup phase.
-A transfer takes 5 or 6 ``apb_pclk`` cycles from the setup phase to the cycle with
-``apb_pready`` high, which is 12 to 15 ``core_clk`` cycles. One transfer is outstanding at a time, and transfers take effect in
+A transfer takes 5 or 6 ``apb_pclk`` cycles, counting its setup phase and the cycle with
+``apb_pready`` high, or 6 or 7 when its setup phase directly follows the previous
+transfer's cycle with ``apb_pready`` high (12 to 17 ``core_clk`` cycles at 120 MHz). A
+setup phase that follows such a cycle after a stop of ``apb_pclk`` also counts as
+following it directly. One transfer is outstanding at a time, and transfers take effect in
 the order of the bus. A read returns the register as it was in one core cycle, so a
 counter is never torn. ``apb_pslverr`` is high only in the cases below.
+
+Samples and shot starts 9 or more ``core_clk`` cycles before the ``apb_pclk`` edge that
+ends a transfer's setup phase come before the transfer, in what it reads, what it clears
+and the state that it finds, and those after ``apb_pready`` come after it. Those in
+between may come on either side. A shot start against a write of ``SHOT_COUNT`` or
+``CTRL.ACQ_EN`` has the closer bound given in section Shots and acquisitions.
 
 Resets
 ------

@@ -91,9 +91,13 @@ register file and the APB slave sit beside both.
      - ``wr_q`` on port B, then kept one more cycle as the landed copy
      - bank gate
 
-The RTL may add registers where timing asks for them. The latency from the pins to the
-queues is not visible at the ports, because the end of the last shot travels through the
-same stages as the peaks.
+The RTL may add registers where timing asks for them, but the latency from the pins is
+part of the interface in two places. Shot starts and peaks reach the acquisition state
+machine five edges after the pins, which sets the cycle from which they meet the state
+after a readout (*Plumbago-PSA interface*, section Readout and clear), and the counters
+take peaks seven to ten edges after the pins, which sets how samples meet an APB transfer
+(same note, section APB transfers). Within an acquisition the latency is not visible,
+because the end of the last shot travels through the same stages as the peaks.
 
 Capture and baseline
 ~~~~~~~~~~~~~~~~~~~~
@@ -241,8 +245,11 @@ Registers and the APB crossing
 - The APB slave (``u_apb``) reaches them through a four-phase request and acknowledge
   handshake, with a two-flop synchronizer on each side. The slave takes each access from
   its setup phase, so ``apb_penable`` is not read. ``apb_pready`` stays low until the
-  access completes, 5 or 6 ``apb_pclk`` cycles after the setup phase (*Plumbago-PSA
-  interface*, section APB transfers).
+  access completes (*Plumbago-PSA interface*, section APB transfers, gives the length of
+  a transfer). Behind a transfer that has just completed, the next request is raised only
+  once the previous acknowledge has fallen in the core and come back through its
+  synchronizer, so a setup phase that directly follows the cycle with ``apb_pready`` high
+  often waits one more cycle.
 - The held address, write flag, write data and read data cross as buses qualified by
   the handshake. They have no reset, so a reset on one side never changes what the
   other side is about to take.

@@ -133,6 +133,12 @@ stay open:
 - The bench never sets `ACQ_EN` during the clear after a core reset, which the interface
   defines (the block enters Armed within 16 cycles after the clear ends, section Readout and
   clear); the RTL was seen to do so in a scratch run of the reset X-check only.
+- The bench does not check these rules of the interface: the length of an APB transfer (it
+  waits for `apb_pready` without counting cycles), `apb_pclk` stopped between transfers (it
+  never stops it), the third cycle before the transfer of bin 4095 as the first whose shot
+  starts and peaks meet Armed or Idle, the 9 cycles before a transfer's setup phase ends as
+  the bound for samples that come before it, and a `CTRL` write in Armed that clears `ACQ_EN`
+  and sets `READ_START`. No simulation was run for the change that wrote them down.
 - `plumbago_square`: the global route leaves 44 gcell edges (58 tracks) over the derated
   capacity, where the aim was none; detailed routing ends clean. Three floorplans were tried
   beside the plan's first (run 044): lower placement density, the west and east pairs off
