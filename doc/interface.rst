@@ -560,11 +560,12 @@ core domain, so every transfer crosses to ``core_clk`` and back, and ``apb_pread
 low until the core has done the access. The slave takes each access from its setup phase.
 A transfer takes 5 or 6 ``apb_pclk`` cycles, counting its setup phase and the cycle with
 ``apb_pready`` high, or 6 or 7 when its setup phase directly follows the previous
-transfer's cycle with ``apb_pready`` high (12 to 17 ``core_clk`` cycles at 120 MHz). A
-setup phase that follows such a cycle after a stop of ``apb_pclk`` also counts as
-following it directly. One transfer is outstanding at a time, and transfers take effect in
-the order of the bus. A read returns the register as it was in one core cycle, so a
-counter is never torn. ``apb_pslverr`` is high only in the cases below.
+transfer's cycle with ``apb_pready`` high (12 to 17 ``core_clk`` cycles at 120 MHz). If
+``apb_pclk`` stops in the cycle after a cycle with ``apb_pready`` high, a transfer whose
+setup phase is that cycle or the next can take one cycle more. One transfer is
+outstanding at a time, and transfers take effect in the order of the bus. A read returns
+the register as it was in one core cycle, so a counter is never torn. ``apb_pslverr`` is
+high only in the cases below.
 
 Samples and shot starts 9 or more ``core_clk`` cycles before the ``apb_pclk`` edge that
 ends a transfer's setup phase come before the transfer, in what it reads, what it clears

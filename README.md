@@ -138,7 +138,7 @@ stay open:
   never stops it), the third cycle before the transfer of bin 4095 as the first whose shot
   starts and peaks meet Armed or Idle, the 9 cycles before a transfer's setup phase ends as
   the bound for samples that come before it, and a `CTRL` write in Armed that clears `ACQ_EN`
-  and sets `READ_START`. No simulation was run for the change that wrote them down.
+  and sets `READ_START`.
 - `plumbago_square`: the global route leaves 44 gcell edges (58 tracks) over the derated
   capacity, where the aim was none; detailed routing ends clean. Three floorplans were tried
   beside the plan's first (run 044): lower placement density, the west and east pairs off
